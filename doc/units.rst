@@ -1,0 +1,294 @@
+Units
+=====
+
+The core is divided into the units below, one module per file under
+``rtl/``. Each unit runs on its own gated branch of ``clk`` and exports the
+enable of that branch. This chapter gives the signals between units. All
+of them are in the core domain, active high, and named from the
+producer's side.
+
+Common signals
+--------------
+
+Every core unit has these inputs:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - signal
+     - meaning
+   * - ``clk``
+     - the unit's gated clock
+   * - ``rst``
+     - synchronous reset, the core reset after its synchronizer
+   * - ``link_up``
+     - registered copy of ``iss_link_up`` (CONTROL.ENABLE and out of reset)
+
+Each unit has an output ``clk_en``. It must be high in every cycle before an
+edge at which any register of the unit would change, so it is formed from
+the unit's own state and its incoming requests. The top ORs it with the
+reset and ``test_mode`` before the clock gate.
+
+Parameters and types stand in ``evsched_pkg``: ``MARK_LANES``,
+``CONE_W`` = 11, ``BLOCK_W`` = 14, ``LEVEL_W`` = 6, ``PORTS`` = 8,
+``WALK_BANKS`` = 8, ``MAP_BANKS`` = 4.
+
+Change intake (``intake``)
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 62
+
+   * - signal
+     - dir
+     - meaning
+   * - ``xchg_valid``, ``xchg_data[255:0]``
+     - in
+     - from the ports
+   * - ``xchg_ready``
+     - out
+     - registered port output
+   * - ``intake_open``
+     - in
+     - pulse from ``level_ctrl`` at the half swap: the count of accepted
+       beats returns to 0
+   * - ``beats_in``
+     - out
+     - eight beats of the coming step have been accepted
+   * - ``beats_any``
+     - out
+     - at least one beat of the coming step has been accepted
+   * - ``intake_busy``
+     - out
+     - a beat or a cone is still held in the intake
+   * - ``xc_valid[b]``, ``xc_cone[b]``
+     - out
+     - cone for walker bank b (cone mod 8 = b)
+   * - ``xc_ready[b]``
+     - in
+     - walker bank b takes the cone
+
+Return ports (``return_ports``)
+-------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 62
+
+   * - signal
+     - dir
+     - meaning
+   * - ``ret_valid``, ``ret_cone``, ``ret_changed``, ``ret_last``
+     - in
+     - from the ports
+   * - ``ret_credit[7:0]``
+     - out
+     - registered port output
+   * - ``issue_parity``
+     - in
+     - from ``level_ctrl``: parity of the issuing level; each changed cone
+       is tagged with it when its transfer is sampled
+   * - ``last_seen[7:0]``
+     - out
+     - pulse: port p sampled a transfer with ``ret_last`` set
+   * - ``rc_valid[b]``, ``rc_cone[b]``, ``rc_parity[b]``
+     - out
+     - changed cone for walker bank b
+   * - ``rc_ready[b]``
+     - in
+     - walker bank b takes it
+   * - ``ret_busy[1:0]``
+     - out
+     - a FIFO holds a cone of parity 0 or 1
+
+Fanout walker (``walker``, ``walker_bank``)
+-------------------------------------------
+
+Bank b holds the list words of cones with cone mod 8 = b at row cone div 8.
+Requests are served in the order return, continuation, intake. A word whose
+continue bit is set sends a continuation for cone c+1 to bank (b+1) mod 8,
+which inherits the job's source and parity.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 62
+
+   * - signal
+     - dir
+     - meaning
+   * - ``xc_*``, ``rc_*``
+     - in/out
+     - as above
+   * - ``fw_valid[b]``
+     - out
+     - bank b presents a fanout word, return jobs ahead of exchange jobs
+   * - ``fw_word[b][127:0]``
+     - out
+     - the word as stored
+   * - ``fw_return[b]``
+     - out
+     - the word belongs to a return job (else exchange)
+   * - ``fw_parity[b]``
+     - out
+     - parity tag of a return job
+   * - ``fw_take[b]``
+     - in
+     - from ``mark_queue``: the presented word has been taken whole
+   * - ``walk_busy[2:0]``
+     - out
+     - bit p for return jobs of parity p, bit 2 for exchange jobs, held
+       anywhere in the walker
+   * - ``list_we``, ``list_re``, ``list_cone[10:0]``, ``list_wdata[127:0]``
+     - in
+     - from ``regport``, only while idle; one cycle each, served ahead of
+       every walk request
+   * - ``list_rvalid``, ``list_rdata[127:0]``
+     - out
+     - read data, a fixed number of cycles after ``list_re``
+   * - ``continue_error``
+     - out
+     - pulse: a continue bit was found in word 2,047
+
+Mark network (``mark_queue``, ``mark_merge``)
+---------------------------------------------
+
+``mark_queue`` takes fanout words from the walker banks and packs their
+entries into ``MARK_LANES`` lanes per cycle, current-half marks ahead of
+next-half ones. An entry is a current-half mark when its word belongs to a
+return job and its next-step flag is clear, and a next-half mark otherwise.
+``mark_merge`` picks, per bitmap bank, the word of the oldest lane that maps
+to it, ORs every lane that hits that word into one 64-bit mask, and replays
+the other lanes in the next cycle ahead of new ones.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 62
+
+   * - signal
+     - dir
+     - meaning
+   * - ``mk_valid[k]``
+     - out
+     - merged mark for bitmap bank k
+   * - ``mk_half[k]``
+     - out
+     - 1 for the current half
+   * - ``mk_row[k][5:0]``
+     - out
+     - word index within the bank's half (word div 4)
+   * - ``mk_mask[k][63:0]``
+     - out
+     - bits to set
+   * - ``mark_busy[2:0]``
+     - out
+     - as ``walk_busy``, for marks held in the mark network
+   * - ``marks_applied``
+     - out
+     - number of marks merged in the cycle, for MARK_COUNT
+
+Bitmap banks (``bitmap_bank``)
+------------------------------
+
+Each bank holds the SRAM wrapper, the occupancy summary of both halves
+(64 bits each), the four-word window of the current half with its extracted
+masks, and merge and scan. The bank takes ``mk_*`` every cycle without
+back-pressure, and exchanges scan control with ``level_ctrl``.
+
+Level control (``level_ctrl``)
+------------------------------
+
+It holds the level table, LEVEL_COUNT, CONTROL.ENABLE, the step state
+machine, the half select, the intake and level barriers, the counters and
+``step_done``. Towards ``regport``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 62
+
+   * - signal
+     - dir
+     - meaning
+   * - ``tbl_we``, ``tbl_addr[5:0]``, ``tbl_wdata[13:0]``
+     - in
+     - level table write, only while idle
+   * - ``lcount_we``, ``lcount_wdata[6:0]``
+     - in
+     - LEVEL_COUNT write, only while idle and in range
+   * - ``enable_set``
+     - in
+     - CONTROL.ENABLE written 1
+   * - ``level_table[63:0][13:0]``, ``level_count[6:0]``, ``enabled``
+     - out
+     - for reads
+   * - ``sched_idle``, ``step_active``, ``intake_pending``
+     - out
+     - STATUS bits 0 to 2
+   * - ``start_dropped``
+     - out
+     - pulse for STATUS.START_DROPPED
+   * - ``step_count``, ``issue_count``, ``mark_count``, ``mark_busy_cycles``
+     - out
+     - 32-bit counters
+
+Ready queues and issue (``ready_queues``, ``issue_xbar``)
+----------------------------------------------------------
+
+Eight ready queues of four entries take the first and last block extracted
+from each bitmap bank per cycle, tagged with their level. ``issue_xbar``
+allocates queue heads whose level may issue to ports that hold credits,
+round robin, and drives ``iss_valid`` and ``iss_block``.
+
+Register port (``regport``)
+---------------------------
+
+The front end runs on ``reg_clk``. It registers the request, passes the
+request level into the core through ``sync2``, and returns the acknowledge
+level through ``sync2``. The address, write flag and data are captured in
+``reg_clk`` registers when the request is first seen and held until the
+handshake ends, and the core side samples them only after its synchronized
+request rises. The core side decodes the access, stages list words, keeps
+the sticky errors and returns read data in a register that stays stable
+until the acknowledge has been seen.
+
+Wrappers
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - module
+     - contents
+   * - ``clock_gate``
+     - the kit's integrated clock gate with test enable
+   * - ``sync2``
+     - two-flop synchronizer
+   * - ``reset_sync``
+     - asynchronous assertion, two-stage release, ``test_mode`` bypass
+   * - ``fanout_ram``
+     - one ``fakeram_256x128``
+   * - ``bitmap_ram``
+     - one ``fakeregfile_128x64``, both clocks on the core clock
+
+Wrapper ports:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - module
+     - ports
+   * - ``clock_gate``
+     - ``clk``, ``enable``, ``test_mode``, ``gclk``
+   * - ``sync2``
+     - ``clk``, ``d``, ``q``
+   * - ``reset_sync``
+     - ``clk``, ``rst_n_in``, ``test_mode``, ``rst_n_out``
+   * - ``fanout_ram``
+     - ``clk``, ``ce``, ``we``, ``addr[7:0]``, ``wdata[127:0]``,
+       ``rdata[127:0]`` (read data one cycle after ``ce``)
+   * - ``bitmap_ram``
+     - ``clk``, ``ren``, ``raddr[6:0]``, ``rdata[63:0]`` (one cycle after
+       ``ren``), ``wen``, ``waddr[6:0]``, ``wdata[63:0]``, ``wmask[63:0]``
