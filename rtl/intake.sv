@@ -1,0 +1,142 @@
+module intake
+  import evsched_pkg::*;
+(
+  input  logic                                 clk,
+  input  logic                                 rst,
+  input  logic                                 link_up,
+  output logic                                 clk_en,
+
+  input  logic                                 xchg_valid,
+  input  logic [BEAT_W-1:0]                    xchg_data,
+  output logic                                 xchg_ready,
+
+  input  logic                                 intake_open,
+  output logic                                 beats_in,
+  output logic                                 beats_any,
+  output logic                                 intake_busy,
+
+  output logic [WALK_BANKS-1:0]                xc_valid,
+  output logic [WALK_BANKS-1:0][CONE_W-1:0]    xc_cone,
+  input  logic [WALK_BANKS-1:0]                xc_ready
+);
+
+  localparam int LANE_W = BEAT_W / WALK_BANKS;
+  localparam int INDEX_W = $clog2(LANE_W);
+  localparam int BEAT_IDX_W = $clog2(BEATS);
+
+  logic                                    port_valid;
+  logic [BEAT_W-1:0]                       port_data;
+  logic [BEAT_IDX_W-1:0]                   port_beat;
+  logic [WALK_BANKS-1:0][LANE_W-1:0]       work_bits;
+  logic [BEAT_IDX_W-1:0]                   work_beat;
+  logic [BEAT_IDX_W:0]                     beat_count;
+
+  logic                                    accept;
+  logic [WALK_BANKS-1:0][LANE_W-1:0]       port_lanes;
+  logic [WALK_BANKS-1:0][LANE_W-1:0]       bits_left;
+  logic [WALK_BANKS-1:0]                   lane_take;
+  logic [WALK_BANKS-1:0][INDEX_W-1:0]      lane_first;
+  logic                                    work_done;
+  logic                                    advance;
+  logic                                    work_empty_next;
+  logic                                    port_full_worst;
+  logic [BEAT_IDX_W:0]                     count_worst;
+  logic                                    ready_next;
+
+  function automatic logic [INDEX_W-1:0] first_set(input logic [LANE_W-1:0] bits);
+    first_set = '0;
+    for (int i = LANE_W - 1; i >= 0; i--) begin
+      if (bits[i]) begin
+        first_set = INDEX_W'(i);
+      end
+    end
+  endfunction
+
+  assign accept = xchg_valid & xchg_ready;
+
+  // lane j holds the bits of cones with cone mod 8 = j
+  always_comb begin
+    for (int j = 0; j < WALK_BANKS; j++) begin
+      for (int m = 0; m < LANE_W; m++) begin
+        port_lanes[j][m] = port_data[m * WALK_BANKS + j];
+      end
+    end
+  end
+
+  // find first set per lane
+  always_comb begin
+    for (int j = 0; j < WALK_BANKS; j++) begin
+      lane_first[j] = first_set(work_bits[j]);
+      lane_take[j] = (|work_bits[j]) & (~xc_valid[j] | xc_ready[j]);
+      bits_left[j] = work_bits[j];
+      if (lane_take[j]) begin
+        bits_left[j][lane_first[j]] = 1'b0;
+      end
+    end
+  end
+
+  assign work_done = ~|bits_left;
+  assign advance = work_done & port_valid;
+  assign work_empty_next = advance ? ~|port_data : work_done;
+
+  // ready for the next cycle, assuming a beat is accepted in this one
+  assign port_full_worst = xchg_ready | (port_valid & ~advance);
+  assign count_worst = intake_open ? '0 : beat_count + (BEAT_IDX_W + 1)'(xchg_ready);
+  assign ready_next = link_up & (count_worst < (BEAT_IDX_W + 1)'(BEATS)) & (~port_full_worst | work_empty_next);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      port_valid <= 1'b0;
+      port_beat <= '0;
+      beat_count <= '0;
+      xchg_ready <= 1'b0;
+      work_bits <= '0;
+      work_beat <= '0;
+    end else begin
+      port_valid <= accept | (port_valid & ~advance);
+      if (accept) begin
+        port_beat <= beat_count[BEAT_IDX_W-1:0];
+      end
+      if (intake_open) begin
+        beat_count <= '0;
+      end else if (accept) begin
+        beat_count <= beat_count + 1'b1;
+      end
+      xchg_ready <= ready_next;
+      if (advance) begin
+        work_bits <= port_lanes;
+        work_beat <= port_beat;
+      end else begin
+        work_bits <= bits_left;
+      end
+    end
+  end
+
+  // port data loads whenever ready, since the slot is then free or moving on
+  always_ff @(posedge clk) begin
+    if (xchg_ready) begin
+      port_data <= xchg_data;
+    end
+  end
+
+  // cone outputs
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      xc_valid <= '0;
+      xc_cone <= '0;
+    end else begin
+      for (int j = 0; j < WALK_BANKS; j++) begin
+        if (~xc_valid[j] | xc_ready[j]) begin
+          xc_valid[j] <= lane_take[j];
+          xc_cone[j] <= {work_beat, lane_first[j], 3'(j)};
+        end
+      end
+    end
+  end
+
+  assign beats_in = beat_count == (BEAT_IDX_W + 1)'(BEATS);
+  assign beats_any = beat_count != '0;
+  assign intake_busy = port_valid | (|work_bits) | (|xc_valid);
+  assign clk_en = accept | intake_busy | intake_open | (ready_next != xchg_ready);
+
+endmodule
