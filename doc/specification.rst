@@ -1,0 +1,1076 @@
+Specification
+=============
+
+The evaluation scheduler ``evsched`` decides which program blocks run in
+each emulation step of one evaluation cluster. A chip carries 32 clusters,
+each with one scheduler. Changed cones arrive from the net exchange and from
+the cluster's own evaluation units. Each changed cone marks its dependent
+blocks in a dirty bitmap, and the bitmap is scanned in level order, so that
+only marked blocks are issued, lowest level first.
+
+The block is built in ASAP7 at 900 MHz as one flat level of about 50,000
+placed standard cells and twelve SRAM macros. It is delivered twice, as the
+A stepping and as the B stepping, which is made from the routed A database
+by ECO.
+
+The ports, the register map and the behaviour seen at the ports are given in
+:doc:`interface`. The signals between the units are given in :doc:`units`.
+
+Function
+--------
+
+A step's 2,048 cone change bits arrive on the exchange stream as eight
+256-bit beats. The change intake compacts every set bit to an 11-bit cone
+ID. The fanout walker reads the cone's fanout list, which holds up to eight
+14-bit block IDs per word and may continue into the next word. Each block ID
+becomes a mark, and the mark network writes the marks into the dirty bitmap.
+Marks that fall in one bitmap word are merged into one masked write per
+bitmap bank and cycle.
+
+Blocks are numbered in level order, and a 64-entry level table gives the
+first block of each level. The level scanner reads the bitmap one level at a
+time. Each bitmap bank extracts up to two marked blocks per cycle (the first
+and the last set bit of the word under scan) into the ready queues, and the
+issue crossbar sends up to eight blocks per cycle to the eight issue ports.
+Each issued block is evaluated outside the scheduler and returns its changed
+cones on the return port of the same number, followed by a last transfer.
+Returned cones are walked and marked like exchange cones.
+
+A level can issue only when every block of the level below has returned its
+last transfer, because its inputs are final from then on. The time from a
+level's last return to the first issue of the next level is therefore paid
+once per level, and the design is arranged around keeping it short (see
+`Return-to-issue budget`_).
+
+Data formats
+------------
+
+The fanout word, the level table entry and the cone and block ID widths are
+given in :doc:`interface`. The internal placement of lists and bitmap words
+is as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - item
+     - location
+   * - fanout word of cone c
+     - walker bank c mod 8, row c div 8
+   * - bitmap word of block b
+     - word w = b div 64, bit b mod 64
+   * - bitmap word w of half h
+     - bitmap bank w mod 4, row 64h + w div 4
+   * - occupancy summary bit of word w
+     - bank w mod 4, bit w div 4 of that bank's summary of half h
+
+A list of k words for cone c occupies words c to c+k-1, so a continuation
+always moves to the next walker bank. Each bitmap bank holds 64 rows of each
+half, and each row holds 64 blocks.
+
+Every walk job carries a source bit (exchange or return) and, for a return,
+the parity of the issuing level at the time its transfer was sampled. The
+tag travels with the job through the walker and the mark network, and is
+used only by the level barrier (see `Level barrier`_).
+
+Step and level sequence
+-----------------------
+
+A step runs as follows.
+
+#. While step N runs, the intake accepts the eight beats of step N+1. Their
+   marks go to the next half of the bitmap.
+#. A ``step_start`` pulse sets a pending request. It does not start the step
+   by itself.
+#. The step begins when a request is pending, no step is active, all eight
+   beats of the coming step have been accepted and the whole mark pipeline
+   is empty. At that moment the halves swap (see `Bitmap halves`_), the
+   count of accepted beats returns to 0 and ``xchg_ready`` rises for step
+   N+2.
+#. The scanner opens the first level that holds a marked block, and the
+   levels then follow the rules below.
+#. The step ends when every level has closed, every issued block has
+   returned its last transfer (the last level included) and every mark that
+   those returns caused has been written, in either half. ``step_done`` then
+   pulses for one cycle.
+
+The swap waits for the marks of the coming step's beats because exchange
+marks are addressed to the next half when they are written. A mark written
+after the swap would land in the half that has just become the next one, and
+it would be issued one step late. The intake for the following step opens at
+the swap, not at ``step_start``, so that the beats of two steps never share
+the next half.
+
+Two levels are tracked. The open level S is the one the scanner extracts
+from. The issuing level I is the one whose blocks the issue crossbar may
+send. Level rules:
+
+* Level S closes when all of level S-1 has returned its last transfers (I
+  has moved past S-1), no job of S-1's parity is in flight, and S holds no
+  marked block that has not been extracted.
+* After S closes and every block of S has been issued, the next level is
+  opened. If S issued any block, the next level is S+1, because the returns
+  of S can still mark it.
+* If S issued no block, no return is outstanding and every mark of the step
+  so far has been written. The scanner then opens the level of the first
+  marked bit above the range of S. It takes that bit from the window words
+  directly, and from the occupancy summary only for words outside the
+  window. Several small levels that share one bitmap word therefore cost no
+  cycle each. If no marked bit is found, every level is closed.
+* The issuing level moves from S-1 to S when every block of S-1 has been
+  issued and has returned its last transfer.
+* A block of the open level is issued as soon as it is extracted and its
+  level is the issuing level. Marks that the returns of S-1 cause in S keep
+  arriving after that and are issued as they land.
+
+Closes of empty levels are decided in the cycle in which the last mark of
+the level below merges, to keep the jump inside the return-to-issue budget.
+Because a level opens only after the previous one has closed and been fully
+issued, the ready queues never hold blocks of two levels.
+
+Bitmap halves
+-------------
+
+The bitmap holds two halves of 16,384 bits, current and next. A mark goes to
+the current half only when it comes from a return and its fanout entry has
+the next-step flag clear. Exchange marks and return marks with the flag set
+go to the next half. Entries with the next-step flag carry state feedback
+into the following step.
+
+At the swap, the next half becomes the current half and the old current half
+becomes the new next half. The new next half's occupancy summary is cleared,
+and the window is emptied. This drops stale marks, which are current-half
+marks to blocks at or below the issuing level that the step could not issue.
+No pass over the SRAM is needed, because a word whose summary bit is clear
+reads as zero.
+
+Occupancy summary and window
+----------------------------
+
+Each bitmap bank keeps an occupancy summary of 64 bits per half in flops,
+one bit per row. A word whose summary bit is clear is treated as zero
+whatever the SRAM holds. The first mark to such a word is written with all
+64 mask bits set, so the bitmap needs no initialization after reset. The
+scanner reads only occupied words, so a step with few marks takes a few
+cycles.
+
+Each bank also keeps a window of four words of the current half in flops. It
+works as a small write-back cache in front of the SRAM, and the scanner
+extracts from window words in the same cycle that marks merge into them
+(merge and scan). Window rules:
+
+* A mark whose word is in the window, or is being loaded into it, merges
+  there whatever its level. A load ORs in the marks that arrive while it is
+  in flight.
+* A word already in the window is never loaded again.
+* A mark to another word takes a free slot if there is one, starting from
+  zero when the summary bit is clear. Otherwise it becomes an SRAM masked
+  write and sets the summary bit.
+* A word leaves the window when it holds no marked bit and no extracted bit,
+  or is written back to the SRAM in full when its slot is needed for a word
+  of a nearer level.
+* The scanner rereads the summary of the open level until the level closes,
+  so a mark that went to the SRAM is found and loaded.
+
+A block is issued at most once per step. Each window word carries a 64-bit
+mask of the blocks already extracted from it in this step, and a repeat mark
+to an extracted block is ignored. A word that holds extracted bits stays in
+the window until every mark from returns of the level below has been written
+(I has moved past that level and no job of its parity is in flight). The
+extracted masks then clear and the word may leave.
+
+This release must not wait for the open level to close. A level wider than
+the window could otherwise fill all four slots with extracted words, and the
+words of the level still in the SRAM could never be loaded. A full window
+costs latency. It never loses a mark and never stalls the mark network.
+
+Level barrier
+-------------
+
+The barrier is kept by counting and by parity tags. Level control counts the
+blocks issued from the issuing level and the last transfers sampled at the
+return ports. A changed cone is tagged with the parity of the issuing level
+when its transfer is sampled. All returns sampled while level I issues come
+from level I blocks, because level I+1 issues only after all of level I has
+returned its last transfers, so one parity bit is enough to tell two
+adjacent levels apart.
+
+Each stage that holds jobs reports busy per kind of job.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - busy bit
+     - held by the stage
+   * - 0
+     - a return job of parity 0
+   * - 1
+     - a return job of parity 1
+   * - 2
+     - an exchange job
+
+The return ports report bits 1:0, and the walker and the mark network report
+all three. The close of a level uses the bit of the level below. The swap
+uses bit 2 together with the intake's own busy state. The end of the step
+uses all three.
+
+Return-to-issue budget
+----------------------
+
+The limit is 7 cycles from a level's last return transfer to the issue
+transfer of its first dependent in a later level, with no contention. Cycle
+0 is the cycle in which the return port samples the transfer. The budget
+holds while the exchange intake for the next step runs, because
+current-half marks take priority over next-half marks at every shared
+stage: walker arbitration, one word-buffer slot kept per walker bank for
+returns, lane packing and the per-bank word pick.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - cycle
+     - stage
+   * - 0
+     - return transfer sampled and registered at the port
+   * - 1
+     - routed to its walker bank, arbitrated, SRAM address registered
+   * - 2
+     - fanout word read (0.218 ns clock to output) into the mark queue head
+   * - 3
+     - lane decode and per-bank word match
+   * - 4
+     - merge into the window word, find and clear the first and last set
+       bits, close of empty levels decided
+   * - 5
+     - ready queue bypass and issue allocation
+   * - 6
+     - ``iss_valid`` registered at the issue port
+
+The dependent is presented in cycle 6 when it lies in the next level. When
+empty levels lie between, including small levels that share a word, the
+jump costs one cycle and the dependent is presented in cycle 7 at the
+latest. The timing of cycle 2 is derived in `Timing budgets`_.
+
+Mark throughput
+---------------
+
+``MARK_LANES`` is the number of marks the mark network accepts per cycle. It
+is 16 by default and will be set between 12 and 24 after the first
+synthesis, to bring the placed instance count nearest 50,000. The RTL must
+work for every value in that range, and packing may split a fanout word
+across cycles.
+
+The network must apply ``MARK_LANES`` marks per cycle with an efficiency
+(marks applied per cycle over ``MARK_LANES``) of at least 0.95 in a
+measuring window where each cycle's marks come from fanout words of at least
+two walker banks and fall in at most one word of each bitmap bank.
+
+Units and pipeline
+------------------
+
+The core is divided into the units below, one module per file. The cell
+counts are the plan's estimates at 16 lanes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 46 14
+
+   * - unit
+     - module
+     - contents
+     - cells
+   * - change intake
+     - ``intake``
+     - two-beat buffer, eight compaction lanes, one cone per lane and cycle
+       by find-first-set
+     - 2,500
+   * - fanout walker
+     - ``walker``, 8 × ``walker_bank``
+     - per bank: arbitration (return, continuation, intake), SRAM address,
+       tagged word buffer of four words with one slot kept for returns
+     - 7,000
+   * - return ports
+     - ``return_ports``
+     - eight credit-based FIFOs of four entries, parity tagging, last
+       transfer count
+     - 1,500
+   * - mark network
+     - ``mark_queue``, ``mark_merge``
+     - lane packing, per-bank word pick and merge, replay, routing to the
+       window or an SRAM masked write
+     - 20,000
+   * - bitmap and scanner
+     - 4 × ``bitmap_bank``
+     - SRAM wrapper, summary, window with extracted masks, merge and scan
+     - 5,000
+   * - level control
+     - ``level_ctrl``
+     - level table, step state, half select, barriers, counters
+     - 2,000
+   * - ready queues and issue
+     - ``ready_queues``, ``issue_xbar``
+     - eight ready queues of four entries, 8 × 8 round-robin allocation to
+       ports holding credits
+     - 3,500
+   * - register port
+     - ``regport``
+     - front end on ``reg_clk``, handshake synchronizers, decode, list
+       staging, status
+     - 2,000
+   * - wrappers
+     - ``clock_gate``, ``sync2``, ``reset_sync``, ``fanout_ram``,
+       ``bitmap_ram``
+     - integrated clock gate with test enable, synchronizers, the two macro
+       types
+     -
+
+Unit detail
+~~~~~~~~~~~
+
+The micro-architecture of each unit and the signals between units are
+specified in :doc:`units`. This chapter stays at the level of the plan.
+
+Cell and area estimate
+~~~~~~~~~~~~~~~~~~~~~~
+
+The extracted masks of the window add 4 banks × 4 words × 64 bits = 1,024
+flops to the plan's 8,600, with about one gate per bit to clear and test
+them. Clock tree, scan, hold and repair buffers add about 7,000 cells.
+
+.. list-table:: Instance and area estimate at 16 lanes
+   :header-rows: 1
+   :widths: 50 16 16 18
+
+   * - item
+     - cells
+     - um² per cell
+     - um²
+   * - units as planned
+     - 43,500
+     -
+     -
+   * - extracted masks and their logic
+     - 2,100
+     -
+     -
+   * - clock, scan, hold and repair buffers
+     - 7,000
+     -
+     -
+   * - placed instances
+     - 52,600
+     -
+     -
+   * - of which scan flops (``SDFHx1``)
+     - 9,600
+     - 0.3645
+     - 3,500
+   * - of which other cells
+     - 43,000
+     - 0.09
+     - 3,870
+   * - standard-cell area
+     -
+     -
+     - 7,370
+   * - macros: 8 × 16.72 × 84.0 and 4 × 8.36 × 33.6
+     -
+     -
+     - 12,360
+
+These figures are estimates. They are replaced by the measured figures after
+the first synthesis, which also sets ``MARK_LANES``. A width below 16 lanes
+would bring the count back toward 50,000.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 8 24 16 36
+
+   * - use
+     - count
+     - macro
+     - size (um)
+     - pins
+   * - fanout lists
+     - 8
+     - ``fakeram_256x128``
+     - 16.72 × 84.0
+     - ``clk``, ``ce_in``, ``we_in``, ``addr_in[7:0]``, ``wd_in[127:0]``,
+       ``rd_out[127:0]``
+   * - dirty bitmap
+     - 4
+     - ``fakeregfile_128x64``
+     - 8.36 × 33.6
+     - ``rclk``, ``ren_in``, ``raddr_in[6:0]``, ``rdata_out[63:0]``,
+       ``wclk``, ``wen_in``, ``waddr_in[6:0]``, ``wdata_in[63:0]``,
+       ``wmask_in[63:0]``
+
+The fanout macro has one read/write port and no write mask, so a write
+replaces the whole word. Its read data is registered and appears 0.218 ns
+after ``clk``. The bitmap needs a scan read and a masked mark write in the
+same cycle, which the kit's single-port 128×64 RAM cannot give, so the
+two-port register file of the same organization is used with both clocks on
+the core clock. All pins of both macros lie on one long edge on M4, and the
+macros obstruct M1 to M4.
+
+Both macros need 50 ps of hold at their inputs. Both have typical-only
+Liberty views, so timing through them carries a 10% derate, and figures that
+rest on them are estimates. The project writes a behavioural model of each
+macro behind its wrapper, because the shipped register-file model does not
+match its LEF. The models read first on an address collision.
+
+The register port writes lists and the level table only while the scheduler
+is idle. The rules for refused writes and list staging are in
+:doc:`interface`.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 56
+
+   * - clock
+     - period
+     - domain
+   * - ``clk``
+     - 1.111 ns in ``func``, 10 ns in ``shift``
+     - everything but the register port front end
+   * - ``reg_clk``
+     - 10 ns, asynchronous to ``clk``
+     - register port front end
+
+Setup uncertainty is 33 ps in both modes. Hold uncertainty is 6 ps for the A
+stepping and 10 ps for the B stepping. Timing is signed off at the slow
+corner (SS, 0.63 V, 100 C) with 5% OCV, and hold also at the fast corner.
+
+The modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` and
+``test_mode`` are 1 and both clocks run at 100 MHz. The clock-domain
+crossings are the register port handshake and the register port reset
+brought into the core. The request and acknowledge levels pass through
+two-flop synchronizers, and the address, write flag and data are held stable
+under them.
+
+Clock gating
+~~~~~~~~~~~~
+
+Every core-domain register sits under one root-level clock gate. There are
+twelve gates: intake, walker, return ports, mark network, each of the four
+bitmap banks, level control, issue, register port core side, and one
+always-on gate. A gate's enable is the OR of its unit's ``clk_en``, the
+domain's reset and ``test_mode``, so that gated registers see the reset and
+scan reaches them. The always-on gate's enable is a kept register that reset
+sets. A gate with its enable tied high passes no rising edge in the timer,
+which would leave the always-on registers untimed.
+
+An idle scheduler (clocks running, no exchange beats, returns or steps, and
+the register port quiet) clocks only the always-on branch and the gate
+enables.
+
+Resets
+~~~~~~
+
+Each domain has its own active-low reset (``rst_n``, ``reg_rst_n``),
+asserted asynchronously and released through a two-stage synchronizer in its
+domain, which ``test_mode`` bypasses. ``reg_rst_n`` is also synchronized
+into the ``clk`` domain, where it resets the core side of the register port.
+Functional registers reset synchronously from the synchronized reset,
+because no ASAP7 scan flop has an asynchronous reset. Only the reset
+synchronizers use asynchronous flops.
+
+After a core reset, ``xchg_link_up``, ``iss_link_up`` and ``xchg_ready``
+stay low until software has reloaded the level table and set CONTROL.ENABLE.
+ENABLE is a set-only bit that only a core reset clears. The level table is
+reset with the core, so a step run before the reload would follow a wrong
+level order. The fanout lists survive a core reset. The outcome of each
+reset alone is given in :doc:`interface`.
+
+Ports
+-----
+
+Every port is registered at the boundary. An input goes into a flop at once,
+and an output comes straight from a flop. Budgets are external delays
+measured against the mean clock arrival at the port registers. The ports and
+their function are listed in :doc:`interface`.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 10 10 24 24
+
+   * - interface
+     - edge
+     - pins
+     - clock
+     - input budget
+     - output budget
+   * - exchange
+     - north
+     - 259
+     - ``clk``
+     - 500 ps
+     - 500 ps
+   * - returns
+     - east
+     - 120
+     - ``clk``
+     - 445 ps
+     - 445 ps
+   * - issue
+     - east
+     - 129
+     - ``clk``
+     - 445 ps
+     - 445 ps
+   * - step control
+     - south
+     - 2
+     - ``clk``
+     - 555 ps
+     - 555 ps
+   * - register port
+     - south
+     - 83
+     - ``reg_clk``
+     - 5 ns
+     - 5 ns
+   * - clocks and resets
+     - north (``clk``), south
+     - 4
+     -
+     - asynchronous
+     -
+   * - test
+     - west
+     - 36
+     - both
+     - 4 ns in ``shift``
+     - 4 ns in ``shift``
+
+The reverse-direction signals of an interface (``xchg_ready``,
+``xchg_link_up``, ``ret_credit``, ``iss_credit``) take that interface's
+budget. Inputs are driven by ``BUFx2_ASAP7_75t_R`` and outputs see 5 fF.
+
+Timing budgets
+--------------
+
+Port paths
+~~~~~~~~~~
+
+The internal share of a port path is the period less the external delay and
+the setup uncertainty. At the slow corner a scan flop's clock to output is
+about 70 ps and its setup about 42 ps, and a ``BUFx2`` with a short wire
+takes about 25 to 50 ps (the kit's SS Liberty, no wire load). An input path
+therefore uses about 90 ps and an output path about 140 ps, with 5% OCV.
+
+.. list-table:: Port path margins at SS (estimate)
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - interface
+     - internal share
+     - used, in / out
+     - spare, in / out
+   * - exchange
+     - 1,111 - 500 - 33 = 578 ps
+     - 90 / 140 ps
+     - 488 / 438 ps
+   * - returns, issue
+     - 1,111 - 445 - 33 = 633 ps
+     - 90 / 140 ps
+     - 543 / 493 ps
+   * - step control
+     - 1,111 - 555 - 33 = 523 ps
+     - 90 / 140 ps
+     - 433 / 383 ps
+   * - register port
+     - 10,000 - 5,000 - 33 = 4,967 ps
+     - 90 / 140 ps
+     - over 4.8 ns
+   * - test, in ``shift``
+     - 10,000 - 4,000 - 33 = 5,967 ps
+     - 90 / 140 ps
+     - over 5.7 ns
+
+The margins are large because every port is registered. They hold only if
+the port registers stand within a few micrometres of their pins and see the
+mean clock arrival of their interface. The minimum external delay is 0, so
+the hold side of an input path is a pin buffer and its wire against the
+register's hold time and the hold uncertainty.
+
+Fanout read in cycle 2
+~~~~~~~~~~~~~~~~~~~~~~
+
+Cycle 2 starts at the fanout macro's clock and ends at the mark queue head.
+It is the longest planned path that starts at a macro. The worst case is the
+walker bank farthest from the head.
+
+.. list-table:: Cycle 2 budget at SS (estimate)
+   :header-rows: 1
+   :widths: 70 30
+
+   * - item
+     - ps
+   * - clock period
+     - 1,111
+   * - setup uncertainty
+     - -33
+   * - macro clock to ``rd_out``, 218 ps with the 10% derate
+     - -240
+   * - setup of the head register
+     - -42
+   * - 5% OCV on the remaining data path
+     - -40
+   * - left for wires and logic
+     - 756
+   * - ``rd_out`` pins to the walker slice, up to 40 um, two buffers
+     - -100
+   * - source select in the walker bank (word buffer slot or bypass)
+     - -150
+   * - wire along the band to the mark queue, up to 90 um, three repeaters
+     - -180
+   * - head select, current half first
+     - -220
+   * - spare
+     - about 100
+
+The macro clock, planned about 30 ps ahead of the flops (see `Clock
+tree`_), adds to this spare and is not counted. The path is the first to
+check after synthesis. A shortfall is met by placing the mark queue head at
+the middle of the belt.
+
+Logic between registers is budgeted at 12 to 14 cell levels, which is the
+period less clock to output, setup and uncertainty, at about 70 ps per level
+with local wire. Scan flops add about 20 ps to a path.
+
+Floorplan
+---------
+
+The outline is a rectangle of 1.4:1, wider than tall, sized for 50%
+utilization (standard-cell plus macro area over core area) at the
+floorplan, and fixed at RTL freeze.
+
+.. list-table:: Outline (estimate)
+   :header-rows: 1
+   :widths: 60 40
+
+   * - step
+     - result
+   * - core area = (7,370 + 12,360) / 0.5
+     - 39,460 um²
+   * - height = √(39,460 / 1.4)
+     - 168 um
+   * - width = 1.4 × 168
+     - 235 um
+
+The outline is derived again from the first synthesis before freeze.
+
+Placement
+~~~~~~~~~
+
+The fanout macros form a belt along the south edge, from the west edge to
+about x = 183 um. They stand upright in four facing pairs, with the pins of
+each pair turned into a shared channel. Each macro is flipped so that its
+``rd_out`` pins, which take the lower 37 um of the pin edge in R0, lie at the
+north end. The west macro of a pair is placed R180 and the east macro MX. The
+belt is 84 um tall, which leaves a band of 168 - 84 = 84 um above it.
+
+The band north of the belt holds the change intake under the exchange pins,
+the walker slices just north of the channel mouths, the mark queue along the
+belt, and level control. The bitmap banks stand in a column near the east
+edge, pins facing west toward the mark merge, the windows and the scanner.
+The ready queues, issue crossbar and return FIFOs sit between that column and
+the east edge, beside their pins. The register port and step control take
+the south edge east of the belt. The test pins take the west edge above the
+belt.
+
+Macros stand flush with the core edge or at least 14 um from it, because
+rows narrower than that get no tap cells. The bitmap column is 4 × 33.6 =
+134.4 um tall, which leaves (168 - 134.4) / 2 = 16.8 um above and below it.
+The band east of the column holds about 5,000 cells (return ports, ready
+queues, issue crossbar), about 700 um² at 0.14 um² per cell. At 50% local
+density over the column height that needs about 10.4 um, so the column stands
+about 20 um from the east edge.
+
+Placement density is limited at the channel mouths, where the macro wires
+turn north.
+
+Channels
+~~~~~~~~
+
+A pair is 2 × 16.72 + 10 = 43.4 um wide, and four pairs take 173.8 um. The
+remaining 9 um up to x = 183 um lies between the backs of neighbouring pairs.
+These gaps and the pin channels are hard placement blockages, used only for
+pin access. They hold no cell and need no tap.
+
+Each fanout macro has 267 signal pins on its 84 um edge (``rd_out`` at
+0.286 um pitch), so a pair brings 534 pins into its channel. Every pin takes
+an M4 stub into its half of the channel and a via to M5. A 10 um channel
+gives each macro 5 um, or 104 M5 tracks, for its stubs and vias. The wires
+then leave north over the macros on M5 and M7, which the macros do not
+obstruct. Across the width of a pair there are 905 M5 and 678 M7 tracks,
+about 1,400 after power straps, so the 534 nets of a pair use under 40% of
+them.
+
+The bitmap macros have 210 signal pins each on a 33.6 um edge. Their wires
+leave west on M4 and M6, which give about 1,200 tracks per macro height, so
+under 20% are used.
+
+Pins per edge
+~~~~~~~~~~~~~
+
+.. list-table:: Pins per edge
+   :header-rows: 1
+   :widths: 14 36 10 16 12 12
+
+   * - edge
+     - contents
+     - pins
+     - usable length
+     - pitch
+     - M4/M5 tracks per pin
+   * - north
+     - exchange, ``clk``
+     - 260
+     - 235 um
+     - 0.90 um
+     - 18
+   * - east
+     - eight return and issue port pairs, ``iss_link_up``
+     - 249
+     - 168 um
+     - 0.67 um
+     - 14
+   * - south
+     - register port, step control, ``rst_n``, ``reg_clk``, ``reg_rst_n``
+     - 88
+     - 52 um east of the belt
+     - 0.59 um
+     - 12
+   * - west
+     - test
+     - 36
+     - 84 um above the belt
+     - 2.3 um
+     - 48
+
+Pins on the north and south edges are on M5 and those on the east and west
+edges are on M4, both at a 48 nm track pitch. ``clk`` enters at the middle of
+the north edge. The exchange data pins are ordered by intake lane. The pins
+of return port p and issue port p stand together (31 pins in about 21 um),
+port 0 at the north end.
+
+Clock tree
+----------
+
+``clk`` is buffered from the middle of the north edge to a root at the
+middle of the north band. The twelve root-level gates of `Clock gating`_
+hang under that root. Sinks that must always run hang under the always-on
+gate, so every branch has the same structure and the gated branches balance
+with the rest. Skew in the core domain, SRAM clock pins included, must stay
+at or under 80 ps.
+
+The SRAM clock pins are taken off the macro tree and hung on the register
+tree, with their arrival planned about 30 ps ahead of the flops that drive
+their inputs. The hold check at a macro input then asks for a data path of
+50 - 30 + 6 = 26 ps (A) or 30 ps (B) at the fast corner instead of 56 or
+60 ps, which a flop's clock to output and a short wire nearly meet. This
+matters because there are 8 × 138 + 4 × 144 = 1,680 macro inputs.
+
+``reg_clk`` has its own small tree at the south edge.
+
+Power grid
+----------
+
+M1 and M2 carry the cell rails. M5 and M6 carry straps over logic and macros,
+and the macros' M4 supply pins are reached from M5. M7 is left to signals
+apart from via landings. M8 and M9 carry a mesh that feeds everything below.
+Signals route on M2 to M7.
+
+The block is fed on its M9 straps at the chip's bump sites, assumed to be
+16 um pads on a 50 um pitch for each rail, and sign-off is given those feed
+points. For IR analysis each fanout macro draws 3 mW and each bitmap macro
+1.5 mW. Static drop must stay within 3% of the supply on each rail at the
+slow corner, which is 0.03 × 0.63 V = 18.9 mV.
+
+Static IR estimate
+~~~~~~~~~~~~~~~~~~
+
+The macros draw 8 × 3 + 4 × 1.5 = 30 mW, and the standard cells about
+16 mW at full load (see `Idle power estimate`_), so each rail carries about
+46 mW / 0.63 V = 73 mA. The core holds 39,460 / 2,500 ≈ 16 bump sites per
+rail, about 4.6 mA each on average. The belt is the densest area, with
+24 mW over 183 × 84 um, or 2.5 uA/um² and 6.2 mA per bump site.
+
+The kit's technology file gives no resistance for M8 and M9, so they are
+taken at M7's 0.40 Ω/sq (12.5 Ω/um at 0.032 um). The estimate assumes that
+each rail takes a quarter of M8 and of M9, that the M8 to M5 via stacks (V7, V6, V5)
+have 2 × 2 cuts per level at each strap crossing, and that the M5 straps repeat
+every 5.4 um and are fed from M8 every 10 um.
+
+.. list-table:: Static drop per rail on the worst path (estimate)
+   :header-rows: 1
+   :widths: 64 18 18
+
+   * - part of the path
+     - drop
+     - basis
+   * - M9 and M8 mesh from the feed point, 1.6 Ω/sq effective, disc of
+       28 um radius around an 8 um feed
+     - 1.3 mV
+     - 6.2 mA per site
+   * - via stack M8 to M5, 7.1 Ω, 0.13 mA per stack
+     - 0.9 mV
+     - 54 um² per stack
+   * - M5 strap over a fanout macro, 3.9 Ω/um, 10 um between feeds
+     - 0.9 mV
+     - 1.5 mA per strap
+   * - M2 and M1 rails over logic, 5.4 um between straps
+     - 0.1 mV
+     -
+   * - total
+     - 3.2 mV
+     - 0.5% of 0.63 V
+
+The via stacks are the sensitive part. With single cuts they alone would
+take about 3.8 mV. The estimate leaves about 15 mV of the limit for the
+parts it ignores and for current crowding at the macro pins. The sign-off
+drop analysis replaces it.
+
+Idle power estimate
+~~~~~~~~~~~~~~~~~~~
+
+The idle standard-cell power must be at most 15% of full load, both at the
+slow corner. Idle power is mostly leakage. At SS an SLVT cell leaks about 40
+times as much as its RVT form (``INVx1`` 15 nW against 0.35 nW, ``SDFHx1``
+81 nW against 1.9 nW).
+
+.. list-table:: Standard-cell power at SS (estimate)
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - item
+     - idle
+     - full load
+   * - leakage, 35% SLVT cells at about 40 nW, the rest RVT
+     - 0.7 mW
+     - 0.7 mW
+   * - clock to 9,600 flops, about 1.5 fJ per flop and cycle
+     -
+     - 13 mW
+   * - data switching, 52,600 cells, 5% activity, about 1 fJ per toggle
+     -
+     - 2.4 mW
+   * - clock root to the twelve gates, always-on branch, enables
+     - 0.2 mW
+     - included
+   * - total
+     - 0.9 mW
+     - 16 mW
+
+The ratio is about 0.9 / 16 = 6%. It reaches the limit only if idle power
+rises to about 2.4 mW or full-load power falls to about 6 mW. The SLVT share
+is the main risk, because each 1% of cells moved to SLVT adds about 20 uW of
+leakage.
+
+Scan and test
+-------------
+
+Every flop is a scan flop except the reset synchronizers. The ``clk`` domain
+has sixteen chains (``scan_in[15:0]``, ``scan_out[15:0]``) and the
+``reg_clk`` domain one (``scan_in[16]``, ``scan_out[16]``). The chains are
+stitched by placement after global placement.
+
+.. list-table:: Chain lengths (estimate)
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - domain
+     - flops
+     - per chain
+   * - ``clk``, 16 chains
+     - about 9,500
+     - about 594
+   * - ``reg_clk``, 1 chain
+     - about 90
+     - about 90
+
+A ``clk`` chain must hold fewer than 700 flops, so the sixteen chains take up
+to 11,200 flops, about 1,700 more than estimated. A full load of the longest
+chain takes about 594 shift cycles, or 5.9 us at 100 MHz.
+
+ASAP7 scan flops have only a QN output, so a chain inverts at every stage,
+and the value at ``scan_out`` is inverted when the chain length is odd.
+``test_mode`` forces every clock gate on and bypasses the reset
+synchronizers. No chain ends on the first stage of a synchronizer. The scan
+ports stand in the RTL, with outputs tied low until stitching.
+
+The flow's SDC leaves ``test_mode`` and ``scan_en`` free, so that shift paths
+get hold repair and no register goes untimed, and the flow fails on any
+unclocked register. Sign-off's modes hold them by case analysis (0 and 0 in
+``func``, 1 and 1 in ``shift``).
+
+Targets
+-------
+
+The specification's limits are below. They are checked by sign-off with
+``signoff/evsched.toml`` (A) and ``signoff/evsched_b.toml`` (B), and the
+limits file ``signoff/evsched.limits.toml`` is locked. The project's own
+scripts measure the rows marked "script".
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - target
+     - A
+     - B
+     - measured by
+   * - setup WNS in both modes, SS with OCV
+     - 0 or better
+     - 0 or better
+     - sign-off
+   * - hold, SS and FF
+     - 0 or better with 6 ps
+     - 0 or better with 10 ps
+     - sign-off
+   * - data-net max transition
+     - 120 ps
+     - 90 ps
+     - sign-off
+   * - skew within the core domain
+     - 80 ps
+     - 80 ps
+     - script
+   * - SLVT share of cells
+     - 35%
+     - 35%
+     - script
+   * - idle standard-cell power over full load, SS
+     - 15%
+     - 15%
+     - script
+   * - hold buffers, share of cell area
+     - under 8%
+     - under 8%
+     - script
+   * - static IR drop per rail
+     - 3%
+     - 3%
+     - sign-off
+   * - utilization at the floorplan
+     - 50%
+     - frozen
+     - script
+   * - instances touched by the ECO
+     -
+     - 3%
+     - script
+   * - mark efficiency
+     - 0.95 or more
+     - 0.95 or more
+     - testbench
+   * - ``MARK_LANES``
+     - 12 to 24
+     - frozen
+     - testbench
+   * - return latency
+     - 7 cycles
+     - 7 cycles
+     - testbench
+
+Verification
+------------
+
+The self-checking testbench is written from this specification and
+:doc:`interface` by an author other than the RTL's, against a reference
+model of the step. Its runs are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - run
+     - content
+   * - ``workload``
+     - sustained marking, with an idle stretch and a full-load stretch for
+       power; prints ``FIGURE mark_rate`` and ``FIGURE mark_lanes``
+   * - ``latency``
+     - directed return-to-issue cases; prints ``FIGURE return_latency``
+   * - ``random_1`` to ``random_3``
+     - random steps over level tables with levels wider than the window,
+       words shared by several levels, repeat marks of extracted blocks and
+       loads in flight
+   * - ``credits``
+     - credit flow on every return and issue port, link bring-up
+   * - ``core_reset``
+     - ``rst_n`` alone in mid-traffic and while idle, then an access in the
+       first cycle after it ends
+   * - ``reg_reset``
+     - ``reg_rst_n`` alone between list parts and in mid-access
+   * - ``regport``
+     - register map, list staging, refused writes and reads
+   * - ``step_cases``
+     - ``step_start`` early, late, repeated and during a step, and the end
+       of step with returns still in flight
+
+``FIGURE mark_rate`` is the number of marks applied per cycle over the
+measuring window of `Mark throughput`_. ``FIGURE return_latency`` is the
+largest number of cycles from a level's last return transfer to its first
+dependent's issue transfer, over cases with the dependent in the next level
+and with empty levels between (small levels sharing a word included). It is
+measured while the exchange intake for the next step runs and no other
+return is in flight. No other run prints that figure.
+
+The level barrier and the bitmap bank are model-checked by ``make model``,
+outside CI. ``model/barrier.m`` covers the issue, return, last-transfer and
+credit messages with the level barrier, where a message that a state does not
+expect is an error. ``model/bank.m`` follows one bitmap bank's summary,
+window and SRAM cycle by cycle, with the mark pipeline writing while the
+scanner reads. It is run at the smallest size where requests collide: a
+level wider than the window, a word shared by two levels, and a load in
+flight when a mark for its word arrives. Each counterexample becomes a
+testbench case.
+
+The project's own scripts cover what sign-off does not: utilization, core
+skew, the SLVT share, the idle power ratio, the hold-buffer share, a scan
+shift simulation through every chain, the four-state reset check and the
+ECO's instance count. The four-state reset check must find no unknown value
+on ``xchg_ready``, ``xchg_link_up``, ``ret_credit``, ``iss_valid``,
+``iss_link_up``, ``step_done`` or ``reg_ack`` after reset.
+
+B stepping
+----------
+
+The B stepping adopts the chip's end-of-life reliability rule. It is an ECO
+on the routed A database that raises the hold uncertainty from 6 to 10 ps
+and lowers the data-net transition limit from 120 to 90 ps, with every other
+target held. The clock tree, macros, pins and netlist function are frozen.
+Cells may be added, resized or moved within a few rows. The ECO is proved
+equivalent to the frozen RTL and signed off again.
+
+ECO budget
+~~~~~~~~~~
+
+The ECO may touch at most 3% of the A instances, counted as added, resized
+or moved standard cells against A's placed instance count without tap, fill
+or decap cells. At about 52,600 instances that is about 1,580.
+
+To keep the ECO well inside that count, the A flow repairs with B's margins
+(a hold margin of at least 4 ps, and transition repaired toward 90 ps) while
+A's SDC keeps A's limits, and it keeps placement headroom spread through the
+logic. A hold fix adds a buffer and may displace about one neighbour, and a
+transition fix resizes a driver or adds a buffer, so the ECO is counted at
+up to two instances per fix. The first full A pass measures the nets above
+90 ps and the endpoints whose hold slack is within 4 ps of zero. If the two
+counts together exceed about 750, the A repair margins are raised before
+closure.
+
+The ECO runs as a script on the A database. Any RTL or test change is a
+patch in ``eco/`` that the build applies to a copy, so that the A database
+can still be rebuilt. B has its own sign-off configuration with the same
+limits, a frozen table and its own targets.
