@@ -1,0 +1,221 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it
+and were given only the requirements and the plan. They worked concrete
+cases through it and reported only faults they could show. Findings R1 to
+R13 come from that review. Cases C1 to C5 come from a second review of the
+plan after the first fixes. The plan was fixed for each finding, and no
+requirement was eased. The fixes are described in :doc:`specification` and
+:doc:`interface`.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R1
+     - high
+     - The last return of level L names a cone whose list continues into a
+       second word, or whose marks fall in three words of one bitmap bank.
+       If level L+1 could issue only after all those marks were written, its
+       first dependent, merged in cycle 4, would wait for the last one and
+       reach its port in cycle 8 or later.
+     - L+1 issues once every block of L has returned its last transfer. The
+       empty mark pipeline is a condition for closing L+1, not for issuing
+       from it.
+     - ``latency``, ``make model`` (``model/barrier.m``)
+   * - R2
+     - high
+     - A level of 40 words fills every window slot and ready queue before
+       the returns of the level below are in. A return then marks a word
+       outside the window. With marks for the open level kept out of the
+       SRAM, that mark replays for ever, the barrier waits for it and issue
+       waits for the barrier.
+     - The window is a write-back cache per bank. A mark to a word outside
+       it takes a free slot or becomes an SRAM masked write that sets the
+       summary bit, and the scanner rereads the summary until the level
+       closes.
+     - ``random_1`` to ``random_3``, ``make model`` (``model/bank.m``)
+   * - R3
+     - high
+     - Word 16 holds the end of level L and the start of L+1. Block 1030
+       (bit 6) is extracted from the window copy, then a return marks block
+       1050 (bit 26), which belongs to the other level and is written to the
+       SRAM. Keeping the window copy loses block 1050, and reloading the word
+       from the SRAM brings back block 1030 for a second issue.
+     - A mark whose word is in the window, or being loaded, merges there
+       whatever its level. A resident word is never reloaded and leaves only
+       at zero or by a full write-back.
+     - ``random_1`` to ``random_3``, ``make model`` (``model/bank.m``, shared
+       word and load in flight)
+   * - R4
+     - high
+     - The last return of L has one dependent in L+2 and L+1 is empty. Going
+       through the SRAM and stepping through the empty level puts the
+       dependent on its port in cycle 9, and each further empty level adds a
+       cycle. An idle step walks all 64 levels.
+     - A window slot takes any current-half mark. After a close the scanner
+       jumps to the next occupied level in one cycle, and closes of empty
+       levels are decided in the merge cycle.
+     - ``latency``, ``workload`` (idle stretch and idle power ratio)
+   * - R5
+     - medium
+     - The intake for step N+1 runs during step N. With age order at the
+       shared stages, a return's marks wait behind up to 32 exchange words,
+       and the round trip takes 20 to 70 cycles in ordinary operation.
+     - Current-half marks take priority at every shared stage, and each
+       walker bank keeps one word-buffer slot for returns. The latency
+       figure is measured with the intake running.
+     - ``latency``
+   * - R6
+     - medium
+     - The throughput condition that marks share bitmap words is also met
+       by two words of one bank, or by words from one walker bank, which
+       caps the rate at 8. The measured rate then depends on who wrote the
+       workload.
+     - The measuring window is defined: each cycle's marks come from fanout
+       words of at least two walker banks and fall in at most one word of
+       each bitmap bank.
+     - ``workload`` (``mark_rate``)
+   * - R7
+     - high
+     - At power-up the issue branch's gate enable is low from the second
+       edge, so its synchronously reset flops never see an edge in reset and
+       ``iss_valid`` stays unknown. A core reset while a unit is idle leaves
+       that unit's state, the level table included.
+     - Each gate's enable includes the domain's reset and ``test_mode``.
+     - four-state reset check (``scripts/reset_check``), ``core_reset``
+   * - R8
+     - high
+     - ``rst_n`` pulses alone. The block clears its credit counts and
+       advertises four return credits again, so each evaluation unit holds
+       eight for a four-entry FIFO. Nobody advertises issue credits again,
+       so nothing issues and ``step_done`` never comes, and blocks in flight
+       return into the next step's count.
+     - Output ``iss_link_up`` is low in reset. While it is low the
+       evaluation side clears its credits and drops blocks in flight, and the
+       block ignores returns and credits. Both sides advertise credits after
+       it rises.
+     - ``core_reset``, ``credits``
+   * - R9
+     - medium
+     - Parts 0 to 2 of cone 40 are written, a core reset clears the
+       staging, and the stalled part 3 writes word 40 with bits 95:0 zero.
+       A ``reg_rst_n`` pulse between parts is not seen by the core, so a
+       later part 3 of cone 9 writes cone 5's parts. A list write between
+       ``step_done`` and ``step_start`` meets an intake read of the same bank
+       with no stated outcome.
+     - Staging is tagged with the cone and a valid bit per part and is
+       cleared by either reset, and ``reg_rst_n`` is synchronized into the
+       core. Part 3 writes only after parts 0 to 2 of the same cone. List
+       and table writes are taken only while idle, and otherwise refused
+       with a sticky error.
+     - ``regport``, ``reg_reset``, ``core_reset``
+   * - R10
+     - high
+     - Two walker slices in a 10 um channel need 1,024 scan flops (373 um²)
+       plus selects and hold buffers, which is 95 to 110% of the 504 um² of
+       rows left by the macro halos, and rows that short get no taps.
+     - The channels are hard placement blockages for pin access only. The
+       walker slices sit north of the channel mouths, and each macro is
+       flipped so that its ``rd_out`` pins lie at the north end.
+     - floorplan check script (``scripts/check_floorplan``)
+   * - R11
+     - medium
+     - Hold repair to 6 ps leaves endpoints spread over 0 to 15 ps of slack.
+       About 2,400 scan-stitch hold buffers and 1,680 SRAM inputs sit near
+       zero, so over 1,000 endpoints fall inside B's extra 4 ps, close to
+       the ECO limit of about 1,500 instances.
+     - A repairs with B's margins (hold margin of at least 4 ps, transition
+       toward 90 ps) while A's SDC keeps A's limits. The hold-buffer share is
+       measured with those margins in.
+     - first full pass ECO sizing figures, ECO instance count
+   * - R12
+     - medium
+     - About 8,600 flops take 3,150 um², so the standard cells come to about
+       7,100 um², not 6,000. The planned 227 × 162 um core is then 53%
+       utilized, and the bitmap column cannot clear both edges by 14 um.
+     - The outline is derived from the larger area and derived again from
+       the first synthesis before freeze.
+     - utilization script
+   * - R13
+     - medium
+     - An always-on clock gate with its enable tied high passes no rising
+       edge in the timer, so the flow leaves the always-running registers
+       untimed and unrepaired. A flow SDC that holds ``test_mode`` at 1 hides
+       every register in shift.
+     - The always-on gate's enable is a kept register that reset sets. The
+       flow's SDC leaves ``test_mode`` and ``scan_en`` free, and the flow
+       fails on any unclocked register.
+     - the flow's unclocked-register check in CI, sign-off timing in both
+       modes
+   * - C1
+     - high
+     - ``step_start`` comes while the marks of the coming step's last beat
+       are still in the mark pipeline. Swapping at once sends those marks
+       to the half that has just become the next one, so their blocks issue
+       a step late. Reopening the intake at ``step_start`` lets the beats of
+       the step after share the next half with them, and the old current
+       half carries marks that could not be issued into a later step.
+     - ``step_start`` sets a pending request. The halves swap only when a
+       request is pending, no step is active, all eight beats are in and the
+       mark pipeline is empty. The intake reopens at the swap, and the old
+       current half's summary is cleared there.
+     - ``step_cases``, ``random_1`` to ``random_3``
+   * - C2
+     - high
+     - The last level closes while its blocks are still being evaluated.
+       ``step_done`` then comes before their returns. Their next-step marks
+       land after the following swap, in the wrong half, and their last
+       transfers count toward the next step's barrier.
+     - ``step_done`` pulses only after every level has closed, every issued
+       block has returned its last transfer and every mark of those returns
+       has been written, in either half.
+     - ``step_cases``, ``make model`` (``model/barrier.m``)
+   * - C3
+     - high
+     - Two cones returned by level L both list block 1050 of level L+1. The
+       first mark is extracted and the block issues. The second mark lands
+       in the window word again, and the scanner extracts and issues the
+       block a second time.
+     - Each window word keeps a mask of the blocks extracted in the step,
+       and repeat marks to them are ignored. The word stays in the window
+       until every mark from returns of the level below is written. That
+       release does not wait for the level to close, because a level wider
+       than the window would otherwise deadlock.
+     - ``random_1`` to ``random_3``, ``make model`` (``model/bank.m``)
+   * - C4
+     - high
+     - A core reset comes after beats 0 to 4 of a step have been sent. The
+       sender goes on with beat 5, which the block counts as beat 0, so
+       cones 1,280 to 1,535 are taken as cones 0 to 255. The links also come
+       up with the level table reset to one level, so the first step issues
+       every block without a barrier.
+     - New output ``xchg_link_up``. After a core reset both link outputs and
+       ``xchg_ready`` stay low until software reloads the level table and
+       sets CONTROL.ENABLE. While ``xchg_link_up`` is low the sender restarts
+       at beat 0, and the reset drops beats of a step that had not begun.
+     - ``core_reset``, ``regport``, four-state reset check
+       (``scripts/reset_check``)
+   * - C5
+     - medium
+     - Levels 5 to 8 each hold a few blocks of one bitmap word, and after the
+       last return of level 4 only level 8 is marked. The summary has one bit
+       per word, so a find-first over it finds the same word after each
+       close, each small level costs a cycle, and the dependent issues after
+       cycle 7.
+     - After a level that issued no block closes, the next level is taken
+       from the first marked bit above its range, read from the window words
+       directly and from the summary only for words outside the window.
+     - ``latency``
+
+The first review also checked the following and found them within budget:
+idle power, static IR drop, the port budgets, the pin counts per edge and the
+fanout read in cycle 2. Their estimates are derived in :doc:`specification`,
+sections Idle power estimate, Static IR estimate, Timing budgets and Pins
+per edge.
