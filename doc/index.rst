@@ -1,0 +1,11 @@
+Evaluation scheduler
+====================
+
+.. toctree::
+   :maxdepth: 2
+
+   specification
+   interface
+   units
+   integration
+   design_review
