@@ -4,9 +4,9 @@ Specification
 The evaluation scheduler ``evsched`` decides which program blocks run in
 each emulation step of one evaluation cluster. A chip carries 32 clusters,
 each with one scheduler. Changed cones arrive from the net exchange and from
-the cluster's own evaluation units. Each changed cone marks its dependent
-blocks in a dirty bitmap, and the bitmap is scanned in level order, so that
-only marked blocks are issued, lowest level first.
+the evaluation units of the cluster. Each changed cone marks its dependent
+blocks in a dirty bitmap. The bitmap is scanned in level order, and only
+marked blocks are issued, lowest level first.
 
 The block is built in ASAP7 at 900 MHz as one flat level of about 50,000
 placed standard cells and twelve SRAM macros. It is delivered twice, as the
@@ -19,9 +19,9 @@ The ports, the register map and the behaviour seen at the ports are given in
 Function
 --------
 
-A step's 2,048 cone change bits arrive on the exchange stream as eight
-256-bit beats. The change intake compacts every set bit to an 11-bit cone
-ID. The fanout walker reads the cone's fanout list, which holds up to eight
+The 2,048 cone change bits of a step arrive on the exchange stream as eight
+256-bit beats. The change intake compacts each set bit to an 11-bit cone ID.
+The fanout walker reads the fanout list of the cone, which holds up to eight
 14-bit block IDs per word and may continue into the next word. Each block ID
 becomes a mark, and the mark network writes the marks into the dirty bitmap.
 Marks that fall in one bitmap word are merged into one masked write per
@@ -64,11 +64,11 @@ is as follows.
    * - occupancy summary bit of word w
      - bank w mod 4, bit w div 4 of that bank's summary of half h
 
-A list of k words for cone c occupies words c to c+k-1, so a continuation
-always moves to the next walker bank. Each bitmap bank holds 64 rows of each
+A list of k words for cone c occupies words c to c+k-1. A continuation
+therefore moves to the next walker bank. Each bitmap bank holds 64 rows of each
 half, and each row holds 64 blocks.
 
-Every walk job carries a source bit (exchange or return) and, for a return,
+Each walk job carries a source bit (exchange or return) and, for a return,
 the parity of the issuing level at the time its transfer was sampled. The
 tag travels with the job through the walker and the mark network, and is
 used only by the level barrier (see `Level barrier`_).
@@ -111,8 +111,8 @@ send. Level rules:
 * After S closes and every block of S has been issued, the next level is
   opened. If S issued any block, the next level is S+1, because the returns
   of S can still mark it.
-* If S issued no block, no return is outstanding and every mark of the step
-  so far has been written. The scanner then opens the level of the first
+* If S issued no block, no return is outstanding and every current-half
+  mark of the step so far has been written. The scanner then opens the level of the first
   marked bit above the range of S. It takes that bit from the window words
   directly, and from the occupancy summary only for words outside the
   window. Several small levels that share one bitmap word therefore cost no
@@ -138,11 +138,11 @@ go to the next half. Entries with the next-step flag carry state feedback
 into the following step.
 
 At the swap, the next half becomes the current half and the old current half
-becomes the new next half. The new next half's occupancy summary is cleared,
-and the window is emptied. This drops stale marks, which are current-half
-marks to blocks at or below the issuing level that the step could not issue.
-No pass over the SRAM is needed, because a word whose summary bit is clear
-reads as zero.
+becomes the new next half. The occupancy summary of the new next half is
+cleared, and the window is emptied. This drops stale marks, which are
+current-half marks to blocks at or below the issuing level that the step
+could not issue. No pass over the SRAM is needed, because a word whose
+summary bit is clear reads as zero.
 
 Occupancy summary and window
 ----------------------------
@@ -150,8 +150,8 @@ Occupancy summary and window
 Each bitmap bank keeps an occupancy summary of 64 bits per half in flops,
 one bit per row. A word whose summary bit is clear is treated as zero
 whatever the SRAM holds. The first mark to such a word is written with all
-64 mask bits set, so the bitmap needs no initialization after reset. The
-scanner reads only occupied words, so a step with few marks takes a few
+64 mask bits set, and the bitmap needs no initialization after reset. The
+scanner reads only occupied words, and a step with few marks takes a few
 cycles.
 
 Each bank also keeps a window of four words of the current half in flops. It
@@ -166,8 +166,8 @@ extracts from window words in the same cycle that marks merge into them
 * A mark to another word takes a free slot if there is one, starting from
   zero when the summary bit is clear. Otherwise it becomes an SRAM masked
   write and sets the summary bit.
-* A word leaves the window when it holds no marked bit and no extracted bit,
-  or is written back to the SRAM in full when its slot is needed for a word
+* A word leaves the window when it holds no marked bit and its extracted
+  mask is clear, or is written back to the SRAM in full when its slot is needed for a word
   of a nearer level.
 * The scanner rereads the summary of the open level until the level closes,
   so a mark that went to the SRAM is found and loaded.
@@ -192,8 +192,8 @@ blocks issued from the issuing level and the last transfers sampled at the
 return ports. A changed cone is tagged with the parity of the issuing level
 when its transfer is sampled. All returns sampled while level I issues come
 from level I blocks, because level I+1 issues only after all of level I has
-returned its last transfers, so one parity bit is enough to tell two
-adjacent levels apart.
+returned its last transfers. One parity bit is enough to tell two adjacent
+levels apart.
 
 Each stage that holds jobs reports busy per kind of job.
 
@@ -212,7 +212,7 @@ Each stage that holds jobs reports busy per kind of job.
 
 The return ports report bits 1:0, and the walker and the mark network report
 all three. The close of a level uses the bit of the level below. The swap
-uses bit 2 together with the intake's own busy state. The end of the step
+uses bit 2 together with the busy state of the intake. The end of the step
 uses all three.
 
 Return-to-issue budget
@@ -259,7 +259,7 @@ Mark throughput
 ``MARK_LANES`` is the number of marks the mark network accepts per cycle. It
 is 16 by default and will be set between 12 and 24 after the first
 synthesis, to bring the placed instance count nearest 50,000. The RTL must
-work for every value in that range, and packing may split a fanout word
+work for any value in that range, and packing may split a fanout word
 across cycles.
 
 The network must apply ``MARK_LANES`` marks per cycle with an efficiency
@@ -271,7 +271,7 @@ Units and pipeline
 ------------------
 
 The core is divided into the units below, one module per file. The cell
-counts are the plan's estimates at 16 lanes.
+counts are estimates of the plan at 16 lanes.
 
 .. list-table::
    :header-rows: 1
@@ -336,7 +336,7 @@ Cell and area estimate
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The extracted masks of the window add 4 banks × 4 words × 64 bits = 1,024
-flops to the plan's 8,600, with about one gate per bit to clear and test
+flops to the 8,600 of the plan, with about one gate per bit to clear and test
 them. Clock tree, scan, hold and repair buffers add about 7,000 cells.
 
 .. list-table:: Instance and area estimate at 16 lanes
@@ -410,16 +410,16 @@ Memories
        ``wclk``, ``wen_in``, ``waddr_in[6:0]``, ``wdata_in[63:0]``,
        ``wmask_in[63:0]``
 
-The fanout macro has one read/write port and no write mask, so a write
+The fanout macro has one read/write port and no write mask. A write
 replaces the whole word. Its read data is registered and appears 0.218 ns
 after ``clk``. The bitmap needs a scan read and a masked mark write in the
-same cycle, which the kit's single-port 128×64 RAM cannot give, so the
+same cycle, which the single-port 128×64 RAM of the kit cannot give, so the
 two-port register file of the same organization is used with both clocks on
 the core clock. All pins of both macros lie on one long edge on M4, and the
 macros obstruct M1 to M4.
 
 Both macros need 50 ps of hold at their inputs. Both have typical-only
-Liberty views, so timing through them carries a 10% derate, and figures that
+Liberty views. Timing through them carries a 10% derate, and figures that
 rest on them are estimates. The project writes a behavioural model of each
 macro behind its wrapper, because the shipped register-file model does not
 match its LEF. The models read first on an address collision.
@@ -462,11 +462,11 @@ Clock gating
 Every core-domain register sits under one root-level clock gate. There are
 twelve gates: intake, walker, return ports, mark network, each of the four
 bitmap banks, level control, issue, register port core side, and one
-always-on gate. A gate's enable is the OR of its unit's ``clk_en``, the
-domain's reset and ``test_mode``, so that gated registers see the reset and
-scan reaches them. The always-on gate's enable is a kept register that reset
-sets. A gate with its enable tied high passes no rising edge in the timer,
-which would leave the always-on registers untimed.
+always-on gate. The enable of a gate is the OR of the ``clk_en`` of its
+unit, the reset of the domain and ``test_mode``, so that gated registers see
+the reset and scan reaches them. The enable of the always-on gate is a kept
+register that reset sets. A gate with its enable tied high passes no rising
+edge in the timer, which would leave the always-on registers untimed.
 
 An idle scheduler (clocks running, no exchange beats, returns or steps, and
 the register port quiet) clocks only the always-on branch and the gate
@@ -486,7 +486,7 @@ synchronizers use asynchronous flops.
 After a core reset, ``xchg_link_up``, ``iss_link_up`` and ``xchg_ready``
 stay low until software has reloaded the level table and set CONTROL.ENABLE.
 ENABLE is a set-only bit that only a core reset clears. The level table is
-reset with the core, so a step run before the reload would follow a wrong
+reset with the core, and a step run before the reload would follow a wrong
 level order. The fanout lists survive a core reset. The outcome of each
 reset alone is given in :doc:`interface`.
 
@@ -562,9 +562,9 @@ Port paths
 ~~~~~~~~~~
 
 The internal share of a port path is the period less the external delay and
-the setup uncertainty. At the slow corner a scan flop's clock to output is
+the setup uncertainty. At the slow corner the clock to output of a scan flop is
 about 70 ps and its setup about 42 ps, and a ``BUFx2`` with a short wire
-takes about 25 to 50 ps (the kit's SS Liberty, no wire load). An input path
+takes about 25 to 50 ps (SS Liberty of the kit, no wire load). An input path
 therefore uses about 90 ps and an output path about 140 ps, with 5% OCV.
 
 .. list-table:: Port path margins at SS (estimate)
@@ -596,18 +596,18 @@ therefore uses about 90 ps and an output path about 140 ps, with 5% OCV.
      - 90 / 140 ps
      - over 5.7 ns
 
-The margins are large because every port is registered. They hold only if
+The margins are large because the ports are registered. They hold only if
 the port registers stand within a few micrometres of their pins and see the
 mean clock arrival of their interface. The minimum external delay is 0, so
 the hold side of an input path is a pin buffer and its wire against the
-register's hold time and the hold uncertainty.
+hold time of the register and the hold uncertainty.
 
 Fanout read in cycle 2
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Cycle 2 starts at the fanout macro's clock and ends at the mark queue head.
-It is the longest planned path that starts at a macro. The worst case is the
-walker bank farthest from the head.
+Cycle 2 starts at the clock of the fanout macro and ends at the mark queue
+head. It is the longest planned path that starts at a macro. The worst case
+is the walker bank farthest from the head.
 
 .. list-table:: Cycle 2 budget at SS (estimate)
    :header-rows: 1
@@ -708,17 +708,17 @@ These gaps and the pin channels are hard placement blockages, used only for
 pin access. They hold no cell and need no tap.
 
 Each fanout macro has 267 signal pins on its 84 um edge (``rd_out`` at
-0.286 um pitch), so a pair brings 534 pins into its channel. Every pin takes
+0.286 um pitch), and a pair brings 534 pins into its channel. Each pin takes
 an M4 stub into its half of the channel and a via to M5. A 10 um channel
 gives each macro 5 um, or 104 M5 tracks, for its stubs and vias. The wires
 then leave north over the macros on M5 and M7, which the macros do not
 obstruct. Across the width of a pair there are 905 M5 and 678 M7 tracks,
-about 1,400 after power straps, so the 534 nets of a pair use under 40% of
+about 1,400 after power straps. The 534 nets of a pair use under 40% of
 them.
 
 The bitmap macros have 210 signal pins each on a 33.6 um edge. Their wires
-leave west on M4 and M6, which give about 1,200 tracks per macro height, so
-under 20% are used.
+leave west on M4 and M6, which give about 1,200 tracks per macro height.
+Under 20% of them are used.
 
 Pins per edge
 ~~~~~~~~~~~~~
@@ -770,15 +770,15 @@ Clock tree
 ``clk`` is buffered from the middle of the north edge to a root at the
 middle of the north band. The twelve root-level gates of `Clock gating`_
 hang under that root. Sinks that must always run hang under the always-on
-gate, so every branch has the same structure and the gated branches balance
-with the rest. Skew in the core domain, SRAM clock pins included, must stay
-at or under 80 ps.
+gate. All branches then have the same structure, and the gated branches
+balance with the rest. Skew in the core domain, SRAM clock pins included,
+must stay at or under 80 ps.
 
 The SRAM clock pins are taken off the macro tree and hung on the register
 tree, with their arrival planned about 30 ps ahead of the flops that drive
 their inputs. The hold check at a macro input then asks for a data path of
 50 - 30 + 6 = 26 ps (A) or 30 ps (B) at the fast corner instead of 56 or
-60 ps, which a flop's clock to output and a short wire nearly meet. This
+60 ps, which the clock to output of a flop and a short wire nearly meet. This
 matters because there are 8 × 138 + 4 × 144 = 1,680 macro inputs.
 
 ``reg_clk`` has its own small tree at the south edge.
@@ -801,16 +801,17 @@ Static IR estimate
 ~~~~~~~~~~~~~~~~~~
 
 The macros draw 8 × 3 + 4 × 1.5 = 30 mW, and the standard cells about
-16 mW at full load (see `Idle power estimate`_), so each rail carries about
+16 mW at full load (see `Idle power estimate`_). Each rail carries about
 46 mW / 0.63 V = 73 mA. The core holds 39,460 / 2,500 ≈ 16 bump sites per
 rail, about 4.6 mA each on average. The belt is the densest area, with
 24 mW over 183 × 84 um, or 2.5 uA/um² and 6.2 mA per bump site.
 
-The kit's technology file gives no resistance for M8 and M9, so they are
-taken at M7's 0.40 Ω/sq (12.5 Ω/um at 0.032 um). The estimate assumes that
-each rail takes a quarter of M8 and of M9, that the M8 to M5 via stacks (V7, V6, V5)
-have 2 × 2 cuts per level at each strap crossing, and that the M5 straps repeat
-every 5.4 um and are fed from M8 every 10 um.
+The RC table of the platform gives no resistance for M8 and M9. They are
+taken at the figure of M7, 12.5 Ω/um at its 0.032 um width, or 0.40 Ω/sq.
+The estimate assumes that each rail takes a quarter of M8 and of M9, that
+the M8 to M5 via stacks (V7, V6, V5) have 2 × 2 cuts per level at each
+strap crossing, and that the M5 straps repeat every 5.4 um and are fed from
+M8 every 10 um.
 
 .. list-table:: Static drop per rail on the worst path (estimate)
    :header-rows: 1
@@ -899,27 +900,27 @@ stitched by placement after global placement.
      - about 90
      - about 90
 
-A ``clk`` chain must hold fewer than 700 flops, so the sixteen chains take up
-to 11,200 flops, about 1,700 more than estimated. A full load of the longest
-chain takes about 594 shift cycles, or 5.9 us at 100 MHz.
+A ``clk`` chain must hold fewer than 700 flops. The sixteen chains therefore
+take up to 11,200 flops, about 1,700 more than estimated. A full load of the
+longest chain takes about 594 shift cycles, or 5.9 us at 100 MHz.
 
-ASAP7 scan flops have only a QN output, so a chain inverts at every stage,
-and the value at ``scan_out`` is inverted when the chain length is odd.
-``test_mode`` forces every clock gate on and bypasses the reset
+ASAP7 scan flops have only a QN output. A chain inverts at each stage, and
+the value at ``scan_out`` is inverted when the chain length is odd.
+``test_mode`` forces all clock gates on and bypasses the reset
 synchronizers. No chain ends on the first stage of a synchronizer. The scan
 ports stand in the RTL, with outputs tied low until stitching.
 
 The flow's SDC leaves ``test_mode`` and ``scan_en`` free, so that shift paths
 get hold repair and no register goes untimed, and the flow fails on any
-unclocked register. Sign-off's modes hold them by case analysis (0 and 0 in
+unclocked register. The sign-off modes hold them by case analysis (0 and 0 in
 ``func``, 1 and 1 in ``shift``).
 
 Targets
 -------
 
-The specification's limits are below. They are checked by sign-off with
+The limits of the specification are below. They are checked by sign-off with
 ``signoff/evsched.toml`` (A) and ``signoff/evsched_b.toml`` (B), and the
-limits file ``signoff/evsched.limits.toml`` is locked. The project's own
+limits file ``signoff/evsched.limits.toml`` is locked. The project
 scripts measure the rows marked "script".
 
 .. list-table::
@@ -997,16 +998,16 @@ model of the step. Its runs are listed below.
    * - run
      - content
    * - ``workload``
-     - sustained marking, with an idle stretch and a full-load stretch for
-       power; prints ``FIGURE mark_rate`` and ``FIGURE mark_lanes``
+     - sustained marking with an idle stretch and a full-load stretch for
+       power, printing ``FIGURE mark_rate`` and ``FIGURE mark_lanes``
    * - ``latency``
-     - directed return-to-issue cases; prints ``FIGURE return_latency``
+     - directed return-to-issue cases, printing ``FIGURE return_latency``
    * - ``random_1`` to ``random_3``
      - random steps over level tables with levels wider than the window,
        words shared by several levels, repeat marks of extracted blocks and
        loads in flight
    * - ``credits``
-     - credit flow on every return and issue port, link bring-up
+     - credit flow on all return and issue ports, and link bring-up
    * - ``core_reset``
      - ``rst_n`` alone in mid-traffic and while idle, then an access in the
        first cycle after it ends
@@ -1036,11 +1037,11 @@ level wider than the window, a word shared by two levels, and a load in
 flight when a mark for its word arrives. Each counterexample becomes a
 testbench case.
 
-The project's own scripts cover what sign-off does not: utilization, core
-skew, the SLVT share, the idle power ratio, the hold-buffer share, a scan
-shift simulation through every chain, the four-state reset check and the
-ECO's instance count. The four-state reset check must find no unknown value
-on ``xchg_ready``, ``xchg_link_up``, ``ret_credit``, ``iss_valid``,
+Scripts of the project cover what sign-off does not: utilization, core skew,
+the SLVT share, the idle power ratio, the hold-buffer share, a scan shift
+simulation through each chain, the four-state reset check and the instance
+count of the ECO. The four-state reset check must find no unknown value on
+``xchg_ready``, ``xchg_link_up``, ``ret_credit``, ``iss_valid``,
 ``iss_link_up``, ``step_done`` or ``reg_ack`` after reset.
 
 B stepping
@@ -1048,8 +1049,8 @@ B stepping
 
 The B stepping adopts the chip's end-of-life reliability rule. It is an ECO
 on the routed A database that raises the hold uncertainty from 6 to 10 ps
-and lowers the data-net transition limit from 120 to 90 ps, with every other
-target held. The clock tree, macros, pins and netlist function are frozen.
+and lowers the data-net transition limit from 120 to 90 ps, with the other
+targets held. The clock tree, macros, pins and netlist function are frozen.
 Cells may be added, resized or moved within a few rows. The ECO is proved
 equivalent to the frozen RTL and signed off again.
 
@@ -1064,13 +1065,13 @@ To keep the ECO well inside that count, the A flow repairs with B's margins
 (a hold margin of at least 4 ps, and transition repaired toward 90 ps) while
 A's SDC keeps A's limits, and it keeps placement headroom spread through the
 logic. A hold fix adds a buffer and may displace about one neighbour, and a
-transition fix resizes a driver or adds a buffer, so the ECO is counted at
-up to two instances per fix. The first full A pass measures the nets above
-90 ps and the endpoints whose hold slack is within 4 ps of zero. If the two
-counts together exceed about 750, the A repair margins are raised before
-closure.
+transition fix resizes a driver or adds a buffer. The ECO is therefore
+counted at up to two instances per fix. The first full A pass measures the
+nets above 90 ps and the endpoints whose hold slack is within 4 ps of zero.
+If the two counts together exceed about 750, the A repair margins are raised
+before closure.
 
 The ECO runs as a script on the A database. Any RTL or test change is a
-patch in ``eco/`` that the build applies to a copy, so that the A database
-can still be rebuilt. B has its own sign-off configuration with the same
+patch in ``eco/`` that the build applies to a copy. The A database can
+then still be rebuilt. B has its own sign-off configuration with the same
 limits, a frozen table and its own targets.
