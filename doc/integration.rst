@@ -74,8 +74,9 @@ The chip brings the block up in this order.
    exchange sender holds at beat 0 of its step.
 #. Software loads the fanout lists, the level table and LEVEL_COUNT through
    the register port (see `Software sequences`_).
-#. Software writes CONTROL.ENABLE = 1. ``xchg_link_up`` and ``iss_link_up``
-   rise, and ``xchg_ready`` rises with them.
+#. Software writes CONTROL.ENABLE = 1, but only after each evaluation unit
+   and the exchange sender have seen the links low. ``xchg_link_up`` and
+   ``iss_link_up`` rise, and ``xchg_ready`` rises with them.
 #. The block sends four ``ret_credit`` pulses on each return port. Each
    evaluation unit sends one ``iss_credit`` pulse per free issue slot, at
    most 15 in total per port.

@@ -271,7 +271,7 @@ Units and pipeline
 ------------------
 
 The core is divided into the units below, one module per file. The cell
-counts are estimates of the plan at 16 lanes.
+counts are estimates at 16 lanes.
 
 .. list-table::
    :header-rows: 1
@@ -330,14 +330,15 @@ Unit detail
 ~~~~~~~~~~~
 
 The micro-architecture of each unit and the signals between units are
-specified in :doc:`units`. This chapter stays at the level of the plan.
+specified in :doc:`units`. This chapter describes the block as a whole.
 
 Cell and area estimate
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The extracted masks of the window add 4 banks × 4 words × 64 bits = 1,024
-flops to the 8,600 of the plan, with about one gate per bit to clear and test
-them. Clock tree, scan, hold and repair buffers add about 7,000 cells.
+flops to the 8,600 estimated for the rest of the block, with about one gate
+per bit to clear and test them. Clock tree, scan, hold and repair buffers
+add about 7,000 cells.
 
 .. list-table:: Instance and area estimate at 16 lanes
    :header-rows: 1
@@ -347,7 +348,7 @@ them. Clock tree, scan, hold and repair buffers add about 7,000 cells.
      - cells
      - um² per cell
      - um²
-   * - units as planned
+   * - units, as listed above
      - 43,500
      -
      -
@@ -667,7 +668,9 @@ floorplan, and fixed at RTL freeze.
    * - width = 1.4 × 168
      - 235 um
 
-The outline is derived again from the first synthesis before freeze.
+A core of 233 × 167 um, derived before the extracted masks were counted,
+gives 50.7% with this estimate, which is within its accuracy. The outline is
+derived again from the first synthesis before freeze.
 
 Placement
 ~~~~~~~~~
@@ -693,8 +696,9 @@ rows narrower than that get no tap cells. The bitmap column is 4 × 33.6 =
 134.4 um tall, which leaves (168 - 134.4) / 2 = 16.8 um above and below it.
 The band east of the column holds about 5,000 cells (return ports, ready
 queues, issue crossbar), about 700 um² at 0.14 um² per cell. At 50% local
-density over the column height that needs about 10.4 um, so the column stands
-about 20 um from the east edge.
+density over the column height that needs about 10.4 um. The column stands
+20 to 24 um from the east edge, which leaves room for the port registers and
+pin buffers.
 
 Placement density is limited at the channel mouths, where the macro wires
 turn north.
