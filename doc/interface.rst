@@ -213,8 +213,9 @@ outcome is undefined.
 A changed cone of a return marks each block of its list in the current half,
 or in the next half when the entry's next-step flag is set. Marks in the
 current half must fall in a level above the level of the returning block.
-A current-half mark to a block of the issuing level or below is not issued
-in that step and is dropped when the halves swap.
+A current-half mark to a block of the issuing level or below is a list
+error. Such a block is issued at most once in the step, or not at all, and
+a mark left in the bitmap is dropped when the halves swap.
 
 Issue ports
 -----------
@@ -271,7 +272,8 @@ Resets
 ------
 
 Each reset is asserted asynchronously and released through a two-stage
-synchronizer of its own clock, which ``test_mode`` bypasses.
+synchronizer of its own clock, which ``test_mode`` bypasses. A reset must be
+held for at least four cycles of its own clock.
 
 .. list-table::
    :header-rows: 1

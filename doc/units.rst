@@ -158,8 +158,8 @@ Mark network (``mark_queue``, ``mark_merge``)
 entries into ``MARK_LANES`` lanes per cycle, current-half marks ahead of
 next-half ones. An entry is a current-half mark when its word belongs to a
 return job and its next-step flag is clear, and a next-half mark otherwise.
-``mark_merge`` picks, per bitmap bank, the word of the oldest lane that maps
-to it, ORs every lane that hits that word into one 64-bit mask, and replays
+``mark_merge`` picks, per bitmap bank, the word of the oldest current-half lane that
+maps to it (else of the oldest lane), ORs every lane that hits that word into one 64-bit mask, and replays
 the other lanes in the next cycle ahead of new ones.
 
 .. list-table::
