@@ -154,13 +154,20 @@ which inherits the job's source and parity.
 Mark network (``mark_queue``, ``mark_merge``)
 ---------------------------------------------
 
-``mark_queue`` takes fanout words from the walker banks and packs their
-entries into ``MARK_LANES`` lanes per cycle, current-half marks ahead of
-next-half ones. An entry is a current-half mark when its word belongs to a
-return job and its next-step flag is clear, and a next-half mark otherwise.
-``mark_merge`` picks, per bitmap bank, the word of the oldest current-half lane that
-maps to it (else of the oldest lane), ORs every lane that hits that word into one 64-bit mask, and replays
-the other lanes in the next cycle ahead of new ones.
+``mark_queue`` takes whole fanout words from the walker banks and packs
+their entries into two lane sets of ``MARK_LANES`` lanes, one for return
+words and one for exchange words. A return word may enter its lane set
+directly from the walker in the cycle it is read, so the return path skips
+the queue's word stage. An entry is a current-half mark when its word
+belongs to a return job and its next-step flag is clear, and a next-half
+mark otherwise.
+
+``mark_merge`` takes one lane set per cycle, in the order return replays,
+return lanes, exchange replays, exchange lanes. Per bitmap bank it picks
+the word of the lowest lane that maps to it, ORs every lane that hits that
+word into one 64-bit mask, and keeps the other lanes for the next cycle.
+A current-half mark from a return of the open level's parity to a block
+below ``scan_hi`` is dropped, because the specification does not issue it.
 
 .. list-table::
    :header-rows: 1
@@ -169,6 +176,21 @@ the other lanes in the next cycle ahead of new ones.
    * - signal
      - dir
      - meaning
+   * - ``ret_lane_valid[j]``, ``ret_lane_block[j]``
+     - out
+     - return lane j of ``mark_queue``
+   * - ``ret_lane_next[j]``, ``ret_lane_parity[j]``
+     - out
+     - next-step flag of the entry, parity tag of its job
+   * - ``ret_lane_take``
+     - in
+     - from ``mark_merge``: the return lanes are taken this cycle
+   * - ``xchg_lane_valid[j]``, ``xchg_lane_block[j]``, ``xchg_lane_take``
+     - out/in
+     - the same for exchange lanes, all next-half marks
+   * - ``queue_busy[2:0]``
+     - out
+     - as ``walk_busy``, for jobs held in ``mark_queue``
    * - ``mk_valid[k]``
      - out
      - merged mark for bitmap bank k
@@ -183,10 +205,12 @@ the other lanes in the next cycle ahead of new ones.
      - bits to set
    * - ``mark_busy[2:0]``
      - out
-     - as ``walk_busy``, for marks held in the mark network
-   * - ``marks_applied``
+     - as ``walk_busy``, for marks held in the mark network up to, but not
+       including, the ``mk_*`` registers, which the banks apply in the
+       same cycle as level control reads the busy bits
+   * - ``marks_applied[4:0]``
      - out
-     - number of marks merged in the cycle, for MARK_COUNT
+     - number of marks merged into ``mk_*`` in the cycle, for MARK_COUNT
 
 Bitmap banks (``bitmap_bank``)
 ------------------------------
@@ -194,14 +218,60 @@ Bitmap banks (``bitmap_bank``)
 Each bank holds the SRAM wrapper, the occupancy summary of both halves
 (64 bits each), the four-word window of the current half with its extracted
 masks, and merge and scan. The bank takes ``mk_*`` every cycle without
-back-pressure, and exchanges scan control with ``level_ctrl``.
+back-pressure. Bank k is ``bitmap_bank #(.BANK(k))``. Level control drives
+every bank alike, except ``jump_take``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 62
+
+   * - signal
+     - dir
+     - meaning
+   * - ``cur_half``
+     - in
+     - SRAM half (row bit 6) that is the current half
+   * - ``swap``
+     - in
+     - pulse at the half swap: the summary of the old current half is
+       cleared and the window is emptied
+   * - ``scan_open``
+     - in
+     - extraction is allowed from blocks ``scan_lo`` to ``scan_hi`` - 1
+   * - ``scan_lo[13:0]``, ``scan_hi[14:0]``
+     - in
+     - range of the open level; ``scan_hi`` is 16,384 for the last level
+   * - ``taken_clear``
+     - in
+     - the extracted masks are released
+   * - ``range_busy``
+     - out
+     - the bank holds a marked block inside the range, in the window, in
+       the SRAM or in the ``mk_*`` registers
+   * - ``above_valid[1:0]``, ``above_exact[1:0]``, ``above_block[1:0][13:0]``
+     - out
+     - two candidates for the first marked block at or above ``scan_hi``:
+       index 0 from the window and summary, index 1 from the last mark
+       merged; exact when the block is a window bit, else a lower bound
+   * - ``jump_take``, ``jump_block[13:0]``
+     - in
+     - the jump has extracted ``jump_block`` from this bank's window
+   * - ``rq_room[1:0]``
+     - in
+     - from ``ready_queues``: queue 2k (first) and 2k+1 (last) can take a
+       block extracted in this cycle
+   * - ``ex_valid[1:0]``, ``ex_block[1:0][13:0]``
+     - out
+     - registered: first (index 0) and last (index 1) block extracted
 
 Level control (``level_ctrl``)
 ------------------------------
 
 It holds the level table, LEVEL_COUNT, CONTROL.ENABLE, the step state
-machine, the half select, the intake and level barriers, the counters and
-``step_done``. Towards ``regport``:
+machine, the half select, the intake and level barriers, the jump to the
+next occupied level, the counters and ``step_done``. It drives ``link_up``
+for the other units and registers the ``step_start`` and ``step_done``
+ports itself. Towards ``regport``:
 
 .. list-table::
    :header-rows: 1
@@ -232,13 +302,52 @@ machine, the half select, the intake and level barriers, the counters and
      - out
      - 32-bit counters
 
+Towards the other units it drives ``intake_open``, ``issue_parity`` (to
+``return_ports``), ``scan_parity`` and ``scan_hi`` (to ``mark_merge``), the
+bank controls above, ``jump_valid`` and ``jump_block`` (registered, to
+``ready_queues``) and ``issue_enable``. It takes ``beats_in``,
+``beats_any``, ``intake_busy``, the busy bits of every stage,
+``last_seen``, ``marks_applied``, ``range_busy`` and the ``above_*``
+candidates of every bank, ``issued_count`` and ``queues_empty``.
+
 Ready queues and issue (``ready_queues``, ``issue_xbar``)
 ----------------------------------------------------------
 
 Eight ready queues of four entries take the first and last block extracted
-from each bitmap bank per cycle, tagged with their level. ``issue_xbar``
-allocates queue heads whose level may issue to ports that hold credits,
-round robin, and drives ``iss_valid`` and ``iss_block``.
+from each bitmap bank per cycle (queue 2k and 2k+1 for bank k), and the
+block of a jump into queue 2k of its bank. The queues hold blocks of the
+open level only, so no level tag is kept, and ``issue_enable`` from level
+control says whether the open level is the issuing level. An empty queue
+presents its incoming block in the same cycle. ``issue_xbar`` allocates
+queue heads to ports that hold credits, round robin, and drives
+``iss_valid``, ``iss_block`` and ``iss_link_up`` from registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 62
+
+   * - signal
+     - dir
+     - meaning
+   * - ``rq_room[k][1:0]``
+     - out
+     - to bitmap bank k, see above
+   * - ``head_valid[q]``, ``head_block[q][13:0]``
+     - out
+     - head of queue q, or its incoming block when the queue is empty
+   * - ``head_take[q]``
+     - in
+     - from ``issue_xbar``: the head of queue q is issued this cycle
+   * - ``queues_empty``
+     - out
+     - no block held in a queue or arriving from a bank or the jump
+   * - ``enabled``
+     - in
+     - to ``issue_xbar``: CONTROL.ENABLE, the input of the ``iss_link_up``
+       register
+   * - ``issued_count[3:0]``
+     - out
+     - from ``issue_xbar``: number of ``iss_valid`` bits set this cycle
 
 Register port (``regport``)
 ---------------------------
