@@ -1,0 +1,176 @@
+module return_ports
+  import evsched_pkg::*;
+(
+  input  logic                                 clk,
+  input  logic                                 rst,
+  input  logic                                 link_up,
+  output logic                                 clk_en,
+
+  input  logic [PORTS-1:0]                     ret_valid,
+  input  logic [PORTS*CONE_W-1:0]              ret_cone,
+  input  logic [PORTS-1:0]                     ret_changed,
+  input  logic [PORTS-1:0]                     ret_last,
+  output logic [PORTS-1:0]                     ret_credit,
+
+  input  logic                                 issue_parity,
+  output logic [PORTS-1:0]                     last_seen,
+  output logic [1:0]                           ret_busy,
+
+  output logic [WALK_BANKS-1:0]                rc_valid,
+  output logic [WALK_BANKS-1:0][CONE_W-1:0]    rc_cone,
+  output logic [WALK_BANKS-1:0]                rc_parity,
+  input  logic [WALK_BANKS-1:0]                rc_ready
+);
+
+  localparam int DEPTH = 4;
+  localparam int PTR_W = $clog2(DEPTH);
+  localparam int PORT_W = $clog2(PORTS);
+  localparam int BANK_W = $clog2(WALK_BANKS);
+
+  logic [PORTS-1:0][DEPTH-1:0][CONE_W-1:0]    fifo_cone;
+  logic [PORTS-1:0][DEPTH-1:0]                fifo_parity;
+  logic [PORTS-1:0][DEPTH-1:0]                fifo_used;
+  logic [PORTS-1:0][PTR_W-1:0]                write_ptr;
+  logic [PORTS-1:0][PTR_W-1:0]                read_ptr;
+  logic [PORTS-1:0][PTR_W:0]                  credits_owed;
+  logic                                       linked;
+  logic [WALK_BANKS-1:0][PORT_W-1:0]          rr_next;
+
+  logic [PORTS-1:0]                           push;
+  logic [PORTS-1:0]                           bare_last;
+  logic [PORTS-1:0]                           pop;
+  logic [PORTS-1:0]                           head_valid;
+  logic [PORTS-1:0][CONE_W-1:0]               head_cone;
+  logic [PORTS-1:0]                           head_parity;
+  logic [WALK_BANKS-1:0][PORTS-1:0]           request;
+  logic [WALK_BANKS-1:0][PORTS-1:0]           grant;
+  logic [WALK_BANKS-1:0][PORT_W-1:0]          grant_port;
+
+  always_comb begin
+    for (int p = 0; p < PORTS; p++) begin
+      push[p] = link_up & ret_valid[p] & ret_changed[p];
+      bare_last[p] = link_up & ret_valid[p] & ~ret_changed[p];
+      head_valid[p] = fifo_used[p][read_ptr[p]];
+      head_cone[p] = fifo_cone[p][read_ptr[p]];
+      head_parity[p] = fifo_parity[p][read_ptr[p]];
+    end
+  end
+
+  // round robin over ports, per walker bank
+  always_comb begin
+    request = '0;
+    grant = '0;
+    grant_port = '0;
+    for (int b = 0; b < WALK_BANKS; b++) begin
+      for (int p = 0; p < PORTS; p++) begin
+        request[b][p] = head_valid[p] & (head_cone[p][BANK_W-1:0] == BANK_W'(b));
+      end
+      for (int offset = PORTS - 1; offset >= 0; offset--) begin
+        if (request[b][PORT_W'(rr_next[b] + PORT_W'(offset))]) begin
+          grant_port[b] = PORT_W'(rr_next[b] + PORT_W'(offset));
+        end
+      end
+      grant[b][grant_port[b]] = |request[b];
+      rc_valid[b] = |request[b];
+      rc_cone[b] = head_cone[grant_port[b]];
+      rc_parity[b] = head_parity[grant_port[b]];
+    end
+  end
+
+  always_comb begin
+    pop = '0;
+    for (int b = 0; b < WALK_BANKS; b++) begin
+      pop = pop | (grant[b] & {PORTS{rc_ready[b]}});
+    end
+  end
+
+  // fifo entries are written straight from the port
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < PORTS; p++) begin
+      if (push[p]) begin
+        fifo_cone[p][write_ptr[p]] <= ret_cone[p*CONE_W +: CONE_W];
+        fifo_parity[p][write_ptr[p]] <= issue_parity;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst | ~link_up) begin
+      fifo_used <= '0;
+      write_ptr <= '0;
+      read_ptr <= '0;
+    end else begin
+      for (int p = 0; p < PORTS; p++) begin
+        if (push[p]) begin
+          fifo_used[p][write_ptr[p]] <= 1'b1;
+          write_ptr[p] <= write_ptr[p] + 1'b1;
+        end
+        if (pop[p]) begin
+          fifo_used[p][read_ptr[p]] <= 1'b0;
+          read_ptr[p] <= read_ptr[p] + 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      rr_next <= '0;
+    end else begin
+      for (int b = 0; b < WALK_BANKS; b++) begin
+        if (rc_valid[b] & rc_ready[b]) begin
+          rr_next[b] <= grant_port[b] + 1'b1;
+        end
+      end
+    end
+  end
+
+  // credits: four after link up, then one per freed entry
+  always_ff @(posedge clk) begin
+    if (rst | ~link_up) begin
+      linked <= 1'b0;
+      credits_owed <= '0;
+      ret_credit <= '0;
+    end else begin
+      linked <= 1'b1;
+      for (int p = 0; p < PORTS; p++) begin
+        if (~linked) begin
+          credits_owed[p] <= (PTR_W + 1)'(DEPTH);
+        end else begin
+          credits_owed[p] <= credits_owed[p]
+                           - (PTR_W + 1)'(credits_owed[p] != '0)
+                           + (PTR_W + 1)'(pop[p])
+                           + (PTR_W + 1)'(bare_last[p]);
+        end
+        ret_credit[p] <= credits_owed[p] != '0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst | ~link_up) begin
+      last_seen <= '0;
+    end else begin
+      last_seen <= ret_valid & ret_last;
+    end
+  end
+
+  always_comb begin
+    ret_busy = '0;
+    for (int p = 0; p < PORTS; p++) begin
+      for (int e = 0; e < DEPTH; e++) begin
+        if (fifo_used[p][e]) begin
+          ret_busy[fifo_parity[p][e]] = 1'b1;
+        end
+      end
+    end
+  end
+
+  assign clk_en = (link_up & (|ret_valid))
+                | (|fifo_used)
+                | (|credits_owed)
+                | (|ret_credit)
+                | (|last_seen)
+                | (link_up ^ linked);
+
+endmodule
