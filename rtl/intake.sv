@@ -39,8 +39,8 @@ module intake
   logic                                    work_done;
   logic                                    advance;
   logic                                    work_empty_next;
-  logic                                    port_full_worst;
-  logic [BEAT_IDX_W:0]                     count_worst;
+  logic                                    port_full_next;
+  logic [BEAT_IDX_W:0]                     count_next;
   logic                                    ready_next;
 
   function automatic logic [INDEX_W-1:0] first_set(input logic [LANE_W-1:0] bits);
@@ -79,10 +79,10 @@ module intake
   assign advance = work_done & port_valid;
   assign work_empty_next = advance ? ~|port_data : work_done;
 
-  // ready for the next cycle, assuming a beat is accepted in this one
-  assign port_full_worst = xchg_ready | (port_valid & ~advance);
-  assign count_worst = intake_open ? '0 : beat_count + (BEAT_IDX_W + 1)'(xchg_ready);
-  assign ready_next = link_up & (count_worst < (BEAT_IDX_W + 1)'(BEATS)) & (~port_full_worst | work_empty_next);
+  // ready for the next cycle: the port slot must be free or sure to move on
+  assign port_full_next = accept | (port_valid & ~advance);
+  assign count_next = intake_open ? '0 : beat_count + (BEAT_IDX_W + 1)'(accept);
+  assign ready_next = link_up & (count_next < (BEAT_IDX_W + 1)'(BEATS)) & (~port_full_next | work_empty_next);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -97,11 +97,7 @@ module intake
       if (accept) begin
         port_beat <= beat_count[BEAT_IDX_W-1:0];
       end
-      if (intake_open) begin
-        beat_count <= '0;
-      end else if (accept) begin
-        beat_count <= beat_count + 1'b1;
-      end
+      beat_count <= count_next;
       xchg_ready <= ready_next;
       if (advance) begin
         work_bits <= port_lanes;
@@ -137,6 +133,6 @@ module intake
   assign beats_in = beat_count == (BEAT_IDX_W + 1)'(BEATS);
   assign beats_any = beat_count != '0;
   assign intake_busy = port_valid | (|work_bits) | (|xc_valid);
-  assign clk_en = accept | intake_busy | intake_open | (ready_next != xchg_ready);
+  assign clk_en = accept | intake_busy | intake_open | ((link_up & ~beats_in) ^ xchg_ready);
 
 endmodule
