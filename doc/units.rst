@@ -37,6 +37,14 @@ Parameters and types stand in ``evsched_pkg``: ``MARK_LANES``,
 Change intake (``intake``)
 --------------------------
 
+An accepted beat is written into the port register straight from the pins.
+It moves on to the working register when every lane has emitted the cones of
+the beat before it, so the two registers form the two-beat buffer. Lane j
+holds the 32 bits of cones with cone mod 8 = j, finds the first set bit,
+clears it and registers the cone for walker bank j. ``xchg_ready`` is
+computed for the next cycle from the beat accepted in this one, and is high
+only when the port register will be free or sure to move on.
+
 .. list-table::
    :header-rows: 1
    :widths: 30 8 62
@@ -73,6 +81,15 @@ Change intake (``intake``)
 Return ports (``return_ports``)
 -------------------------------
 
+A transfer with ``ret_changed`` set is written into the FIFO of its port
+from the pins, with the parity tag. A transfer with ``ret_changed`` clear
+takes no entry, and its credit is returned at once. The heads of the eight
+FIFOs are offered to the walker bank given by the cone's low three bits,
+and each bank picks one port per cycle, round robin. Each port returns at
+most one credit per cycle from a count of credits owed, which is set to
+four when ``link_up`` rises. While ``link_up`` is low, the FIFOs and the
+credit counts are cleared.
+
 .. list-table::
    :header-rows: 1
    :widths: 30 8 62
@@ -107,9 +124,22 @@ Fanout walker (``walker``, ``walker_bank``)
 -------------------------------------------
 
 Bank b holds the list words of cones with cone mod 8 = b at row cone div 8.
-Requests are served in the order return, continuation, intake. A word whose
-continue bit is set sends a continuation for cone c+1 to bank (b+1) mod 8,
-which inherits the job's source and parity.
+Requests are served in the order list access, return, continuation, intake,
+and the winner drives the macro's address pins in the same cycle, so a return
+sampled in cycle 0 reads its word in cycle 2. A word whose continue bit is
+set sends a continuation for cone c+1 to bank (b+1) mod 8, which inherits
+the job's source and parity.
+
+Each bank allocates a slot of its four-word buffer when it starts a read, and
+the word lands in that slot one cycle later unless ``mark_queue`` takes it
+straight from the macro. A return read needs one free slot and an exchange
+read two, so one slot is always left for returns. Continuations wait in a
+queue of four per bank, returns first. The continuations form a ring over
+the banks, which could fill and lock. To avoid this, each bank starts at
+most three walks that are still in progress (two for exchange cones), and
+the count is returned to the starting bank when the walk reaches a word
+without a continue bit. The 24 walks that can be in progress are fewer than
+the 32 queue entries, so some bank can always take a continuation.
 
 .. list-table::
    :header-rows: 1
@@ -146,7 +176,8 @@ which inherits the job's source and parity.
        every walk request
    * - ``list_rvalid``, ``list_rdata[127:0]``
      - out
-     - read data, a fixed number of cycles after ``list_re``
+     - read data, one cycle after ``list_re``; ``list_wdata`` must be valid
+       in the cycle of ``list_we``
    * - ``continue_error``
      - out
      - pulse: a continue bit was found in word 2,047
@@ -360,6 +391,34 @@ handshake ends, and the core side samples them only after its synchronized
 request rises. The core side decodes the access, stages list words, keeps
 the sticky errors and returns read data in a register that stays stable
 until the acknowledge has been seen.
+
+The request synchronizer is clocked by the always-on branch, because its
+output opens the clock gate of the core side. The core side takes three
+resets. The core reset clears the staging, the sticky errors and the unit
+requests, and holds off a new access, but leaves the handshake alone, so
+that a request stalled by the reset completes exactly once afterwards. The
+register port reset, synchronized into ``clk``, also returns the handshake
+to idle. A LIST read interrupted by a core reset is started again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 62
+
+   * - signal
+     - dir
+     - meaning
+   * - ``clk_aon``
+     - in
+     - always-on branch of ``clk``, for the request synchronizer
+   * - ``reg_rst``, ``reg_rst_core``
+     - in
+     - register port reset in the ``reg_clk`` and ``clk`` domains
+   * - ``list_*``, ``continue_error``
+     - out/in
+     - towards ``walker``, see above
+   * - ``tbl_*``, ``lcount_*``, ``enable_set`` and the status inputs
+     - out/in
+     - towards ``level_ctrl``, see above
 
 Wrappers
 --------
