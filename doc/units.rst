@@ -195,8 +195,9 @@ mark otherwise.
 
 ``mark_merge`` takes one lane set per cycle, in the order return replays,
 return lanes, exchange replays, exchange lanes. Per bitmap bank it picks
-the word of the lowest lane that maps to it, ORs every lane that hits that
-word into one 64-bit mask, and keeps the other lanes for the next cycle.
+the word of the lowest current-half lane that maps to it (else of the
+lowest lane), ORs every lane that hits that word into one 64-bit mask, and
+keeps the other lanes for the next cycle.
 A current-half mark from a return of the open level's parity to a block
 below ``scan_hi`` is dropped, because the specification does not issue it.
 
