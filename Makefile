@@ -1,0 +1,83 @@
+export FLOW_HOME ?= /opt/orfs/flow
+THREADS ?= 8
+
+DESIGN_TOP = evsched
+MACROS = fakeram_256x128 fakeregfile_128x64
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+export PROJECT_DIR := $(CURDIR)
+export WORK_HOME := $(CURDIR)/build/flow
+SYNTH_DIR = $(WORK_HOME)/synth
+RESULTS = $(WORK_HOME)/results/asap7/$(DESIGN_TOP)/base
+REPORTS = $(WORK_HOME)/reports/asap7/$(DESIGN_TOP)/base
+
+-include model/model.mk
+include tools/tools.mk
+
+# the netlist and its SDC come from our own synthesis, so the stock synthesis rules are held back
+ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+  NUM_CORES=$(THREADS) DONT_USE_CELLS="$(PNR_DONT_USE)" \
+  -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
+
+.PHONY: synth floorplan place cts route finish placed-def timing check-floorplan flow-checks equiv clean-flow
+
+synth: $(SYNTH_DIR)/evsched.v
+
+$(RESULTS)/1_2_yosys.v: $(SYNTH_DIR)/evsched.v
+	mkdir -p $(RESULTS)
+	rm -f $(RESULTS)/1_synth.odb
+	cp $< $@
+
+$(RESULTS)/1_2_yosys.sdc: constraints/flow.sdc
+	mkdir -p $(RESULTS)
+	rm -f $(RESULTS)/1_synth.odb
+	cp $< $@
+
+floorplan: $(RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.sdc
+	$(ORFS) $(RESULTS)/2_floorplan.odb
+
+place: floorplan
+	$(ORFS) $(RESULTS)/3_place.odb
+
+cts: place
+	$(ORFS) $(RESULTS)/4_cts.odb
+
+route: cts
+	$(ORFS) $(RESULTS)/5_route.odb
+
+finish: route
+	$(ORFS) $(RESULTS)/6_final.odb $(RESULTS)/6_final.gds
+
+placed-def: $(RESULTS)/3_place.def
+
+$(RESULTS)/3_place.def: $(RESULTS)/3_place.odb
+	LAYOUT_DB=$< LAYOUT_DEF=$@ $(OPENROAD_EXE) -exit -no_splash flow/write_def.tcl
+
+# timing at the slow corner in each sign-off mode, with the worst paths by unit
+TIMING_STAGE ?= 3_place
+timing: $(RESULTS)/$(TIMING_STAGE).odb
+	mkdir -p $(REPORTS)
+	for mode in func shift; do \
+	  LAYOUT_DB=$< MODE=$$mode MODE_SDC=constraints/$$mode.sdc TIMING_LIBS="$(SYNTH_LIBS) $(MACRO_LIBS)" \
+	  TREE_BUILT=$(if $(filter 3_%,$(TIMING_STAGE)),0,1) \
+	  $(OPENROAD_EXE) -exit -no_splash scripts/report_timing.tcl > $(REPORTS)/timing_$(TIMING_STAGE)_$$mode.txt 2>&1 || exit 1; \
+	  grep "^timing" $(REPORTS)/timing_$(TIMING_STAGE)_$$mode.txt; \
+	done
+
+clean-flow:
+	rm -rf $(WORK_HOME)/results $(WORK_HOME)/logs $(WORK_HOME)/reports $(WORK_HOME)/objects
+
+check-floorplan: $(RESULTS)/3_place.odb
+	LAYOUT_DB=$< FLOW_CONFIG=flow/config.mk CHECK_CASE=$(CHECK_CASE) \
+	  $(OPENROAD_EXE) -exit -no_splash scripts/check_floorplan.tcl
+
+# unconstrained endpoints, unclocked registers, illegal macros and open supplies, and
+# every warning met while the constraints are read, which flags a name that matches nothing
+flow-checks: $(RESULTS)/3_place.odb
+	mkdir -p $(REPORTS)
+	LAYOUT_DB=$< FLOW_SDC=constraints/flow.sdc TIMING_LIBS="$(SYNTH_LIBS) $(MACRO_LIBS)" \
+	  $(OPENROAD_EXE) -exit -no_splash scripts/flow_checks.tcl > $(REPORTS)/flow_checks.log 2>&1 || \
+	  { tail -20 $(REPORTS)/flow_checks.log; exit 1; }
+	sed -n '/^reading /,/^constraints read/p' $(REPORTS)/flow_checks.log | grep -i "warning\|error" && \
+	  { echo "the constraints name something that does not exist"; exit 1; } || true
+	grep "^flow checks" $(REPORTS)/flow_checks.log

@@ -1,0 +1,59 @@
+export DESIGN_NAME = evsched
+export DESIGN_NICKNAME = evsched
+export PLATFORM = asap7
+
+export SYNTH_NETLIST_FILES = $(WORK_HOME)/synth/evsched.v
+export VERILOG_FILES = $(SYNTH_NETLIST_FILES)
+export SDC_FILE = $(PROJECT_DIR)/constraints/flow.sdc
+export FLOW_SDC = $(SDC_FILE)
+
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+export GDS_ALLOW_EMPTY = fake.*
+
+# corners
+export ASAP7_USE_VT = RVT LVT
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# floorplan
+export CORE_WIDTH = 233.28
+export CORE_HEIGHT = 166.86
+export CORE_MARGIN_X = 1.08
+export CORE_MARGIN_Y = 1.08
+export DIE_AREA = 0 0 $(shell echo "$(CORE_WIDTH) + 2 * $(CORE_MARGIN_X)" | bc) $(shell echo "$(CORE_HEIGHT) + 2 * $(CORE_MARGIN_Y)" | bc)
+export CORE_AREA = $(CORE_MARGIN_X) $(CORE_MARGIN_Y) $(shell echo "$(CORE_WIDTH) + $(CORE_MARGIN_X)" | bc) $(shell echo "$(CORE_HEIGHT) + $(CORE_MARGIN_Y)" | bc)
+export CHANNEL_WIDTH = 10.08
+export PAIR_GAP = 3.0
+export BITMAP_EAST_GAP = 24.03
+export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/post_floorplan.tcl
+export IO_CONSTRAINTS = $(PROJECT_DIR)/flow/pins.tcl
+export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/macros.tcl
+export TAPCELL_TCL = $(PROJECT_DIR)/flow/tapcell.tcl
+export PDN_TCL = $(PROJECT_DIR)/flow/pdn.tcl
+
+# placement
+export PLACE_DENSITY = 0.62
+export CHANNEL_MOUTH_DENSITY = 35
+export PRE_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/pre_global_place.tcl
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/post_global_place.tcl
+export SCAN_CORE_CHAINS = 16
+
+# repair carries the B stepping margins while the SDC keeps the A limits
+export SLEW_MARGIN = 25
+export CAP_MARGIN = 10
+export HOLD_SLACK_MARGIN = 5
+export SETUP_SLACK_MARGIN = 0
+export TNS_END_PERCENT = 100
+
+# clock tree
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -no_inverters -max_skew 40 -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(PROJECT_DIR)/flow/pre_cts.tcl
+export POST_CTS_TCL = $(PROJECT_DIR)/flow/post_cts.tcl
+
+# routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
