@@ -1,0 +1,56 @@
+source [file join [file dirname [info script]] load_layout.tcl]
+
+# skew is judged on nominal arrivals, so the OCV derates of the SDC are taken off
+unset_timing_derate
+set_propagated_clock [all_clocks]
+report_worst_slack -max > /dev/null
+set clock_name $::env(CHECK_CLOCK)
+
+proc on_clock {pin name} {
+    foreach clock [get_property $pin clocks] {
+        if {[get_property $clock name] eq $name} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# sinks: register clock pins, then every clock pin of the macros (the bitmap write clock
+# is not a register clock in its Liberty view)
+set sinks [all_registers -clock $clock_name -rise_clock $clock_name -clock_pins]
+set macro_pins 0
+foreach inst [get_cells * -filter "is_memory == 1 || is_macro == 1"] {
+    foreach pin [get_pins -of_objects $inst -filter "direction == input"] {
+        if {[get_property $pin is_clock] && [on_clock $pin $clock_name] && [lsearch -exact $sinks $pin] < 0} {
+            lappend sinks $pin
+            incr macro_pins
+        }
+    }
+}
+if {[llength $sinks] == 0} {
+    error "no sink of clock $clock_name"
+}
+
+set early ""
+set late ""
+foreach pin $sinks {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival eq "" || $arrival eq "INF" || $arrival eq "-INF"} {
+        error "no clock arrival at [get_full_name $pin]"
+    }
+    if {$early eq "" || $arrival < [lindex $early 0]} {
+        set early [list $arrival [get_full_name $pin]]
+    }
+    if {$late eq "" || $arrival > [lindex $late 0]} {
+        set late [list $arrival [get_full_name $pin]]
+    }
+}
+
+# a port that drives the sinks directly means the tree has not been built yet
+set root_fanout [llength [get_pins -quiet -of_objects [get_nets $clock_name] -filter "direction == input"]]
+if {$root_fanout > 32} {
+    error "clock port $clock_name drives $root_fanout pins, so the layout has no clock tree"
+}
+puts "SINKS [llength $sinks] macro_pins $macro_pins"
+puts "EARLY [lindex $early 0] [lindex $early 1]"
+puts "LATE [lindex $late 0] [lindex $late 1]"
