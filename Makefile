@@ -19,7 +19,7 @@ ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
   NUM_CORES=$(THREADS) DONT_USE_CELLS="$(PNR_DONT_USE)" \
   -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
-.PHONY: synth floorplan place cts route finish placed-def timing check-floorplan flow-checks equiv clean-flow
+.PHONY: synth floorplan place cts route finish placed-def timing check-floorplan flow-checks equiv clean-flow ci
 
 synth: $(SYNTH_DIR)/evsched.v
 
@@ -81,3 +81,6 @@ flow-checks: $(RESULTS)/3_place.odb
 	sed -n '/^reading /,/^constraints read/p' $(REPORTS)/flow_checks.log | grep -i "warning\|error" && \
 	  { echo "the constraints name something that does not exist"; exit 1; } || true
 	grep "^flow checks" $(REPORTS)/flow_checks.log
+
+ci:
+	bash scripts/ci.sh
