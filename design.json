@@ -29,11 +29,29 @@
   "more_resets": [{"port": "reg_rst_n", "active": "low", "sync": false}],
   "bench": {
     "top": "evsched_tb",
-    "files": ["tb/evsched_tb.sv"],
+    "files": [
+      "models/fakeram_256x128.sv",
+      "models/fakeregfile_128x64.sv",
+      "tb/cells/ICGx2_ASAP7_75t_R.sv",
+      "tb/ref_model.sv",
+      "tb/evsched_tb.sv"
+    ],
     "inc": [],
     "data": [],
+    "timescale": "1ns/1ps",
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=3",
+      "+test=backpressure +seed=4",
+      "+test=core_reset +seed=5",
+      "+test=reg_reset +seed=6",
+      "+test=registers",
+      "+test=step_edges"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "tb/ref_model.sv",
