@@ -46,7 +46,7 @@ def run_check(figures, body):
         body(report)
     except CannotRun as error:
         report.abort(str(error))
-    except (OSError, ValueError, KeyError, IndexError, subprocess.SubprocessError) as error:
+    except Exception as error:
         report.abort(f"{type(error).__name__}: {error}")
     missing = [figure for figure in figures if figure not in report.printed]
     if missing:
@@ -164,15 +164,16 @@ def corner_files(values, corners):
     return files
 
 
-def run_tcl(script, environment, log):
-    command = tool("CHECK_OPENROAD", "openroad") + ["-no_splash", "-exit", str(script)]
+def run_tcl(script, environment, log, program="openroad"):
+    variable = {"openroad": "CHECK_OPENROAD", "sta": "CHECK_STA"}[program]
+    command = tool(variable, program) + ["-no_splash", "-exit", str(script)]
     result = subprocess.run(command, env={**os.environ, **environment}, capture_output=True, text=True)
     output = result.stdout + result.stderr
     Path(log).parent.mkdir(parents=True, exist_ok=True)
     Path(log).write_text(output)
     if result.returncode != 0:
         errors = [line for line in output.splitlines() if line.startswith(("Error", "[ERROR"))]
-        raise CannotRun(f"{script.name} exit {result.returncode}: {errors[-1] if errors else 'see ' + str(log)}")
+        raise CannotRun(f"{Path(script).name} exit {result.returncode}: {errors[-1] if errors else 'see ' + str(log)}")
     return output
 
 
@@ -182,11 +183,11 @@ def work_folder(check):
     return folder
 
 
-def simulate(folder, top, sources):
+def simulate(folder, top, sources, settings=None, name="simulation"):
     command = os.environ.get("CHECK_SIMULATE", str(ROOT / "tools" / "simulate.sh")).split()
     result = subprocess.run(command + [str(folder), top] + [str(source) for source in sources],
-                            capture_output=True, text=True)
-    log = folder / "simulation.log"
+                            env={**os.environ, **(settings or {})}, capture_output=True, text=True)
+    log = folder / f"{name}.log"
     log.write_text(result.stdout + result.stderr)
     if result.returncode != 0:
         raise CannotRun(f"the simulation of {top} exited {result.returncode}; see {log}")

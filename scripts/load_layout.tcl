@@ -29,9 +29,13 @@ read_sdc $::env(CHECK_SDC)
 # a layout with slashes in its names comes with a SPEF whose divider was changed to match
 set spef $::env(CHECK_SPEF)
 set divider [lindex [exec grep -m1 {^\*DIVIDER} $spef] 1]
-sta::set_path_divider $divider
+if {$divider ne "/"} {
+    sta::set_path_divider $divider
+}
 read_spef $spef
-sta::set_path_divider /
+if {$divider ne "/"} {
+    sta::set_path_divider /
+}
 
 
 # a driver with loads but no parasitics means the SPEF does not belong to this layout

@@ -1,0 +1,155 @@
+#!/usr/bin/env -S python3 -B
+import argparse
+import json
+from pathlib import Path
+
+SPEF_HEADER = """*SPEF "IEEE 1481-1998"
+*DESIGN "{design}"
+*DATE "0"
+*VENDOR "0"
+*PROGRAM "make_cases.py"
+*VERSION "0"
+*DESIGN_FLOW "0"
+*DIVIDER /
+*DELIMITER :
+*BUS_DELIMITER [ ]
+*T_UNIT 1 PS
+*C_UNIT 1 FF
+*R_UNIT 1 OHM
+*L_UNIT 1 HENRY
+
+"""
+
+
+def spef(design, nets):
+    # nets: name -> (capacitance fF, driver, loads); a pin is INST:PIN or a port name
+    text = [SPEF_HEADER.format(design=design)]
+    for name, (capacitance, driver, loads) in nets.items():
+        text.append(f"*D_NET {name} {capacitance}\n*CONN\n")
+        for pin, direction in [(driver, "O" if ":" in driver else "I")] + [(load, "I" if ":" in load else "O") for load in loads]:
+            text.append(f"{'*I' if ':' in pin else '*P'} {pin} {direction}\n")
+        text.append(f"*CAP\n1 {driver} {capacitance}\n*RES\n")
+        text += [f"{index} {driver} {load} 1.0\n" for index, load in enumerate(loads, 1)]
+        text.append("*END\n\n")
+    return "".join(text)
+
+
+def layout(folder):
+    # a square, half-empty block of SLVT cells with an unbalanced clock chain, a hold race,
+    # a weak driver on a long net and a large share of hold buffers
+    cells = [("clkbuf_0", "BUFx2_ASAP7_75t_SL", {"A": "clk", "Y": "clock_0"})]
+    for index in range(1, 9):
+        cells.append((f"clkbuf_{index}", "BUFx2_ASAP7_75t_SL", {"A": f"clock_{index - 1}", "Y": f"clock_{index}"}))
+    cells += [
+        ("launch", "DFFHQNx1_ASAP7_75t_SL", {"CLK": "clock_0", "D": "din", "QN": "early"}),
+        ("capture", "DFFHQNx1_ASAP7_75t_SL", {"CLK": "clock_8", "D": "early", "QN": "late"}),
+        ("weak", "INVxp33_ASAP7_75t_SL", {"A": "late", "Y": "slow"}),
+    ]
+    for index in range(1, 7):
+        cells.append((f"hold{index}", "BUFx4_ASAP7_75t_SL", {"A": "slow", "Y": "dout" if index == 1 else f"spare_{index}"}))
+
+    nets = {}
+    for inst, master, pins in cells:
+        for pin, net in pins.items():
+            entry = nets.setdefault(net, {"driver": None, "loads": []})
+            if pin in ("Y", "QN"):
+                entry["driver"] = f"{inst}:{pin}"
+            else:
+                entry["loads"].append(f"{inst}:{pin}")
+    nets["clk"]["driver"] = "clk"
+    nets["din"]["driver"] = "din"
+    nets["dout"]["loads"].append("dout")
+
+    scale = 1000
+    lines = ["VERSION 5.8 ;", "DIVIDERCHAR \"/\" ;", "BUSBITCHARS \"[]\" ;", "DESIGN bad_block ;",
+             f"UNITS DISTANCE MICRONS {scale} ;", "DIEAREA ( 0 0 ) ( 30000 30000 ) ;"]
+    for row in range(100):
+        lines.append(f"ROW ROW_{row} asap7sc7p5t 1080 {1080 + 270 * row} {'N' if row % 2 == 0 else 'FS'} DO 518 BY 1 STEP 54 0 ;")
+    lines.append(f"COMPONENTS {len(cells)} ;")
+    for index, (inst, master, _) in enumerate(cells):
+        lines.append(f"- {inst} {master} + PLACED ( {2160 + 1080 * index} 1080 ) N ;")
+    lines += ["END COMPONENTS", "PINS 3 ;"]
+    for pin, direction in (("clk", "INPUT"), ("din", "INPUT"), ("dout", "OUTPUT")):
+        lines.append(f"- {pin} + NET {pin} + DIRECTION {direction} + USE {'CLOCK' if pin == 'clk' else 'SIGNAL'} ;")
+    lines += ["END PINS", f"NETS {len(nets)} ;"]
+    for net, entry in nets.items():
+        members = [f"( PIN {net} )" if pin == net else "( {} {} )".format(*pin.split(":")) for pin in [entry["driver"]] + entry["loads"]]
+        lines.append(f"- {net} {' '.join(members)} ;")
+    lines += ["END NETS", "END DESIGN"]
+    (folder / "bad_block.def").write_text("\n".join(lines) + "\n")
+
+    capacitance = {net: 60.0 if net == "slow" else 12.0 if net.startswith("clock") else 2.0 for net in nets}
+    (folder / "bad_block.spef").write_text(spef("bad_block", {
+        net: (capacitance[net], entry["driver"], entry["loads"]) for net, entry in nets.items()}))
+    (folder / "bad_block.sdc").write_text("\n".join([
+        "create_clock -name clk -period 500 [get_ports clk]",
+        "set_clock_uncertainty -hold 6 [get_clocks clk]",
+        "set_input_delay -clock clk 0 [get_ports din]",
+        "set_output_delay -clock clk 0 [get_ports dout]",
+        "set_max_transition 120 [current_design]",
+    ]) + "\n")
+
+
+def netlist(folder):
+    # seventeen chains of two scan flops; chain 5 sits behind a clock gate whose test pin is
+    # tied low, so it never shifts, never sees a reset edge and drives xchg_ready unknown
+    lines = ["module evsched (clk, reg_clk, rst_n, reg_rst_n, test_mode, scan_en, scan_in, scan_out,",
+             "  xchg_ready, xchg_link_up, ret_credit, iss_valid, iss_link_up, step_done, reg_ack);",
+             "  input clk, reg_clk, rst_n, reg_rst_n, test_mode, scan_en;",
+             "  input [16:0] scan_in;",
+             "  output [16:0] scan_out;",
+             "  output xchg_ready, xchg_link_up, iss_link_up, step_done, reg_ack;",
+             "  output [7:0] ret_credit;",
+             "  output [7:0] iss_valid;",
+             "  wire low, stuck_clock;",
+             "  TIELOx1_ASAP7_75t_R tie (.L(low));",
+             "  ICGx2_ASAP7_75t_R gate (.CLK(clk), .ENA(low), .SE(low), .GCLK(stuck_clock));"]
+    for chain in range(17):
+        clock = "stuck_clock" if chain == 5 else "reg_clk" if chain == 16 else "clk"
+        lines.append(f"  wire middle_{chain};")
+        lines.append(f"  SDFHx1_ASAP7_75t_R first_{chain} (.CLK({clock}), .D(low), .SE(scan_en), .SI(scan_in[{chain}]), .QN(middle_{chain}));")
+        lines.append(f"  SDFHx1_ASAP7_75t_R second_{chain} (.CLK({clock}), .D(low), .SE(scan_en), .SI(middle_{chain}), .QN(scan_out[{chain}]));")
+    lines += ["  assign xchg_ready = scan_out[5];", "  assign xchg_link_up = scan_out[0];",
+              "  assign ret_credit = {scan_out[7:0]};", "  assign iss_valid = {scan_out[15:8]};",
+              "  assign iss_link_up = scan_out[16];", "  assign step_done = scan_out[1];",
+              "  assign reg_ack = scan_out[16];", "endmodule"]
+    (folder / "bad_netlist.v").write_text("\n".join(lines) + "\n")
+
+
+def power(folder):
+    # every flop toggles on an ungated clock, so idle costs as much as full load
+    lines = ["module toggler (clk, q);", "  input clk;", "  output [3:0] q;", "  wire [3:0] state;"]
+    for index in range(4):
+        lines.append(f"  DFFHQNx1_ASAP7_75t_R flop_{index} (.CLK(clk), .D(state[{index}]), .QN(state[{index}]));")
+        lines.append(f"  BUFx2_ASAP7_75t_R drive_{index} (.A(state[{index}]), .Y(q[{index}]));")
+    lines.append("endmodule")
+    (folder / "toggler.v").write_text("\n".join(lines) + "\n")
+
+    nets = {"clk": (4.0, "clk", [f"flop_{index}:CLK" for index in range(4)])}
+    for index in range(4):
+        nets[f"state[{index}]"] = (2.0, f"flop_{index}:QN", [f"flop_{index}:D", f"drive_{index}:A"])
+        nets[f"q[{index}]"] = (5.0, f"drive_{index}:Y", [f"q[{index}]"])
+    (folder / "toggler.spef").write_text(spef("toggler", nets))
+    (folder / "toggler.sdc").write_text("create_clock -name clk -period 1111 [get_ports clk]\nset_load 5 [all_outputs]\n")
+
+    (folder / "toggler_tb.sv").write_text("\n".join([
+        "`timescale 1ns/1ps", "module toggler_tb;", "  logic clk = 1'b0;", "  wire [3:0] q;",
+        "  toggler dut (.clk(clk), .q(q));", "  always #0.5555 clk = ~clk;", "  initial begin",
+        "    #100 $display(\"FIGURE idle_start_ns %.1f\", $realtime);",
+        "    #200 $display(\"FIGURE idle_end_ns %.1f\", $realtime);",
+        "    $display(\"FIGURE load_start_ns %.1f\", $realtime);",
+        "    #200 $display(\"FIGURE load_end_ns %.1f\", $realtime);",
+        "    $display(\"BENCH PASS\");", "    $finish;", "  end", "endmodule"]) + "\n")
+    (folder / "toggler.json").write_text(json.dumps({
+        "top": "toggler", "files": [], "model": None, "clocks": [{"port": "clk", "period_ns": 1.111}],
+        "bench": {"top": "toggler_tb", "files": [str(folder / "toggler_tb.sv")], "plusargs": ["+test=workload"]}}, indent=1))
+
+
+parser = argparse.ArgumentParser(description="writes the bad inputs of the project's checks")
+parser.add_argument("folder")
+arguments = parser.parse_args()
+target = Path(arguments.folder).resolve()
+target.mkdir(parents=True, exist_ok=True)
+layout(target)
+netlist(target)
+power(target)
