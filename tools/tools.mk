@@ -31,7 +31,7 @@ export SYNTH_SDC := $(CURDIR)/constraints/flow.sdc
 
 PNR_DONT_USE := $(SYNTH_DONT_USE)
 
-$(SYNTH_DIR)/evsched.v: $(RTL_FILES) $(SYNTH_SDC) tools/synth.tcl
+$(SYNTH_DIR)/evsched.v: $(RTL_FILES) $(SYNTH_SDC) tools/synth.tcl design.json
 	mkdir -p $(SYNTH_DIR)
 	SYNTH_OUT=$(SYNTH_DIR) RTL_FILES="$(RTL_FILES)" DESIGN_TOP=$(DESIGN_TOP) THREADS=$(THREADS) \
 	  $(SYNTH_EXE) tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1
