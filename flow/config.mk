@@ -19,8 +19,8 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # floorplan
-export CORE_WIDTH = 233.28
-export CORE_HEIGHT = 166.86
+export CORE_WIDTH = 271.89
+export CORE_HEIGHT = 194.40
 export CORE_MARGIN_X = 1.08
 export CORE_MARGIN_Y = 1.08
 export DIE_AREA = 0 0 $(shell echo "$(CORE_WIDTH) + 2 * $(CORE_MARGIN_X)" | bc) $(shell echo "$(CORE_HEIGHT) + 2 * $(CORE_MARGIN_Y)" | bc)
@@ -40,8 +40,10 @@ export CHANNEL_MOUTH_DENSITY = 35
 export PRE_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/pre_global_place.tcl
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/post_global_place.tcl
 export SCAN_CORE_CHAINS = 16
+export SCAN_CHAIN_LIMIT = 700
 
-# repair carries the B stepping margins while the SDC keeps the A limits
+# repair aims at the B stepping (transition 25% under the 120 ps limit, hold 5 ps over zero) while
+# the SDC keeps the A limits, so that the later ECO stays small
 export SLEW_MARGIN = 25
 export CAP_MARGIN = 10
 export HOLD_SLACK_MARGIN = 5

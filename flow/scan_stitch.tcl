@@ -1,7 +1,7 @@
 # scan stitching by placement
 set block [ord::get_db_block]
 set core_chains $::env(SCAN_CORE_CHAINS)
-set chain_limit 700
+set chain_limit $::env(SCAN_CHAIN_LIMIT)
 
 # a flop belongs to the clock port that its clock pin traces back to through gates and buffers
 proc clock_port {net} {

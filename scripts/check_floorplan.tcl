@@ -228,7 +228,7 @@ proc follow_buffers {net} {
                 continue
             }
             set inst [$iterm getInst]
-            if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+            if {[regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]} {
                 lappend pending [[$inst findITerm Y] getNet]
             } else {
                 lappend loads $iterm
@@ -272,7 +272,7 @@ for {set chain 0} {$chain < 17} {incr chain} {
         set last $next
         set net [[$next findITerm QN] getNet]
     }
-    if {!$reaches_out || $length == 0 || $length >= 700 || [regexp {\.meta(\$|$)} [$last getName]]} {
+    if {!$reaches_out || $length == 0 || $length >= [dict get $settings SCAN_CHAIN_LIMIT] || [regexp {\.meta(\$|$)} [$last getName]]} {
         set chain_ok 0
     }
     lappend lengths $length

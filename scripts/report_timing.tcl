@@ -21,7 +21,7 @@ set units {}
 foreach path [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 -slack_max 0] {
     set endpoint [get_full_name [$path pin]]
     set unit [lindex [split $endpoint "./"] 0]
-    set slack [$path slack]
+    set slack [sta::time_sta_ui [$path slack]]
     if {![dict exists $units $unit] || $slack < [lindex [dict get $units $unit] 0]} {
         dict set units $unit [list $slack $endpoint [get_full_name [$path startpoint]]]
     }
