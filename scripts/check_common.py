@@ -167,7 +167,7 @@ def corner_files(values, corners):
 def run_tcl(script, environment, log, program="openroad"):
     variable = {"openroad": "CHECK_OPENROAD", "sta": "CHECK_STA"}[program]
     command = tool(variable, program) + ["-no_splash", "-exit", str(script)]
-    result = subprocess.run(command, env={**os.environ, **environment}, capture_output=True, text=True)
+    result = subprocess.run(command, env={**os.environ, "FLOW_HOME": str(FLOW_HOME), **environment}, capture_output=True, text=True)
     output = result.stdout + result.stderr
     Path(log).parent.mkdir(parents=True, exist_ok=True)
     Path(log).write_text(output)

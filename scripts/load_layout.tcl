@@ -37,7 +37,6 @@ if {$divider ne "/"} {
     sta::set_path_divider /
 }
 
-
 # a driver with loads but no parasitics means the SPEF does not belong to this layout
 proc unannotated_loaded_drivers {} {
     set report [sta::redirect_string_begin; report_parasitic_annotation -report_unannotated; sta::redirect_string_end]

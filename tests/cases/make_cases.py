@@ -141,7 +141,7 @@ def power(folder):
         "    #200 $display(\"FIGURE load_end_ns %.1f\", $realtime);",
         "    $display(\"BENCH PASS\");", "    $finish;", "  end", "endmodule"]) + "\n")
     (folder / "toggler.json").write_text(json.dumps({
-        "top": "toggler", "files": [], "model": None, "clocks": [{"port": "clk", "period_ns": 1.111}],
+        "top": "toggler", "files": [str(folder / "toggler.v")], "model": None, "clocks": [{"port": "clk", "period_ns": 1.111}],
         "bench": {"top": "toggler_tb", "files": [str(folder / "toggler_tb.sv")], "plusargs": ["+test=workload"]}}, indent=1))
 
 
