@@ -151,7 +151,7 @@ def flavours(components):
     return [tag for tag in FLAVOURS if tag in found] or ["R"]
 
 
-# CORNER=PATH pairs, or one PATH for every corner
+# pairs of CORNER=PATH, or one path for every corner
 def corner_files(values, corners):
     files = {}
     for value in values or []:
