@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # one simulation for the project's own checks: simulate.sh FOLDER TOP SOURCE...
-# CHECK_SIM_PLUSARGS, CHECK_SIM_ZERO_START and CHECK_SIM_ACTIVITY* add plusargs, a zero start and an activity file
+# plusargs, a zero start and an activity window come from the CHECK_SIM_* variables
 set -euo pipefail
 folder=$1
 top=$2
