@@ -185,6 +185,7 @@ module evsched_tb;
   longint start_edge = 0;
   longint eighth_beat_edge = 0;
   longint issue_count = 0;
+  longint walked_base = 0;
   int junk_cycles = 0;
   int reset_cycles = 0;
   bit ready_prev = 1'b0;
@@ -799,9 +800,19 @@ module evsched_tb;
     cycles(20);
   endtask
 
+  // marks of one block in one cycle merge, so MARK_COUNT lies between the issues and the walked entries
   task automatic check_counters(string what);
+    logic [31:0] marks;
+    logic [31:0] busy;
+    longint walked = model.marks_walked - walked_base;
     reg_expect(STEP_COUNT_ADDR, 32'(steps_done), '1, {what, ": STEP_COUNT"});
     reg_expect(ISSUE_COUNT_ADDR, 32'(issue_count), '1, {what, ": ISSUE_COUNT"});
+    reg_rd(MARK_COUNT_ADDR, marks);
+    reg_rd(MARK_BUSY_ADDR, busy);
+    if (longint'(marks) > walked || longint'(marks) < issue_count)
+      fail($sformatf("%s: MARK_COUNT %0d outside %0d to %0d", what, marks, issue_count, walked));
+    if (busy > marks || longint'(busy) * LANES < longint'(marks))
+      fail($sformatf("%s: MARK_BUSY_CYCLES %0d against MARK_COUNT %0d", what, busy, marks));
   endtask
 
   // core reset while the bench keeps driving; the bench forgets steps and marks
@@ -821,6 +832,7 @@ module evsched_tb;
     steps_done = 0;
     steps_begun = 0;
     issue_count = 0;
+    walked_base = model.marks_walked;
     expected_drops = 0;
   endtask
 
@@ -1122,7 +1134,7 @@ module evsched_tb;
     combine_percent = 50;
     interleave = 1'b1;
     power_up();
-    build_random(60, 24);
+    build_random(80, 24);
     enable_links();
     repeat (steps) xchg_steps.push_back(random_exchange(25));
     run_steps(steps, 20000);
@@ -1229,6 +1241,7 @@ module evsched_tb;
         if (++waited > 5000) break;
       end
     end
+    // the reset lands while the core side handles the request, before its acknowledge returns
     side_done = 1'b0;
     fork
       begin
@@ -1236,8 +1249,9 @@ module evsched_tb;
         side_done = 1'b1;
       end
     join_none
-    @(posedge reg_clk);
-    #3.3;
+    while (reg_req !== 1'b1) @(negedge reg_clk);
+    repeat (2) @(posedge reg_clk);
+    #2.5;
     core_reset_assert();
     cycles(25);
     core_reset_release();
@@ -1261,6 +1275,7 @@ module evsched_tb;
 
     // a reset while idle, with a register access in the first cycle after it
     model.set_table(scen_first, scen_first.size());
+    while (reg_ack !== 1'b0) @(negedge reg_clk);
     cycles(10);
     core_reset_assert();
     cycles(12);
@@ -1328,7 +1343,8 @@ module evsched_tb;
         side_done = 1'b1;
       end
     join_none
-    @(posedge reg_clk);
+    while (reg_req !== 1'b1) @(negedge reg_clk);
+    repeat (2) @(posedge reg_clk);
     #6.1;
     reg_abandon = 1'b1;
     reg_rst_n = 1'b0;
@@ -1601,7 +1617,7 @@ module evsched_tb;
     case (test_name)
       "workload": test_workload();
       "latency": test_latency();
-      "random": test_random(6);
+      "random": test_random(10);
       "backpressure": test_backpressure(5);
       "core_reset": test_core_reset();
       "reg_reset": test_reg_reset();
@@ -1611,6 +1627,8 @@ module evsched_tb;
     endcase
     cycles(20);
     $display("steps %0d, blocks issued %0d, %0d cycles", steps_done, issue_count, cycle);
+    $display("widest level %0d words, %0d words shared by levels, %0d repeat marks from returns",
+             model.widest_level_words, model.shared_words, model.repeat_marks);
     finish_run();
   end
 

@@ -13,6 +13,9 @@ package ref_model_pkg;
     bit next_half [BLOCKS];
     bit continue_error;
     longint marks_walked;
+    int widest_level_words;
+    int repeat_marks;
+    int shared_words;
 
     // evaluation model: the cones that each block returns as changed
     int changed_cones [int][$];
@@ -22,6 +25,9 @@ package ref_model_pkg;
       foreach (next_half[b]) next_half[b] = 0;
       continue_error = 0;
       marks_walked = 0;
+      widest_level_words = 0;
+      repeat_marks = 0;
+      shared_words = 0;
       set_table('{0}, 1);
     endfunction
 
@@ -69,7 +75,6 @@ package ref_model_pkg;
           blocks.push_back(int'(word[14*i +: 14]));
           flags.push_back(word[117+i]);
         end
-        marks_walked += count;
         if (!word[116]) break;
         if (c == CONES - 1) begin
           continue_error = 1;
@@ -97,6 +102,7 @@ package ref_model_pkg;
       for (int c = 0; c < CONES; c++) begin
         if (changed[c]) begin
           walk(c, blocks, flags);
+          marks_walked += blocks.size();
           foreach (blocks[i]) next_half[blocks[i]] = 1;
         end
       end
@@ -115,16 +121,39 @@ package ref_model_pkg;
           issue_level[b] = block_level[b];
           for (int k = 0; k < changed_count(b); k++) begin
             walk(changed_at(b, k), blocks, flags);
+            marks_walked += blocks.size();
             foreach (blocks[i]) begin
               if (flags[i]) begin
                 next_half[blocks[i]] = 1;
               end else if (block_level[blocks[i]] > block_level[b]) begin
+                if (current[blocks[i]]) repeat_marks++;
                 current[blocks[i]] = 1;
               end
             end
           end
         end
       end
+      note_shape(issue_level);
+    endfunction
+
+    // how many bitmap words the widest level touches, and words shared by levels
+    function void note_shape(ref int issue_level [int]);
+      int words [int];
+      int first_level [int];
+      bit shared [int];
+      foreach (issue_level[b]) begin
+        int word = b / 64;
+        int key = issue_level[b] * 1024 + word;
+        if (!words.exists(key)) words[key] = 1;
+        if (!first_level.exists(word)) first_level[word] = issue_level[b];
+        else if (first_level[word] != issue_level[b]) shared[word] = 1;
+      end
+      for (int l = 0; l < level_count; l++) begin
+        int count = 0;
+        foreach (words[key]) if (key / 1024 == l) count++;
+        if (count > widest_level_words) widest_level_words = count;
+      end
+      shared_words += shared.num();
     endfunction
 
   endclass
