@@ -151,17 +151,19 @@ def flavours(components):
     return [tag for tag in FLAVOURS if tag in found] or ["R"]
 
 
-# pairs of CORNER=PATH, or one path for every corner
+# pairs of CORNER=PATH, or one path for every corner; none at all means estimated wires
 def corner_files(values, corners):
     files = {}
     for value in values or []:
         corner, _, path = value.rpartition("=")
         for name in ([corner] if corner else corners):
-            files[name] = path
+            files[name] = str(existing(path, "SPEF").resolve())
     missing = [corner for corner in corners if corner not in files]
-    if missing:
+    if files and missing:
         raise CannotRun(f"no parasitics for corner {', '.join(missing)}")
-    return files
+    if not files:
+        print("no SPEF given, so the wires are estimated from placement")
+    return {corner: files.get(corner, "") for corner in corners}
 
 
 def run_tcl(script, environment, log, program="openroad"):

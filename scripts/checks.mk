@@ -8,14 +8,15 @@ export CHECK_OPENROAD ?= $(or $(OPENROAD_EXE),openroad)
 export CHECK_STA ?= $(CHECK_OPENROAD)
 export CHECK_SIMULATE ?= $(CURDIR)/tools/simulate.sh
 
-# inputs: signoff's layout and parasitics once it has run, else the flow's last stage
-flow_stage = $(if $(wildcard $(CHECK_RESULTS)/6_final.odb),6_final,3_place)
+# inputs: signoff's layout and parasitics once it has run, else the flow's last stage with
+# wires estimated from placement until the flow has extracted them
+flow_stage = $(lastword 3_place $(foreach stage,4_cts 5_route 6_final,$(if $(wildcard $(CHECK_RESULTS)/$(stage).odb),$(stage))))
 signoff_spef = $(foreach corner,SS FF TT,--spef $(corner)=$(CHECK_SIGNOFF)/parasitics/$(corner).spef)
 
 FLOORPLAN_DEF ?= $(CHECKS_DIR)/def/2_floorplan.def
 ROUTED_DEF ?= $(or $(wildcard $(CHECK_SIGNOFF)/layout/final.def),$(CHECKS_DIR)/def/$(flow_stage).def)
 FINAL_NETLIST ?= $(or $(wildcard $(CHECK_SIGNOFF)/layout/final.v),$(CHECKS_DIR)/def/$(flow_stage).v)
-SPEF_ARGS ?= $(if $(wildcard $(CHECK_SIGNOFF)/parasitics/SS.spef),$(signoff_spef),--spef $(CHECK_RESULTS)/6_final.spef)
+SPEF_ARGS ?= $(if $(wildcard $(CHECK_SIGNOFF)/parasitics/SS.spef),$(signoff_spef),$(addprefix --spef ,$(wildcard $(CHECK_RESULTS)/6_final.spef)))
 SLOW_SPEF ?= $(or $(wildcard $(CHECK_SIGNOFF)/parasitics/SS.spef),$(CHECK_RESULTS)/6_final.spef)
 
 $(CHECKS_DIR)/def/%.def $(CHECKS_DIR)/def/%.v: $(CHECK_RESULTS)/%.odb

@@ -26,8 +26,16 @@ foreach macro {fakeram_256x128 fakeregfile_128x64} {
 read_def $::env(CHECK_DEF)
 read_sdc $::env(CHECK_SDC)
 
-# a layout with slashes in its names comes with a SPEF whose divider was changed to match
+# before routing the wires are estimated from placement with the platform's layer values
 set spef $::env(CHECK_SPEF)
+if {$spef eq ""} {
+    source $platform/setRC.tcl
+    estimate_parasitics -placement
+    puts "PARASITICS estimated from placement"
+    return
+}
+
+# a layout with slashes in its names comes with a SPEF whose divider was changed to match
 set divider [lindex [exec grep -m1 {^\*DIVIDER} $spef] 1]
 if {$divider ne "/"} {
     sta::set_path_divider $divider

@@ -33,6 +33,7 @@ if {[llength $sinks] == 0} {
 
 set early ""
 set late ""
+set spans {register {} macro {}}
 foreach pin $sinks {
     set arrival [get_property $pin arrival_max_rise]
     if {$arrival eq "" || $arrival eq "INF" || $arrival eq "-INF"} {
@@ -44,6 +45,10 @@ foreach pin $sinks {
     if {$late eq "" || $arrival > [lindex $late 0]} {
         set late [list $arrival [get_full_name $pin]]
     }
+    set kind [expr {[get_property [get_cells -of_objects $pin] is_memory] || [get_property [get_cells -of_objects $pin] is_macro] ? "macro" : "register"}]
+    set span [dict get $spans $kind]
+    dict set spans $kind [list [expr {$span eq "" ? $arrival : min([lindex $span 0], $arrival)}] \
+        [expr {$span eq "" ? $arrival : max([lindex $span 1], $arrival)}]]
 }
 
 # a port that drives the sinks directly means the tree has not been built yet
@@ -52,5 +57,10 @@ if {$root_fanout > 32} {
     error "clock port $clock_name drives $root_fanout pins, so the layout has no clock tree"
 }
 puts "SINKS [llength $sinks] macro_pins $macro_pins"
+dict for {kind span} $spans {
+    if {$span ne ""} {
+        puts "SPAN $kind [lindex $span 0] [lindex $span 1]"
+    }
+}
 puts "EARLY [lindex $early 0] [lindex $early 1]"
 puts "LATE [lindex $late 0] [lindex $late 1]"
