@@ -17,7 +17,7 @@ FLOORPLAN_DEF ?= $(CHECKS_DIR)/def/2_floorplan.def
 ROUTED_DEF ?= $(or $(wildcard $(CHECK_SIGNOFF)/layout/final.def),$(CHECKS_DIR)/def/$(flow_stage).def)
 FINAL_NETLIST ?= $(or $(wildcard $(CHECK_SIGNOFF)/layout/final.v),$(CHECKS_DIR)/def/$(flow_stage).v)
 SPEF_ARGS ?= $(if $(wildcard $(CHECK_SIGNOFF)/parasitics/SS.spef),$(signoff_spef),$(addprefix --spef ,$(wildcard $(CHECK_RESULTS)/6_final.spef)))
-SLOW_SPEF ?= $(or $(wildcard $(CHECK_SIGNOFF)/parasitics/SS.spef),$(CHECK_RESULTS)/6_final.spef)
+SLOW_SPEF ?= $(or $(wildcard $(CHECK_SIGNOFF)/parasitics/SS.spef),$(wildcard $(CHECK_RESULTS)/6_final.spef))
 
 $(CHECKS_DIR)/def/%.def $(CHECKS_DIR)/def/%.v: $(CHECK_RESULTS)/%.odb
 	mkdir -p $(CHECKS_DIR)/def
@@ -37,8 +37,8 @@ check-skew: $(ROUTED_DEF)
 check-slvt_share: $(ROUTED_DEF)
 	scripts/slvt_share $(ROUTED_DEF)
 
-check-power_ratio: $(FINAL_NETLIST)
-	scripts/power_ratio $(FINAL_NETLIST) --spef $(SLOW_SPEF) --sdc $(CHECK_SDC)
+check-power_ratio: $(FINAL_NETLIST) $(ROUTED_DEF)
+	scripts/power_ratio $(FINAL_NETLIST) --def $(ROUTED_DEF) $(addprefix --spef ,$(SLOW_SPEF)) --sdc $(CHECK_SDC)
 
 check-hold_buffer_share: $(ROUTED_DEF)
 	scripts/hold_buffer_share $(ROUTED_DEF)
@@ -83,7 +83,7 @@ selftest-slvt_share: $(CASES)/made
 	@$(call expect_fail,slvt_share $(CASES)/bad_block.def)
 
 selftest-power_ratio: $(CASES)/made
-	@$(call expect_fail,power_ratio $(CASES)/toggler.v --spef $(CASES)/toggler.spef --sdc $(CASES)/toggler.sdc --design $(CASES)/toggler.json --models)
+	@$(call expect_fail,power_ratio $(CASES)/toggler.v --def $(CASES)/toggler.def --spef $(CASES)/toggler.spef --sdc $(CASES)/toggler.sdc --design $(CASES)/toggler.json --models)
 
 selftest-hold_buffer_share: $(CASES)/made
 	@$(call expect_fail,hold_buffer_share $(CASES)/bad_block.def)

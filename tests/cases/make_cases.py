@@ -34,6 +34,41 @@ def spef(design, nets):
     return "".join(text)
 
 
+def connect(cells, inputs, outputs):
+    nets = {}
+    for inst, master, pins in cells:
+        for pin, net in pins.items():
+            entry = nets.setdefault(net, {"driver": None, "loads": []})
+            if pin in ("Y", "QN", "CON", "SN"):
+                entry["driver"] = f"{inst}:{pin}"
+            else:
+                entry["loads"].append(f"{inst}:{pin}")
+    for port in inputs:
+        nets[port]["driver"] = port
+    for port in outputs:
+        nets[port]["loads"].append(port)
+    return nets
+
+
+def placed_def(design, cells, nets, ports):
+    lines = ["VERSION 5.8 ;", "DIVIDERCHAR \"/\" ;", "BUSBITCHARS \"[]\" ;", f"DESIGN {design} ;",
+             "UNITS DISTANCE MICRONS 1000 ;", "DIEAREA ( 0 0 ) ( 30000 30000 ) ;"]
+    for row in range(100):
+        lines.append(f"ROW ROW_{row} asap7sc7p5t 1080 {1080 + 270 * row} {'N' if row % 2 == 0 else 'FS'} DO 518 BY 1 STEP 54 0 ;")
+    lines.append(f"COMPONENTS {len(cells)} ;")
+    for index, (inst, master, _) in enumerate(cells):
+        lines.append(f"- {inst} {master} + PLACED ( {2160 + 1080 * index} 1080 ) N ;")
+    lines += ["END COMPONENTS", f"PINS {len(ports)} ;"]
+    for pin, direction in ports.items():
+        lines.append(f"- {pin} + NET {pin} + DIRECTION {direction} + USE {'CLOCK' if pin == 'clk' else 'SIGNAL'} ;")
+    lines += ["END PINS", f"NETS {len(nets)} ;"]
+    for net, entry in nets.items():
+        members = [f"( PIN {net} )" if pin == net else "( {} {} )".format(*pin.split(":")) for pin in [entry["driver"]] + entry["loads"]]
+        lines.append(f"- {net} {' '.join(members)} ;")
+    lines += ["END NETS", "END DESIGN"]
+    return "\n".join(lines) + "\n"
+
+
 def layout(folder):
     # a square, half-empty block of SLVT cells with an unbalanced clock chain, a hold race,
     # a weak driver on a long net and a large share of hold buffers
@@ -48,35 +83,8 @@ def layout(folder):
     for index in range(1, 7):
         cells.append((f"hold{index}", "BUFx4_ASAP7_75t_SL", {"A": "slow", "Y": "dout" if index == 1 else f"spare_{index}"}))
 
-    nets = {}
-    for inst, master, pins in cells:
-        for pin, net in pins.items():
-            entry = nets.setdefault(net, {"driver": None, "loads": []})
-            if pin in ("Y", "QN"):
-                entry["driver"] = f"{inst}:{pin}"
-            else:
-                entry["loads"].append(f"{inst}:{pin}")
-    nets["clk"]["driver"] = "clk"
-    nets["din"]["driver"] = "din"
-    nets["dout"]["loads"].append("dout")
-
-    scale = 1000
-    lines = ["VERSION 5.8 ;", "DIVIDERCHAR \"/\" ;", "BUSBITCHARS \"[]\" ;", "DESIGN bad_block ;",
-             f"UNITS DISTANCE MICRONS {scale} ;", "DIEAREA ( 0 0 ) ( 30000 30000 ) ;"]
-    for row in range(100):
-        lines.append(f"ROW ROW_{row} asap7sc7p5t 1080 {1080 + 270 * row} {'N' if row % 2 == 0 else 'FS'} DO 518 BY 1 STEP 54 0 ;")
-    lines.append(f"COMPONENTS {len(cells)} ;")
-    for index, (inst, master, _) in enumerate(cells):
-        lines.append(f"- {inst} {master} + PLACED ( {2160 + 1080 * index} 1080 ) N ;")
-    lines += ["END COMPONENTS", "PINS 3 ;"]
-    for pin, direction in (("clk", "INPUT"), ("din", "INPUT"), ("dout", "OUTPUT")):
-        lines.append(f"- {pin} + NET {pin} + DIRECTION {direction} + USE {'CLOCK' if pin == 'clk' else 'SIGNAL'} ;")
-    lines += ["END PINS", f"NETS {len(nets)} ;"]
-    for net, entry in nets.items():
-        members = [f"( PIN {net} )" if pin == net else "( {} {} )".format(*pin.split(":")) for pin in [entry["driver"]] + entry["loads"]]
-        lines.append(f"- {net} {' '.join(members)} ;")
-    lines += ["END NETS", "END DESIGN"]
-    (folder / "bad_block.def").write_text("\n".join(lines) + "\n")
+    nets = connect(cells, inputs=("clk", "din"), outputs=("dout",))
+    (folder / "bad_block.def").write_text(placed_def("bad_block", cells, nets, {"clk": "INPUT", "din": "INPUT", "dout": "OUTPUT"}))
 
     capacitance = {net: 60.0 if net == "slow" else 12.0 if net.startswith("clock") else 2.0 for net in nets}
     (folder / "bad_block.spef").write_text(spef("bad_block", {
@@ -118,18 +126,22 @@ def netlist(folder):
 
 def power(folder):
     # every flop toggles on an ungated clock, so idle costs as much as full load
-    lines = ["module toggler (clk, q);", "  input clk;", "  output [3:0] q;", "  wire [3:0] state;"]
+    cells = []
     for index in range(4):
-        lines.append(f"  DFFHQNx1_ASAP7_75t_R flop_{index} (.CLK(clk), .D(state[{index}]), .QN(state[{index}]));")
-        lines.append(f"  BUFx2_ASAP7_75t_R drive_{index} (.A(state[{index}]), .Y(q[{index}]));")
+        cells.append((f"flop_{index}", "DFFHQNx1_ASAP7_75t_R", {"CLK": "clk", "D": f"state[{index}]", "QN": f"state[{index}]"}))
+        cells.append((f"drive_{index}", "BUFx2_ASAP7_75t_R", {"A": f"state[{index}]", "Y": f"q[{index}]"}))
+    lines = ["module toggler (clk, q);", "  input clk;", "  output [3:0] q;", "  wire [3:0] state;"]
+    for inst, master, pins in cells:
+        lines.append(f"  {master} {inst} ({', '.join(f'.{pin}({net})' for pin, net in pins.items())});")
     lines.append("endmodule")
     (folder / "toggler.v").write_text("\n".join(lines) + "\n")
 
-    nets = {"clk": (4.0, "clk", [f"flop_{index}:CLK" for index in range(4)])}
-    for index in range(4):
-        nets[f"state[{index}]"] = (2.0, f"flop_{index}:QN", [f"flop_{index}:D", f"drive_{index}:A"])
-        nets[f"q[{index}]"] = (5.0, f"drive_{index}:Y", [f"q[{index}]"])
-    (folder / "toggler.spef").write_text(spef("toggler", nets))
+    outputs = [f"q[{index}]" for index in range(4)]
+    nets = connect(cells, inputs=("clk",), outputs=outputs)
+    (folder / "toggler.def").write_text(placed_def("toggler", cells, nets, {"clk": "INPUT", **{port: "OUTPUT" for port in outputs}}))
+    capacitance = {net: 5.0 if net.startswith("q") else 2.0 for net in nets}
+    (folder / "toggler.spef").write_text(spef("toggler", {
+        net: (capacitance[net], entry["driver"], entry["loads"]) for net, entry in nets.items()}))
     (folder / "toggler.sdc").write_text("create_clock -name clk -period 1111 [get_ports clk]\nset_load 5 [all_outputs]\n")
 
     (folder / "toggler_tb.sv").write_text("\n".join([
