@@ -32,6 +32,7 @@ export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/post_floorplan.tcl
 export IO_CONSTRAINTS = $(PROJECT_DIR)/flow/pins.tcl
 export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/macros.tcl
 export TAPCELL_TCL = $(PROJECT_DIR)/flow/tapcell.tcl
+export POST_TAPCELL_TCL = $(PROJECT_DIR)/flow/clock_gates.tcl
 export PDN_TCL = $(PROJECT_DIR)/flow/pdn.tcl
 
 # placement
