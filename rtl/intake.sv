@@ -30,12 +30,18 @@ module intake
   logic [WALK_BANKS-1:0][LANE_W-1:0]       work_bits;
   logic [BEAT_IDX_W-1:0]                   work_beat;
   logic [BEAT_IDX_W:0]                     beat_count;
+  logic                                    ready;
+  logic [WALK_BANKS-1:0][1:0]              out_valid;
+  logic [WALK_BANKS-1:0][1:0][CONE_W-1:0]  out_cone;
 
   logic                                    accept;
   logic [WALK_BANKS-1:0][LANE_W-1:0]       port_lanes;
   logic [WALK_BANKS-1:0][LANE_W-1:0]       bits_left;
   logic [WALK_BANKS-1:0]                   lane_take;
   logic [WALK_BANKS-1:0][INDEX_W-1:0]      lane_first;
+  logic [WALK_BANKS-1:0][CONE_W-1:0]       lane_cone;
+  logic [WALK_BANKS-1:0]                   out_pop;
+  logic [WALK_BANKS-1:0]                   out_valid_head;
   logic                                    work_done;
   logic                                    advance;
   logic                                    work_empty_next;
@@ -52,7 +58,7 @@ module intake
     end
   endfunction
 
-  assign accept = xchg_valid & xchg_ready;
+  assign accept = xchg_valid & ready;
 
   // lane j holds the bits of cones with cone mod 8 = j
   always_comb begin
@@ -67,7 +73,8 @@ module intake
   always_comb begin
     for (int j = 0; j < WALK_BANKS; j++) begin
       lane_first[j] = first_set(work_bits[j]);
-      lane_take[j] = (|work_bits[j]) & (~xc_valid[j] | xc_ready[j]);
+      lane_take[j] = (|work_bits[j]) & ~out_valid[j][1];
+      lane_cone[j] = {work_beat, lane_first[j], 3'(j)};
       bits_left[j] = work_bits[j];
       if (lane_take[j]) begin
         bits_left[j][lane_first[j]] = 1'b0;
@@ -79,7 +86,7 @@ module intake
   assign advance = work_done & port_valid;
   assign work_empty_next = advance ? ~|port_data : work_done;
 
-  // ready for the next cycle: the port slot must be free or sure to move on
+  // ready for the next cycle, kept twice so that the port flop drives the pin alone: the port slot must be free or sure to move on
   assign port_full_next = accept | (port_valid & ~advance);
   assign count_next = intake_open ? '0 : beat_count + (BEAT_IDX_W + 1)'(accept);
   assign ready_next = link_up & (count_next < (BEAT_IDX_W + 1)'(BEATS)) & (~port_full_next | work_empty_next);
@@ -89,6 +96,7 @@ module intake
       port_valid <= 1'b0;
       port_beat <= '0;
       beat_count <= '0;
+      ready <= 1'b0;
       xchg_ready <= 1'b0;
       work_bits <= '0;
       work_beat <= '0;
@@ -98,6 +106,7 @@ module intake
         port_beat <= beat_count[BEAT_IDX_W-1:0];
       end
       beat_count <= count_next;
+      ready <= ready_next;
       xchg_ready <= ready_next;
       if (advance) begin
         work_bits <= port_lanes;
@@ -110,29 +119,56 @@ module intake
 
   // port data loads whenever ready, since the slot is then free or moving on
   always_ff @(posedge clk) begin
-    if (xchg_ready) begin
+    if (ready) begin
       port_data <= xchg_data;
     end
   end
 
-  // cone outputs
+  // two cones per lane wait for the walker, so that the walker's ready does not reach the lanes
+  assign out_pop = out_valid_head & xc_ready;
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      xc_valid <= '0;
-      xc_cone <= '0;
+      out_valid <= '0;
     end else begin
       for (int j = 0; j < WALK_BANKS; j++) begin
-        if (~xc_valid[j] | xc_ready[j]) begin
-          xc_valid[j] <= lane_take[j];
-          xc_cone[j] <= {work_beat, lane_first[j], 3'(j)};
+        if (out_pop[j]) begin
+          out_valid[j][0] <= out_valid[j][1] | lane_take[j];
+          out_valid[j][1] <= out_valid[j][1] & lane_take[j];
+        end else if (lane_take[j]) begin
+          out_valid[j][0] <= 1'b1;
+          out_valid[j][1] <= out_valid[j][0];
         end
       end
     end
   end
 
+  always_ff @(posedge clk) begin
+    for (int j = 0; j < WALK_BANKS; j++) begin
+      if (out_pop[j]) begin
+        out_cone[j][0] <= out_valid[j][1] ? out_cone[j][1] : lane_cone[j];
+        out_cone[j][1] <= lane_cone[j];
+      end else if (lane_take[j]) begin
+        if (out_valid[j][0]) begin
+          out_cone[j][1] <= lane_cone[j];
+        end else begin
+          out_cone[j][0] <= lane_cone[j];
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    for (int j = 0; j < WALK_BANKS; j++) begin
+      out_valid_head[j] = out_valid[j][0];
+      xc_valid[j] = out_valid[j][0];
+      xc_cone[j] = out_cone[j][0];
+    end
+  end
+
   assign beats_in = beat_count == (BEAT_IDX_W + 1)'(BEATS);
   assign beats_any = beat_count != '0;
-  assign intake_busy = port_valid | (|work_bits) | (|xc_valid);
-  assign clk_en = accept | intake_busy | intake_open | ((link_up & ~beats_in) ^ xchg_ready);
+  assign intake_busy = port_valid | (|work_bits) | (|out_valid);
+  assign clk_en = accept | intake_busy | intake_open | ((link_up & ~beats_in) ^ ready);
 
 endmodule
