@@ -68,6 +68,7 @@ module regport
 
   typedef enum logic [1:0] {
     CORE_IDLE,
+    CORE_SAMPLE,
     CORE_LIST_READ,
     CORE_DONE
   } core_state_t;
@@ -92,6 +93,9 @@ module regport
   logic [2:0][31:0]      stage_data;
   logic [31:0]           last_part;
   logic [13:8]           sticky;
+  logic                  idle;
+  logic                  active;
+  logic                  pending;
 
   logic                  access;
   logic                  is_list;
@@ -175,8 +179,21 @@ module regport
     .q   (req_sync)
   );
 
+  // state of the scheduler, one cycle old, to keep its busy logic off the decode
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      idle <= 1'b1;
+      active <= 1'b0;
+      pending <= 1'b0;
+    end else begin
+      idle <= sched_idle;
+      active <= step_active;
+      pending <= intake_pending;
+    end
+  end
+
   // core-side decode; address and data are stable once req_sync is high
-  assign access = (core_state == CORE_IDLE) & req_sync & ~core_ack & ~rst;
+  assign access = (core_state == CORE_SAMPLE) & ~rst;
   assign is_list = addr_hold[15:13] == 3'b000;
   assign is_level = addr_hold[15:6] == ADDR_LEVEL[15:6];
   assign access_cone = addr_hold[12:2];
@@ -188,16 +205,16 @@ module regport
     sticky_set = '0;
     sticky_set[START_DROPPED] = start_dropped;
     sticky_set[CONTINUE_ERROR] = continue_error;
-    if (access & write_hold & ~sched_idle & (is_list | is_level | (addr_hold == ADDR_LEVEL_COUNT))) begin
+    if (access & write_hold & ~idle & (is_list | is_level | (addr_hold == ADDR_LEVEL_COUNT))) begin
       sticky_set[WRITE_REFUSED] = 1'b1;
     end
-    if (access & write_hold & sched_idle & is_list & (access_part == 2'd3) & ~stage_complete) begin
+    if (access & write_hold & idle & is_list & (access_part == 2'd3) & ~stage_complete) begin
       sticky_set[STAGING_ERROR] = 1'b1;
     end
-    if (access & ~write_hold & ~sched_idle & is_list) begin
+    if (access & ~write_hold & ~idle & is_list) begin
       sticky_set[READ_REFUSED] = 1'b1;
     end
-    if (access & write_hold & sched_idle & (addr_hold == ADDR_LEVEL_COUNT) & count_bad) begin
+    if (access & write_hold & idle & (addr_hold == ADDR_LEVEL_COUNT) & count_bad) begin
       sticky_set[VALUE_REFUSED] = 1'b1;
     end
   end
@@ -206,9 +223,9 @@ module regport
 
   always_comb begin
     status_word = '0;
-    status_word[0] = sched_idle;
-    status_word[1] = step_active;
-    status_word[2] = intake_pending;
+    status_word[0] = idle;
+    status_word[1] = active;
+    status_word[2] = pending;
     status_word[3] = enabled;
     status_word[13:8] = sticky;
   end
@@ -239,8 +256,15 @@ module regport
     end else begin
       case (core_state)
         CORE_IDLE: begin
-          if (access) begin
-            if (~write_hold & is_list & sched_idle) begin
+          if (req_sync & ~core_ack & ~rst) begin
+            core_state <= CORE_SAMPLE;
+          end
+        end
+        CORE_SAMPLE: begin
+          if (rst) begin
+            core_state <= CORE_IDLE;
+          end else begin
+            if (~write_hold & is_list & idle) begin
               core_state <= CORE_LIST_READ;
             end else begin
               core_rdata <= write_hold ? '0 : read_word;
@@ -280,10 +304,10 @@ module regport
       lcount_we <= 1'b0;
       enable_set <= 1'b0;
     end else begin
-      list_we <= access & write_hold & sched_idle & is_list & (access_part == 2'd3) & stage_complete;
-      list_re <= access & ~write_hold & sched_idle & is_list;
-      tbl_we <= access & write_hold & sched_idle & is_level;
-      lcount_we <= access & write_hold & sched_idle & (addr_hold == ADDR_LEVEL_COUNT) & ~count_bad;
+      list_we <= access & write_hold & idle & is_list & (access_part == 2'd3) & stage_complete;
+      list_re <= access & ~write_hold & idle & is_list;
+      tbl_we <= access & write_hold & idle & is_level;
+      lcount_we <= access & write_hold & idle & (addr_hold == ADDR_LEVEL_COUNT) & ~count_bad;
       enable_set <= access & write_hold & (addr_hold == ADDR_CONTROL) & wdata_hold[0];
     end
   end
@@ -306,7 +330,7 @@ module regport
     if (rst | reg_rst_core) begin
       stage_valid <= '0;
       stage_cone <= '0;
-    end else if (access & write_hold & sched_idle & is_list) begin
+    end else if (access & write_hold & idle & is_list) begin
       if (access_part == 2'd3) begin
         stage_valid <= '0;
       end else begin
@@ -321,7 +345,7 @@ module regport
   end
 
   always_ff @(posedge clk) begin
-    if (access & write_hold & sched_idle & is_list & (access_part != 2'd3)) begin
+    if (access & write_hold & idle & is_list & (access_part != 2'd3)) begin
       stage_data[access_part] <= wdata_hold;
     end
   end
