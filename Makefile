@@ -12,6 +12,7 @@ RESULTS = $(WORK_HOME)/results/asap7/$(DESIGN_TOP)/base
 REPORTS = $(WORK_HOME)/reports/asap7/$(DESIGN_TOP)/base
 
 -include model/model.mk
+include scripts/checks.mk
 include tools/tools.mk
 
 # the netlist and its SDC come from our own synthesis, so the stock synthesis rules are held back
