@@ -184,6 +184,8 @@ module evsched_tb;
   longint last_step_cycles = 0;
   longint start_edge = 0;
   longint eighth_beat_edge = 0;
+  longint first_beat_edge = 0;
+  longint intake_span = 0;
   longint issue_count = 0;
   longint walked_base = 0;
   int junk_cycles = 0;
@@ -286,7 +288,7 @@ module evsched_tb;
       last[port] = 1'b1;
     end
     if (last[port]) begin
-      foreach (port_jobs[port][i]) begin
+      for (int i = 0; i < port_jobs[port].size(); i++) begin
         if (port_jobs[port][i] == id) begin
           port_jobs[port].delete(i);
           break;
@@ -338,7 +340,7 @@ module evsched_tb;
       for (int p = 0; p < PORTS; p++) begin
         int ready [$];
         if (ret_credits[p] == 0 || valid[p]) continue;
-        foreach (port_jobs[p][i]) begin
+        for (int i = 0; i < port_jobs[p].size(); i++) begin
           int id = port_jobs[p][i];
           if (job_ready[id] <= cycle && !job_serial[id]) ready.push_back(id);
         end
@@ -391,6 +393,7 @@ module evsched_tb;
     xchg_valid = 1'b1;
     xchg_data = xchg_steps[0][256*beats_coming +: 256];
     if (xchg_ready === 1'b1) begin
+      if (beats_coming == 0) first_beat_edge = cycle + 1;
       beats_coming++;
       beats_accepted++;
       if (beat_requests > 0) beat_requests--;
@@ -432,6 +435,7 @@ module evsched_tb;
     latency_armed = 1'b0;
     steps_begun++;
     step_begin_cycle = cycle;
+    intake_span = cycle - first_beat_edge;
   endfunction
 
   function automatic void end_step();
@@ -474,7 +478,7 @@ module evsched_tb;
     end
     if (latency_armed && latency_deps.exists(block)) begin
       int cycles = int'(cycle - latency_edge);
-      $display("latency %-28s block %5d  %0d cycles", latency_case, block, cycles);
+      $display("latency %s, block %0d: %0d cycles", latency_case, block, cycles);
       if (cycles > latency_max) latency_max = cycles;
       latency_count++;
       latency_armed = 1'b0;
@@ -537,6 +541,7 @@ module evsched_tb;
       end
     end
     if (rst_n === 1'b0) reset_cycles++;
+    if (!x_checks) return;
     if ((rst_n === 1'b0 && reset_cycles > 3) || (rst_n === 1'b1 && !links_allowed)) begin
       if (iss_link_up !== 1'b0 || xchg_link_up !== 1'b0) fail("link output high in core reset or before CONTROL.ENABLE");
     end
@@ -999,6 +1004,10 @@ module evsched_tb;
     start_step();
     wait_begun(1, 3000);
     $display("FIGURE load_start_ns %.1f", $realtime);
+
+    // a lower bound on the rate, since the span also holds the intake and swap latency
+    $display("first step: %0d marks from the first beat to the step start in %0d cycles, %.2f per cycle",
+             model.marks_walked - walked_before, intake_span, real'(model.marks_walked - walked_before) / real'(intake_span));
     for (int k = 1; k <= loaded_steps; k++) begin
       if (k < loaded_steps) begin
         wait_begun(k, 3000);
@@ -1456,6 +1465,7 @@ module evsched_tb;
     status_expect(32'h1 | (32'h1 << STAGING_ERROR), "parts cleared by a retag");
     reg_wr(STATUS_ADDR, 32'h1 << STAGING_ERROR);
 
+    write_list(13, list_word('{16}, '{0}, 1'b0));
     staged = list_word('{14, 15}, '{0, 1}, 1'b0);
     reg_wr(16'(4*13 + 2), staged[95:64]);
     reg_wr(16'(4*13 + 0), staged[31:0]);
@@ -1477,6 +1487,7 @@ module evsched_tb;
     write_list(5, list_word('{10, 110, 210}, '{0, 0, 0}, 1'b0));
     write_list(2047, list_word('{300}, '{0}, 1'b1));
     write_list(0, list_word('{20}, '{0}, 1'b1));
+    write_list(1, list_word('{30, 130}, '{0, 1}, 1'b0));
     enable_links();
     reg_expect(CONTROL_ADDR, 32'd1, '1, "CONTROL after enable");
     reg_wr(CONTROL_ADDR, 32'd0);
@@ -1608,7 +1619,8 @@ module evsched_tb;
   endtask
 
   initial begin
-    int seed = 1;
+    int seed;
+    seed = 1;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     trace = $test$plusargs("trace");
     void'($value$plusargs("seed=%d", seed));
