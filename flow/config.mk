@@ -60,3 +60,6 @@ export POST_CTS_TCL = $(PROJECT_DIR)/flow/post_cts.tcl
 # routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# finishing
+export PRE_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/pre_final_report.tcl
