@@ -38,6 +38,8 @@ module intake
   logic [WALK_BANKS-1:0][LANE_W-1:0]       port_lanes;
   logic [WALK_BANKS-1:0][LANE_W-1:0]       bits_left;
   logic [WALK_BANKS-1:0]                   lane_take;
+  logic [WALK_BANKS-1:0]                   lane_done;
+  logic [WALK_BANKS-1:0][1:0]              lane_count;
   logic [WALK_BANKS-1:0][INDEX_W-1:0]      lane_first;
   logic [WALK_BANKS-1:0][CONE_W-1:0]       lane_cone;
   logic [WALK_BANKS-1:0]                   out_pop;
@@ -48,6 +50,21 @@ module intake
   logic                                    port_full_next;
   logic [BEAT_IDX_W:0]                     count_next;
   logic                                    ready_next;
+
+  // any bit set, and more than one, by a balanced tree
+  function automatic logic [1:0] any_and_more(input logic [LANE_W-1:0] bits);
+    logic [LANE_W-1:0] any;
+    logic [LANE_W-1:0] more;
+    any = bits;
+    more = '0;
+    for (int width = LANE_W / 2; width >= 1; width = width / 2) begin
+      for (int i = 0; i < width; i++) begin
+        more[i] = more[2*i] | more[2*i+1] | (any[2*i] & any[2*i+1]);
+        any[i] = any[2*i] | any[2*i+1];
+      end
+    end
+    any_and_more = {more[0], any[0]};
+  endfunction
 
   function automatic logic [INDEX_W-1:0] first_set(input logic [LANE_W-1:0] bits);
     first_set = '0;
@@ -74,6 +91,8 @@ module intake
     for (int j = 0; j < WALK_BANKS; j++) begin
       lane_first[j] = first_set(work_bits[j]);
       lane_take[j] = (|work_bits[j]) & ~out_valid[j][1];
+      lane_count[j] = any_and_more(work_bits[j]);
+      lane_done[j] = ~lane_count[j][0] | (~lane_count[j][1] & ~out_valid[j][1]);
       lane_cone[j] = {work_beat, lane_first[j], 3'(j)};
       bits_left[j] = work_bits[j];
       if (lane_take[j]) begin
@@ -82,7 +101,7 @@ module intake
     end
   end
 
-  assign work_done = ~|bits_left;
+  assign work_done = &lane_done;
   assign advance = work_done & port_valid;
   assign work_empty_next = advance ? ~|port_data : work_done;
 
