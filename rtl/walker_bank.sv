@@ -68,8 +68,7 @@ module walker_bank
   logic                              walk_return;
   logic                              walk_parity;
   logic [2:0]                        walk_origin;
-  logic [CONE_W-1:0]                 walk_next_cone;
-  logic                              walk_last_cone;
+  logic [CONE_W-1:0]                 walk_cone;
 
   // continuation queue
   logic [QUEUE-1:0]                  queue_valid;
@@ -197,8 +196,7 @@ module walker_bank
       walk_return <= read_return;
       walk_parity <= read_parity;
       walk_origin <= read_origin;
-      walk_next_cone <= read_cone + 1'b1;
-      walk_last_cone <= &read_cone;
+      walk_cone <= read_cone;
     end
   end
 
@@ -212,8 +210,8 @@ module walker_bank
 
   // word arrival
   assign continue_bit = walk_pending & ram_rdata[CONTINUE_BIT];
-  assign continue_error = continue_bit & walk_last_cone;
-  assign queue_push = continue_bit & ~walk_last_cone;
+  assign continue_error = continue_bit & (&walk_cone);
+  assign queue_push = continue_bit & ~(&walk_cone);
   assign chain_end = walk_pending & ~queue_push;
   assign chain_end_origin = walk_origin;
 
@@ -259,7 +257,7 @@ module walker_bank
 
   always_ff @(posedge clk) begin
     if (queue_push) begin
-      queue_cone[push_entry] <= walk_next_cone;
+      queue_cone[push_entry] <= walk_cone + 1'b1;
       queue_return[push_entry] <= walk_return;
       queue_parity[push_entry] <= walk_parity;
       queue_origin[push_entry] <= walk_origin;
