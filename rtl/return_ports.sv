@@ -39,6 +39,7 @@ module return_ports
   logic [PORTS-1:0]                           push;
   logic [PORTS-1:0]                           bare_last;
   logic [PORTS-1:0]                           pop;
+  logic [PORTS-1:0]                           popped;
   logic [PORTS-1:0]                           head_valid;
   logic [PORTS-1:0][CONE_W-1:0]               head_cone;
   logic [PORTS-1:0]                           head_parity;
@@ -125,21 +126,23 @@ module return_ports
     end
   end
 
-  // credits: four after link up, then one per freed entry
+  // credits: four after link up, then one per freed entry, counted a cycle after the pop
   always_ff @(posedge clk) begin
     if (rst | ~link_up) begin
       linked <= 1'b0;
+      popped <= '0;
       credits_owed <= '0;
       ret_credit <= '0;
     end else begin
       linked <= 1'b1;
+      popped <= pop;
       for (int p = 0; p < PORTS; p++) begin
         if (~linked) begin
           credits_owed[p] <= (PTR_W + 1)'(DEPTH);
         end else begin
           credits_owed[p] <= credits_owed[p]
                            - (PTR_W + 1)'(credits_owed[p] != '0)
-                           + (PTR_W + 1)'(pop[p])
+                           + (PTR_W + 1)'(popped[p])
                            + (PTR_W + 1)'(bare_last[p]);
         end
         ret_credit[p] <= credits_owed[p] != '0;
@@ -169,6 +172,7 @@ module return_ports
   assign clk_en = (link_up & (|ret_valid))
                 | (|fifo_used)
                 | (|credits_owed)
+                | (|popped)
                 | (|ret_credit)
                 | (|last_seen)
                 | (link_up ^ linked);
