@@ -32,12 +32,515 @@ module bitmap_bank
   output logic [1:0][BLOCK_W-1:0]                ex_block
 );
 
-  assign clk_en = 1'b0;
-  assign range_busy = 1'b0;
-  assign above_valid = '0;
-  assign above_exact = '0;
-  assign above_block = '0;
-  assign ex_valid = '0;
-  assign ex_block = '0;
+  localparam int SLOTS = 4;
+  localparam int SLOT_W = $clog2(SLOTS);
+  localparam int BIT_W = $clog2(MAP_WORD_W);
+  localparam int BANK_W = $clog2(MAP_BANKS);
+  localparam int WORD_INDEX_W = MAP_ROW_W + BANK_W;
+  localparam int ROWS = MAP_ROWS;
+  localparam logic [BANK_W-1:0] BANK_ID = BANK_W'(BANK);
+
+  // word position of a slot against the scan range
+  typedef struct packed {
+    logic lo_above;
+    logic lo_equal;
+    logic hi_below;
+    logic hi_equal;
+  } place_t;
+
+  // a candidate for the first marked block at or above scan_hi
+  typedef struct packed {
+    logic               valid;
+    logic               exact;
+    logic [SLOT_W-1:0]  slot;
+    logic [BLOCK_W-1:0] block;
+  } candidate_t;
+
+  logic [1:0][ROWS-1:0]               summary;
+  logic [SLOTS-1:0]                   slot_valid;
+  logic [SLOTS-1:0]                   slot_loading;
+  logic [SLOTS-1:0][1:0]              slot_settle;
+  logic [SLOTS-1:0][MAP_ROW_W-1:0]    slot_row;
+  logic [SLOTS-1:0][MAP_WORD_W-1:0]   slot_word;
+  logic [SLOTS-1:0][MAP_WORD_W-1:0]   slot_taken;
+  place_t [SLOTS-1:0]                 slot_place;
+  logic [SLOTS-1:0]                   first_valid;
+  logic [SLOTS-1:0][BIT_W-1:0]        first_bit;
+  logic                               load_valid;
+  logic [SLOT_W-1:0]                  load_slot;
+  logic [MAP_ROW_W-1:0]               load_row;
+  logic                               arrive_valid;
+  logic [SLOT_W-1:0]                  arrive_slot;
+  logic                               evict_valid;
+  logic [SLOT_W-1:0]                  evict_slot;
+  candidate_t                         base;
+  candidate_t                         marked;
+
+  logic                               cur;
+  logic                               nxt;
+  logic [MAP_WORD_W-1:0]              lo_therm;
+  logic [MAP_WORD_W-1:0]              hi_therm;
+  logic [WORD_INDEX_W-1:0]            lo_word;
+  logic [WORD_INDEX_W:0]              hi_word;
+  logic [SLOTS-1:0][MAP_WORD_W-1:0]   range_mask;
+  logic [SLOTS-1:0][MAP_WORD_W-1:0]   above_mask;
+  logic [ROWS-1:0]                    range_rows;
+  logic [ROWS-1:0]                    above_rows;
+
+  logic [SLOTS-1:0]                   hit;
+  logic                               mk_current;
+  logic                               mk_hit;
+  logic [SLOT_W-1:0]                  mk_slot;
+  logic [SLOTS-1:0]                   slot_free;
+  logic                               mk_alloc;
+  logic [SLOT_W-1:0]                  alloc_slot;
+  logic                               mk_to_ram;
+  logic [MAP_ROW_W-1:0]               mk_ram_row;
+  logic                               mk_ram_half;
+
+  logic [SLOTS-1:0][MAP_WORD_W-1:0]   in_range;
+  logic [SLOTS-1:0]                   scannable;
+  logic                               scan_any;
+  logic [SLOT_W-1:0]                  scan_slot;
+  logic [MAP_WORD_W-1:0]              scan_word;
+  logic [BIT_W-1:0]                   scan_first;
+  logic [BIT_W-1:0]                   scan_last;
+  logic                               take_first;
+  logic                               take_last;
+  logic [MAP_WORD_W-1:0]              take_mask;
+
+  logic                               load_go;
+  logic [MAP_ROW_W-1:0]               load_pick;
+  logic                               load_wanted;
+  logic [SLOT_W-1:0]                  load_free_slot;
+  logic                               load_free_any;
+  logic                               evict_go;
+  logic                               evict_pick_any;
+  logic [SLOT_W-1:0]                  evict_pick;
+  logic [SLOTS-1:0]                   leaving;
+  logic                               jump_hit;
+  logic [SLOT_W-1:0]                  jump_slot;
+
+  logic                               activity;
+  logic [1:0]                         quiet;
+  logic [BLOCK_W-1:0]                 seen_lo;
+  logic [BLOCK_W:0]                   seen_hi;
+
+  logic                               ram_ren;
+  logic [6:0]                         ram_raddr;
+  logic [MAP_WORD_W-1:0]              ram_rdata;
+  logic                               ram_wen;
+  logic [6:0]                         ram_waddr;
+  logic [MAP_WORD_W-1:0]              ram_wdata;
+  logic [MAP_WORD_W-1:0]              ram_wmask;
+
+  function automatic place_t place_of(input logic [MAP_ROW_W-1:0] row, input logic [WORD_INDEX_W-1:0] low,
+                                      input logic [WORD_INDEX_W:0] high);
+    place_t result;
+    logic [WORD_INDEX_W:0] word;
+    word = {1'b0, row, BANK_ID};
+    result.lo_above = word[WORD_INDEX_W-1:0] > low;
+    result.lo_equal = word[WORD_INDEX_W-1:0] == low;
+    result.hi_below = word < high;
+    result.hi_equal = word == high;
+    return result;
+  endfunction
+
+  assign cur = cur_half;
+  assign nxt = ~cur_half;
+  assign lo_word = scan_lo[BLOCK_W-1:BIT_W];
+  assign hi_word = scan_hi[BLOCK_W:BIT_W];
+
+  // bit masks of the scan range covered one word
+  always_comb begin
+    for (int b = 0; b < MAP_WORD_W; b++) begin
+      lo_therm[b] = BIT_W'(b) >= scan_lo[BIT_W-1:0];
+      hi_therm[b] = BIT_W'(b) < scan_hi[BIT_W-1:0];
+    end
+    for (int s = 0; s < SLOTS; s++) begin
+      for (int b = 0; b < MAP_WORD_W; b++) begin
+        range_mask[s][b] = (slot_place[s].lo_above | (slot_place[s].lo_equal & lo_therm[b]))
+                           & (slot_place[s].hi_below | (slot_place[s].hi_equal & hi_therm[b]));
+        above_mask[s][b] = (~slot_place[s].hi_below & ~slot_place[s].hi_equal)
+                           | (slot_place[s].hi_equal & ~hi_therm[b]);
+      end
+    end
+    for (int r = 0; r < ROWS; r++) begin
+      automatic logic [WORD_INDEX_W:0] word = {1'b0, MAP_ROW_W'(r), BANK_ID};
+      range_rows[r] = (word[WORD_INDEX_W-1:0] >= lo_word)
+                      & ((word < hi_word) | ((word == hi_word) & (scan_hi[BIT_W-1:0] != '0)));
+      above_rows[r] = word >= hi_word;
+    end
+  end
+
+  // where this cycle's mark goes
+  always_comb begin
+    mk_current = mk_valid & mk_half;
+    hit = '0;
+    for (int s = 0; s < SLOTS; s++) begin
+      hit[s] = mk_current & slot_valid[s] & (slot_row[s] == mk_row);
+    end
+    mk_hit = |hit;
+    mk_slot = '0;
+    for (int s = SLOTS - 1; s >= 0; s--) begin
+      if (hit[s]) begin
+        mk_slot = SLOT_W'(s);
+      end
+    end
+    slot_free = ~slot_valid;
+    alloc_slot = '0;
+    for (int s = SLOTS - 1; s >= 0; s--) begin
+      if (slot_free[s]) begin
+        alloc_slot = SLOT_W'(s);
+      end
+    end
+    mk_alloc = mk_current & ~mk_hit & ~summary[cur][mk_row] & (|slot_free);
+    mk_to_ram = mk_valid & ~(mk_half & (mk_hit | mk_alloc));
+    mk_ram_half = mk_half ? cur : nxt;
+    mk_ram_row = mk_row;
+  end
+
+  // scan: first slot with marks in range, its first and last set bit
+  always_comb begin
+    for (int s = 0; s < SLOTS; s++) begin
+      in_range[s] = slot_word[s] & range_mask[s];
+      scannable[s] = slot_valid[s] & ~slot_loading[s] & (|in_range[s]);
+    end
+    scan_any = scan_open & (|scannable);
+    scan_slot = '0;
+    for (int s = SLOTS - 1; s >= 0; s--) begin
+      if (scannable[s]) begin
+        scan_slot = SLOT_W'(s);
+      end
+    end
+    scan_word = in_range[scan_slot];
+    scan_first = '0;
+    scan_last = '0;
+    for (int b = MAP_WORD_W - 1; b >= 0; b--) begin
+      if (scan_word[b]) begin
+        scan_first = BIT_W'(b);
+      end
+    end
+    for (int b = 0; b < MAP_WORD_W; b++) begin
+      if (scan_word[b]) begin
+        scan_last = BIT_W'(b);
+      end
+    end
+    take_first = scan_any & rq_room[0];
+    take_last = scan_any & rq_room[1] & (scan_last != scan_first);
+    take_mask = '0;
+    if (take_first) begin
+      take_mask[scan_first] = 1'b1;
+    end
+    if (take_last) begin
+      take_mask[scan_last] = 1'b1;
+    end
+  end
+
+  // loads of summary words in the open range, one per cycle
+  always_comb begin
+    load_pick = '0;
+    load_wanted = 1'b0;
+    for (int r = ROWS - 1; r >= 0; r--) begin
+      if (summary[cur][r] & range_rows[r]) begin
+        load_pick = MAP_ROW_W'(r);
+        load_wanted = 1'b1;
+      end
+    end
+    load_free_any = 1'b0;
+    load_free_slot = '0;
+    for (int s = SLOTS - 1; s >= 0; s--) begin
+      if (slot_free[s] & ~(mk_alloc & (alloc_slot == SLOT_W'(s)))) begin
+        load_free_any = 1'b1;
+        load_free_slot = SLOT_W'(s);
+      end
+    end
+    load_go = scan_open & ~swap & load_wanted & load_free_any;
+    evict_pick_any = 1'b0;
+    evict_pick = '0;
+    for (int s = SLOTS - 1; s >= 0; s--) begin
+      if (slot_valid[s] & ~slot_loading[s] & ~(|slot_taken[s]) & ~(|in_range[s]) & ~hit[s]) begin
+        evict_pick_any = 1'b1;
+        evict_pick = SLOT_W'(s);
+      end
+    end
+    evict_go = evict_valid & ~swap & ~mk_to_ram & slot_valid[evict_slot] & ~slot_loading[evict_slot]
+               & ~(|slot_taken[evict_slot]) & ~(|in_range[evict_slot]) & ~hit[evict_slot]
+               & ~(jump_take & (jump_block[BLOCK_W-1 -: MAP_ROW_W] == slot_row[evict_slot]));
+  end
+
+  // slots that leave this cycle: empty words with no extracted bits
+  always_comb begin
+    for (int s = 0; s < SLOTS; s++) begin
+      leaving[s] = slot_valid[s] & ~slot_loading[s] & (slot_word[s] == '0) & (slot_taken[s] == '0) & ~hit[s]
+                   & ~(arrive_valid & (arrive_slot == SLOT_W'(s)));
+    end
+    jump_hit = 1'b0;
+    jump_slot = '0;
+    for (int s = 0; s < SLOTS; s++) begin
+      if (jump_take & slot_valid[s] & (slot_row[s] == jump_block[BLOCK_W-1 -: MAP_ROW_W])) begin
+        jump_hit = 1'b1;
+        jump_slot = SLOT_W'(s);
+      end
+    end
+  end
+
+  // SRAM ports: mark writes first, then write-backs
+  always_comb begin
+    ram_ren = load_valid;
+    ram_raddr = {cur, load_row};
+    ram_wen = mk_to_ram | evict_go;
+    ram_waddr = {mk_ram_half, mk_ram_row};
+    ram_wdata = mk_mask;
+    ram_wmask = summary[mk_ram_half][mk_ram_row] ? mk_mask : '1;
+    if (~mk_to_ram) begin
+      ram_waddr = {cur, slot_row[evict_slot]};
+      ram_wdata = slot_word[evict_slot];
+      ram_wmask = '1;
+    end
+  end
+
+  bitmap_ram u_ram (
+    .clk   (clk),
+    .ren   (ram_ren),
+    .raddr (ram_raddr),
+    .rdata (ram_rdata),
+    .wen   (ram_wen),
+    .waddr (ram_waddr),
+    .wdata (ram_wdata),
+    .wmask (ram_wmask)
+  );
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      summary <= '0;
+      slot_valid <= '0;
+      slot_loading <= '0;
+      slot_settle <= '0;
+      load_valid <= 1'b0;
+      arrive_valid <= 1'b0;
+      evict_valid <= 1'b0;
+      ex_valid <= '0;
+    end else begin
+      arrive_valid <= load_valid & ~swap;
+      arrive_slot <= load_slot;
+      load_valid <= load_go;
+      evict_valid <= scan_open & ~swap & load_wanted & ~load_free_any & evict_pick_any & ~evict_go;
+      evict_slot <= evict_pick;
+      ex_valid[0] <= take_first;
+      ex_valid[1] <= take_last;
+      for (int s = 0; s < SLOTS; s++) begin
+        slot_settle[s] <= (slot_settle[s] != '0) ? slot_settle[s] - 2'd1 : '0;
+        if (leaving[s]) begin
+          slot_valid[s] <= 1'b0;
+        end
+      end
+      if (arrive_valid) begin
+        slot_loading[arrive_slot] <= 1'b0;
+        slot_settle[arrive_slot] <= 2'd2;
+      end
+      if (mk_to_ram) begin
+        summary[mk_ram_half][mk_ram_row] <= 1'b1;
+      end
+      if (mk_alloc) begin
+        slot_valid[alloc_slot] <= 1'b1;
+        slot_loading[alloc_slot] <= 1'b0;
+        slot_settle[alloc_slot] <= 2'd2;
+      end
+      if (load_go) begin
+        summary[cur][load_pick] <= 1'b0;
+        slot_valid[load_free_slot] <= 1'b1;
+        slot_loading[load_free_slot] <= 1'b1;
+        slot_settle[load_free_slot] <= 2'd2;
+      end
+      if (evict_go) begin
+        summary[cur][slot_row[evict_slot]] <= 1'b1;
+        slot_valid[evict_slot] <= 1'b0;
+      end
+      if (swap) begin
+        summary[cur] <= '0;
+        slot_valid <= '0;
+        slot_loading <= '0;
+        load_valid <= 1'b0;
+        evict_valid <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    load_slot <= load_free_slot;
+    load_row <= load_pick;
+    ex_block[0] <= {slot_row[scan_slot], BANK_ID, scan_first};
+    ex_block[1] <= {slot_row[scan_slot], BANK_ID, scan_last};
+    for (int s = 0; s < SLOTS; s++) begin
+      automatic logic [MAP_WORD_W-1:0] word = slot_word[s];
+      automatic logic [MAP_WORD_W-1:0] taken = slot_taken[s];
+      automatic logic [MAP_ROW_W-1:0] row = slot_row[s];
+      if (arrive_valid && arrive_slot == SLOT_W'(s)) begin
+        word = word | (ram_rdata & ~taken);
+      end
+      if (hit[s]) begin
+        word = word | (mk_mask & ~taken);
+      end
+      if (scan_any && scan_slot == SLOT_W'(s)) begin
+        word = word & ~take_mask;
+        taken = taken | take_mask;
+      end
+      if (jump_hit && jump_slot == SLOT_W'(s)) begin
+        word[jump_block[BIT_W-1:0]] = 1'b0;
+        taken[jump_block[BIT_W-1:0]] = 1'b1;
+      end
+      if (mk_alloc && alloc_slot == SLOT_W'(s)) begin
+        word = mk_mask;
+        taken = '0;
+        row = mk_row;
+      end
+      if (load_go && load_free_slot == SLOT_W'(s)) begin
+        word = '0;
+        taken = '0;
+        row = load_pick;
+      end
+      if (taken_clear) begin
+        taken = '0;
+      end
+      slot_word[s] <= word;
+      slot_taken[s] <= taken;
+      slot_row[s] <= row;
+      slot_place[s] <= place_of(row, lo_word, hi_word);
+    end
+  end
+
+  // jump candidates: slot words and summary lag two cycles, so the marks of the last cycle stand beside them
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < SLOTS; s++) begin
+      automatic logic [MAP_WORD_W-1:0] above = slot_word[s] & above_mask[s];
+      first_valid[s] <= |above;
+      first_bit[s] <= '0;
+      for (int b = MAP_WORD_W - 1; b >= 0; b--) begin
+        if (above[b]) begin
+          first_bit[s] <= BIT_W'(b);
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst | swap) begin
+      base <= '0;
+      marked <= '0;
+    end else begin
+      automatic candidate_t best = '0;
+      automatic candidate_t option;
+      automatic logic [MAP_WORD_W-1:0] mark_above;
+      automatic logic [MAP_WORD_W-1:0] mark_mask_above;
+      for (int s = 0; s < SLOTS; s++) begin
+        option = '0;
+        option.slot = SLOT_W'(s);
+        if (slot_valid[s] & (slot_loading[s] | (slot_settle[s] != '0))) begin
+          option.valid = 1'b1;
+          option.block = {slot_row[s], BANK_ID, BIT_W'(0)};
+        end else if (slot_valid[s] & first_valid[s]) begin
+          option.valid = 1'b1;
+          option.exact = 1'b1;
+          option.block = {slot_row[s], BANK_ID, first_bit[s]};
+        end
+        if (option.valid && (!best.valid || option.block < best.block)) begin
+          best = option;
+        end
+      end
+      option = '0;
+      for (int r = ROWS - 1; r >= 0; r--) begin
+        if (summary[cur][r] & above_rows[r]) begin
+          option = '0;
+          option.valid = 1'b1;
+          option.block = {MAP_ROW_W'(r), BANK_ID, BIT_W'(0)};
+        end
+      end
+      if (option.valid && (!best.valid || option.block < best.block)) begin
+        best = option;
+      end
+      if (marked.valid && (!best.valid || marked.block < best.block)) begin
+        best = marked;
+      end
+      if (best.valid && {1'b0, best.block} < scan_hi) begin
+        best.block = scan_hi[BLOCK_W-1:0];
+        best.exact = 1'b0;
+      end
+      base <= best;
+
+      // the mark of this cycle
+      for (int b = 0; b < MAP_WORD_W; b++) begin
+        automatic logic [WORD_INDEX_W:0] word = {1'b0, mk_row, BANK_ID};
+        mark_above[b] = (word > hi_word) | ((word == hi_word) & (BIT_W'(b) >= scan_hi[BIT_W-1:0]));
+      end
+      mark_mask_above = mk_mask & mark_above;
+      marked <= '0;
+      if (mk_current & (|mark_mask_above)) begin
+        marked.valid <= 1'b1;
+        marked.exact <= mk_hit ? ~slot_loading[mk_slot] : mk_alloc;
+        marked.slot <= mk_hit ? mk_slot : alloc_slot;
+        marked.block <= {mk_row, BANK_ID, BIT_W'(0)};
+        for (int b = MAP_WORD_W - 1; b >= 0; b--) begin
+          if (mark_mask_above[b]) begin
+            marked.block <= {mk_row, BANK_ID, BIT_W'(b)};
+          end
+        end
+        if (~(mk_hit | mk_alloc)) begin
+          marked.exact <= 1'b0;
+          marked.block <= {mk_row, BANK_ID, BIT_W'(0)};
+        end
+      end
+    end
+  end
+
+  // an exact candidate holds only while its slot still holds the row
+  always_comb begin
+    above_valid[0] = base.valid;
+    above_exact[0] = base.exact & slot_valid[base.slot] & ~slot_loading[base.slot]
+                     & (slot_row[base.slot] == base.block[BLOCK_W-1 -: MAP_ROW_W]);
+    above_block[0] = base.block;
+    above_valid[1] = marked.valid;
+    above_exact[1] = marked.exact & slot_valid[marked.slot] & ~slot_loading[marked.slot]
+                     & (slot_row[marked.slot] == marked.block[BLOCK_W-1 -: MAP_ROW_W]);
+    above_block[1] = marked.block;
+  end
+
+  // marked blocks in the range, including the mark being applied
+  always_comb begin
+    automatic logic busy = 1'b0;
+    automatic logic [WORD_INDEX_W:0] word = {1'b0, mk_row, BANK_ID};
+    for (int s = 0; s < SLOTS; s++) begin
+      busy = busy | (slot_valid[s] & (|in_range[s]));
+      busy = busy | (slot_valid[s] & slot_loading[s] & range_rows[slot_row[s]]);
+    end
+    busy = busy | (|(summary[cur] & range_rows));
+    for (int b = 0; b < MAP_WORD_W; b++) begin
+      automatic logic covered = ((word[WORD_INDEX_W-1:0] > lo_word) | ((word[WORD_INDEX_W-1:0] == lo_word) & lo_therm[b]))
+                               & ((word < hi_word) | ((word == hi_word) & hi_therm[b]));
+      busy = busy | (mk_current & mk_mask[b] & covered);
+    end
+    range_busy = busy;
+  end
+
+  // the candidates settle two cycles after the last change, so the clock runs a little longer
+  always_comb begin
+    activity = mk_valid | swap | jump_take | (taken_clear & (|slot_taken)) | load_valid | arrive_valid
+               | evict_valid | (|ex_valid) | (|leaving) | scan_any | (scan_open & load_wanted)
+               | (scan_lo != seen_lo) | (scan_hi != seen_hi) | (|slot_settle);
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      quiet <= '0;
+      seen_lo <= '0;
+      seen_hi <= '0;
+    end else begin
+      quiet <= activity ? 2'd3 : ((quiet != '0) ? quiet - 2'd1 : '0);
+      seen_lo <= scan_lo;
+      seen_hi <= scan_hi;
+    end
+  end
+
+  assign clk_en = activity | (quiet != '0);
 
 endmodule
