@@ -66,8 +66,9 @@ module bitmap_bank
   place_t [SLOTS-1:0]                 slot_place;
   logic [SLOTS-1:0]                   first_valid;
   logic [SLOTS-1:0][BIT_W-1:0]        first_bit;
+  logic [ROWS-1:0]                    range_rows;
+  logic [ROWS-1:0]                    above_rows;
   logic                               load_valid;
-  logic [SLOT_W-1:0]                  load_slot;
   logic [MAP_ROW_W-1:0]               load_row;
   logic                               arrive_valid;
   logic [SLOT_W-1:0]                  arrive_slot;
@@ -75,6 +76,12 @@ module bitmap_bank
   logic [SLOT_W-1:0]                  evict_slot;
   candidate_t                         base;
   candidate_t                         marked;
+  candidate_t [SLOTS+1:0]             option;
+  logic [SLOTS+1:0]                   best_pick;
+  candidate_t                         best;
+  logic [1:0]                         quiet;
+  logic [BLOCK_W-1:0]                 seen_lo;
+  logic [BLOCK_W:0]                   seen_hi;
 
   logic                               cur;
   logic                               nxt;
@@ -84,8 +91,9 @@ module bitmap_bank
   logic [WORD_INDEX_W:0]              hi_word;
   logic [SLOTS-1:0][MAP_WORD_W-1:0]   range_mask;
   logic [SLOTS-1:0][MAP_WORD_W-1:0]   above_mask;
-  logic [ROWS-1:0]                    range_rows;
-  logic [ROWS-1:0]                    above_rows;
+  logic [MAP_ROW_W:0]                 range_first_row;
+  logic [MAP_ROW_W:0]                 range_end_row;
+  logic [MAP_ROW_W:0]                 above_first_row;
 
   logic [SLOTS-1:0]                   hit;
   logic                               mk_current;
@@ -94,8 +102,8 @@ module bitmap_bank
   logic [SLOTS-1:0]                   slot_free;
   logic                               mk_alloc;
   logic [SLOT_W-1:0]                  alloc_slot;
+  logic                               mk_to_load;
   logic                               mk_to_ram;
-  logic [MAP_ROW_W-1:0]               mk_ram_row;
   logic                               mk_ram_half;
 
   logic [SLOTS-1:0][MAP_WORD_W-1:0]   in_range;
@@ -109,10 +117,10 @@ module bitmap_bank
   logic                               take_last;
   logic [MAP_WORD_W-1:0]              take_mask;
 
+  logic                               load_next_valid;
+  logic [MAP_ROW_W-1:0]               load_next_row;
   logic                               load_go;
-  logic [MAP_ROW_W-1:0]               load_pick;
-  logic                               load_wanted;
-  logic [SLOT_W-1:0]                  load_free_slot;
+  logic [SLOT_W-1:0]                  load_slot;
   logic                               load_free_any;
   logic                               evict_go;
   logic                               evict_pick_any;
@@ -120,11 +128,8 @@ module bitmap_bank
   logic [SLOTS-1:0]                   leaving;
   logic                               jump_hit;
   logic [SLOT_W-1:0]                  jump_slot;
-
+  logic [MAP_WORD_W-1:0]              jump_mask;
   logic                               activity;
-  logic [1:0]                         quiet;
-  logic [BLOCK_W-1:0]                 seen_lo;
-  logic [BLOCK_W:0]                   seen_hi;
 
   logic                               ram_ren;
   logic [6:0]                         ram_raddr;
@@ -146,12 +151,19 @@ module bitmap_bank
     return result;
   endfunction
 
+  // first row of this bank whose word index is at least word
+  function automatic logic [MAP_ROW_W:0] row_from(input logic [WORD_INDEX_W:0] word);
+    logic [WORD_INDEX_W+1:0] lifted;
+    lifted = {1'b0, word} + (WORD_INDEX_W + 2)'(MAP_BANKS - 1 - BANK);
+    return (MAP_ROW_W + 1)'(lifted >> BANK_W);
+  endfunction
+
   assign cur = cur_half;
   assign nxt = ~cur_half;
   assign lo_word = scan_lo[BLOCK_W-1:BIT_W];
   assign hi_word = scan_hi[BLOCK_W:BIT_W];
 
-  // bit masks of the scan range covered one word
+  // bit masks of the scan range inside one word
   always_comb begin
     for (int b = 0; b < MAP_WORD_W; b++) begin
       lo_therm[b] = BIT_W'(b) >= scan_lo[BIT_W-1:0];
@@ -165,39 +177,44 @@ module bitmap_bank
                            | (slot_place[s].hi_equal & ~hi_therm[b]);
       end
     end
-    for (int r = 0; r < ROWS; r++) begin
-      automatic logic [WORD_INDEX_W:0] word = {1'b0, MAP_ROW_W'(r), BANK_ID};
-      range_rows[r] = (word[WORD_INDEX_W-1:0] >= lo_word)
-                      & ((word < hi_word) | ((word == hi_word) & (scan_hi[BIT_W-1:0] != '0)));
-      above_rows[r] = word >= hi_word;
-    end
+    range_first_row = row_from({1'b0, lo_word});
+    range_end_row = row_from(hi_word + (WORD_INDEX_W + 1)'(scan_hi[BIT_W-1:0] != '0));
+    above_first_row = row_from(hi_word);
   end
 
   // where this cycle's mark goes
   always_comb begin
     mk_current = mk_valid & mk_half;
-    hit = '0;
     for (int s = 0; s < SLOTS; s++) begin
       hit[s] = mk_current & slot_valid[s] & (slot_row[s] == mk_row);
     end
     mk_hit = |hit;
     mk_slot = '0;
+    alloc_slot = '0;
     for (int s = SLOTS - 1; s >= 0; s--) begin
       if (hit[s]) begin
         mk_slot = SLOT_W'(s);
       end
     end
     slot_free = ~slot_valid;
-    alloc_slot = '0;
     for (int s = SLOTS - 1; s >= 0; s--) begin
       if (slot_free[s]) begin
         alloc_slot = SLOT_W'(s);
       end
     end
     mk_alloc = mk_current & ~mk_hit & ~summary[cur][mk_row] & (|slot_free);
-    mk_to_ram = mk_valid & ~(mk_half & (mk_hit | mk_alloc));
+    load_free_any = 1'b0;
+    load_slot = '0;
+    for (int s = SLOTS - 1; s >= 0; s--) begin
+      if (slot_free[s] & ~(mk_alloc & (alloc_slot == SLOT_W'(s)))) begin
+        load_free_any = 1'b1;
+        load_slot = SLOT_W'(s);
+      end
+    end
+    load_go = load_valid & scan_open & ~swap & summary[cur][load_row] & load_free_any;
+    mk_to_load = load_go & mk_current & (mk_row == load_row);
+    mk_to_ram = mk_valid & ~(mk_half & (mk_hit | mk_alloc | mk_to_load));
     mk_ram_half = mk_half ? cur : nxt;
-    mk_ram_row = mk_row;
   end
 
   // scan: first slot with marks in range, its first and last set bit
@@ -237,29 +254,20 @@ module bitmap_bank
     end
   end
 
-  // loads of summary words in the open range, one per cycle
+  // the next load: first summary row in the open range, decided a cycle ahead
   always_comb begin
-    load_pick = '0;
-    load_wanted = 1'b0;
+    load_next_row = '0;
+    load_next_valid = 1'b0;
     for (int r = ROWS - 1; r >= 0; r--) begin
       if (summary[cur][r] & range_rows[r]) begin
-        load_pick = MAP_ROW_W'(r);
-        load_wanted = 1'b1;
+        load_next_row = MAP_ROW_W'(r);
+        load_next_valid = 1'b1;
       end
     end
-    load_free_any = 1'b0;
-    load_free_slot = '0;
-    for (int s = SLOTS - 1; s >= 0; s--) begin
-      if (slot_free[s] & ~(mk_alloc & (alloc_slot == SLOT_W'(s)))) begin
-        load_free_any = 1'b1;
-        load_free_slot = SLOT_W'(s);
-      end
-    end
-    load_go = scan_open & ~swap & load_wanted & load_free_any;
     evict_pick_any = 1'b0;
     evict_pick = '0;
     for (int s = SLOTS - 1; s >= 0; s--) begin
-      if (slot_valid[s] & ~slot_loading[s] & ~(|slot_taken[s]) & ~(|in_range[s]) & ~hit[s]) begin
+      if (slot_valid[s] & ~slot_loading[s] & ~(|slot_taken[s]) & ~(|in_range[s])) begin
         evict_pick_any = 1'b1;
         evict_pick = SLOT_W'(s);
       end
@@ -269,7 +277,7 @@ module bitmap_bank
                & ~(jump_take & (jump_block[BLOCK_W-1 -: MAP_ROW_W] == slot_row[evict_slot]));
   end
 
-  // slots that leave this cycle: empty words with no extracted bits
+  // slots that leave: empty words with no extracted bits
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
       leaving[s] = slot_valid[s] & ~slot_loading[s] & (slot_word[s] == '0) & (slot_taken[s] == '0) & ~hit[s]
@@ -283,16 +291,18 @@ module bitmap_bank
         jump_slot = SLOT_W'(s);
       end
     end
+    jump_mask = '0;
+    jump_mask[jump_block[BIT_W-1:0]] = 1'b1;
   end
 
   // SRAM ports: mark writes first, then write-backs
   always_comb begin
-    ram_ren = load_valid;
+    ram_ren = load_go;
     ram_raddr = {cur, load_row};
     ram_wen = mk_to_ram | evict_go;
-    ram_waddr = {mk_ram_half, mk_ram_row};
+    ram_waddr = {mk_ram_half, mk_row};
     ram_wdata = mk_mask;
-    ram_wmask = summary[mk_ram_half][mk_ram_row] ? mk_mask : '1;
+    ram_wmask = summary[mk_ram_half][mk_row] ? mk_mask : '1;
     if (~mk_to_ram) begin
       ram_waddr = {cur, slot_row[evict_slot]};
       ram_wdata = slot_word[evict_slot];
@@ -322,10 +332,11 @@ module bitmap_bank
       evict_valid <= 1'b0;
       ex_valid <= '0;
     end else begin
-      arrive_valid <= load_valid & ~swap;
+      arrive_valid <= load_go;
       arrive_slot <= load_slot;
-      load_valid <= load_go;
-      evict_valid <= scan_open & ~swap & load_wanted & ~load_free_any & evict_pick_any & ~evict_go;
+      load_valid <= load_next_valid & scan_open;
+      load_row <= load_next_row;
+      evict_valid <= scan_open & load_valid & ~load_free_any & evict_pick_any & ~evict_go;
       evict_slot <= evict_pick;
       ex_valid[0] <= take_first;
       ex_valid[1] <= take_last;
@@ -340,7 +351,7 @@ module bitmap_bank
         slot_settle[arrive_slot] <= 2'd2;
       end
       if (mk_to_ram) begin
-        summary[mk_ram_half][mk_ram_row] <= 1'b1;
+        summary[mk_ram_half][mk_row] <= 1'b1;
       end
       if (mk_alloc) begin
         slot_valid[alloc_slot] <= 1'b1;
@@ -348,10 +359,10 @@ module bitmap_bank
         slot_settle[alloc_slot] <= 2'd2;
       end
       if (load_go) begin
-        summary[cur][load_pick] <= 1'b0;
-        slot_valid[load_free_slot] <= 1'b1;
-        slot_loading[load_free_slot] <= 1'b1;
-        slot_settle[load_free_slot] <= 2'd2;
+        summary[cur][load_row] <= 1'b0;
+        slot_valid[load_slot] <= 1'b1;
+        slot_loading[load_slot] <= 1'b1;
+        slot_settle[load_slot] <= 2'd2;
       end
       if (evict_go) begin
         summary[cur][slot_row[evict_slot]] <= 1'b1;
@@ -362,49 +373,37 @@ module bitmap_bank
         slot_valid <= '0;
         slot_loading <= '0;
         load_valid <= 1'b0;
+        arrive_valid <= 1'b0;
         evict_valid <= 1'b0;
       end
     end
   end
 
+  // window words: new words replace, marks and loads OR in, extraction clears
   always_ff @(posedge clk) begin
-    load_slot <= load_free_slot;
-    load_row <= load_pick;
     ex_block[0] <= {slot_row[scan_slot], BANK_ID, scan_first};
     ex_block[1] <= {slot_row[scan_slot], BANK_ID, scan_last};
+    for (int b = 0; b < ROWS; b++) begin
+      range_rows[b] <= ((MAP_ROW_W + 1)'(b) >= range_first_row) & ((MAP_ROW_W + 1)'(b) < range_end_row);
+      above_rows[b] <= (MAP_ROW_W + 1)'(b) >= above_first_row;
+    end
     for (int s = 0; s < SLOTS; s++) begin
-      automatic logic [MAP_WORD_W-1:0] word = slot_word[s];
-      automatic logic [MAP_WORD_W-1:0] taken = slot_taken[s];
+      automatic logic fresh = (mk_alloc & (alloc_slot == SLOT_W'(s))) | (load_go & (load_slot == SLOT_W'(s)));
+      automatic logic [MAP_WORD_W-1:0] set_bits = ({MAP_WORD_W{hit[s] | (mk_to_load & (load_slot == SLOT_W'(s)))}} & mk_mask)
+                                                  | ({MAP_WORD_W{arrive_valid & (arrive_slot == SLOT_W'(s))}} & ram_rdata);
+      automatic logic [MAP_WORD_W-1:0] clear_bits = ({MAP_WORD_W{scan_any & (scan_slot == SLOT_W'(s))}} & take_mask)
+                                                    | ({MAP_WORD_W{jump_hit & (jump_slot == SLOT_W'(s))}} & jump_mask);
+      automatic logic [MAP_WORD_W-1:0] taken = fresh ? '0 : slot_taken[s];
+      automatic logic [MAP_WORD_W-1:0] word = fresh ? '0 : slot_word[s];
       automatic logic [MAP_ROW_W-1:0] row = slot_row[s];
-      if (arrive_valid && arrive_slot == SLOT_W'(s)) begin
-        word = word | (ram_rdata & ~taken);
-      end
-      if (hit[s]) begin
-        word = word | (mk_mask & ~taken);
-      end
-      if (scan_any && scan_slot == SLOT_W'(s)) begin
-        word = word & ~take_mask;
-        taken = taken | take_mask;
-      end
-      if (jump_hit && jump_slot == SLOT_W'(s)) begin
-        word[jump_block[BIT_W-1:0]] = 1'b0;
-        taken[jump_block[BIT_W-1:0]] = 1'b1;
-      end
       if (mk_alloc && alloc_slot == SLOT_W'(s)) begin
-        word = mk_mask;
-        taken = '0;
         row = mk_row;
       end
-      if (load_go && load_free_slot == SLOT_W'(s)) begin
-        word = '0;
-        taken = '0;
-        row = load_pick;
+      if (load_go && load_slot == SLOT_W'(s)) begin
+        row = load_row;
       end
-      if (taken_clear) begin
-        taken = '0;
-      end
-      slot_word[s] <= word;
-      slot_taken[s] <= taken;
+      slot_word[s] <= ((word | (set_bits & ~taken)) & ~clear_bits) | ({MAP_WORD_W{mk_alloc & (alloc_slot == SLOT_W'(s))}} & mk_mask);
+      slot_taken[s] <= taken_clear ? '0 : (taken | clear_bits);
       slot_row[s] <= row;
       slot_place[s] <= place_of(row, lo_word, hi_word);
     end
@@ -424,54 +423,80 @@ module bitmap_bank
     end
   end
 
+  // magnitude compare as a tree of bit pairs
+  function automatic logic below(input logic [BLOCK_W-1:0] a, input logic [BLOCK_W-1:0] b);
+    logic [15:0] less;
+    logic [15:0] same;
+    less = '0;
+    same = '1;
+    for (int i = 0; i < BLOCK_W; i++) begin
+      less[i] = ~a[i] & b[i];
+      same[i] = a[i] ~^ b[i];
+    end
+    for (int width = 1; width < 16; width = width * 2) begin
+      for (int i = 0; i < 16; i = i + 2 * width) begin
+        less[i] = less[i + width] | (same[i + width] & less[i]);
+        same[i] = same[i + width] & same[i];
+      end
+    end
+    return less[0];
+  endfunction
+
+  // candidates: each slot, the first summary row, and the mark of the last cycle
+  always_comb begin
+    option = '0;
+    for (int s = 0; s < SLOTS; s++) begin
+      option[s].slot = SLOT_W'(s);
+      if (slot_valid[s] & ~slot_place[s].hi_below & (slot_loading[s] | (slot_settle[s] != '0))) begin
+        option[s].valid = 1'b1;
+        option[s].block = slot_place[s].hi_equal ? scan_hi[BLOCK_W-1:0] : {slot_row[s], BANK_ID, BIT_W'(0)};
+      end else if (slot_valid[s] & first_valid[s]) begin
+        option[s].valid = 1'b1;
+        option[s].exact = 1'b1;
+        option[s].block = {slot_row[s], BANK_ID, first_bit[s]};
+      end
+    end
+    for (int r = ROWS - 1; r >= 0; r--) begin
+      if (summary[cur][r] & above_rows[r]) begin
+        option[SLOTS].valid = 1'b1;
+        option[SLOTS].block = {MAP_ROW_W'(r), BANK_ID, BIT_W'(0)};
+      end
+    end
+    if (option[SLOTS].valid & ({1'b0, option[SLOTS].block} < scan_hi)) begin
+      option[SLOTS].block = scan_hi[BLOCK_W-1:0];
+    end
+    option[SLOTS+1] = marked;
+    for (int i = 0; i < SLOTS + 2; i++) begin
+      automatic logic wins = option[i].valid;
+      for (int j = 0; j < SLOTS + 2; j++) begin
+        if (j != i && option[j].valid && (j < i ? ~below(option[i].block, option[j].block)
+                                                : below(option[j].block, option[i].block))) begin
+          wins = 1'b0;
+        end
+      end
+      best_pick[i] = wins;
+    end
+    best = '0;
+    for (int i = 0; i < SLOTS + 2; i++) begin
+      if (best_pick[i]) begin
+        best = best | option[i];
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst | swap) begin
       base <= '0;
       marked <= '0;
     end else begin
-      automatic candidate_t best = '0;
-      automatic candidate_t option;
       automatic logic [MAP_WORD_W-1:0] mark_above;
       automatic logic [MAP_WORD_W-1:0] mark_mask_above;
-      for (int s = 0; s < SLOTS; s++) begin
-        option = '0;
-        option.slot = SLOT_W'(s);
-        if (slot_valid[s] & (slot_loading[s] | (slot_settle[s] != '0))) begin
-          option.valid = 1'b1;
-          option.block = {slot_row[s], BANK_ID, BIT_W'(0)};
-        end else if (slot_valid[s] & first_valid[s]) begin
-          option.valid = 1'b1;
-          option.exact = 1'b1;
-          option.block = {slot_row[s], BANK_ID, first_bit[s]};
-        end
-        if (option.valid && (!best.valid || option.block < best.block)) begin
-          best = option;
-        end
-      end
-      option = '0;
-      for (int r = ROWS - 1; r >= 0; r--) begin
-        if (summary[cur][r] & above_rows[r]) begin
-          option = '0;
-          option.valid = 1'b1;
-          option.block = {MAP_ROW_W'(r), BANK_ID, BIT_W'(0)};
-        end
-      end
-      if (option.valid && (!best.valid || option.block < best.block)) begin
-        best = option;
-      end
-      if (marked.valid && (!best.valid || marked.block < best.block)) begin
-        best = marked;
-      end
-      if (best.valid && {1'b0, best.block} < scan_hi) begin
-        best.block = scan_hi[BLOCK_W-1:0];
-        best.exact = 1'b0;
-      end
+      automatic logic [WORD_INDEX_W:0] word = {1'b0, mk_row, BANK_ID};
       base <= best;
 
       // the mark of this cycle
       for (int b = 0; b < MAP_WORD_W; b++) begin
-        automatic logic [WORD_INDEX_W:0] word = {1'b0, mk_row, BANK_ID};
-        mark_above[b] = (word > hi_word) | ((word == hi_word) & (BIT_W'(b) >= scan_hi[BIT_W-1:0]));
+        mark_above[b] = (word > hi_word) | ((word == hi_word) & ~hi_therm[b]);
       end
       mark_mask_above = mk_mask & mark_above;
       marked <= '0;
@@ -487,7 +512,7 @@ module bitmap_bank
         end
         if (~(mk_hit | mk_alloc)) begin
           marked.exact <= 1'b0;
-          marked.block <= {mk_row, BANK_ID, BIT_W'(0)};
+          marked.block <= (word == hi_word) ? scan_hi[BLOCK_W-1:0] : {mk_row, BANK_ID, BIT_W'(0)};
         end
       end
     end
@@ -525,7 +550,7 @@ module bitmap_bank
   // the candidates settle two cycles after the last change, so the clock runs a little longer
   always_comb begin
     activity = mk_valid | swap | jump_take | (taken_clear & (|slot_taken)) | load_valid | arrive_valid
-               | evict_valid | (|ex_valid) | (|leaving) | scan_any | (scan_open & load_wanted)
+               | evict_valid | (|ex_valid) | (|leaving) | scan_any | (scan_open & load_next_valid)
                | (scan_lo != seen_lo) | (scan_hi != seen_hi) | (|slot_settle);
   end
 

@@ -20,61 +20,26 @@ module issue_xbar
 );
 
   localparam int QUEUES = 2 * MAP_BANKS;
-  localparam int QUEUE_W = $clog2(QUEUES);
   localparam int PORT_W = $clog2(PORTS);
   localparam int CREDIT_W = 4;
-  localparam int RANK_W = $clog2(QUEUES + PORTS + 1);
 
   logic [PORTS-1:0]                  credit_in;
   logic [PORTS-1:0][CREDIT_W-1:0]    credit;
-  logic [PORT_W-1:0]                 rr;
+  logic [PORTS-1:0]                  credit_held;
+  logic [PORT_W-1:0]                 rotate;
 
-  logic [QUEUES-1:0]                 request;
-  logic [PORTS-1:0]                  open_port;
-  logic [QUEUES-1:0][RANK_W-1:0]     request_rank;
-  logic [PORTS-1:0][RANK_W-1:0]      port_rank;
+  logic [QUEUES-1:0]                 offered;
   logic [PORTS-1:0]                  grant;
-  logic [PORTS-1:0][QUEUE_W-1:0]     grant_queue;
 
-  // the i-th requesting queue gets the i-th port with a credit, both counted from rr
+  // queue q is offered port q + rotate, and the rotation moves every cycle, so a queue whose
+  // port has no credit tries another one in the next cycle
   always_comb begin
-    request = head_valid & {QUEUES{issue_enable & link_up}};
-    for (int p = 0; p < PORTS; p++) begin
-      open_port[p] = link_up & (credit[p] != '0);
-    end
-    for (int i = 0; i < QUEUES; i++) begin
-      automatic int rank = 0;
-      for (int j = 0; j < QUEUES; j++) begin
-        automatic int ahead = (j - int'(rr) + QUEUES) % QUEUES;
-        automatic int position = (i - int'(rr) + QUEUES) % QUEUES;
-        if (ahead < position && request[j]) begin
-          rank = rank + 1;
-        end
-      end
-      request_rank[i] = RANK_W'(rank);
+    for (int q = 0; q < QUEUES; q++) begin
+      offered[q] = credit_held[PORT_W'(q + int'(rotate))];
+      head_take[q] = head_valid[q] & issue_enable & link_up & offered[q];
     end
     for (int p = 0; p < PORTS; p++) begin
-      automatic int rank = 0;
-      for (int j = 0; j < PORTS; j++) begin
-        automatic int ahead = (j - int'(rr) + PORTS) % PORTS;
-        automatic int position = (p - int'(rr) + PORTS) % PORTS;
-        if (ahead < position && open_port[j]) begin
-          rank = rank + 1;
-        end
-      end
-      port_rank[p] = RANK_W'(rank);
-    end
-    grant = '0;
-    grant_queue = '0;
-    head_take = '0;
-    for (int p = 0; p < PORTS; p++) begin
-      for (int q = 0; q < QUEUES; q++) begin
-        if (open_port[p] && request[q] && port_rank[p] == request_rank[q]) begin
-          grant[p] = 1'b1;
-          grant_queue[p] = QUEUE_W'(q);
-          head_take[q] = 1'b1;
-        end
-      end
+      grant[p] = head_take[PORT_W'(p - int'(rotate))];
     end
   end
 
@@ -82,21 +47,23 @@ module issue_xbar
     if (rst) begin
       credit_in <= '0;
       credit <= '0;
-      rr <= '0;
+      credit_held <= '0;
+      rotate <= '0;
       iss_valid <= '0;
       iss_link_up <= 1'b0;
     end else begin
       iss_link_up <= enabled;
       credit_in <= iss_credit & {PORTS{link_up}};
       iss_valid <= grant;
-      if (|grant) begin
-        rr <= rr + PORT_W'(1);
-      end
+      rotate <= rotate + PORT_W'(1);
       for (int p = 0; p < PORTS; p++) begin
-        credit[p] <= credit[p] + CREDIT_W'(credit_in[p]) - CREDIT_W'(grant[p]);
+        automatic logic [CREDIT_W-1:0] next = credit[p] + CREDIT_W'(credit_in[p]) - CREDIT_W'(grant[p]);
+        credit[p] <= next;
+        credit_held[p] <= next != '0;
       end
       if (~link_up) begin
         credit <= '0;
+        credit_held <= '0;
         credit_in <= '0;
       end
     end
@@ -105,7 +72,7 @@ module issue_xbar
   always_ff @(posedge clk) begin
     for (int p = 0; p < PORTS; p++) begin
       if (grant[p]) begin
-        iss_block[p*BLOCK_W +: BLOCK_W] <= head_block[grant_queue[p]];
+        iss_block[p*BLOCK_W +: BLOCK_W] <= head_block[PORT_W'(p - int'(rotate))];
       end
     end
   end

@@ -104,6 +104,8 @@ module level_ctrl
   logic [BLOCK_W-1:0]                found_lo;
   logic [BLOCK_W:0]                  found_hi;
   logic [3:0]                        lasts;
+  logic [3:0]                        issued_seen;
+  logic [4:0]                        marks_seen;
 
   // step request and swap
   assign begin_step = link_up & pending & ~step_active & beats_in & ~intake_busy & ~walk_busy[2] & ~mark_busy[2];
@@ -123,6 +125,25 @@ module level_ctrl
   assign taken_clear = ((state == OPEN) | (state == DRAIN)) & issue_ok & ~prev_busy;
   assign issue_enable = issue_ok & step_active;
 
+  // magnitude compare as a tree of bit pairs, which keeps the jump within one cycle
+  function automatic logic below(input logic [BLOCK_W-1:0] a, input logic [BLOCK_W-1:0] b);
+    logic [15:0] less;
+    logic [15:0] same;
+    less = '0;
+    same = '1;
+    for (int i = 0; i < BLOCK_W; i++) begin
+      less[i] = ~a[i] & b[i];
+      same[i] = a[i] ~^ b[i];
+    end
+    for (int width = 1; width < 16; width = width * 2) begin
+      for (int i = 0; i < 16; i = i + 2 * width) begin
+        less[i] = less[i + width] | (same[i + width] & less[i]);
+        same[i] = same[i + width] & same[i];
+      end
+    end
+    return less[0];
+  endfunction
+
   // jump: the lowest candidate of every bank, all pairs compared at once
   always_comb begin
     for (int k = 0; k < MAP_BANKS; k++) begin
@@ -136,7 +157,7 @@ module level_ctrl
       automatic logic wins = cand_valid[i];
       for (int j = 0; j < CANDIDATES; j++) begin
         if (j != i) begin
-          if (cand_valid[j] && (cand_block[j] < cand_block[i] || (cand_block[j] == cand_block[i] && j < i))) begin
+          if (cand_valid[j] && (j < i ? ~below(cand_block[i], cand_block[j]) : below(cand_block[j], cand_block[i]))) begin
             wins = 1'b0;
           end
         end
@@ -199,6 +220,8 @@ module level_ctrl
       jump_valid <= 1'b0;
       jump_take <= '0;
       step_count <= '0;
+      issued_seen <= '0;
+      marks_seen <= '0;
       issue_count <= '0;
       mark_count <= '0;
       mark_busy_cycles <= '0;
@@ -225,9 +248,11 @@ module level_ctrl
       // counters
       outstanding <= outstanding + OUT_W'(issued_count) - OUT_W'(lasts);
       step_count <= step_count + 32'(end_step);
-      issue_count <= issue_count + 32'(issued_count);
-      mark_count <= mark_count + 32'(marks_applied);
-      mark_busy_cycles <= mark_busy_cycles + 32'(marks_applied != '0);
+      issued_seen <= issued_count;
+      marks_seen <= marks_applied;
+      issue_count <= issue_count + 32'(issued_seen);
+      mark_count <= mark_count + 32'(marks_seen);
+      mark_busy_cycles <= mark_busy_cycles + 32'(marks_seen != '0);
 
       range_age <= (range_age == 2'd3) ? range_age : range_age + 2'd1;
       level_used <= used_now;
@@ -321,7 +346,8 @@ module level_ctrl
                       & (mark_busy == '0) & (ret_busy == '0) & queues_empty;
   assign intake_pending = beats_any;
   assign clk_en = step_start | enable_set | tbl_we | lcount_we | start_seen | pending | step_active | step_done
-                  | start_dropped | (|last_seen) | (issued_count != '0) | (marks_applied != '0)
+                  | start_dropped | (|last_seen) | (issued_count != '0) | (marks_applied != '0) | (issued_seen != '0)
+                  | (marks_seen != '0)
                   | (enabled != link_up) | (outstanding != '0) | jump_valid | (|jump_take);
 
 endmodule

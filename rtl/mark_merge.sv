@@ -54,13 +54,16 @@ module mark_merge
   logic [LANES-1:0]                leader;
   logic [LANES-1:0]                merged;
   logic                            to_return_replay;
+  logic [LANES-1:0]                applied;
+  logic [LANES-1:0][BANK_W-1:0]    applied_bank;
+  logic [LANES-1:0][BIT_W-1:0]     applied_bit;
 
   // one lane set per cycle: return replays, return lanes, exchange replays, exchange lanes
   always_comb begin
     source = '0;
     if (|replay_valid[0]) begin
       source[0] = 1'b1;
-    end else if (|ret_lane_valid) begin
+    end else if (ret_lane_valid[0]) begin
       source[1] = 1'b1;
     end else if (|replay_valid[1]) begin
       source[2] = 1'b1;
@@ -70,7 +73,7 @@ module mark_merge
   end
 
   assign ret_lane_take = source[1];
-  assign xchg_lane_take = source[3] & (|xchg_lane_valid);
+  assign xchg_lane_take = source[3] & xchg_lane_valid[0];
   assign to_return_replay = source[0] | source[1];
 
   always_comb begin
@@ -146,14 +149,14 @@ module mark_merge
     if (rst) begin
       replay_valid <= '0;
       mk_valid <= '0;
-      marks_applied <= '0;
+      applied <= '0;
     end else begin
       if (to_return_replay) begin
         replay_valid[0] <= lane_valid & ~merged;
       end else begin
         replay_valid[1] <= lane_valid & ~merged;
       end
-      marks_applied <= 5'($countones(merged & live));
+      applied <= merged & live;
       for (int k = 0; k < MAP_BANKS; k++) begin
         automatic logic any = 1'b0;
         for (int i = 0; i < LANES; i++) begin
@@ -170,18 +173,29 @@ module mark_merge
     end else begin
       replay[1] <= lane;
     end
+    for (int j = 0; j < LANES; j++) begin
+      applied_bank[j] <= lane_bank[j];
+      applied_bit[j] <= lane[j].block[BIT_W-1:0];
+    end
     for (int k = 0; k < MAP_BANKS; k++) begin
-      automatic logic [MAP_WORD_W-1:0] mask = '0;
       for (int i = 0; i < LANES; i++) begin
         if (leader[i] && lane_bank[i] == BANK_W'(k)) begin
           mk_row[k] <= lane_row[i];
           mk_half[k] <= lane[i].current;
         end
-        if (merged[i] && live[i] && lane_bank[i] == BANK_W'(k)) begin
-          mask[lane[i].block[BIT_W-1:0]] = 1'b1;
+      end
+    end
+  end
+
+  // masks are ORed from the registered lanes, in the first part of the next cycle
+  always_comb begin
+    for (int k = 0; k < MAP_BANKS; k++) begin
+      mk_mask[k] = '0;
+      for (int j = 0; j < LANES; j++) begin
+        if (applied[j] && applied_bank[j] == BANK_W'(k)) begin
+          mk_mask[k][applied_bit[j]] = 1'b1;
         end
       end
-      mk_mask[k] <= mask;
     end
   end
 
@@ -197,6 +211,8 @@ module mark_merge
     end
   end
 
-  assign clk_en = (|queue_busy) | (|replay_valid) | (|mk_valid);
+  assign marks_applied = 5'($countones(applied));
+
+  assign clk_en = (|queue_busy) | (|replay_valid) | (|mk_valid) | (|applied);
 
 endmodule

@@ -24,12 +24,15 @@ module ready_queues
   localparam int BIT_W = $clog2(MAP_WORD_W);
   localparam int BANK_W = $clog2(MAP_BANKS);
 
+  localparam int PTR_W = $clog2(DEPTH);
+
   logic [QUEUES-1:0][DEPTH-1:0][BLOCK_W-1:0] entry;
-  logic [QUEUES-1:0][FILL_W-1:0]            count;
+  logic [QUEUES-1:0][PTR_W-1:0]              read_ptr;
+  logic [QUEUES-1:0][PTR_W-1:0]              write_ptr;
+  logic [QUEUES-1:0][FILL_W-1:0]             count;
 
   logic [QUEUES-1:0]                         in_valid;
   logic [QUEUES-1:0][BLOCK_W-1:0]            in_block;
-  logic [QUEUES-1:0]                         push;
 
   // queue 2k takes the first block of bank k and any jump block of that bank
   always_comb begin
@@ -45,8 +48,7 @@ module ready_queues
     end
     for (int q = 0; q < QUEUES; q++) begin
       head_valid[q] = (count[q] != '0) | in_valid[q];
-      head_block[q] = (count[q] != '0) ? entry[q][0] : in_block[q];
-      push[q] = in_valid[q] & ~(head_take[q] & (count[q] == '0));
+      head_block[q] = (count[q] != '0) ? entry[q][read_ptr[q]] : in_block[q];
       rq_room[q/2][q%2] = (32'(count[q]) + 32'(in_valid[q])) < DEPTH;
     end
     queues_empty = ~|in_valid;
@@ -55,17 +57,11 @@ module ready_queues
     end
   end
 
+  // an incoming block is always stored, so only the pointers wait for the issue decision
   always_ff @(posedge clk) begin
     for (int q = 0; q < QUEUES; q++) begin
-      automatic logic pop = head_take[q] & (count[q] != '0);
-      automatic logic [FILL_W-1:0] fill = pop ? count[q] - FILL_W'(1) : count[q];
-      for (int i = 0; i < DEPTH; i++) begin
-        if (pop) begin
-          entry[q][i] <= (i + 1 < DEPTH) ? entry[q][(i + 1) % DEPTH] : '0;
-        end
-        if (push[q] && FILL_W'(i) == fill) begin
-          entry[q][i] <= in_block[q];
-        end
+      if (in_valid[q]) begin
+        entry[q][write_ptr[q]] <= in_block[q];
       end
     end
   end
@@ -73,9 +69,13 @@ module ready_queues
   always_ff @(posedge clk) begin
     if (rst | ~link_up) begin
       count <= '0;
+      read_ptr <= '0;
+      write_ptr <= '0;
     end else begin
       for (int q = 0; q < QUEUES; q++) begin
-        count[q] <= count[q] - FILL_W'(head_take[q] & (count[q] != '0)) + FILL_W'(push[q]);
+        write_ptr[q] <= write_ptr[q] + PTR_W'(in_valid[q]);
+        read_ptr[q] <= read_ptr[q] + PTR_W'(head_take[q]);
+        count[q] <= count[q] + FILL_W'(in_valid[q]) - FILL_W'(head_take[q]);
       end
     end
   end
