@@ -50,7 +50,9 @@
       "+test=core_reset +seed=5",
       "+test=reg_reset +seed=6",
       "+test=registers",
-      "+test=step_edges"
+      "+test=step_edges",
+      "+test=reg_reset +seed=7 +test_mode",
+      "+test=core_reset +seed=8 +test_mode"
     ]
   },
   "spec": "doc/specification.rst",

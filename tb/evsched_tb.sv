@@ -160,6 +160,7 @@ module evsched_tb;
   int gap_percent = 0;
   int beat_hold_at = 8;
   bit paced = 1'b0;
+  int pace_skip = 0;
   int beat_requests = 0;
 
   // scoreboard state
@@ -311,7 +312,9 @@ module evsched_tb;
             && job_ready[serial_queue[0]] <= cycle) begin
           int head = serial_queue[0];
           bit start = 1'b1;
-          if (paced && xchg_steps.size() > 0 && beats_coming < 8) begin
+          if (paced && pace_skip > 0) begin
+            pace_skip--;
+          end else if (paced && xchg_steps.size() > 0 && beats_coming < 8) begin
             if (!pace_waiting) begin
               pace_waiting = 1'b1;
               beat_requests++;
@@ -394,6 +397,7 @@ module evsched_tb;
     xchg_data = xchg_steps[0][256*beats_coming +: 256];
     if (xchg_ready === 1'b1) begin
       if (beats_coming == 0) first_beat_edge = cycle + 1;
+      if (trace) $display("%0d beat %0d accepted", cycle + 1, beats_coming);
       beats_coming++;
       beats_accepted++;
       if (beat_requests > 0) beat_requests--;
@@ -897,7 +901,7 @@ module evsched_tb;
 
     // lists, some continuing into following words
     cone = rnd(40);
-    while (scen_cones.size() < cone_target && cone < 2040) begin
+    while (scen_cones.size() < cone_target && cone < 1780) begin
       int words = (rnd(100) < 25) ? 2 + rnd(2) : 1;
       int source = rnd(levels - 1);
       for (int w = 0; w < words; w++) begin
@@ -928,6 +932,20 @@ module evsched_tb;
       scen_cones.push_back(cone);
       cone_source[cone] = source;
       cone += words + ((rnd(100) < 30) ? 0 : rnd(48));
+    end
+
+    // cones 1800 to 1831 touch every bitmap word once, so every row of every bank gets loaded
+    for (int k = 0; k < 32; k++) begin
+      int blocks [$];
+      bit flags [$];
+      for (int i = 0; i < 8; i++) begin
+        blocks.push_back(64 * (8*k + i) + rnd(64));
+        flags.push_back(1'b1);
+        target[blocks[i]] = 1'b1;
+      end
+      write_list(1800 + k, list_word(blocks, flags, 1'b0));
+      scen_cones.push_back(1800 + k);
+      cone_source[1800 + k] = levels - 1;
     end
 
     // evaluation model: a block returns cones whose current marks lie above its own level
@@ -1028,18 +1046,30 @@ module evsched_tb;
       rate = real'(marks_after - marks_before) / real'(busy_after - busy_before);
       $display("marks %0d in %0d busy cycles, efficiency %.3f", marks_after - marks_before, busy_after - busy_before, rate / LANES);
       if (rate > real'(LANES)) fail("more marks per cycle than MARK_LANES");
+      if (rate < 0.95 * LANES) fail($sformatf("mark rate %.3f is below 0.95 of MARK_LANES", rate));
       $display("FIGURE mark_rate %.3f", rate);
     end
     $display("FIGURE mark_lanes %0d", LANES);
     check_counters("workload");
   endtask
 
+  // one link of the latency chain: a block returns one cone that marks the given blocks
+  int chain_cone = 1001;
+
+  task automatic chain_link(int block, int targets [$], bit flags [$], string name);
+    write_list(chain_cone, list_word(targets, flags, 1'b0));
+    model.set_changed(block, '{chain_cone});
+    case_name[block] = name;
+    chain_cone += 9;
+  endtask
+
   task automatic test_latency();
-    int first [$] = '{0, 64, 128, 192, 256, 320, 324, 328, 332, 336, 340, 384, 384, 448, 512, 1024, 2048, 3072};
+    int first [$] = '{0, 64, 128, 192, 256};
     logic [2047:0] chain = '0;
     logic [2047:0] busy = '0;
-    int wide [$] = '{520, 600, 610, 700, 780};
-    int several [$] = '{1030, 1040, 1050};
+    int wide [$] = '{710, 712, 720, 800, 968};
+    int several [$] = '{1030, 1050, 1224};
+    int previous = 300;
 
     foreach (eval_slots[p]) eval_slots[p] = 15;
     delay_min = 2;
@@ -1047,51 +1077,56 @@ module evsched_tb;
     combine_percent = 100;
     serial_returns = 1'b1;
     serial_gap = 24;
-    paced = 1'b1;
     measure_latency = 1'b1;
     power_up();
+
+    // five small levels in each of words 5 to 8, one word per bitmap bank
+    for (int w = 5; w <= 8; w++) begin
+      for (int k = 0; k < 5; k++) first.push_back(64*w + 4*k);
+    end
+    first.push_back(576);
+    first.push_back(576);
+    first.push_back(640);
+    first.push_back(704);
+    first.push_back(1024);
+    first.push_back(2048);
+    first.push_back(3072);
     write_table(first);
 
-    // the chain of one step, one case per level change
     write_list(2000, list_word('{5}, '{0}, 1'b0));
-    write_list(1001, list_word('{70}, '{0}, 1'b0));
-    write_list(1010, list_word('{300}, '{0}, 1'b0));
-    write_list(1019, list_word('{321}, '{0}, 1'b0));
-    write_list(1028, list_word('{337}, '{0}, 1'b0));
-    write_list(1037, list_word('{400}, '{0}, 1'b0));
-    write_list(1046, list_word('{460, 600, 610}, '{0, 0, 0}, 1'b1));
-    write_list(1047, list_word('{700, 1030}, '{0, 0}, 1'b0));
-    write_list(1057, list_word('{520, 780, 1040}, '{0, 0, 0}, 1'b0));
-    write_list(1066, list_word('{1050}, '{0}, 1'b0));
-    write_list(1075, list_word('{2100}, '{0}, 1'b0));
-    write_list(1084, list_word('{3100, 2200}, '{0, 1}, 1'b0));
-    model.set_changed(5, '{1001});
-    case_name[5] = "next level";
-    model.set_changed(70, '{1010});
-    case_name[70] = "two unmarked levels between";
-    model.set_changed(300, '{1019});
-    case_name[300] = "next level in a shared word";
-    model.set_changed(321, '{1028});
-    case_name[321] = "four levels up in one word";
-    model.set_changed(337, '{1037});
-    case_name[337] = "table-empty level between";
-    model.set_changed(400, '{1046});
-    case_name[400] = "two-word list";
-    model.set_changed(460, '{1057});
-    case_name[460] = "three words of one bank";
+    chain[2000] = 1'b1;
+    chain_link(5, '{70}, '{0}, "next level");
+    chain_link(70, '{300}, '{0}, "two unmarked levels between");
+    for (int w = 5; w <= 8; w++) begin
+      string bank = $sformatf(" (bank %0d)", w % 4);
+      chain_link(previous, '{64*w + 1}, '{0}, {"next level in a shared word", bank});
+      chain_link(64*w + 1, '{64*w + 17}, '{0}, {"four levels up in one word", bank});
+      previous = 64*w + 17;
+    end
+    chain_link(previous, '{600}, '{0}, "table-empty level between");
+
+    // a two-word list, then marks in three words of bank 3
+    write_list(chain_cone, list_word('{650, 710, 720}, '{0, 0, 0}, 1'b1));
+    write_list(chain_cone + 1, list_word('{800, 1030}, '{0, 0}, 1'b0));
+    model.set_changed(600, '{chain_cone});
+    case_name[600] = "two-word list";
+    chain_cone += 9;
+    chain_link(650, '{712, 968, 1224}, '{0, 0, 0}, "three words of one bank");
+    write_list(chain_cone, list_word('{1050}, '{0}, 1'b0));
     foreach (wide[i]) begin
-      model.set_changed(wide[i], '{1066});
+      model.set_changed(wide[i], '{chain_cone});
       case_name[wide[i]] = "wide level, repeat marks";
     end
+    chain_cone += 9;
+    write_list(chain_cone, list_word('{2100}, '{0}, 1'b0));
     foreach (several[i]) begin
-      model.set_changed(several[i], '{1075});
+      model.set_changed(several[i], '{chain_cone});
       case_name[several[i]] = "several blocks in the level";
     end
-    model.set_changed(2100, '{1084});
-    case_name[2100] = "next level with a next-step mark";
-    chain[2000] = 1'b1;
+    chain_cone += 9;
+    chain_link(2100, '{3100, 2200}, '{0, 1}, "next level with a next-step mark");
 
-    // eight cones per beat, one per intake lane, keep the intake busy beside each measured return
+    // eight cones per beat, one per intake lane, keep the intake busy beside the measured returns
     for (int k = 0; k < 8; k++) begin
       for (int i = 0; i < 8; i++) begin
         int cone = 256*k + 128 + i;
@@ -1111,26 +1146,23 @@ module evsched_tb;
     xchg_steps.push_back(chain);
     xchg_steps.push_back(chain | busy);
     xchg_steps.push_back(chain | busy);
+    xchg_steps.push_back(chain);
     xchg_steps.push_back('0);
 
-    // the first exchange goes in unpaced
-    paced = 1'b0;
+    // eight beats per step: the later cases of the chain get them in the third step
     start_step();
-    wait_begun(1, 2000);
-    paced = 1'b1;
-    for (int k = 1; k <= 3; k++) begin
+    for (int k = 1; k <= 4; k++) begin
+      wait_begun(k, 2000);
+      paced = 1'b1;
+      pace_skip = (k == 3) ? 8 : 0;
       wait_done(k, 8000);
       paced = 1'b0;
       start_step();
-      if (k < 3) begin
-        wait_begun(k + 1, 2000);
-        paced = 1'b1;
-      end
     end
-    paced = 1'b0;
+    wait_done(5, 8000);
     settle();
 
-    if (latency_count < 20) fail($sformatf("only %0d latency cases measured", latency_count));
+    if (latency_count < 50) fail($sformatf("only %0d latency cases measured", latency_count));
     $display("FIGURE return_latency %0d", latency_max);
     if (latency_max > 7) fail($sformatf("return latency %0d cycles, limit 7", latency_max));
     check_counters("latency");
@@ -1623,9 +1655,10 @@ module evsched_tb;
     seed = 1;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     trace = $test$plusargs("trace");
+    test_mode = $test$plusargs("test_mode");
     void'($value$plusargs("seed=%d", seed));
     rng_state ^= 64'(seed) * 64'h2545_F491_4F6C_DD1D;
-    $display("run %s seed %0d, MARK_LANES %0d", test_name, seed, LANES);
+    $display("run %s seed %0d, MARK_LANES %0d, test_mode %0d", test_name, seed, LANES, test_mode);
     case (test_name)
       "workload": test_workload();
       "latency": test_latency();
