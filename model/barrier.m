@@ -565,6 +565,18 @@ invariant "return marks written before step done"
 invariant "outstanding matches issued blocks"
   !active | outstanding = in_flight();
 
+cover "return fifo full"
+  exists p: port_t do fifo[p].count = DEPTH end;
+
+cover "block held at a unit when the link falls"
+  exists p: port_t do unit[p].held & link_wire[p] > 0 end;
+
+cover "repeat mark of an extracted block"
+  exists b: block_t do taken[b] & (return_jobs[b][0] > 0 | return_jobs[b][1] > 0) end;
+
+cover "marks of two levels in flight"
+  parity_busy(0) & parity_busy(1);
+
 -- armed runs check liveness only after their reset, because the unarmed
 -- start covers the states before it and a reset would mask a deadlock
 liveness "every step ends"
