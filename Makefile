@@ -47,7 +47,7 @@ route: cts
 	$(ORFS) $(RESULTS)/5_route.odb
 
 finish: route
-	$(ORFS) $(RESULTS)/6_final.odb $(RESULTS)/6_final.gds
+	$(ORFS) finish
 
 placed-def: $(RESULTS)/3_place.def
 

@@ -1,5 +1,4 @@
 #!/usr/bin/env bash
-# synthesis and layout through placement, then the checks on the placed design
 set -euo pipefail
 cd "$(dirname "$0")/.."
 

@@ -36,3 +36,10 @@ set bitmap_width [expr {[$bitmap_master getWidth] / double($dbu)}]
 set bitmap_height [expr {[$bitmap_master getHeight] / double($dbu)}]
 set bitmap_left [expr {$core_right - $::env(BITMAP_EAST_GAP) - $bitmap_width}]
 set bitmap_bottom [expr {$core_bottom + ($core_top - $core_bottom - 4 * $bitmap_height) / 2.0}]
+
+# the pins sit on the M4 tracks only when the lower edge is on a multiple of their 48 nm pitch, and
+# take vias from the M5 tracks (same pitch) only when the west edge is too; off those grids the
+# router leaves spacing faults at every pin
+set track_pitch 0.048
+set bitmap_left [expr {floor($bitmap_left / $track_pitch) * $track_pitch}]
+set bitmap_bottom [expr {floor($bitmap_bottom / $track_pitch) * $track_pitch}]

@@ -1,5 +1,3 @@
-# floorplan and scan checks on a placed database
-
 set passed 0
 set failed 0
 proc check {name ok detail} {

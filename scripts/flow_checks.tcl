@@ -1,4 +1,3 @@
-# placed design: constraints, clocks, macros and supplies
 foreach lib $::env(TIMING_LIBS) {
     read_liberty $lib
 }
