@@ -183,10 +183,10 @@ the RTL must hold them.
      - reason
    * - D1
      - After a core reset, ``iss_link_up`` stays low until every evaluation
-       unit has seen it low and has stopped sending. The interface must
-       give both bounds in cycles (Link protocol), the unit's reaction time and the least
-       low time of the link, and the reload of the level table alone does
-       not give them.
+       unit has seen it low and has stopped sending. The interface (Link
+       protocol) must give both bounds in cycles, the unit's reaction time
+       and the least low time of the link, because the reload of the level
+       table alone does not give them.
      - counterexample M1
    * - D2
      - The first ``ret_credit`` pulse after the link rises must not reach a
