@@ -199,7 +199,10 @@ the word of the lowest current-half lane that maps to it (else of the
 lowest lane), ORs every lane that hits that word into one 64-bit mask, and
 keeps the other lanes for the next cycle.
 A current-half mark from a return of the open level's parity to a block
-below ``scan_hi`` is dropped, because the specification does not issue it.
+below ``scan_hi`` takes part in the pick but sets no bit, because such a
+mark is a list error and its block must not issue twice. The merge
+registers the result per lane, and ``mk_valid`` and ``mk_mask`` are decoded
+from those registers early in the next cycle.
 
 .. list-table::
    :header-rows: 1
@@ -242,7 +245,7 @@ below ``scan_hi`` is dropped, because the specification does not issue it.
        same cycle as level control reads the busy bits
    * - ``marks_applied[4:0]``
      - out
-     - number of marks merged into ``mk_*`` in the cycle, for MARK_COUNT
+     - number of marks in ``mk_*`` in the cycle, for MARK_COUNT
 
 Bitmap banks (``bitmap_bank``)
 ------------------------------
@@ -252,6 +255,15 @@ Each bank holds the SRAM wrapper, the occupancy summary of both halves
 masks, and merge and scan. The bank takes ``mk_*`` every cycle without
 back-pressure. Bank k is ``bitmap_bank #(.BANK(k))``. Level control drives
 every bank alike, except ``jump_take``.
+
+A mark merges into its window word at the end of the cycle in which it is
+presented, and the scan extracts from the registered window words in the
+next cycle, so a dependent in the open level reaches its issue port in
+cycle 7. A summary word of the open range is chosen for loading one cycle
+before its read is issued. The jump candidates lag the window by up to two
+cycles, and the mark of the last cycle is offered beside them, so the jump
+after an empty level still sees a mark that merged in the cycle of the
+close.
 
 .. list-table::
    :header-rows: 1
@@ -350,9 +362,11 @@ from each bitmap bank per cycle (queue 2k and 2k+1 for bank k), and the
 block of a jump into queue 2k of its bank. The queues hold blocks of the
 open level only, so no level tag is kept, and ``issue_enable`` from level
 control says whether the open level is the issuing level. An empty queue
-presents its incoming block in the same cycle. ``issue_xbar`` allocates
-queue heads to ports that hold credits, round robin, and drives
-``iss_valid``, ``iss_block`` and ``iss_link_up`` from registers.
+presents its incoming block in the same cycle. ``issue_xbar`` offers queue
+q the port q + r, where r advances every cycle, and issues the head when
+that port holds a credit. A queue whose port has no credit tries the next
+port in the following cycle. It drives ``iss_valid``, ``iss_block`` and
+``iss_link_up`` from registers.
 
 .. list-table::
    :header-rows: 1

@@ -79,6 +79,7 @@ module bitmap_bank
   candidate_t [SLOTS+1:0]             option;
   logic [SLOTS+1:0]                   best_pick;
   candidate_t                         best;
+  logic [MAP_ROW_W-1:0]               summary_row;
   logic [1:0]                         quiet;
   logic [BLOCK_W-1:0]                 seen_lo;
   logic [BLOCK_W:0]                   seen_hi;
@@ -158,6 +159,37 @@ module bitmap_bank
     return (MAP_ROW_W + 1)'(lifted >> BANK_W);
   endfunction
 
+  // lowest set bit of 64 as a two-level tree: {found, index}
+  function automatic logic [BIT_W:0] lowest(input logic [MAP_WORD_W-1:0] bits);
+    logic [7:0] group_any;
+    logic [7:0][2:0] group_index;
+    logic [2:0] group;
+    for (int g = 0; g < 8; g++) begin
+      group_any[g] = |bits[8*g +: 8];
+      group_index[g] = lowest_of_eight(bits[8*g +: 8]);
+    end
+    group = lowest_of_eight(group_any);
+    return {|group_any, group, group_index[group]};
+  endfunction
+
+  function automatic logic [2:0] lowest_of_eight(input logic [7:0] bits);
+    logic [2:0] index;
+    logic [3:0] half;
+    logic [1:0] quarter;
+    index[2] = ~|bits[3:0];
+    half = index[2] ? bits[7:4] : bits[3:0];
+    index[1] = ~|half[1:0];
+    quarter = index[1] ? half[3:2] : half[1:0];
+    index[0] = ~quarter[0];
+    return index;
+  endfunction
+
+  function automatic logic [MAP_WORD_W-1:0] reversed(input logic [MAP_WORD_W-1:0] bits);
+    for (int b = 0; b < MAP_WORD_W; b++) begin
+      reversed[b] = bits[MAP_WORD_W - 1 - b];
+    end
+  endfunction
+
   assign cur = cur_half;
   assign nxt = ~cur_half;
   assign lo_word = scan_lo[BLOCK_W-1:BIT_W];
@@ -231,18 +263,8 @@ module bitmap_bank
       end
     end
     scan_word = in_range[scan_slot];
-    scan_first = '0;
-    scan_last = '0;
-    for (int b = MAP_WORD_W - 1; b >= 0; b--) begin
-      if (scan_word[b]) begin
-        scan_first = BIT_W'(b);
-      end
-    end
-    for (int b = 0; b < MAP_WORD_W; b++) begin
-      if (scan_word[b]) begin
-        scan_last = BIT_W'(b);
-      end
-    end
+    scan_first = lowest(scan_word)[BIT_W-1:0];
+    scan_last = ~lowest(reversed(scan_word))[BIT_W-1:0];
     take_first = scan_any & rq_room[0];
     take_last = scan_any & rq_room[1] & (scan_last != scan_first);
     take_mask = '0;
@@ -256,14 +278,7 @@ module bitmap_bank
 
   // the next load: first summary row in the open range, decided a cycle ahead
   always_comb begin
-    load_next_row = '0;
-    load_next_valid = 1'b0;
-    for (int r = ROWS - 1; r >= 0; r--) begin
-      if (summary[cur][r] & range_rows[r]) begin
-        load_next_row = MAP_ROW_W'(r);
-        load_next_valid = 1'b1;
-      end
-    end
+    {load_next_valid, load_next_row} = lowest(summary[cur] & range_rows);
     evict_pick_any = 1'b0;
     evict_pick = '0;
     for (int s = SLOTS - 1; s >= 0; s--) begin
@@ -412,14 +427,7 @@ module bitmap_bank
   // jump candidates: slot words and summary lag two cycles, so the marks of the last cycle stand beside them
   always_ff @(posedge clk) begin
     for (int s = 0; s < SLOTS; s++) begin
-      automatic logic [MAP_WORD_W-1:0] above = slot_word[s] & above_mask[s];
-      first_valid[s] <= |above;
-      first_bit[s] <= '0;
-      for (int b = MAP_WORD_W - 1; b >= 0; b--) begin
-        if (above[b]) begin
-          first_bit[s] <= BIT_W'(b);
-        end
-      end
+      {first_valid[s], first_bit[s]} <= lowest(slot_word[s] & above_mask[s]);
     end
   end
 
@@ -456,12 +464,8 @@ module bitmap_bank
         option[s].block = {slot_row[s], BANK_ID, first_bit[s]};
       end
     end
-    for (int r = ROWS - 1; r >= 0; r--) begin
-      if (summary[cur][r] & above_rows[r]) begin
-        option[SLOTS].valid = 1'b1;
-        option[SLOTS].block = {MAP_ROW_W'(r), BANK_ID, BIT_W'(0)};
-      end
-    end
+    {option[SLOTS].valid, summary_row} = lowest(summary[cur] & above_rows);
+    option[SLOTS].block = {summary_row, BANK_ID, BIT_W'(0)};
     if (option[SLOTS].valid & ({1'b0, option[SLOTS].block} < scan_hi)) begin
       option[SLOTS].block = scan_hi[BLOCK_W-1:0];
     end
@@ -491,6 +495,7 @@ module bitmap_bank
     end else begin
       automatic logic [MAP_WORD_W-1:0] mark_above;
       automatic logic [MAP_WORD_W-1:0] mark_mask_above;
+      automatic logic [BIT_W-1:0] mark_first;
       automatic logic [WORD_INDEX_W:0] word = {1'b0, mk_row, BANK_ID};
       base <= best;
 
@@ -499,21 +504,14 @@ module bitmap_bank
         mark_above[b] = (word > hi_word) | ((word == hi_word) & ~hi_therm[b]);
       end
       mark_mask_above = mk_mask & mark_above;
-      marked <= '0;
-      if (mk_current & (|mark_mask_above)) begin
-        marked.valid <= 1'b1;
-        marked.exact <= mk_hit ? ~slot_loading[mk_slot] : mk_alloc;
-        marked.slot <= mk_hit ? mk_slot : alloc_slot;
-        marked.block <= {mk_row, BANK_ID, BIT_W'(0)};
-        for (int b = MAP_WORD_W - 1; b >= 0; b--) begin
-          if (mark_mask_above[b]) begin
-            marked.block <= {mk_row, BANK_ID, BIT_W'(b)};
-          end
-        end
-        if (~(mk_hit | mk_alloc)) begin
-          marked.exact <= 1'b0;
-          marked.block <= (word == hi_word) ? scan_hi[BLOCK_W-1:0] : {mk_row, BANK_ID, BIT_W'(0)};
-        end
+      mark_first = lowest(mark_mask_above)[BIT_W-1:0];
+      marked.valid <= mk_current & (|mark_mask_above);
+      marked.exact <= (mk_hit & ~slot_loading[mk_slot]) | mk_alloc;
+      marked.slot <= mk_hit ? mk_slot : alloc_slot;
+      if (mk_hit | mk_alloc) begin
+        marked.block <= {mk_row, BANK_ID, mark_first};
+      end else begin
+        marked.block <= (word == hi_word) ? scan_hi[BLOCK_W-1:0] : {mk_row, BANK_ID, BIT_W'(0)};
       end
     end
   end

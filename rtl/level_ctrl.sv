@@ -247,7 +247,7 @@ module level_ctrl
 
       // counters
       outstanding <= outstanding + OUT_W'(issued_count) - OUT_W'(lasts);
-      step_count <= step_count + 32'(end_step);
+      step_count <= step_count + 32'(step_done);
       issued_seen <= issued_count;
       marks_seen <= marks_applied;
       issue_count <= issue_count + 32'(issued_seen);

@@ -105,7 +105,8 @@ module mark_merge
     end
   end
 
-  // a return of the open level may not mark the open level or below
+  // a return of the open level may not mark the open level or below; such a lane is
+  // consumed by the pick but sets no bit
   always_comb begin
     for (int j = 0; j < LANES; j++) begin
       lane_drop[j] = lane[j].current & (lane[j].kind == {1'b0, scan_parity})
@@ -125,7 +126,7 @@ module mark_merge
     for (int i = 0; i < LANES; i++) begin
       automatic logic beaten = 1'b0;
       for (int j = 0; j < LANES; j++) begin
-        if (j != i && live[j] && lane_bank[j] == lane_bank[i]) begin
+        if (j != i && lane_valid[j] && lane_bank[j] == lane_bank[i]) begin
           if (lane[j].current & ~lane[i].current) begin
             beaten = 1'b1;
           end
@@ -134,21 +135,20 @@ module mark_merge
           end
         end
       end
-      leader[i] = live[i] & ~beaten;
+      leader[i] = lane_valid[i] & ~beaten;
     end
     for (int j = 0; j < LANES; j++) begin
       automatic logic hit = 1'b0;
       for (int i = 0; i < LANES; i++) begin
         hit = hit | (leader[i] & same_word[i][j]);
       end
-      merged[j] = (lane_valid[j] & lane_drop[j]) | (live[j] & hit);
+      merged[j] = lane_valid[j] & hit;
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       replay_valid <= '0;
-      mk_valid <= '0;
       applied <= '0;
     end else begin
       if (to_return_replay) begin
@@ -157,13 +157,6 @@ module mark_merge
         replay_valid[1] <= lane_valid & ~merged;
       end
       applied <= merged & live;
-      for (int k = 0; k < MAP_BANKS; k++) begin
-        automatic logic any = 1'b0;
-        for (int i = 0; i < LANES; i++) begin
-          any = any | (leader[i] & (lane_bank[i] == BANK_W'(k)));
-        end
-        mk_valid[k] <= any;
-      end
     end
   end
 
@@ -190,9 +183,11 @@ module mark_merge
   // masks are ORed from the registered lanes, in the first part of the next cycle
   always_comb begin
     for (int k = 0; k < MAP_BANKS; k++) begin
+      mk_valid[k] = 1'b0;
       mk_mask[k] = '0;
       for (int j = 0; j < LANES; j++) begin
         if (applied[j] && applied_bank[j] == BANK_W'(k)) begin
+          mk_valid[k] = 1'b1;
           mk_mask[k][applied_bit[j]] = 1'b1;
         end
       end

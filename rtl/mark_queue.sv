@@ -89,20 +89,19 @@ module mark_queue
   assign offer[0] = fw_valid & fw_return;
   assign offer[1] = fw_valid & ~fw_return;
 
-  // room left after this cycle's lanes leave
+  // appends land behind what the take leaves, and only when the lanes are taken or empty, so
+  // the take itself selects no more than the last mux
   always_comb begin
     for (int k = 0; k < 2; k++) begin
-      kept[k] = buffer_count[k];
-      if (lane_take[k]) begin
-        kept[k] = (buffer_count[k] > FILL_W'(LANES)) ? buffer_count[k] - FILL_W'(LANES) : '0;
-      end
+      kept[k] = (buffer_count[k] > FILL_W'(LANES)) ? buffer_count[k] - FILL_W'(LANES) : '0;
       stage_total[k] = '0;
       for (int m = 0; m < STAGE; m++) begin
         if (stage_valid[k][m]) begin
           stage_total[k] = stage_total[k] + TOTAL_W'(stage[k][m].count);
         end
       end
-      fits[k] = (|stage_valid[k]) & (32'(kept[k]) + 32'(stage_total[k]) <= DEPTH);
+      fits[k] = (|stage_valid[k]) & (32'(kept[k]) + 32'(stage_total[k]) <= DEPTH)
+                & (lane_take[k] | (buffer_count[k] == '0));
     end
   end
 
@@ -122,7 +121,7 @@ module mark_queue
         direct_bank = BANK_W'(rr_next[0] + BANK_W'(i));
       end
     end
-    direct = direct & ~|stage_valid[0] & (kept[0] == '0);
+    direct = direct & ~|stage_valid[0] & (lane_take[0] ? (kept[0] == '0) : (buffer_count[0] == '0));
     direct_word = unpack_word(fw_word[direct_bank], fw_parity[direct_bank]);
   end
 
@@ -234,9 +233,16 @@ module mark_queue
         if (|load[k]) begin
           rr_next[k] <= last_bank[k] + BANK_W'(1);
         end
-        buffer_count[k] <= kept[k] + ((append_go & (append_kind == 1'(k))) ? FILL_W'(stage_total[k]) : '0);
-        for (int i = 0; i < DEPTH; i++) begin
-          buffer_valid[k][i] <= FILL_W'(i) < kept[k] + ((append_go & (append_kind == 1'(k))) ? FILL_W'(stage_total[k]) : '0);
+        if (append_go & (append_kind == 1'(k))) begin
+          buffer_count[k] <= kept[k] + FILL_W'(stage_total[k]);
+          for (int i = 0; i < DEPTH; i++) begin
+            buffer_valid[k][i] <= FILL_W'(i) < kept[k] + FILL_W'(stage_total[k]);
+          end
+        end else if (lane_take[k]) begin
+          buffer_count[k] <= kept[k];
+          for (int i = 0; i < DEPTH; i++) begin
+            buffer_valid[k][i] <= FILL_W'(i) < kept[k];
+          end
         end
       end
       if (direct) begin
