@@ -7,5 +7,6 @@ Evaluation scheduler
    specification
    interface
    units
+   models
    integration
    design_review

@@ -242,8 +242,16 @@ Link protocol
 it is low, the block ignores ``ret_valid``, ``iss_credit`` and
 ``step_start``, holds ``iss_valid`` and ``ret_credit`` low, and clears its
 credit counts. The evaluation side must clear its own credit counts and
-drop blocks in flight while ``iss_link_up`` is low. After it rises, both
-sides advertise credits by pulses.
+drop blocks in flight while ``iss_link_up`` is low, and must do so within
+eight core cycles of its fall. After it rises, both sides advertise credits
+by pulses. The first ``ret_credit`` pulse comes no earlier than the cycle
+after ``iss_link_up`` rises.
+
+After a core reset, ``iss_link_up`` stays low for the reset itself and
+until software has set CONTROL.ENABLE through the register port. Software
+must set ENABLE no earlier than 16 core cycles after the end of the reset
+(a register write takes longer than that), so that every evaluation unit
+has seen the link low before it rises again.
 
 Step control
 ------------

@@ -167,8 +167,11 @@ extracts from window words in the same cycle that marks merge into them
   zero when the summary bit is clear. Otherwise it becomes an SRAM masked
   write and sets the summary bit.
 * A word leaves the window when it holds no marked bit and its extracted
-  mask is clear, or is written back to the SRAM in full when its slot is needed for a word
-  of a nearer level.
+  mask is clear, or is written back to the SRAM in full when its slot is
+  needed for a word of a nearer level. A word with no marked bit is never
+  written back, because a zero word written back with its summary bit set
+  would be loaded again ahead of the word that needs the slot, and the
+  level would never close.
 * The scanner rereads the summary of the open level until the level closes,
   so a mark that went to the SRAM is found and loaded.
 
