@@ -24,7 +24,6 @@ module return_ports
 
   localparam int DEPTH = 4;
   localparam int PTR_W = $clog2(DEPTH);
-  localparam int PORT_W = $clog2(PORTS);
   localparam int BANK_W = $clog2(WALK_BANKS);
 
   logic [PORTS-1:0][DEPTH-1:0][CONE_W-1:0]    fifo_cone;
@@ -34,7 +33,7 @@ module return_ports
   logic [PORTS-1:0][PTR_W-1:0]                read_ptr;
   logic [PORTS-1:0][PTR_W:0]                  credits_owed;
   logic                                       linked;
-  logic [WALK_BANKS-1:0][PORT_W-1:0]          rr_next;
+  logic [WALK_BANKS-1:0][PORTS-1:0]           rr_mask;
 
   logic [PORTS-1:0]                           push;
   logic [PORTS-1:0]                           bare_last;
@@ -45,7 +44,9 @@ module return_ports
   logic [PORTS-1:0]                           head_parity;
   logic [WALK_BANKS-1:0][PORTS-1:0]           request;
   logic [WALK_BANKS-1:0][PORTS-1:0]           grant;
-  logic [WALK_BANKS-1:0][PORT_W-1:0]          grant_port;
+  logic [WALK_BANKS-1:0][PORTS-1:0]           masked;
+  logic [WALK_BANKS-1:0][PORTS-1:0]           chosen;
+  logic [WALK_BANKS-1:0][PORTS-1:0]           above;
 
   always_comb begin
     for (int p = 0; p < PORTS; p++) begin
@@ -57,24 +58,23 @@ module return_ports
     end
   end
 
-  // round robin over ports, per walker bank
+  // round robin over ports, per walker bank: ports above the last grant first
   always_comb begin
-    request = '0;
-    grant = '0;
-    grant_port = '0;
     for (int b = 0; b < WALK_BANKS; b++) begin
       for (int p = 0; p < PORTS; p++) begin
         request[b][p] = head_valid[p] & (head_cone[p][BANK_W-1:0] == BANK_W'(b));
       end
-      for (int offset = PORTS - 1; offset >= 0; offset--) begin
-        if (request[b][PORT_W'(rr_next[b] + PORT_W'(offset))]) begin
-          grant_port[b] = PORT_W'(rr_next[b] + PORT_W'(offset));
-        end
-      end
-      grant[b][grant_port[b]] = |request[b];
+      masked[b] = request[b] & rr_mask[b];
+      chosen[b] = (|masked[b]) ? masked[b] : request[b];
+      grant[b] = chosen[b] & ~(chosen[b] - 1'b1);
+      above[b] = ~((grant[b] << 1) - 1'b1);
       rc_valid[b] = |request[b];
-      rc_cone[b] = head_cone[grant_port[b]];
-      rc_parity[b] = head_parity[grant_port[b]];
+      rc_cone[b] = '0;
+      rc_parity[b] = 1'b0;
+      for (int p = 0; p < PORTS; p++) begin
+        rc_cone[b] = rc_cone[b] | ({CONE_W{grant[b][p]}} & head_cone[p]);
+        rc_parity[b] = rc_parity[b] | (grant[b][p] & head_parity[p]);
+      end
     end
   end
 
@@ -116,11 +116,11 @@ module return_ports
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      rr_next <= '0;
+      rr_mask <= '1;
     end else begin
       for (int b = 0; b < WALK_BANKS; b++) begin
         if (rc_valid[b] & rc_ready[b]) begin
-          rr_next[b] <= grant_port[b] + 1'b1;
+          rr_mask[b] <= above[b];
         end
       end
     end
