@@ -1,6 +1,6 @@
 package evsched_pkg;
 
-  localparam int MARK_LANES = 16;
+  localparam int MARK_LANES = 12;
   localparam int CONE_W = 11;
   localparam int BLOCK_W = 14;
   localparam int LEVEL_W = 6;
