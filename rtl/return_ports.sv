@@ -26,6 +26,10 @@ module return_ports
   localparam int PTR_W = $clog2(DEPTH);
   localparam int BANK_W = $clog2(WALK_BANKS);
 
+  logic [PORTS-1:0]                           head_valid;
+  logic [PORTS-1:0][CONE_W-1:0]               head_cone;
+  logic [PORTS-1:0]                           head_parity;
+  logic [PORTS-1:0][WALK_BANKS-1:0]           head_bank;
   logic [PORTS-1:0][DEPTH-1:0][CONE_W-1:0]    fifo_cone;
   logic [PORTS-1:0][DEPTH-1:0]                fifo_parity;
   logic [PORTS-1:0][DEPTH-1:0]                fifo_used;
@@ -39,9 +43,11 @@ module return_ports
   logic [PORTS-1:0]                           bare_last;
   logic [PORTS-1:0]                           pop;
   logic [PORTS-1:0]                           popped;
-  logic [PORTS-1:0]                           head_valid;
-  logic [PORTS-1:0][CONE_W-1:0]               head_cone;
-  logic [PORTS-1:0]                           head_parity;
+  logic [PORTS-1:0]                           body_empty;
+  logic [PORTS-1:0][CONE_W-1:0]               body_cone;
+  logic [PORTS-1:0]                           body_parity;
+  logic [PORTS-1:0]                           body_write;
+  logic [PORTS-1:0][CONE_W-1:0]               port_cone;
   logic [WALK_BANKS-1:0][PORTS-1:0]           request;
   logic [WALK_BANKS-1:0][PORTS-1:0]           grant;
   logic [WALK_BANKS-1:0][PORTS-1:0]           masked;
@@ -52,9 +58,11 @@ module return_ports
     for (int p = 0; p < PORTS; p++) begin
       push[p] = link_up & ret_valid[p] & ret_changed[p];
       bare_last[p] = link_up & ret_valid[p] & ~ret_changed[p];
-      head_valid[p] = fifo_used[p][read_ptr[p]];
-      head_cone[p] = fifo_cone[p][read_ptr[p]];
-      head_parity[p] = fifo_parity[p][read_ptr[p]];
+      port_cone[p] = ret_cone[p*CONE_W +: CONE_W];
+      body_empty[p] = ~|fifo_used[p];
+      body_cone[p] = fifo_cone[p][read_ptr[p]];
+      body_parity[p] = fifo_parity[p][read_ptr[p]];
+      body_write[p] = push[p] & head_valid[p];
     end
   end
 
@@ -62,7 +70,7 @@ module return_ports
   always_comb begin
     for (int b = 0; b < WALK_BANKS; b++) begin
       for (int p = 0; p < PORTS; p++) begin
-        request[b][p] = head_valid[p] & (head_cone[p][BANK_W-1:0] == BANK_W'(b));
+        request[b][p] = head_valid[p] & head_bank[p][b];
       end
       masked[b] = request[b] & rr_mask[b];
       chosen[b] = (|masked[b]) ? masked[b] : request[b];
@@ -85,11 +93,40 @@ module return_ports
     end
   end
 
-  // fifo entries are written straight from the port
+  // the head of each fifo is a register of its own, so that arbitration starts from flops
+  always_ff @(posedge clk) begin
+    if (rst | ~link_up) begin
+      head_valid <= '0;
+    end else begin
+      for (int p = 0; p < PORTS; p++) begin
+        if (~head_valid[p] | pop[p]) begin
+          head_valid[p] <= ~body_empty[p] | push[p];
+        end
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int p = 0; p < PORTS; p++) begin
-      if (push[p]) begin
-        fifo_cone[p][write_ptr[p]] <= ret_cone[p*CONE_W +: CONE_W];
+      if (~head_valid[p] | pop[p]) begin
+        if (~body_empty[p]) begin
+          head_cone[p] <= body_cone[p];
+          head_parity[p] <= body_parity[p];
+          head_bank[p] <= WALK_BANKS'(1) << body_cone[p][BANK_W-1:0];
+        end else begin
+          head_cone[p] <= port_cone[p];
+          head_parity[p] <= issue_parity;
+          head_bank[p] <= WALK_BANKS'(1) << port_cone[p][BANK_W-1:0];
+        end
+      end
+    end
+  end
+
+  // the rest of the fifo is written straight from the port
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < PORTS; p++) begin
+      if (body_write[p]) begin
+        fifo_cone[p][write_ptr[p]] <= port_cone[p];
         fifo_parity[p][write_ptr[p]] <= issue_parity;
       end
     end
@@ -102,11 +139,11 @@ module return_ports
       read_ptr <= '0;
     end else begin
       for (int p = 0; p < PORTS; p++) begin
-        if (push[p]) begin
+        if (body_write[p] & ~(pop[p] & body_empty[p])) begin
           fifo_used[p][write_ptr[p]] <= 1'b1;
           write_ptr[p] <= write_ptr[p] + 1'b1;
         end
-        if (pop[p]) begin
+        if (pop[p] & ~body_empty[p]) begin
           fifo_used[p][read_ptr[p]] <= 1'b0;
           read_ptr[p] <= read_ptr[p] + 1'b1;
         end
@@ -161,6 +198,9 @@ module return_ports
   always_comb begin
     ret_busy = '0;
     for (int p = 0; p < PORTS; p++) begin
+      if (head_valid[p]) begin
+        ret_busy[head_parity[p]] = 1'b1;
+      end
       for (int e = 0; e < DEPTH; e++) begin
         if (fifo_used[p][e]) begin
           ret_busy[fifo_parity[p][e]] = 1'b1;
@@ -170,6 +210,7 @@ module return_ports
   end
 
   assign clk_en = (link_up & (|ret_valid))
+                | (|head_valid)
                 | (|fifo_used)
                 | (|credits_owed)
                 | (|popped)
