@@ -74,8 +74,10 @@ module return_ports
       end
       masked[b] = request[b] & rr_mask[b];
       chosen[b] = (|masked[b]) ? masked[b] : request[b];
-      grant[b] = chosen[b] & ~(chosen[b] - 1'b1);
-      above[b] = ~((grant[b] << 1) - 1'b1);
+      for (int p = 0; p < PORTS; p++) begin
+        grant[b][p] = chosen[b][p] & ~|(chosen[b] & PORTS'((1 << p) - 1));
+        above[b][p] = |(grant[b] & PORTS'((1 << p) - 1));
+      end
       rc_valid[b] = |request[b];
       rc_cone[b] = '0;
       rc_parity[b] = 1'b0;
