@@ -297,7 +297,7 @@ module walker_bank
   assign fw_return = present_bypass ? walk_return : slot_return[present_slot];
   assign fw_parity = present_bypass ? walk_parity : slot_parity[present_slot];
 
-  // slot_older[i][j] is set when slot j was allocated before slot i
+  // slot_older[i][j] is set when the word of slot j arrived before that of slot i
   always_ff @(posedge clk) begin
     if (rst) begin
       slot_full <= '0;
@@ -309,10 +309,10 @@ module walker_bank
       if (walk_pending & ~(fw_take & present_bypass)) begin
         slot_full[walk_slot] <= 1'b1;
       end
-      if (read_go) begin
+      if (walk_pending) begin
         for (int j = 0; j < SLOTS; j++) begin
-          slot_older[alloc_slot][j] <= ~slot_free[j];
-          slot_older[j][alloc_slot] <= 1'b0;
+          slot_older[walk_slot][j] <= slot_full[j];
+          slot_older[j][walk_slot] <= 1'b0;
         end
       end
     end
