@@ -80,8 +80,8 @@ set_input_delay {*}$reg_side -min 0 [get_ports {scan_in[16]}]
 set_output_delay {*}$reg_side -max 4000 [get_ports {scan_out[16]}]
 set_output_delay {*}$reg_side -min 0 [get_ports {scan_out[16]}]
 
-# register port handshake: request and acknowledge levels pass two-flop synchronizers, and address,
-# data and read data are held stable under them, so each crossing only needs to arrive within a core cycle
+# register port crossings. The request and acknowledge levels pass two-flop synchronizers, and the
+# address, data and read data are held stable while they do, so each path is bounded by one core cycle.
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
 # hold is meaningless between asynchronous clocks

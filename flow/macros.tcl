@@ -35,6 +35,19 @@ foreach inst [lsort -dictionary [lmap inst $bitmap_rams {$inst getName}]] {
     incr row
 }
 
+# vias dropped onto the bitmap pins from M5 clash with the M4 supply stripes that start 48 nm inside
+# the macro edge (over 1,000 router faults), so M5 and V4 are closed over the pin strip, up to where
+# the macro's own M4 obstruction begins, and the pins are reached along M4 from the west
+set tech [ord::get_db_tech]
+set pin_strip [expr {round(0.1 * $dbu)}]
+foreach inst $bitmap_rams {
+    set box [$inst getBBox]
+    foreach layer {M5 V4} {
+        odb::dbObstruction_create $block [$tech findLayer $layer] [$box xMin] [$box yMin] \
+            [expr {[$box xMin] + $pin_strip}] [$box yMax]
+    }
+}
+
 foreach inst [concat $fanout_rams $bitmap_rams] {
     $inst setPlacementStatus FIRM
 }
