@@ -60,7 +60,7 @@ timing: $(RESULTS)/$(TIMING_STAGE).odb
 	mkdir -p $(REPORTS)
 	for mode in func shift; do \
 	  LAYOUT_DB=$< MODE=$$mode MODE_SDC=constraints/$$mode.sdc TIMING_LIBS="$(SYNTH_LIBS) $(MACRO_LIBS)" \
-	  TREE_BUILT=$(if $(filter 3_%,$(TIMING_STAGE)),0,1) \
+	  TREE_BUILT=$(if $(filter 3_%,$(TIMING_STAGE)),0,1) SPEF=$(if $(filter 6_%,$(TIMING_STAGE)),$(RESULTS)/6_final.spef) \
 	  $(OPENROAD_EXE) -exit -no_splash scripts/report_timing.tcl > $(REPORTS)/timing_$(TIMING_STAGE)_$$mode.txt 2>&1 || exit 1; \
 	  grep "^timing" $(REPORTS)/timing_$(TIMING_STAGE)_$$mode.txt; \
 	done

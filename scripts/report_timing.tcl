@@ -8,7 +8,11 @@ if {$::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
-estimate_parasitics -placement
+if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
+    read_spef $::env(SPEF)
+} else {
+    estimate_parasitics -placement
+}
 
 set mode $::env(MODE)
 set setup_wns [sta::worst_slack -max]
