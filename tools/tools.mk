@@ -31,6 +31,10 @@ export SYNTH_SDC := $(CURDIR)/constraints/flow.sdc
 
 PNR_DONT_USE := $(SYNTH_DONT_USE)
 
+# the tree builder spends skew on timing unless bounded, and the SRAM clock hook follows buffers only
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -no_inverters -max_skew 40 \
+  -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
+
 $(SYNTH_DIR)/evsched.v: $(RTL_FILES) $(SYNTH_SDC) tools/synth.tcl design.json
 	mkdir -p $(SYNTH_DIR)
 	SYNTH_OUT=$(SYNTH_DIR) RTL_FILES="$(RTL_FILES)" DESIGN_TOP=$(DESIGN_TOP) THREADS=$(THREADS) \
