@@ -52,7 +52,6 @@ export SETUP_SLACK_MARGIN = 0
 export TNS_END_PERCENT = 100
 
 # clock tree
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -no_inverters -max_skew 40 -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(PROJECT_DIR)/flow/pre_cts.tcl
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/post_cts.tcl
