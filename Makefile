@@ -20,6 +20,8 @@ ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
   NUM_CORES=$(THREADS) DONT_USE_CELLS="$(PNR_DONT_USE)" \
   -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
+.DEFAULT_GOAL := finish
+
 .PHONY: synth floorplan place cts route finish placed-def timing check-floorplan flow-checks equiv clean-flow ci
 
 synth: $(SYNTH_DIR)/evsched.v
