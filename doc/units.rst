@@ -187,22 +187,37 @@ Mark network (``mark_queue``, ``mark_merge``)
 
 ``mark_queue`` takes whole fanout words from the walker banks and packs
 their entries into two lane sets of ``MARK_LANES`` lanes, one for return
-words and one for exchange words. A return word may enter its lane set
-directly from the walker in the cycle it is read, so the return path skips
-the queue's word stage. An entry is a current-half mark when its word
-belongs to a return job and its next-step flag is clear, and a next-half
-mark otherwise.
+words and one for exchange words. Each kind has a staging register of
+ceil(``MARK_LANES``/8) words and an entry buffer of ``MARK_LANES`` + 8 entries
+per staged word, whose first ``MARK_LANES`` entries are the lanes. The banks
+that offer a word of one kind are ranked in round-robin order, and the bank of
+rank m loads staging word m, so no load waits on the choice of another bank.
+In each cycle the staged words of one kind, return words first, are appended
+behind the entries that the take leaves. A return word of rank 0 goes
+straight into the return lanes instead when no return word is staged and the
+lanes will be empty, so a return skips the staging. An entry is a
+current-half mark when its word belongs to a return job and its next-step
+flag is clear, and a next-half mark otherwise.
 
 ``mark_merge`` takes one lane set per cycle, in the order return replays,
 return lanes, exchange replays, exchange lanes. Per bitmap bank it picks
 the word of the lowest current-half lane that maps to it (else of the
-lowest lane), ORs every lane that hits that word into one 64-bit mask, and
-keeps the other lanes for the next cycle.
+lowest lane) and ORs every lane that hits that word into one 64-bit mask.
+The set is registered whole as the held set. Its merged lanes are the marks
+of the next cycle, and the lanes left over are replayed from the same
+register. When return lanes arrive while the held set has exchange lanes
+left, those lanes move to a park register and are replayed once the return
+work is done. Return lanes are packed from lane 0, so ``ret_lane_valid[0]``
+alone tells that a return set is waiting.
+
 A current-half mark from a return of the open level's parity to a block
 below ``scan_hi`` takes part in the pick but sets no bit, because such a
-mark is a list error and its block must not issue twice. The merge
-registers the result per lane, and ``mk_valid`` and ``mk_mask`` are decoded
-from those registers early in the next cycle.
+mark is a list error and its block must not issue twice.
+
+``mk_row`` and ``mk_half`` come straight from registers. ``mk_valid``,
+``mk_mask`` and ``marks_applied`` are decoded from the held set early in the
+next cycle, with the bit index of each lane held as two one-hot halves of
+eight bits.
 
 .. list-table::
    :header-rows: 1

@@ -33,75 +33,81 @@ module mark_merge
   localparam int BIT_W = $clog2(MAP_WORD_W);
   localparam int BANK_W = $clog2(MAP_BANKS);
 
-  // lane kind: 0 and 1 for return jobs of that parity, 2 for exchange jobs
-  typedef struct packed {
-    logic [BLOCK_W-1:0] block;
-    logic               current;
-    logic [1:0]         kind;
-  } lane_t;
+  // the lane set of the last cycle: its marks per bank and the lanes it left for a replay
+  logic [LANES-1:0][BLOCK_W-1:0]   held_block;
+  logic [LANES-1:0]                held_current;
+  logic [LANES-1:0]                held_parity;
+  logic                            held_return;
+  logic [LANES-1:0]                held_left;
+  logic                            left_any;
+  logic [LANES-1:0][MAP_BANKS-1:0] held_hit;
+  logic [LANES-1:0]                held_applied;
+  logic [LANES-1:0][7:0]           held_high;
+  logic [LANES-1:0][7:0]           held_low;
 
-  lane_t [1:0][LANES-1:0]          replay;
-  logic [1:0][LANES-1:0]           replay_valid;
+  // exchange lanes put aside while return lanes go first
+  logic [LANES-1:0][BLOCK_W-1:0]   park_block;
+  logic [LANES-1:0]                park_valid;
+  logic                            park_any;
 
-  logic [3:0]                      source;
-  lane_t [LANES-1:0]               lane;
+  logic                            return_blocked;
+  logic [2:0]                      local_source;
+  logic [LANES-1:0]                lane_from_return;
+  logic [LANES-1:0]                local_valid;
+  logic                            use_held;
+  logic                            use_return;
+  logic                            use_park;
+  logic                            use_exchange;
+  logic                            lane_return;
+  logic                            park_load;
   logic [LANES-1:0]                lane_valid;
+  logic [LANES-1:0][BLOCK_W-1:0]   lane_block;
+  logic [LANES-1:0]                lane_current;
+  logic [LANES-1:0]                lane_parity;
   logic [LANES-1:0][BANK_W-1:0]    lane_bank;
   logic [LANES-1:0][MAP_ROW_W-1:0] lane_row;
-  logic [LANES-1:0]                lane_drop;
   logic [LANES-1:0]                live;
   logic [LANES-1:0][LANES-1:0]     same_word;
   logic [LANES-1:0]                leader;
   logic [LANES-1:0]                merged;
-  logic                            to_return_replay;
-  logic [LANES-1:0]                applied;
-  logic [LANES-1:0][BANK_W-1:0]    applied_bank;
-  logic [LANES-1:0][BIT_W-1:0]     applied_bit;
+  logic                            park_next;
 
-  // one lane set per cycle: return replays, return lanes, exchange replays, exchange lanes
-  always_comb begin
-    source = '0;
-    if (|replay_valid[0]) begin
-      source[0] = 1'b1;
-    end else if (ret_lane_valid[0]) begin
-      source[1] = 1'b1;
-    end else if (|replay_valid[1]) begin
-      source[2] = 1'b1;
-    end else begin
-      source[3] = 1'b1;
-    end
-  end
+  // source order: return replays, return lanes, exchange replays (held or parked), exchange lanes
+  assign left_any = |held_left;
+  assign return_blocked = left_any & held_return;
+  assign local_source = left_any ? 3'b001 : park_any ? 3'b010 : 3'b100;
+  assign use_return = ret_lane_valid[0] & ~return_blocked;
+  assign use_held = ~use_return & local_source[0];
+  assign use_park = ~use_return & local_source[1];
+  assign use_exchange = ~use_return & local_source[2];
+  assign lane_return = use_return | (use_held & held_return);
+  assign park_load = use_return & left_any & ~held_return;
+  assign park_next = park_load | (park_any & ~use_park);
 
-  assign ret_lane_take = source[1];
-  assign xchg_lane_take = source[3] & xchg_lane_valid[0];
-  assign to_return_replay = source[0] | source[1];
+  assign ret_lane_take = use_return;
+  assign xchg_lane_take = use_exchange & xchg_lane_valid[0];
 
+  // lane j selects its data by its own return valid, since return lanes are packed from lane 0;
+  // only the valid bit waits for lane 0
   always_comb begin
     for (int j = 0; j < LANES; j++) begin
-      lane[j] = '0;
-      lane_valid[j] = 1'b0;
-      if (source[0]) begin
-        lane[j] = replay[0][j];
-        lane_valid[j] = replay_valid[0][j];
+      lane_from_return[j] = ret_lane_valid[j] & ~return_blocked;
+      local_valid[j] = (local_source[0] & held_left[j]) | (local_source[1] & park_valid[j])
+                       | (local_source[2] & xchg_lane_valid[j]);
+      lane_valid[j] = lane_from_return[j] | (~(ret_lane_valid[0] & ~return_blocked) & local_valid[j]);
+      if (lane_from_return[j]) begin
+        lane_block[j] = ret_lane_block[j];
+        lane_current[j] = ~ret_lane_next[j];
+        lane_parity[j] = ret_lane_parity[j];
+      end else begin
+        lane_block[j] = ({BLOCK_W{local_source[0]}} & held_block[j])
+                        | ({BLOCK_W{local_source[1]}} & park_block[j])
+                        | ({BLOCK_W{local_source[2]}} & xchg_lane_block[j]);
+        lane_current[j] = local_source[0] & held_current[j];
+        lane_parity[j] = local_source[0] & held_parity[j];
       end
-      if (source[1]) begin
-        lane[j].block = ret_lane_block[j];
-        lane[j].current = ~ret_lane_next[j];
-        lane[j].kind = {1'b0, ret_lane_parity[j]};
-        lane_valid[j] = ret_lane_valid[j];
-      end
-      if (source[2]) begin
-        lane[j] = replay[1][j];
-        lane_valid[j] = replay_valid[1][j];
-      end
-      if (source[3]) begin
-        lane[j].block = xchg_lane_block[j];
-        lane[j].current = 1'b0;
-        lane[j].kind = 2'd2;
-        lane_valid[j] = xchg_lane_valid[j];
-      end
-      lane_bank[j] = lane[j].block[BIT_W +: BANK_W];
-      lane_row[j] = lane[j].block[BIT_W + BANK_W +: MAP_ROW_W];
+      lane_bank[j] = lane_block[j][BIT_W +: BANK_W];
+      lane_row[j] = lane_block[j][BIT_W + BANK_W +: MAP_ROW_W];
     end
   end
 
@@ -109,9 +115,8 @@ module mark_merge
   // consumed by the pick but sets no bit
   always_comb begin
     for (int j = 0; j < LANES; j++) begin
-      lane_drop[j] = lane[j].current & (lane[j].kind == {1'b0, scan_parity})
-                     & ({1'b0, lane[j].block} < scan_hi);
-      live[j] = lane_valid[j] & ~lane_drop[j];
+      live[j] = ~(lane_return & lane_current[j] & (lane_parity[j] == scan_parity)
+                  & ({1'b0, lane_block[j]} < scan_hi));
     end
   end
 
@@ -120,17 +125,17 @@ module mark_merge
     for (int i = 0; i < LANES; i++) begin
       for (int j = 0; j < LANES; j++) begin
         same_word[i][j] = (lane_bank[i] == lane_bank[j]) & (lane_row[i] == lane_row[j])
-                          & (lane[i].current == lane[j].current);
+                          & (lane_current[i] == lane_current[j]);
       end
     end
     for (int i = 0; i < LANES; i++) begin
       automatic logic beaten = 1'b0;
       for (int j = 0; j < LANES; j++) begin
         if (j != i && lane_valid[j] && lane_bank[j] == lane_bank[i]) begin
-          if (lane[j].current & ~lane[i].current) begin
+          if (lane_current[j] & ~lane_current[i]) begin
             beaten = 1'b1;
           end
-          if ((lane[j].current == lane[i].current) && j < i) begin
+          if ((lane_current[j] == lane_current[i]) && j < i) begin
             beaten = 1'b1;
           end
         end
@@ -148,66 +153,80 @@ module mark_merge
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      replay_valid <= '0;
-      applied <= '0;
+      held_left <= '0;
+      held_hit <= '0;
+      held_applied <= '0;
+      park_valid <= '0;
+      park_any <= 1'b0;
     end else begin
-      if (to_return_replay) begin
-        replay_valid[0] <= lane_valid & ~merged;
-      end else begin
-        replay_valid[1] <= lane_valid & ~merged;
+      held_left <= lane_valid & ~merged;
+      held_applied <= merged & live;
+      for (int j = 0; j < LANES; j++) begin
+        for (int k = 0; k < MAP_BANKS; k++) begin
+          held_hit[j][k] <= merged[j] & live[j] & (lane_bank[j] == BANK_W'(k));
+        end
       end
-      applied <= merged & live;
+      park_any <= park_next;
+      if (park_load) begin
+        park_valid <= held_left;
+      end else if (use_park) begin
+        park_valid <= '0;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (to_return_replay) begin
-      replay[0] <= lane;
-    end else begin
-      replay[1] <= lane;
-    end
+    held_block <= lane_block;
+    held_current <= lane_current;
+    held_parity <= lane_parity;
+    held_return <= lane_return;
     for (int j = 0; j < LANES; j++) begin
-      applied_bank[j] <= lane_bank[j];
-      applied_bit[j] <= lane[j].block[BIT_W-1:0];
+      held_high[j] <= 8'(1) << lane_block[j][5:3];
+      held_low[j] <= 8'(1) << lane_block[j][2:0];
     end
     for (int k = 0; k < MAP_BANKS; k++) begin
       for (int i = 0; i < LANES; i++) begin
         if (leader[i] && lane_bank[i] == BANK_W'(k)) begin
           mk_row[k] <= lane_row[i];
-          mk_half[k] <= lane[i].current;
+          mk_half[k] <= lane_current[i];
         end
       end
     end
+    if (park_load) begin
+      park_block <= held_block;
+    end
   end
 
-  // masks are ORed from the registered lanes, in the first part of the next cycle
+  // masks from the registered lanes, with the bit index kept as two one-hot halves so that
+  // the masks are ready early in the cycle
   always_comb begin
+    mk_valid = '0;
+    mk_mask = '0;
     for (int k = 0; k < MAP_BANKS; k++) begin
-      mk_valid[k] = 1'b0;
-      mk_mask[k] = '0;
       for (int j = 0; j < LANES; j++) begin
-        if (applied[j] && applied_bank[j] == BANK_W'(k)) begin
-          mk_valid[k] = 1'b1;
-          mk_mask[k][applied_bit[j]] = 1'b1;
+        mk_valid[k] = mk_valid[k] | held_hit[j][k];
+        for (int b = 0; b < MAP_WORD_W; b++) begin
+          mk_mask[k][b] = mk_mask[k][b] | (held_hit[j][k] & held_high[j][b / 8] & held_low[j][b % 8]);
         end
       end
     end
   end
 
-  // busy by kind; the mk registers are applied by the banks in the cycle they are read
+  // busy by kind; the banks apply the marks of held_hit in the cycle they are read
   always_comb begin
     mark_busy = queue_busy;
-    for (int r = 0; r < 2; r++) begin
-      for (int j = 0; j < LANES; j++) begin
-        if (replay_valid[r][j]) begin
-          mark_busy[replay[r][j].kind] = 1'b1;
-        end
+    for (int j = 0; j < LANES; j++) begin
+      if (held_left[j]) begin
+        mark_busy[held_return ? {1'b0, held_parity[j]} : 2'd2] = 1'b1;
       end
+    end
+    if (park_any) begin
+      mark_busy[2] = 1'b1;
     end
   end
 
-  assign marks_applied = 5'($countones(applied));
+  assign marks_applied = 5'($countones(held_applied));
 
-  assign clk_en = (|queue_busy) | (|replay_valid) | (|mk_valid) | (|applied);
+  assign clk_en = left_any | park_any | (|held_hit) | ret_lane_valid[0] | xchg_lane_valid[0];
 
 endmodule

@@ -25,196 +25,244 @@ module mark_queue
   output logic [2:0]                             queue_busy
 );
 
-  // words staged per kind, and entry buffers whose first MARK_LANES entries are the lanes
   localparam int LANES = MARK_LANES;
   localparam int STAGE = (LANES + ENTRIES - 1) / ENTRIES;
   localparam int DEPTH = LANES + ENTRIES * STAGE;
   localparam int FILL_W = $clog2(DEPTH + 1);
-  localparam int BANK_W = $clog2(WALK_BANKS);
-  localparam int TOTAL_W = $clog2(ENTRIES * STAGE + 1);
+  localparam int INDEX_W = $clog2(ENTRIES);
 
-  typedef struct packed {
-    logic [ENTRIES-1:0][BLOCK_W-1:0] block;
-    logic [ENTRIES-1:0]              next;
-    logic [3:0]                      count;
-    logic                            parity;
-  } staged_t;
+  // kind 0 is return words, kind 1 exchange words; next flags and parity exist for returns only
+  logic [1:0][STAGE-1:0]                            stage_valid;
+  logic [1:0][STAGE-1:0][ENTRIES-1:0][BLOCK_W-1:0]  stage_block;
+  logic [1:0][STAGE-1:0][COUNT_W-1:0]               stage_count;
+  logic [STAGE-1:0][ENTRIES-1:0]                    stage_next;
+  logic [STAGE-1:0]                                 stage_parity;
 
-  typedef struct packed {
-    logic [BLOCK_W-1:0] block;
-    logic               next;
-    logic               parity;
-  } entry_t;
+  logic [1:0][DEPTH-1:0]                            buffer_valid;
+  logic [1:0][DEPTH-1:0][BLOCK_W-1:0]               buffer_block;
+  logic [DEPTH-1:0]                                 buffer_next;
+  logic [DEPTH-1:0]                                 buffer_parity;
+  logic [1:0][FILL_W-1:0]                           fill;
+  logic [1:0][WALK_BANKS-1:0]                       rr_mask;
 
-  staged_t [1:0][STAGE-1:0]        stage;
-  logic [1:0][STAGE-1:0]           stage_valid;
-  entry_t [1:0][DEPTH-1:0]         buffer;
-  logic [1:0][DEPTH-1:0]           buffer_valid;
-  logic [1:0][FILL_W-1:0]         buffer_count;
-  logic [1:0][BANK_W-1:0]          rr_next;
+  logic [1:0]                                       lane_take;
+  logic [1:0][WALK_BANKS-1:0]                       offer;
+  logic [1:0][WALK_BANKS-1:0][STAGE:0]              rank;
+  logic [1:0][STAGE-1:0][WALK_BANKS-1:0]            pick;
+  logic [1:0]                                       stage_free;
+  logic [1:0][STAGE-1:0]                            load;
+  logic [1:0][WALK_BANKS-1:0]                       taken;
+  logic [1:0][WALK_BANKS-1:0]                       mask_next;
 
-  // kind 0 is return words, kind 1 exchange words
-  logic [1:0]                      lane_take;
-  logic [1:0][WALK_BANKS-1:0]      offer;
-  logic [1:0][FILL_W-1:0]         kept;
-  logic [1:0][TOTAL_W-1:0]         stage_total;
-  logic [1:0]                      fits;
-  logic [1:0]                      pop;
-  logic                            append_kind;
-  logic                            append_go;
-  logic [1:0]                      stage_free;
-  logic [1:0][STAGE-1:0]           load;
-  logic [1:0][STAGE-1:0][BANK_W-1:0] load_bank;
-  logic [1:0][BANK_W-1:0]          last_bank;
-  logic                            direct;
-  logic [BANK_W-1:0]               direct_bank;
-  staged_t                         direct_word;
-  logic [1:0][STAGE-1:0][FILL_W-1:0] start;
-  entry_t [DEPTH-1:0]              appended;
-  logic [DEPTH-1:0]                appended_valid;
-  staged_t [1:0][STAGE-1:0]        stage_next;
+  logic [1:0][STAGE-1:0][ENTRIES-1:0][BLOCK_W-1:0]  word_block;
+  logic [1:0][STAGE-1:0][COUNT_W-1:0]               word_count;
+  logic [STAGE-1:0][ENTRIES-1:0]                    word_next;
+  logic [STAGE-1:0]                                 word_parity;
+  logic                                             direct;
 
-  function automatic staged_t unpack_word(input logic [WORD_W-1:0] word, input logic parity);
-    staged_t result;
-    for (int e = 0; e < ENTRIES; e++) begin
-      result.block[e] = word[ENTRY_LSB + BLOCK_W * e +: BLOCK_W];
-    end
-    result.next = word[NEXT_LSB +: ENTRIES];
-    result.count = (word[COUNT_LSB +: 4] > 4'(ENTRIES)) ? 4'(ENTRIES) : word[COUNT_LSB +: 4];
-    result.parity = parity;
-    return result;
-  endfunction
+  logic                                             append_kind;
+  logic [1:0][FILL_W-1:0]                           kept;
+  logic [FILL_W-1:0]                                staged_total;
+  logic [1:0]                                       append;
+  logic [STAGE-1:0][FILL_W-1:0]                     start;
+  logic [DEPTH-1:0][BLOCK_W-1:0]                    appended_block;
+  logic [DEPTH-1:0]                                 appended_next;
+  logic [DEPTH-1:0]                                 appended_parity;
+  logic [1:0][FILL_W-1:0]                           fill_next;
 
   assign lane_take = {xchg_lane_take, ret_lane_take};
   assign offer[0] = fw_valid & fw_return;
   assign offer[1] = fw_valid & ~fw_return;
 
-  // appends land behind what the take leaves, and only when the lanes are taken or empty, so
-  // the take itself selects no more than the last mux
-  always_comb begin
-    for (int k = 0; k < 2; k++) begin
-      kept[k] = (buffer_count[k] > FILL_W'(LANES)) ? buffer_count[k] - FILL_W'(LANES) : '0;
-      stage_total[k] = '0;
-      for (int m = 0; m < STAGE; m++) begin
-        if (stage_valid[k][m]) begin
-          stage_total[k] = stage_total[k] + TOTAL_W'(stage[k][m].count);
-        end
-      end
-      fits[k] = (|stage_valid[k]) & (32'(kept[k]) + 32'(stage_total[k]) <= DEPTH)
-                & (lane_take[k] | (buffer_count[k] == '0));
+  // number of set bits as a thermometer saturated at STAGE, summed in a tree
+  function automatic logic [STAGE:0] count_ahead(input logic [WALK_BANKS-1:0] ahead);
+    logic [WALK_BANKS-1:0][STAGE:0] part;
+    for (int b = 0; b < WALK_BANKS; b++) begin
+      part[b] = {{STAGE{1'b0}}, 1'b1};
+      part[b][1] = ahead[b];
     end
-  end
-
-  // one append per cycle, return words first
-  assign append_kind = ~fits[0];
-  assign append_go = fits[0] | fits[1];
-  assign pop[0] = fits[0];
-  assign pop[1] = fits[1] & ~fits[0];
-
-  // a return word skips the stage when nothing of its kind waits
-  always_comb begin
-    direct = 1'b0;
-    direct_bank = '0;
-    for (int i = WALK_BANKS - 1; i >= 0; i--) begin
-      if (offer[0][BANK_W'(rr_next[0] + BANK_W'(i))]) begin
-        direct = 1'b1;
-        direct_bank = BANK_W'(rr_next[0] + BANK_W'(i));
-      end
-    end
-    direct = direct & ~|stage_valid[0] & (lane_take[0] ? (kept[0] == '0) : (buffer_count[0] == '0));
-    direct_word = unpack_word(fw_word[direct_bank], fw_parity[direct_bank]);
-  end
-
-  // staging loads, round robin over the walker banks
-  always_comb begin
-    for (int k = 0; k < 2; k++) begin
-      stage_free[k] = ~|stage_valid[k] | pop[k];
-      load[k] = '0;
-      load_bank[k] = '0;
-      last_bank[k] = rr_next[k] - BANK_W'(1);
-      begin
-        automatic int found = 0;
-        for (int i = 0; i < WALK_BANKS; i++) begin
-          automatic logic [BANK_W-1:0] bank = BANK_W'(rr_next[k] + BANK_W'(i));
-          automatic logic skip = (k == 0) & direct & (bank == direct_bank);
-          if (offer[k][bank] & ~skip & (found < STAGE)) begin
-            load[k][found] = stage_free[k];
-            load_bank[k][found] = bank;
-            last_bank[k] = bank;
-            found = found + 1;
+    for (int span = 1; span < WALK_BANKS; span = span * 2) begin
+      for (int b = 0; b + span < WALK_BANKS; b = b + 2 * span) begin
+        automatic logic [STAGE:0] sum = '0;
+        for (int n = 0; n <= STAGE; n++) begin
+          for (int q = 0; q <= n; q++) begin
+            sum[n] = sum[n] | (part[b][q] & part[b + span][n - q]);
           end
         end
+        part[b] = sum;
       end
     end
-  end
+    return part[0];
+  endfunction
 
+  // bank pick: each offering bank counts the offers ahead of it in round-robin order, and the
+  // count is its staging slot, so no slot waits on the choice of another
   always_comb begin
-    fw_take = '0;
-    if (direct) begin
-      fw_take[direct_bank] = 1'b1;
-    end
     for (int k = 0; k < 2; k++) begin
+      for (int b = 0; b < WALK_BANKS; b++) begin
+        automatic logic [WALK_BANKS-1:0] ahead;
+        for (int a = 0; a < WALK_BANKS; a++) begin
+          ahead[a] = offer[k][a] & (rr_mask[k][b] ? (rr_mask[k][a] & (a < b)) : (rr_mask[k][a] | (a < b)));
+        end
+        rank[k][b] = count_ahead(ahead);
+      end
       for (int m = 0; m < STAGE; m++) begin
-        if (load[k][m]) begin
-          fw_take[load_bank[k][m]] = 1'b1;
+        for (int b = 0; b < WALK_BANKS; b++) begin
+          pick[k][m][b] = offer[k][b] & rank[k][b][m] & ~rank[k][b][m+1];
         end
       end
     end
   end
 
+  // picked words, unpacked; slot 0 of the return kind also feeds the direct path
   always_comb begin
+    word_block = '0;
+    word_count = '0;
+    word_next = '0;
+    word_parity = '0;
     for (int k = 0; k < 2; k++) begin
       for (int m = 0; m < STAGE; m++) begin
-        stage_next[k][m] = unpack_word(fw_word[load_bank[k][m]], fw_parity[load_bank[k][m]]);
+        for (int b = 0; b < WALK_BANKS; b++) begin
+          if (pick[k][m][b]) begin
+            for (int e = 0; e < ENTRIES; e++) begin
+              word_block[k][m][e] = word_block[k][m][e] | fw_word[b][ENTRY_LSB + BLOCK_W * e +: BLOCK_W];
+            end
+            word_count[k][m] = word_count[k][m] | fw_word[b][COUNT_LSB +: COUNT_W];
+            if (k == 0) begin
+              word_next[m] = word_next[m] | fw_word[b][NEXT_LSB +: ENTRIES];
+              word_parity[m] = word_parity[m] | fw_parity[b];
+            end
+          end
+        end
+        if (word_count[k][m] > COUNT_W'(ENTRIES)) begin
+          word_count[k][m] = COUNT_W'(ENTRIES);
+        end
       end
     end
   end
 
-  // append network: staged word m lands at kept + counts of the words before it
+  // append of the staged words of one kind, behind what the take leaves
   always_comb begin
-    for (int k = 0; k < 2; k++) begin
-      start[k][0] = kept[k];
-      for (int m = 1; m < STAGE; m++) begin
-        start[k][m] = start[k][m-1] + (stage_valid[k][m-1] ? FILL_W'(stage[k][m-1].count) : '0);
+    append_kind = ~|stage_valid[0];
+    staged_total = '0;
+    for (int m = 0; m < STAGE; m++) begin
+      if (stage_valid[append_kind][m]) begin
+        staged_total = staged_total + FILL_W'(stage_count[append_kind][m]);
       end
     end
-    appended = '0;
-    appended_valid = '0;
+    for (int k = 0; k < 2; k++) begin
+      kept[k] = (fill[k] > FILL_W'(LANES)) ? fill[k] - FILL_W'(LANES) : '0;
+    end
+    for (int k = 0; k < 2; k++) begin
+      append[k] = (append_kind == 1'(k)) & (|stage_valid[k])
+                  & (lane_take[k] ? (32'(kept[k]) + 32'(staged_total) <= DEPTH) : (fill[k] == '0));
+    end
+  end
+
+  // a fresh return word goes straight into the lanes when no return word is staged and the
+  // lanes will be empty
+  assign direct = (|offer[0]) & ~|stage_valid[0]
+                  & (lane_take[0] ? (fill[0] <= FILL_W'(LANES)) : (fill[0] == '0));
+
+  always_comb begin
+    start[0] = kept[append_kind];
+    for (int m = 1; m < STAGE; m++) begin
+      start[m] = start[m-1] + (stage_valid[append_kind][m-1] ? FILL_W'(stage_count[append_kind][m-1]) : '0);
+    end
+    appended_block = '0;
+    appended_next = '0;
+    appended_parity = '0;
     for (int i = 0; i < DEPTH; i++) begin
       for (int m = 0; m < STAGE; m++) begin
-        automatic logic [FILL_W-1:0] offset = FILL_W'(i) - start[append_kind][m];
-        if (stage_valid[append_kind][m] & (FILL_W'(i) >= start[append_kind][m])
-            & (offset < FILL_W'(stage[append_kind][m].count))) begin
-          appended_valid[i] = 1'b1;
-          appended[i].block = stage[append_kind][m].block[offset[2:0]];
-          appended[i].next = stage[append_kind][m].next[offset[2:0]];
-          appended[i].parity = stage[append_kind][m].parity;
+        automatic logic [FILL_W-1:0] offset = FILL_W'(i) - start[m];
+        if (stage_valid[append_kind][m] && FILL_W'(i) >= start[m]
+            && offset < FILL_W'(stage_count[append_kind][m])) begin
+          appended_block[i] = stage_block[append_kind][m][offset[INDEX_W-1:0]];
+          appended_next[i] = stage_next[m][offset[INDEX_W-1:0]];
+          appended_parity[i] = stage_parity[m];
         end
       end
+    end
+  end
+
+  // staging loads
+  always_comb begin
+    for (int k = 0; k < 2; k++) begin
+      stage_free[k] = ~|stage_valid[k] | append[k];
+      taken[k] = '0;
+      for (int m = 0; m < STAGE; m++) begin
+        load[k][m] = stage_free[k] & (|pick[k][m]);
+        if (load[k][m]) begin
+          taken[k] = taken[k] | pick[k][m];
+        end
+      end
+    end
+    fw_take = taken[0] | taken[1];
+  end
+
+  // the round robin restarts after the last bank taken
+  always_comb begin
+    for (int k = 0; k < 2; k++) begin
+      automatic logic [WALK_BANKS-1:0] wrapped = taken[k] & ~rr_mask[k];
+      automatic logic [WALK_BANKS-1:0] last = (|wrapped) ? wrapped : taken[k];
+      for (int b = 0; b < WALK_BANKS; b++) begin
+        mask_next[k][b] = ~|(last >> b);
+      end
+    end
+  end
+
+  always_comb begin
+    for (int k = 0; k < 2; k++) begin
+      fill_next[k] = fill[k];
+      if (append[k]) begin
+        fill_next[k] = kept[k] + staged_total;
+      end else if (lane_take[k]) begin
+        fill_next[k] = kept[k];
+      end
+    end
+    if (direct) begin
+      fill_next[0] = FILL_W'(word_count[0][0]);
     end
   end
 
   always_ff @(posedge clk) begin
     for (int k = 0; k < 2; k++) begin
       for (int i = 0; i < DEPTH; i++) begin
-        if (lane_take[k]) begin
-          buffer[k][i] <= (i + LANES < DEPTH) ? buffer[k][(i + LANES) % DEPTH] : '0;
-        end
-        if (append_go & (append_kind == 1'(k)) & (FILL_W'(i) >= kept[k])) begin
-          buffer[k][i] <= appended[i];
+        if (append[k] && FILL_W'(i) >= kept[k]) begin
+          buffer_block[k][i] <= appended_block[i];
+        end else if (lane_take[k]) begin
+          buffer_block[k][i] <= (i + LANES < DEPTH) ? buffer_block[k][(i + LANES) % DEPTH] : '0;
         end
       end
-      for (int m = 0; m < STAGE; m++) begin
-        if (load[k][m]) begin
-          stage[k][m] <= stage_next[k][m];
-        end
+    end
+    for (int i = 0; i < DEPTH; i++) begin
+      if (append[0] && FILL_W'(i) >= kept[0]) begin
+        buffer_next[i] <= appended_next[i];
+        buffer_parity[i] <= appended_parity[i];
+      end else if (lane_take[0]) begin
+        buffer_next[i] <= (i + LANES < DEPTH) ? buffer_next[(i + LANES) % DEPTH] : 1'b0;
+        buffer_parity[i] <= (i + LANES < DEPTH) ? buffer_parity[(i + LANES) % DEPTH] : 1'b0;
       end
     end
     if (direct) begin
       for (int e = 0; e < ENTRIES; e++) begin
-        buffer[0][e].block <= direct_word.block[e];
-        buffer[0][e].next <= direct_word.next[e];
-        buffer[0][e].parity <= direct_word.parity;
+        buffer_block[0][e] <= word_block[0][0][e];
+        buffer_next[e] <= word_next[0][e];
+        buffer_parity[e] <= word_parity[0];
+      end
+    end
+    for (int k = 0; k < 2; k++) begin
+      for (int m = 0; m < STAGE; m++) begin
+        if (load[k][m]) begin
+          stage_block[k][m] <= word_block[k][m];
+          stage_count[k][m] <= word_count[k][m];
+        end
+      end
+    end
+    for (int m = 0; m < STAGE; m++) begin
+      if (load[0][m]) begin
+        stage_next[m] <= word_next[m];
+        stage_parity[m] <= word_parity[m];
       end
     end
   end
@@ -223,37 +271,23 @@ module mark_queue
     if (rst) begin
       stage_valid <= '0;
       buffer_valid <= '0;
-      buffer_count <= '0;
-      rr_next <= '0;
+      fill <= '0;
+      rr_mask <= '0;
     end else begin
       for (int k = 0; k < 2; k++) begin
         if (stage_free[k]) begin
           stage_valid[k] <= load[k];
         end
-        if (|load[k]) begin
-          rr_next[k] <= last_bank[k] + BANK_W'(1);
+        if (|taken[k]) begin
+          rr_mask[k] <= mask_next[k];
         end
-        if (append_go & (append_kind == 1'(k))) begin
-          buffer_count[k] <= kept[k] + FILL_W'(stage_total[k]);
-          for (int i = 0; i < DEPTH; i++) begin
-            buffer_valid[k][i] <= FILL_W'(i) < kept[k] + FILL_W'(stage_total[k]);
-          end
-        end else if (lane_take[k]) begin
-          buffer_count[k] <= kept[k];
-          for (int i = 0; i < DEPTH; i++) begin
-            buffer_valid[k][i] <= FILL_W'(i) < kept[k];
-          end
+        fill[k] <= fill_next[k];
+        for (int i = 0; i < DEPTH; i++) begin
+          buffer_valid[k][i] <= FILL_W'(i) < fill_next[k];
         end
       end
       if (direct) begin
-        rr_next[0] <= direct_bank + BANK_W'(1);
-        if (|load[0]) begin
-          rr_next[0] <= last_bank[0] + BANK_W'(1);
-        end
-        buffer_count[0] <= FILL_W'(direct_word.count);
-        for (int i = 0; i < DEPTH; i++) begin
-          buffer_valid[0][i] <= FILL_W'(i) < FILL_W'(direct_word.count);
-        end
+        stage_valid[0][0] <= 1'b0;
       end
     end
   end
@@ -261,11 +295,11 @@ module mark_queue
   always_comb begin
     for (int j = 0; j < LANES; j++) begin
       ret_lane_valid[j] = buffer_valid[0][j];
-      ret_lane_block[j] = buffer[0][j].block;
-      ret_lane_next[j] = buffer[0][j].next;
-      ret_lane_parity[j] = buffer[0][j].parity;
+      ret_lane_block[j] = buffer_block[0][j];
+      ret_lane_next[j] = buffer_next[j];
+      ret_lane_parity[j] = buffer_parity[j];
       xchg_lane_valid[j] = buffer_valid[1][j];
-      xchg_lane_block[j] = buffer[1][j].block;
+      xchg_lane_block[j] = buffer_block[1][j];
     end
   end
 
@@ -274,12 +308,12 @@ module mark_queue
     queue_busy = '0;
     for (int m = 0; m < STAGE; m++) begin
       if (stage_valid[0][m]) begin
-        queue_busy[{1'b0, stage[0][m].parity}] = 1'b1;
+        queue_busy[{1'b0, stage_parity[m]}] = 1'b1;
       end
     end
     for (int i = 0; i < DEPTH; i++) begin
       if (buffer_valid[0][i]) begin
-        queue_busy[{1'b0, buffer[0][i].parity}] = 1'b1;
+        queue_busy[{1'b0, buffer_parity[i]}] = 1'b1;
       end
     end
     queue_busy[2] = (|stage_valid[1]) | (|buffer_valid[1]);
