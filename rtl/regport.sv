@@ -79,6 +79,9 @@ module regport
   logic                  write_hold;
   logic [15:0]           addr_hold;
   logic [31:0]           wdata_hold;
+  logic                  write_core;
+  logic [15:0]           addr_core;
+  logic [31:0]           wdata_core;
   logic                  req_to_core;
   logic                  ack_sync;
 
@@ -192,34 +195,44 @@ module regport
     end
   end
 
-  // core-side decode; address and data are stable once req_sync is high
+  // core copies of the held request, taken as the synchronized request is accepted, so the
+  // crossing ends in these registers and the decode starts from core flops
+  always_ff @(posedge clk) begin
+    if ((core_state == CORE_IDLE) & req_sync & ~core_ack) begin
+      write_core <= write_hold;
+      addr_core <= addr_hold;
+      wdata_core <= wdata_hold;
+    end
+  end
+
+  // core-side decode
   assign access = (core_state == CORE_SAMPLE) & ~rst;
-  assign is_list = addr_hold[15:13] == 3'b000;
-  assign is_level = addr_hold[15:6] == ADDR_LEVEL[15:6];
-  assign access_cone = addr_hold[12:2];
-  assign access_part = addr_hold[1:0];
+  assign is_list = addr_core[15:13] == 3'b000;
+  assign is_level = addr_core[15:6] == ADDR_LEVEL[15:6];
+  assign access_cone = addr_core[12:2];
+  assign access_part = addr_core[1:0];
   assign stage_complete = (stage_valid == 3'b111) & (stage_cone == access_cone);
-  assign count_bad = (wdata_hold == '0) | (wdata_hold > 32'(LEVELS));
+  assign count_bad = (wdata_core == '0) | (wdata_core > 32'(LEVELS));
 
   always_comb begin
     sticky_set = '0;
     sticky_set[START_DROPPED] = start_dropped;
     sticky_set[CONTINUE_ERROR] = continue_error;
-    if (access & write_hold & ~idle & (is_list | is_level | (addr_hold == ADDR_LEVEL_COUNT))) begin
+    if (access & write_core & ~idle & (is_list | is_level | (addr_core == ADDR_LEVEL_COUNT))) begin
       sticky_set[WRITE_REFUSED] = 1'b1;
     end
-    if (access & write_hold & idle & is_list & (access_part == 2'd3) & ~stage_complete) begin
+    if (access & write_core & idle & is_list & (access_part == 2'd3) & ~stage_complete) begin
       sticky_set[STAGING_ERROR] = 1'b1;
     end
-    if (access & ~write_hold & ~idle & is_list) begin
+    if (access & ~write_core & ~idle & is_list) begin
       sticky_set[READ_REFUSED] = 1'b1;
     end
-    if (access & write_hold & idle & (addr_hold == ADDR_LEVEL_COUNT) & count_bad) begin
+    if (access & write_core & idle & (addr_core == ADDR_LEVEL_COUNT) & count_bad) begin
       sticky_set[VALUE_REFUSED] = 1'b1;
     end
   end
 
-  assign sticky_clear = (access & write_hold & (addr_hold == ADDR_STATUS)) ? wdata_hold[13:8] : '0;
+  assign sticky_clear = (access & write_core & (addr_core == ADDR_STATUS)) ? wdata_core[13:8] : '0;
 
   always_comb begin
     status_word = '0;
@@ -233,9 +246,9 @@ module regport
   always_comb begin
     read_word = '0;
     if (is_level) begin
-      read_word = 32'(level_table[addr_hold[LEVEL_W-1:0]]);
+      read_word = 32'(level_table[addr_core[LEVEL_W-1:0]]);
     end
-    case (addr_hold)
+    case (addr_core)
       ADDR_LEVEL_COUNT: read_word = 32'(level_count);
       ADDR_CONTROL: read_word = 32'(enabled);
       ADDR_STATUS: read_word = status_word;
@@ -264,10 +277,10 @@ module regport
           if (rst) begin
             core_state <= CORE_IDLE;
           end else begin
-            if (~write_hold & is_list & idle) begin
+            if (~write_core & is_list & idle) begin
               core_state <= CORE_LIST_READ;
             end else begin
-              core_rdata <= write_hold ? '0 : read_word;
+              core_rdata <= write_core ? '0 : read_word;
               core_ack <= 1'b1;
               core_state <= CORE_DONE;
             end
@@ -304,11 +317,11 @@ module regport
       lcount_we <= 1'b0;
       enable_set <= 1'b0;
     end else begin
-      list_we <= access & write_hold & idle & is_list & (access_part == 2'd3) & stage_complete;
-      list_re <= access & ~write_hold & idle & is_list;
-      tbl_we <= access & write_hold & idle & is_level;
-      lcount_we <= access & write_hold & idle & (addr_hold == ADDR_LEVEL_COUNT) & ~count_bad;
-      enable_set <= access & write_hold & (addr_hold == ADDR_CONTROL) & wdata_hold[0];
+      list_we <= access & write_core & idle & is_list & (access_part == 2'd3) & stage_complete;
+      list_re <= access & ~write_core & idle & is_list;
+      tbl_we <= access & write_core & idle & is_level;
+      lcount_we <= access & write_core & idle & (addr_core == ADDR_LEVEL_COUNT) & ~count_bad;
+      enable_set <= access & write_core & (addr_core == ADDR_CONTROL) & wdata_core[0];
     end
   end
 
@@ -316,10 +329,10 @@ module regport
     if (access) begin
       list_cone <= access_cone;
       list_part <= access_part;
-      last_part <= wdata_hold;
-      tbl_addr <= addr_hold[LEVEL_W-1:0];
-      tbl_wdata <= wdata_hold[BLOCK_W-1:0];
-      lcount_wdata <= wdata_hold[LEVEL_W:0];
+      last_part <= wdata_core;
+      tbl_addr <= addr_core[LEVEL_W-1:0];
+      tbl_wdata <= wdata_core[BLOCK_W-1:0];
+      lcount_wdata <= wdata_core[LEVEL_W:0];
     end
   end
 
@@ -330,7 +343,7 @@ module regport
     if (rst | reg_rst_core) begin
       stage_valid <= '0;
       stage_cone <= '0;
-    end else if (access & write_hold & idle & is_list) begin
+    end else if (access & write_core & idle & is_list) begin
       if (access_part == 2'd3) begin
         stage_valid <= '0;
       end else begin
@@ -345,8 +358,8 @@ module regport
   end
 
   always_ff @(posedge clk) begin
-    if (access & write_hold & idle & is_list & (access_part != 2'd3)) begin
-      stage_data[access_part] <= wdata_hold;
+    if (access & write_core & idle & is_list & (access_part != 2'd3)) begin
+      stage_data[access_part] <= wdata_core;
     end
   end
 
