@@ -480,9 +480,12 @@ module evsched_tb;
       if (level < max_level) fail($sformatf("block %0d of level %0d issued after level %0d had begun", block, level, max_level));
       if (level > max_level) max_level = level;
     end
+    // the plan allows six cycles for a dependent in the next level and seven with empty levels between
     if (latency_armed && latency_deps.exists(block)) begin
       int cycles = int'(cycle - latency_edge);
+      int limit = (latency_case.substr(0, 9) == "next level") ? 6 : 7;
       $display("latency %s, block %0d: %0d cycles", latency_case, block, cycles);
+      if (cycles > limit) fail($sformatf("return latency %0d cycles for %s, limit %0d", cycles, latency_case, limit));
       if (cycles > latency_max) latency_max = cycles;
       latency_count++;
       latency_armed = 1'b0;
@@ -875,7 +878,7 @@ module evsched_tb;
     return -1;
   endfunction
 
-  task automatic build_random(int cone_target, int level_target);
+  task automatic build_random(int cone_target, int level_target, bit sweep);
     int levels = level_target / 2 + rnd(level_target / 2 + 1);
     int position = 0;
     int cone;
@@ -935,7 +938,7 @@ module evsched_tb;
     end
 
     // cones 1800 to 1831 touch every bitmap word once, so every row of every bank gets loaded
-    for (int k = 0; k < 32; k++) begin
+    for (int k = 0; k < (sweep ? 32 : 0); k++) begin
       int blocks [$];
       bit flags [$];
       for (int i = 0; i < 8; i++) begin
@@ -1056,11 +1059,17 @@ module evsched_tb;
   // one link of the latency chain: a block returns one cone that marks the given blocks
   int chain_cone = 1001;
 
+  // chain cones step through the walker banks and keep clear of the exchange cones 256k+128 to 256k+135
+  function automatic void next_chain_cone();
+    do chain_cone += 9;
+    while ((chain_cone % 256) >= 120 && (chain_cone % 256) < 136);
+  endfunction
+
   task automatic chain_link(int block, int targets [$], bit flags [$], string name);
     write_list(chain_cone, list_word(targets, flags, 1'b0));
     model.set_changed(block, '{chain_cone});
     case_name[block] = name;
-    chain_cone += 9;
+    next_chain_cone();
   endtask
 
   task automatic test_latency();
@@ -1080,9 +1089,9 @@ module evsched_tb;
     measure_latency = 1'b1;
     power_up();
 
-    // five small levels in each of words 5 to 8, one word per bitmap bank
+    // four small levels in each of words 5 to 8 and 48 to 55, so every bitmap bank holds several
     for (int w = 5; w <= 8; w++) begin
-      for (int k = 0; k < 5; k++) first.push_back(64*w + 4*k);
+      for (int k = 0; k < 4; k++) first.push_back(64*w + 4*k);
     end
     first.push_back(576);
     first.push_back(576);
@@ -1090,7 +1099,11 @@ module evsched_tb;
     first.push_back(704);
     first.push_back(1024);
     first.push_back(2048);
-    first.push_back(3072);
+    for (int w = 48; w <= 55; w++) begin
+      for (int k = 0; k < 4; k++) first.push_back(64*w + 4*k);
+    end
+    first.push_back(3584);
+    first.push_back(4096);
     write_table(first);
 
     write_list(2000, list_word('{5}, '{0}, 1'b0));
@@ -1100,8 +1113,8 @@ module evsched_tb;
     for (int w = 5; w <= 8; w++) begin
       string bank = $sformatf(" (bank %0d)", w % 4);
       chain_link(previous, '{64*w + 1}, '{0}, {"next level in a shared word", bank});
-      chain_link(64*w + 1, '{64*w + 17}, '{0}, {"four levels up in one word", bank});
-      previous = 64*w + 17;
+      chain_link(64*w + 1, '{64*w + 13}, '{0}, {"three levels up in one word", bank});
+      previous = 64*w + 13;
     end
     chain_link(previous, '{600}, '{0}, "table-empty level between");
 
@@ -1110,21 +1123,28 @@ module evsched_tb;
     write_list(chain_cone + 1, list_word('{800, 1030}, '{0, 0}, 1'b0));
     model.set_changed(600, '{chain_cone});
     case_name[600] = "two-word list";
-    chain_cone += 9;
+    next_chain_cone();
     chain_link(650, '{712, 968, 1224}, '{0, 0, 0}, "three words of one bank");
     write_list(chain_cone, list_word('{1050}, '{0}, 1'b0));
     foreach (wide[i]) begin
       model.set_changed(wide[i], '{chain_cone});
       case_name[wide[i]] = "wide level, repeat marks";
     end
-    chain_cone += 9;
+    next_chain_cone();
     write_list(chain_cone, list_word('{2100}, '{0}, 1'b0));
     foreach (several[i]) begin
       model.set_changed(several[i], '{chain_cone});
       case_name[several[i]] = "several blocks in the level";
     end
-    chain_cone += 9;
-    chain_link(2100, '{3100, 2200}, '{0, 1}, "next level with a next-step mark");
+    next_chain_cone();
+    previous = 2100;
+    for (int w = 48; w <= 55; w++) begin
+      string bank = $sformatf(" (bank %0d)", w % 4);
+      chain_link(previous, '{64*w + 1}, '{0}, {"next level in a shared word", bank});
+      chain_link(64*w + 1, '{64*w + 13}, '{0}, {"three levels up in one word", bank});
+      previous = 64*w + 13;
+    end
+    chain_link(previous, '{3600, 2200}, '{0, 1}, "next level with a next-step mark");
 
     // eight cones per beat, one per intake lane, keep the intake busy beside the measured returns
     for (int k = 0; k < 8; k++) begin
@@ -1144,25 +1164,23 @@ module evsched_tb;
     cycles(50);
 
     xchg_steps.push_back(chain);
-    xchg_steps.push_back(chain | busy);
-    xchg_steps.push_back(chain | busy);
-    xchg_steps.push_back(chain);
+    repeat (4) xchg_steps.push_back(chain | busy);
     xchg_steps.push_back('0);
 
-    // eight beats per step: the later cases of the chain get them in the third step
+    // eight beats per step, each step giving them to the next eight cases of the chain
     start_step();
-    for (int k = 1; k <= 4; k++) begin
+    for (int k = 1; k <= 5; k++) begin
       wait_begun(k, 2000);
       paced = 1'b1;
-      pace_skip = (k == 3) ? 8 : 0;
+      pace_skip = 8 * (k - 1);
       wait_done(k, 8000);
       paced = 1'b0;
       start_step();
     end
-    wait_done(5, 8000);
+    wait_done(6, 8000);
     settle();
 
-    if (latency_count < 50) fail($sformatf("only %0d latency cases measured", latency_count));
+    if (latency_count < 100) fail($sformatf("only %0d latency cases measured", latency_count));
     $display("FIGURE return_latency %0d", latency_max);
     if (latency_max > 7) fail($sformatf("return latency %0d cycles, limit 7", latency_max));
     check_counters("latency");
@@ -1175,7 +1193,7 @@ module evsched_tb;
     combine_percent = 50;
     interleave = 1'b1;
     power_up();
-    build_random(80, 24);
+    build_random(80, 24, 1'b1);
     enable_links();
     repeat (steps) xchg_steps.push_back(random_exchange(25));
     run_steps(steps, 20000);
@@ -1191,7 +1209,7 @@ module evsched_tb;
     combine_percent = 30;
     gap_percent = 40;
     power_up();
-    build_random(40, 16);
+    build_random(40, 16, 1'b1);
 
     // no issue credit for a while after the link rises, then in random stretches
     hold_credits = 1'b1;
@@ -1259,7 +1277,9 @@ module evsched_tb;
     delay_max = 30;
     gap_percent = 50;
     power_up();
-    build_random(40, 16);
+
+    // with test_mode high every clock runs, so the scenario is kept small
+    build_random(test_mode ? 20 : 40, 16, !test_mode);
     enable_links();
     repeat (2) xchg_steps.push_back(random_exchange(30));
     run_steps(2, 20000);
@@ -1360,7 +1380,9 @@ module evsched_tb;
     delay_min = 5;
     delay_max = 40;
     power_up();
-    build_random(40, 16);
+
+    // with test_mode high every clock runs, so the scenario is kept small
+    build_random(test_mode ? 20 : 40, 16, !test_mode);
     enable_links();
     xchg_steps.push_back(random_exchange(30));
     run_steps(1, 20000);
