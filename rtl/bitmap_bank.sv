@@ -37,99 +37,96 @@ module bitmap_bank
   localparam int BIT_W = $clog2(MAP_WORD_W);
   localparam int BANK_W = $clog2(MAP_BANKS);
   localparam int WORD_INDEX_W = MAP_ROW_W + BANK_W;
-  localparam int ROWS = MAP_ROWS;
+  localparam int LIMIT_W = MAP_ROW_W + 1;
   localparam logic [BANK_W-1:0] BANK_ID = BANK_W'(BANK);
 
-  // word position of a slot against the scan range
+  // open range in this bank
   typedef struct packed {
-    logic lo_above;
-    logic lo_equal;
-    logic hi_below;
-    logic hi_equal;
-  } place_t;
+    logic [LIMIT_W-1:0] lo_row;
+    logic [LIMIT_W-1:0] hi_row;
+    logic               lo_here;
+    logic               hi_here;
+    logic [BIT_W-1:0]   lo_bit;
+    logic [BIT_W-1:0]   hi_bit;
+  } bounds_t;
 
-  // a candidate for the first marked block at or above scan_hi
-  typedef struct packed {
-    logic               valid;
-    logic               exact;
-    logic [SLOT_W-1:0]  slot;
-    logic [BLOCK_W-1:0] block;
-  } candidate_t;
-
-  logic [1:0][ROWS-1:0]               summary;
+  logic [MAP_ROWS-1:0]                summary_cur;
+  logic [MAP_ROWS-1:0]                summary_next;
   logic [SLOTS-1:0]                   slot_valid;
-  logic [SLOTS-1:0]                   slot_loading;
-  logic [SLOTS-1:0][1:0]              slot_settle;
   logic [SLOTS-1:0][MAP_ROW_W-1:0]    slot_row;
   logic [SLOTS-1:0][MAP_WORD_W-1:0]   slot_word;
   logic [SLOTS-1:0][MAP_WORD_W-1:0]   slot_taken;
-  place_t [SLOTS-1:0]                 slot_place;
-  logic [SLOTS-1:0]                   first_valid;
-  logic [SLOTS-1:0][BIT_W-1:0]        first_bit;
-  logic [ROWS-1:0]                    range_rows;
-  logic [ROWS-1:0]                    above_rows;
-  logic                               load_valid;
-  logic [MAP_ROW_W-1:0]               load_row;
   logic                               arrive_valid;
   logic [SLOT_W-1:0]                  arrive_slot;
+  logic [SLOTS-1:0]                   scan_pick;
   logic                               evict_valid;
-  logic [SLOT_W-1:0]                  evict_slot;
-  candidate_t                         base;
-  candidate_t                         marked;
-  candidate_t [SLOTS+1:0]             option;
-  logic [SLOTS+1:0]                   best_pick;
-  candidate_t                         best;
+  logic [SLOTS-1:0]                   evict_pick;
+  logic                               load_valid;
+  logic                               summary_valid;
   logic [MAP_ROW_W-1:0]               summary_row;
-  logic [1:0]                         quiet;
-  logic [BLOCK_W-1:0]                 seen_lo;
-  logic [BLOCK_W:0]                   seen_hi;
+  logic                               window_valid;
+  logic [SLOTS-1:0]                   window_slot;
+  logic [MAP_ROW_W-1:0]               window_row;
+  bounds_t                            bounds;
+  logic [MAP_ROW_W-1:0]               ex_row;
+  logic                               active;
 
-  logic                               cur;
-  logic                               nxt;
-  logic [MAP_WORD_W-1:0]              lo_therm;
-  logic [MAP_WORD_W-1:0]              hi_therm;
-  logic [WORD_INDEX_W-1:0]            lo_word;
-  logic [WORD_INDEX_W:0]              hi_word;
-  logic [SLOTS-1:0][MAP_WORD_W-1:0]   range_mask;
-  logic [SLOTS-1:0][MAP_WORD_W-1:0]   above_mask;
-  logic [MAP_ROW_W:0]                 range_first_row;
-  logic [MAP_ROW_W:0]                 range_end_row;
-  logic [MAP_ROW_W:0]                 above_first_row;
+  bounds_t                            bounds_new;
+  logic                               bounds_changed;
+  logic                               hi_partial;
+  logic [MAP_ROWS-1:0]                from_lo;
+  logic [MAP_WORD_W-1:0]              below_hi;
 
+  logic [SLOTS-1:0]                   slot_loading;
+  logic [SLOTS-1:0]                   slot_nonzero;
+  logic [SLOTS-1:0]                   slot_has_taken;
+  logic [SLOTS-1:0]                   slot_inside;
+  logic [SLOTS-1:0]                   slot_high;
+  logic [SLOTS-1:0]                   slot_in_range;
+  logic [MAP_WORD_W-1:0]              high_word;
+
+  logic                               mark_current;
+  logic                               mark_in_range;
   logic [SLOTS-1:0]                   hit;
-  logic                               mk_current;
-  logic                               mk_hit;
-  logic [SLOT_W-1:0]                  mk_slot;
+  logic                               mark_hit;
+  logic                               summary_cur_at_mark;
+  logic                               summary_at_mark;
   logic [SLOTS-1:0]                   slot_free;
-  logic                               mk_alloc;
-  logic [SLOT_W-1:0]                  alloc_slot;
-  logic                               mk_to_load;
-  logic                               mk_to_ram;
-  logic                               mk_ram_half;
+  logic [SLOTS-1:0]                   alloc_pick;
+  logic [SLOTS-1:0]                   load_pick;
+  logic                               free_any;
+  logic                               free_many;
+  logic                               mark_alloc;
+  logic                               load_go;
+  logic                               mark_to_load;
+  logic                               mark_to_ram;
+  logic [SLOTS-1:0]                   written;
+  logic [SLOTS-1:0]                   evictable;
+  logic                               evict_go;
+  logic [SLOTS-1:0]                   leaving;
 
-  logic [SLOTS-1:0][MAP_WORD_W-1:0]   in_range;
-  logic [SLOTS-1:0]                   scannable;
+  logic [SLOTS-1:0]                   fresh;
+  logic [SLOTS-1:0]                   next_pick;
   logic                               scan_any;
-  logic [SLOT_W-1:0]                  scan_slot;
-  logic [MAP_WORD_W-1:0]              scan_word;
-  logic [BIT_W-1:0]                   scan_first;
-  logic [BIT_W-1:0]                   scan_last;
+  logic [SLOTS-1:0]                   engine_pick;
+  logic [MAP_WORD_W-1:0]              engine_word;
+  logic [MAP_ROW_W-1:0]               engine_row;
+  logic                               engine_found;
+  logic [BIT_W-1:0]                   first_bit;
+  logic [BIT_W-1:0]                   last_bit;
   logic                               take_first;
   logic                               take_last;
-  logic [MAP_WORD_W-1:0]              take_mask;
+  logic                               clear_first;
+  logic                               clear_last;
+  logic [SLOTS-1:0]                   jump_hit;
+  logic [SLOTS-1:0]                   clear_pick;
+  logic [MAP_WORD_W-1:0]              clear_mask;
 
-  logic                               load_next_valid;
-  logic [MAP_ROW_W-1:0]               load_next_row;
-  logic                               load_go;
-  logic [SLOT_W-1:0]                  load_slot;
-  logic                               load_free_any;
-  logic                               evict_go;
-  logic                               evict_pick_any;
-  logic [SLOT_W-1:0]                  evict_pick;
-  logic [SLOTS-1:0]                   leaving;
-  logic                               jump_hit;
-  logic [SLOT_W-1:0]                  jump_slot;
-  logic [MAP_WORD_W-1:0]              jump_mask;
+  logic [SLOTS-1:0]                   eligible;
+  logic [SLOTS-1:0]                   window_pick;
+  logic                               summary_found;
+  logic [MAP_ROW_W-1:0]               summary_first;
+  logic                               summary_in_range;
   logic                               activity;
 
   logic                               ram_ren;
@@ -140,26 +137,7 @@ module bitmap_bank
   logic [MAP_WORD_W-1:0]              ram_wdata;
   logic [MAP_WORD_W-1:0]              ram_wmask;
 
-  function automatic place_t place_of(input logic [MAP_ROW_W-1:0] row, input logic [WORD_INDEX_W-1:0] low,
-                                      input logic [WORD_INDEX_W:0] high);
-    place_t result;
-    logic [WORD_INDEX_W:0] word;
-    word = {1'b0, row, BANK_ID};
-    result.lo_above = word[WORD_INDEX_W-1:0] > low;
-    result.lo_equal = word[WORD_INDEX_W-1:0] == low;
-    result.hi_below = word < high;
-    result.hi_equal = word == high;
-    return result;
-  endfunction
-
-  // first row of this bank whose word index is at least word
-  function automatic logic [MAP_ROW_W:0] row_from(input logic [WORD_INDEX_W:0] word);
-    logic [WORD_INDEX_W+1:0] lifted;
-    lifted = {1'b0, word} + (WORD_INDEX_W + 2)'(MAP_BANKS - 1 - BANK);
-    return (MAP_ROW_W + 1)'(lifted >> BANK_W);
-  endfunction
-
-  // lowest set bit of 64 as a two-level tree: {found, index}
+  // lowest set bit, {found, index}
   function automatic logic [BIT_W:0] lowest(input logic [MAP_WORD_W-1:0] bits);
     logic [7:0] group_any;
     logic [7:0][2:0] group_index;
@@ -190,138 +168,193 @@ module bitmap_bank
     end
   endfunction
 
-  assign cur = cur_half;
-  assign nxt = ~cur_half;
-  assign lo_word = scan_lo[BLOCK_W-1:BIT_W];
-  assign hi_word = scan_hi[BLOCK_W:BIT_W];
+  // first row at or above a word
+  function automatic logic [LIMIT_W-1:0] row_from(input logic [WORD_INDEX_W:0] word);
+    logic [WORD_INDEX_W+1:0] lifted;
+    lifted = {1'b0, word} + (WORD_INDEX_W + 2)'(MAP_BANKS - 1 - BANK);
+    return LIMIT_W'(lifted >> BANK_W);
+  endfunction
 
-  // bit masks of the scan range inside one word
+  function automatic logic [SLOTS-1:0] first_of(input logic [SLOTS-1:0] bits);
+    return bits & ~(bits - SLOTS'(1));
+  endfunction
+
+  function automatic logic [SLOTS-1:0] last_of(input logic [SLOTS-1:0] bits);
+    last_of = '0;
+    for (int s = 0; s < SLOTS; s++) begin
+      if (bits[s]) begin
+        last_of = SLOTS'(1) << s;
+      end
+    end
+  endfunction
+
+  function automatic logic [SLOT_W-1:0] index_of(input logic [SLOTS-1:0] onehot);
+    index_of = '0;
+    for (int s = 0; s < SLOTS; s++) begin
+      if (onehot[s]) begin
+        index_of = index_of | SLOT_W'(s);
+      end
+    end
+  endfunction
+
+  function automatic logic [MAP_ROW_W-1:0] row_of(input logic [SLOTS-1:0] onehot,
+                                                   input logic [SLOTS-1:0][MAP_ROW_W-1:0] rows);
+    row_of = '0;
+    for (int s = 0; s < SLOTS; s++) begin
+      row_of = row_of | ({MAP_ROW_W{onehot[s]}} & rows[s]);
+    end
+  endfunction
+
+  function automatic logic [MAP_WORD_W-1:0] word_of(input logic [SLOTS-1:0] onehot,
+                                                     input logic [SLOTS-1:0][MAP_WORD_W-1:0] words);
+    word_of = '0;
+    for (int s = 0; s < SLOTS; s++) begin
+      word_of = word_of | ({MAP_WORD_W{onehot[s]}} & words[s]);
+    end
+  endfunction
+
+  // range bounds
   always_comb begin
+    bounds_new.lo_row = row_from({1'b0, scan_lo[BLOCK_W-1:BIT_W]});
+    bounds_new.hi_row = row_from(scan_hi[BLOCK_W:BIT_W]);
+    bounds_new.lo_here = scan_lo[BIT_W +: BANK_W] == BANK_ID;
+    bounds_new.hi_here = (scan_hi[BIT_W +: BANK_W] == BANK_ID) & ~scan_hi[BLOCK_W];
+    bounds_new.lo_bit = scan_lo[BIT_W-1:0];
+    bounds_new.hi_bit = scan_hi[BIT_W-1:0];
+    bounds_changed = bounds_new != bounds;
+    hi_partial = bounds.hi_here & (bounds.hi_bit != '0);
+    for (int r = 0; r < MAP_ROWS; r++) begin
+      from_lo[r] = LIMIT_W'(r) >= bounds.lo_row;
+    end
     for (int b = 0; b < MAP_WORD_W; b++) begin
-      lo_therm[b] = BIT_W'(b) >= scan_lo[BIT_W-1:0];
-      hi_therm[b] = BIT_W'(b) < scan_hi[BIT_W-1:0];
+      below_hi[b] = BIT_W'(b) < bounds.hi_bit;
     end
-    for (int s = 0; s < SLOTS; s++) begin
-      for (int b = 0; b < MAP_WORD_W; b++) begin
-        range_mask[s][b] = (slot_place[s].lo_above | (slot_place[s].lo_equal & lo_therm[b]))
-                           & (slot_place[s].hi_below | (slot_place[s].hi_equal & hi_therm[b]));
-        above_mask[s][b] = (~slot_place[s].hi_below & ~slot_place[s].hi_equal)
-                           | (slot_place[s].hi_equal & ~hi_therm[b]);
-      end
-    end
-    range_first_row = row_from({1'b0, lo_word});
-    range_end_row = row_from(hi_word + (WORD_INDEX_W + 1)'(scan_hi[BIT_W-1:0] != '0));
-    above_first_row = row_from(hi_word);
   end
 
-  // where this cycle's mark goes
+  // slot words against the range
   always_comb begin
-    mk_current = mk_valid & mk_half;
     for (int s = 0; s < SLOTS; s++) begin
-      hit[s] = mk_current & slot_valid[s] & (slot_row[s] == mk_row);
+      slot_loading[s] = arrive_valid & (arrive_slot == SLOT_W'(s));
+      slot_nonzero[s] = |slot_word[s];
+      slot_has_taken[s] = |slot_taken[s];
+      slot_inside[s] = ({1'b0, slot_row[s]} >= bounds.lo_row) & ({1'b0, slot_row[s]} < bounds.hi_row);
+      slot_high[s] = bounds.hi_here & (slot_row[s] == bounds.hi_row[MAP_ROW_W-1:0]);
     end
-    mk_hit = |hit;
-    mk_slot = '0;
-    alloc_slot = '0;
-    for (int s = SLOTS - 1; s >= 0; s--) begin
-      if (hit[s]) begin
-        mk_slot = SLOT_W'(s);
-      end
+    high_word = word_of(slot_high, slot_word);
+    for (int s = 0; s < SLOTS; s++) begin
+      slot_in_range[s] = slot_valid[s] & ((slot_inside[s] & slot_nonzero[s])
+                                          | (slot_high[s] & ((high_word & below_hi) != '0)));
     end
+  end
+
+  // mark routing
+  always_comb begin
+    automatic logic mark_inside = ({1'b0, mk_row} >= bounds.lo_row) & ({1'b0, mk_row} < bounds.hi_row);
+    automatic logic mark_high = bounds.hi_here & (mk_row == bounds.hi_row[MAP_ROW_W-1:0]);
+    mark_current = mk_valid & mk_half;
+    mark_in_range = mark_current & (mark_inside | (mark_high & ((mk_mask & below_hi) != '0)));
+    for (int s = 0; s < SLOTS; s++) begin
+      hit[s] = mark_current & slot_valid[s] & (slot_row[s] == mk_row);
+    end
+    mark_hit = hit != '0;
+    summary_cur_at_mark = summary_cur[mk_row];
+    summary_at_mark = mk_half ? summary_cur_at_mark : summary_next[mk_row];
     slot_free = ~slot_valid;
-    for (int s = SLOTS - 1; s >= 0; s--) begin
-      if (slot_free[s]) begin
-        alloc_slot = SLOT_W'(s);
-      end
-    end
-    mk_alloc = mk_current & ~mk_hit & ~summary[cur][mk_row] & (|slot_free);
-    load_free_any = 1'b0;
-    load_slot = '0;
-    for (int s = SLOTS - 1; s >= 0; s--) begin
-      if (slot_free[s] & ~(mk_alloc & (alloc_slot == SLOT_W'(s)))) begin
-        load_free_any = 1'b1;
-        load_slot = SLOT_W'(s);
-      end
-    end
-    load_go = load_valid & scan_open & ~swap & summary[cur][load_row] & load_free_any;
-    mk_to_load = load_go & mk_current & (mk_row == load_row);
-    mk_to_ram = mk_valid & ~(mk_half & (mk_hit | mk_alloc | mk_to_load));
-    mk_ram_half = mk_half ? cur : nxt;
+    alloc_pick = first_of(slot_free);
+    load_pick = last_of(slot_free);
+    free_any = slot_free != '0;
+    free_many = (slot_free & ~alloc_pick) != '0;
+    mark_alloc = mark_current & ~mark_hit & ~summary_cur_at_mark & free_any;
+    load_go = load_valid & scan_open & (free_many | (free_any & ~mark_current));
+    mark_to_load = mark_current & load_go & (mk_row == summary_row);
+    mark_to_ram = mk_valid & ~(mk_half & (mark_hit | mark_alloc | mark_to_load));
+    written = hit | ({SLOTS{mark_alloc}} & alloc_pick) | ({SLOTS{mark_to_load}} & load_pick);
   end
 
-  // scan: first slot with marks in range, its first and last set bit
+  // leaving and write-back
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
-      in_range[s] = slot_word[s] & range_mask[s];
-      scannable[s] = slot_valid[s] & ~slot_loading[s] & (|in_range[s]);
+      evictable[s] = slot_valid[s] & ~slot_loading[s] & slot_nonzero[s] & ~slot_has_taken[s] & ~slot_in_range[s] & ~hit[s];
+      leaving[s] = slot_valid[s] & ~slot_loading[s] & ~slot_nonzero[s] & ~slot_has_taken[s] & ~hit[s];
     end
-    scan_any = scan_open & (|scannable);
-    scan_slot = '0;
-    for (int s = SLOTS - 1; s >= 0; s--) begin
-      if (scannable[s]) begin
-        scan_slot = SLOT_W'(s);
-      end
-    end
-    scan_word = in_range[scan_slot];
-    scan_first = lowest(scan_word)[BIT_W-1:0];
-    scan_last = ~lowest(reversed(scan_word))[BIT_W-1:0];
-    take_first = scan_any & rq_room[0];
-    take_last = scan_any & rq_room[1] & (scan_last != scan_first);
-    take_mask = '0;
-    if (take_first) begin
-      take_mask[scan_first] = 1'b1;
-    end
-    if (take_last) begin
-      take_mask[scan_last] = 1'b1;
-    end
+    evict_go = evict_valid & scan_open & ~mk_valid & ((evict_pick & slot_valid) != '0);
   end
 
-  // the next load: first summary row in the open range, decided a cycle ahead
+  // the slot scanned now is picked last, because its word does not yet show this cycle's extraction
+  // a mark without a hit counts for the free slot it would take, which at worst is scanned once for nothing
   always_comb begin
-    {load_next_valid, load_next_row} = lowest(summary[cur] & range_rows);
-    evict_pick_any = 1'b0;
-    evict_pick = '0;
-    for (int s = SLOTS - 1; s >= 0; s--) begin
-      if (slot_valid[s] & ~slot_loading[s] & ~(|slot_taken[s]) & ~(|in_range[s])) begin
-        evict_pick_any = 1'b1;
-        evict_pick = SLOT_W'(s);
-      end
-    end
-    evict_go = evict_valid & ~swap & ~mk_to_ram & slot_valid[evict_slot] & ~slot_loading[evict_slot]
-               & ~(|slot_taken[evict_slot]) & ~(|in_range[evict_slot]) & ~hit[evict_slot]
-               & ~(jump_take & (jump_block[BLOCK_W-1 -: MAP_ROW_W] == slot_row[evict_slot]));
+    fresh = (slot_in_range & ~scan_pick) | ({SLOTS{mark_in_range}} & (hit | ({SLOTS{~mark_hit}} & alloc_pick)))
+            | slot_loading;
+    next_pick = first_of((fresh != '0) ? fresh : slot_in_range);
   end
 
-  // slots that leave: empty words with no extracted bits
+  // scan engine
+  // no slot is picked for scanning while a jump is decided, because the range has closed and no mark is in flight
+  always_comb begin
+    scan_any = scan_open & ~evict_valid & (scan_pick != '0);
+    engine_pick = evict_valid ? evict_pick : ((scan_pick != '0) ? scan_pick : window_slot);
+    engine_word = word_of(engine_pick, slot_word);
+    engine_row = row_of(engine_pick, slot_row);
+    if (~evict_valid & ((scan_pick & slot_high) != '0)) begin
+      engine_word = engine_word & below_hi;
+    end
+    {engine_found, first_bit} = lowest(engine_word);
+    last_bit = ~lowest(reversed(engine_word))[BIT_W-1:0];
+  end
+
+  // bits below scan_lo can only be list errors of closed levels, so they are dropped without issue
+  always_comb begin
+    automatic logic low_word = bounds.lo_here & (engine_row == bounds.lo_row[MAP_ROW_W-1:0]);
+    clear_first = scan_any & engine_found & rq_room[0];
+    clear_last = scan_any & engine_found & rq_room[1];
+    take_first = clear_first & ~(low_word & (first_bit < bounds.lo_bit));
+    take_last = clear_last & ~(low_word & (last_bit < bounds.lo_bit)) & ((last_bit != first_bit) | ~rq_room[0]);
+    for (int s = 0; s < SLOTS; s++) begin
+      jump_hit[s] = jump_take & slot_valid[s] & (slot_row[s] == jump_block[BLOCK_W-1 -: MAP_ROW_W]);
+    end
+    clear_pick = jump_take ? jump_hit : scan_pick;
+    clear_mask = '0;
+    if (clear_first | jump_take) begin
+      clear_mask[jump_take ? jump_block[BIT_W-1:0] : first_bit] = 1'b1;
+    end
+    if (clear_last) begin
+      clear_mask[last_bit] = 1'b1;
+    end
+  end
+
+  // jump candidates
+  // once the range has closed, the first summary row from scan_lo on is also at or above scan_hi
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
-      leaving[s] = slot_valid[s] & ~slot_loading[s] & (slot_word[s] == '0) & (slot_taken[s] == '0) & ~hit[s]
-                   & ~(arrive_valid & (arrive_slot == SLOT_W'(s)));
+      eligible[s] = slot_valid[s] & ~slot_loading[s] & slot_nonzero[s] & ({1'b0, slot_row[s]} >= bounds.hi_row);
     end
-    jump_hit = 1'b0;
-    jump_slot = '0;
     for (int s = 0; s < SLOTS; s++) begin
-      if (jump_take & slot_valid[s] & (slot_row[s] == jump_block[BLOCK_W-1 -: MAP_ROW_W])) begin
-        jump_hit = 1'b1;
-        jump_slot = SLOT_W'(s);
+      window_pick[s] = eligible[s];
+      for (int t = 0; t < SLOTS; t++) begin
+        if (t != s && eligible[t] && slot_row[t] < slot_row[s]) begin
+          window_pick[s] = 1'b0;
+        end
       end
     end
-    jump_mask = '0;
-    jump_mask[jump_block[BIT_W-1:0]] = 1'b1;
+    {summary_found, summary_first} = lowest(summary_cur & from_lo);
+    summary_in_range = summary_found & (({1'b0, summary_first} < bounds.hi_row)
+                                        | (hi_partial & (summary_first == bounds.hi_row[MAP_ROW_W-1:0])));
   end
 
-  // SRAM ports: mark writes first, then write-backs
+  // SRAM ports, write-backs only without a mark
   always_comb begin
     ram_ren = load_go;
-    ram_raddr = {cur, load_row};
-    ram_wen = mk_to_ram | evict_go;
-    ram_waddr = {mk_ram_half, mk_row};
-    ram_wdata = mk_mask;
-    ram_wmask = summary[mk_ram_half][mk_row] ? mk_mask : '1;
-    if (~mk_to_ram) begin
-      ram_waddr = {cur, slot_row[evict_slot]};
-      ram_wdata = slot_word[evict_slot];
-      ram_wmask = '1;
+    ram_raddr = {cur_half, summary_row};
+    ram_wen = mark_to_ram | evict_go;
+    ram_waddr = {cur_half, engine_row};
+    ram_wdata = engine_word;
+    ram_wmask = '1;
+    if (mk_valid) begin
+      ram_waddr = {mk_half ? cur_half : ~cur_half, mk_row};
+      ram_wdata = mk_mask;
+      if (summary_at_mark) begin
+        ram_wmask = mk_mask;
+      end
     end
   end
 
@@ -336,234 +369,113 @@ module bitmap_bank
     .wmask (ram_wmask)
   );
 
+  // summary halves
   always_ff @(posedge clk) begin
     if (rst) begin
-      summary <= '0;
-      slot_valid <= '0;
-      slot_loading <= '0;
-      slot_settle <= '0;
-      load_valid <= 1'b0;
-      arrive_valid <= 1'b0;
-      evict_valid <= 1'b0;
-      ex_valid <= '0;
+      summary_cur <= '0;
+      summary_next <= '0;
+    end else if (swap) begin
+      summary_cur <= summary_next;
+      summary_next <= '0;
     end else begin
-      arrive_valid <= load_go;
-      arrive_slot <= load_slot;
-      load_valid <= load_next_valid & scan_open;
-      load_row <= load_next_row;
-      evict_valid <= scan_open & load_valid & ~load_free_any & evict_pick_any & ~evict_go;
-      evict_slot <= evict_pick;
-      ex_valid[0] <= take_first;
-      ex_valid[1] <= take_last;
-      for (int s = 0; s < SLOTS; s++) begin
-        slot_settle[s] <= (slot_settle[s] != '0) ? slot_settle[s] - 2'd1 : '0;
-        if (leaving[s]) begin
-          slot_valid[s] <= 1'b0;
-        end
-      end
-      if (arrive_valid) begin
-        slot_loading[arrive_slot] <= 1'b0;
-        slot_settle[arrive_slot] <= 2'd2;
-      end
-      if (mk_to_ram) begin
-        summary[mk_ram_half][mk_row] <= 1'b1;
-      end
-      if (mk_alloc) begin
-        slot_valid[alloc_slot] <= 1'b1;
-        slot_loading[alloc_slot] <= 1'b0;
-        slot_settle[alloc_slot] <= 2'd2;
-      end
-      if (load_go) begin
-        summary[cur][load_row] <= 1'b0;
-        slot_valid[load_slot] <= 1'b1;
-        slot_loading[load_slot] <= 1'b1;
-        slot_settle[load_slot] <= 2'd2;
-      end
-      if (evict_go) begin
-        summary[cur][slot_row[evict_slot]] <= 1'b1;
-        slot_valid[evict_slot] <= 1'b0;
-      end
-      if (swap) begin
-        summary[cur] <= '0;
-        slot_valid <= '0;
-        slot_loading <= '0;
-        load_valid <= 1'b0;
-        arrive_valid <= 1'b0;
-        evict_valid <= 1'b0;
-      end
+      automatic logic [MAP_ROWS-1:0] write_rows = '0;
+      automatic logic [MAP_ROWS-1:0] load_rows = '0;
+      write_rows[ram_waddr[MAP_ROW_W-1:0]] = 1'b1;
+      load_rows[summary_row] = load_go;
+      summary_cur <= (summary_cur | ({MAP_ROWS{evict_go | (mark_current & ~mark_hit & ~free_any)}} & write_rows))
+                     & ~load_rows;
+      summary_next <= summary_next | ({MAP_ROWS{mk_valid & ~mk_half}} & write_rows);
     end
   end
 
-  // window words: new words replace, marks and loads OR in, extraction clears
-  always_ff @(posedge clk) begin
-    ex_block[0] <= {slot_row[scan_slot], BANK_ID, scan_first};
-    ex_block[1] <= {slot_row[scan_slot], BANK_ID, scan_last};
-    for (int b = 0; b < ROWS; b++) begin
-      range_rows[b] <= ((MAP_ROW_W + 1)'(b) >= range_first_row) & ((MAP_ROW_W + 1)'(b) < range_end_row);
-      above_rows[b] <= (MAP_ROW_W + 1)'(b) >= above_first_row;
-    end
-    for (int s = 0; s < SLOTS; s++) begin
-      automatic logic fresh = (mk_alloc & (alloc_slot == SLOT_W'(s))) | (load_go & (load_slot == SLOT_W'(s)));
-      automatic logic [MAP_WORD_W-1:0] set_bits = ({MAP_WORD_W{hit[s] | (mk_to_load & (load_slot == SLOT_W'(s)))}} & mk_mask)
-                                                  | ({MAP_WORD_W{arrive_valid & (arrive_slot == SLOT_W'(s))}} & ram_rdata);
-      automatic logic [MAP_WORD_W-1:0] clear_bits = ({MAP_WORD_W{scan_any & (scan_slot == SLOT_W'(s))}} & take_mask)
-                                                    | ({MAP_WORD_W{jump_hit & (jump_slot == SLOT_W'(s))}} & jump_mask);
-      automatic logic [MAP_WORD_W-1:0] taken = fresh ? '0 : slot_taken[s];
-      automatic logic [MAP_WORD_W-1:0] word = fresh ? '0 : slot_word[s];
-      automatic logic [MAP_ROW_W-1:0] row = slot_row[s];
-      if (mk_alloc && alloc_slot == SLOT_W'(s)) begin
-        row = mk_row;
-      end
-      if (load_go && load_slot == SLOT_W'(s)) begin
-        row = load_row;
-      end
-      slot_word[s] <= ((word | (set_bits & ~taken)) & ~clear_bits) | ({MAP_WORD_W{mk_alloc & (alloc_slot == SLOT_W'(s))}} & mk_mask);
-      slot_taken[s] <= taken_clear ? '0 : (taken | clear_bits);
-      slot_row[s] <= row;
-      slot_place[s] <= place_of(row, lo_word, hi_word);
-    end
-  end
-
-  // jump candidates: slot words and summary lag two cycles, so the marks of the last cycle stand beside them
-  always_ff @(posedge clk) begin
-    for (int s = 0; s < SLOTS; s++) begin
-      {first_valid[s], first_bit[s]} <= lowest(slot_word[s] & above_mask[s]);
-    end
-  end
-
-  // magnitude compare as a tree of bit pairs
-  function automatic logic below(input logic [BLOCK_W-1:0] a, input logic [BLOCK_W-1:0] b);
-    logic [15:0] less;
-    logic [15:0] same;
-    less = '0;
-    same = '1;
-    for (int i = 0; i < BLOCK_W; i++) begin
-      less[i] = ~a[i] & b[i];
-      same[i] = a[i] ~^ b[i];
-    end
-    for (int width = 1; width < 16; width = width * 2) begin
-      for (int i = 0; i < 16; i = i + 2 * width) begin
-        less[i] = less[i + width] | (same[i + width] & less[i]);
-        same[i] = same[i + width] & same[i];
-      end
-    end
-    return less[0];
-  endfunction
-
-  // candidates: each slot, the first summary row, and the mark of the last cycle
-  always_comb begin
-    option = '0;
-    for (int s = 0; s < SLOTS; s++) begin
-      option[s].slot = SLOT_W'(s);
-      if (slot_valid[s] & ~slot_place[s].hi_below & (slot_loading[s] | (slot_settle[s] != '0))) begin
-        option[s].valid = 1'b1;
-        option[s].block = slot_place[s].hi_equal ? scan_hi[BLOCK_W-1:0] : {slot_row[s], BANK_ID, BIT_W'(0)};
-      end else if (slot_valid[s] & first_valid[s]) begin
-        option[s].valid = 1'b1;
-        option[s].exact = 1'b1;
-        option[s].block = {slot_row[s], BANK_ID, first_bit[s]};
-      end
-    end
-    {option[SLOTS].valid, summary_row} = lowest(summary[cur] & above_rows);
-    option[SLOTS].block = {summary_row, BANK_ID, BIT_W'(0)};
-    if (option[SLOTS].valid & ({1'b0, option[SLOTS].block} < scan_hi)) begin
-      option[SLOTS].block = scan_hi[BLOCK_W-1:0];
-    end
-    option[SLOTS+1] = marked;
-    for (int i = 0; i < SLOTS + 2; i++) begin
-      automatic logic wins = option[i].valid;
-      for (int j = 0; j < SLOTS + 2; j++) begin
-        if (j != i && option[j].valid && (j < i ? ~below(option[i].block, option[j].block)
-                                                : below(option[j].block, option[i].block))) begin
-          wins = 1'b0;
-        end
-      end
-      best_pick[i] = wins;
-    end
-    best = '0;
-    for (int i = 0; i < SLOTS + 2; i++) begin
-      if (best_pick[i]) begin
-        best = best | option[i];
-      end
-    end
-  end
-
+  // slot state
   always_ff @(posedge clk) begin
     if (rst | swap) begin
-      base <= '0;
-      marked <= '0;
+      slot_valid <= '0;
+      scan_pick <= '0;
+      evict_valid <= 1'b0;
+      arrive_valid <= 1'b0;
+      load_valid <= 1'b0;
     end else begin
-      automatic logic [MAP_WORD_W-1:0] mark_above;
-      automatic logic [MAP_WORD_W-1:0] mark_mask_above;
-      automatic logic [BIT_W-1:0] mark_first;
-      automatic logic [WORD_INDEX_W:0] word = {1'b0, mk_row, BANK_ID};
-      base <= best;
-
-      // the mark of this cycle
-      for (int b = 0; b < MAP_WORD_W; b++) begin
-        mark_above[b] = (word > hi_word) | ((word == hi_word) & ~hi_therm[b]);
-      end
-      mark_mask_above = mk_mask & mark_above;
-      mark_first = lowest(mark_mask_above)[BIT_W-1:0];
-      marked.valid <= mk_current & (|mark_mask_above);
-      marked.exact <= (mk_hit & ~slot_loading[mk_slot]) | mk_alloc;
-      marked.slot <= mk_hit ? mk_slot : alloc_slot;
-      if (mk_hit | mk_alloc) begin
-        marked.block <= {mk_row, BANK_ID, mark_first};
-      end else begin
-        marked.block <= (word == hi_word) ? scan_hi[BLOCK_W-1:0] : {mk_row, BANK_ID, BIT_W'(0)};
+      scan_pick <= next_pick;
+      evict_valid <= scan_open & load_valid & ~free_any & ~evict_valid & (evictable != '0);
+      evict_pick <= first_of(evictable);
+      arrive_valid <= load_go;
+      arrive_slot <= index_of(load_pick);
+      load_valid <= scan_open & summary_in_range & ~(load_go & (summary_first == summary_row));
+      for (int s = 0; s < SLOTS; s++) begin
+        if (leaving[s] | (evict_go & evict_pick[s])) begin
+          slot_valid[s] <= 1'b0;
+        end
+        if (mark_alloc & alloc_pick[s]) begin
+          slot_valid[s] <= 1'b1;
+          slot_row[s] <= mk_row;
+        end
+        if (load_go & load_pick[s]) begin
+          slot_valid[s] <= 1'b1;
+          slot_row[s] <= summary_row;
+        end
       end
     end
   end
 
-  // an exact candidate holds only while its slot still holds the row
-  always_comb begin
-    above_valid[0] = base.valid;
-    above_exact[0] = base.exact & slot_valid[base.slot] & ~slot_loading[base.slot]
-                     & (slot_row[base.slot] == base.block[BLOCK_W-1 -: MAP_ROW_W]);
-    above_block[0] = base.block;
-    above_valid[1] = marked.valid;
-    above_exact[1] = marked.exact & slot_valid[marked.slot] & ~slot_loading[marked.slot]
-                     & (slot_row[marked.slot] == marked.block[BLOCK_W-1 -: MAP_ROW_W]);
-    above_block[1] = marked.block;
-  end
-
-  // marked blocks in the range, including the mark being applied
-  always_comb begin
-    automatic logic busy = 1'b0;
-    automatic logic [WORD_INDEX_W:0] word = {1'b0, mk_row, BANK_ID};
+  // window words and extracted masks
+  always_ff @(posedge clk) begin
     for (int s = 0; s < SLOTS; s++) begin
-      busy = busy | (slot_valid[s] & (|in_range[s]));
-      busy = busy | (slot_valid[s] & slot_loading[s] & range_rows[slot_row[s]]);
+      automatic logic wipe = rst | swap | (evict_go & evict_pick[s]);
+      automatic logic [MAP_WORD_W-1:0] set_bits = ({MAP_WORD_W{written[s]}} & mk_mask)
+                                                  | ({MAP_WORD_W{slot_loading[s]}} & ram_rdata);
+      automatic logic [MAP_WORD_W-1:0] clear_bits = {MAP_WORD_W{clear_pick[s]}} & clear_mask;
+      slot_word[s] <= wipe ? '0 : ((slot_word[s] | (set_bits & ~slot_taken[s])) & ~clear_bits);
+      slot_taken[s] <= (wipe | taken_clear) ? '0 : (slot_taken[s] | clear_bits);
     end
-    busy = busy | (|(summary[cur] & range_rows));
-    for (int b = 0; b < MAP_WORD_W; b++) begin
-      automatic logic covered = ((word[WORD_INDEX_W-1:0] > lo_word) | ((word[WORD_INDEX_W-1:0] == lo_word) & lo_therm[b]))
-                               & ((word < hi_word) | ((word == hi_word) & hi_therm[b]));
-      busy = busy | (mk_current & mk_mask[b] & covered);
-    end
-    range_busy = busy;
   end
 
-  // the candidates settle two cycles after the last change, so the clock runs a little longer
-  always_comb begin
-    activity = mk_valid | swap | jump_take | (taken_clear & (|slot_taken)) | load_valid | arrive_valid
-               | evict_valid | (|ex_valid) | (|leaving) | scan_any | (scan_open & load_next_valid)
-               | (scan_lo != seen_lo) | (scan_hi != seen_hi) | (|slot_settle);
+  // bounds, candidates and busy
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      bounds <= '0;
+      window_valid <= 1'b0;
+      summary_valid <= 1'b0;
+      range_busy <= 1'b0;
+      ex_valid <= '0;
+      active <= 1'b0;
+    end else begin
+      bounds <= bounds_new;
+      window_valid <= eligible != '0;
+      summary_valid <= summary_found;
+      range_busy <= (slot_in_range != '0) | arrive_valid | summary_in_range | mark_in_range;
+      ex_valid <= {take_last, take_first};
+      active <= activity;
+    end
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      quiet <= '0;
-      seen_lo <= '0;
-      seen_hi <= '0;
-    end else begin
-      quiet <= activity ? 2'd3 : ((quiet != '0) ? quiet - 2'd1 : '0);
-      seen_lo <= scan_lo;
-      seen_hi <= scan_hi;
+    window_slot <= window_pick;
+    window_row <= row_of(window_pick, slot_row);
+    summary_row <= summary_first;
+    ex_row <= engine_row;
+    ex_block[0][BIT_W-1:0] <= first_bit;
+    ex_block[1][BIT_W-1:0] <= last_bit;
+  end
+
+  // the window candidate takes its bit from the engine, which is idle while no range is open
+  always_comb begin
+    ex_block[0][BLOCK_W-1:BIT_W] = {ex_row, BANK_ID};
+    ex_block[1][BLOCK_W-1:BIT_W] = {ex_row, BANK_ID};
+    above_valid = {summary_valid, window_valid};
+    above_exact = {1'b0, window_valid};
+    above_block[0] = {window_row, BANK_ID, first_bit};
+    above_block[1] = {summary_row, BANK_ID, BIT_W'(0)};
+    if (bounds.hi_here & (summary_row == bounds.hi_row[MAP_ROW_W-1:0])) begin
+      above_block[1][BIT_W-1:0] = bounds.hi_bit;
     end
   end
 
-  assign clk_en = activity | (quiet != '0);
+  // derived registers settle one cycle after the last change, so the clock runs one cycle longer
+  assign activity = mk_valid | swap | jump_take | (taken_clear & (slot_has_taken != '0)) | arrive_valid | load_valid
+                    | evict_valid | (scan_open & summary_in_range) | (leaving != '0) | scan_any | (ex_valid != '0)
+                    | bounds_changed;
+  assign clk_en = activity | active;
 
 endmodule

@@ -60,8 +60,10 @@ module level_ctrl
 );
 
   localparam int CANDIDATES = 2 * MAP_BANKS;
+  localparam int COUNTERS = 4;
   localparam int BIT_W = $clog2(MAP_WORD_W);
   localparam int BANK_W = $clog2(MAP_BANKS);
+  localparam int SEARCH_W = $clog2(LEVEL_W);
   localparam int OUT_W = 8;
   localparam logic [BLOCK_W:0] TOP = (BLOCK_W + 1)'(BLOCKS);
 
@@ -69,7 +71,8 @@ module level_ctrl
     IDLE,
     SETTLE,
     JUMP,
-    LOOKUP,
+    SEARCH,
+    NEXT,
     OPEN,
     DRAIN,
     DONE
@@ -82,11 +85,23 @@ module level_ctrl
   logic                              level_used;
   logic                              issue_ok;
   logic [BLOCK_W-1:0]                lookup_block;
-  logic [OUT_W-1:0]                  outstanding;
+  logic [SEARCH_W-1:0]               search_bit;
   logic [LEVEL_W-1:0]                scan_level;
+  logic [BLOCK_W-1:0]                found_lo;
+  logic [BLOCK_W:0]                  found_hi;
+  logic [OUT_W-1:0]                  outstanding;
+  logic [2:0]                        busy_seen;
+  logic                              beats_seen;
+  logic                              intake_seen;
+  logic [3:0]                        issued_seen;
+  logic [4:0]                        marks_seen;
+  logic [COUNTERS-1:0][7:0]          count_low;
+  logic [COUNTERS-1:0]               count_carry;
+  logic [COUNTERS-1:0][31:0]         count;
+  logic [COUNTERS-1:0][4:0]          count_add;
+  logic                              counting;
 
   logic                              begin_step;
-  logic [2:0]                        prev_busy_bits;
   logic                              prev_busy;
   logic                              close;
   logic                              used_now;
@@ -95,110 +110,120 @@ module level_ctrl
   logic [CANDIDATES-1:0]             cand_valid;
   logic [CANDIDATES-1:0]             cand_exact;
   logic [CANDIDATES-1:0][BLOCK_W-1:0] cand_block;
-  logic [CANDIDATES-1:0]             cand_win;
+  logic [CANDIDATES-1:0]             cand_pick;
   logic                              jump_found;
   logic                              jump_exact;
   logic [BLOCK_W-1:0]                jump_target;
-  logic [LEVELS-1:0]                 at_or_below;
-  logic [LEVEL_W-1:0]                found_level;
-  logic [BLOCK_W-1:0]                found_lo;
-  logic [BLOCK_W:0]                  found_hi;
+  logic [LEVEL_W:0]                  probe;
+  logic                              probe_used;
+  logic [BLOCK_W-1:0]                probe_entry;
+  logic [LEVELS-1:0]                 table_write;
+  logic [BLOCK_W-1:0]                table_data;
   logic [3:0]                        lasts;
-  logic [3:0]                        issued_seen;
-  logic [4:0]                        marks_seen;
 
-  // step request and swap
-  assign begin_step = link_up & pending & ~step_active & beats_in & ~intake_busy & ~walk_busy[2] & ~mark_busy[2];
-  assign swap = begin_step;
+  // a step begins on busy bits a cycle old, which cannot rise again once the beats are in
+  assign begin_step = link_up & pending & ~step_active & beats_seen & ~intake_seen & ~busy_seen[2];
   assign intake_open = begin_step;
 
   // the close of a level waits for the jobs of the level below, which carry the other parity
-  assign prev_busy_bits = {1'b0, ret_busy} | walk_busy | mark_busy;
-  assign prev_busy = prev_busy_bits[{1'b0, ~scan_parity}];
-  assign close = (state == OPEN) & (range_age == 2'd3) & issue_ok & ~prev_busy & ~|range_busy;
+  assign prev_busy = busy_seen[{1'b0, ~scan_parity}];
+  assign close = (state == OPEN) & (range_age == 2'd2) & issue_ok & ~prev_busy & ~|range_busy;
   assign used_now = level_used | ~queues_empty | (issued_count != '0);
   assign drained = queues_empty & (issued_count == '0);
-  assign end_step = (state == DONE) & (outstanding == '0) & (ret_busy == '0) & (walk_busy[1:0] == '0)
-                    & (mark_busy[1:0] == '0) & drained;
+  assign end_step = (state == DONE) & (outstanding == '0) & (busy_seen[1:0] == '0) & drained;
 
-  assign scan_open = (state == OPEN) & (range_age != 2'd0);
-  assign taken_clear = ((state == OPEN) | (state == DRAIN)) & issue_ok & ~prev_busy;
   assign issue_enable = issue_ok & step_active;
 
-  // magnitude compare as a tree of bit pairs, which keeps the jump within one cycle
-  function automatic logic below(input logic [BLOCK_W-1:0] a, input logic [BLOCK_W-1:0] b);
-    logic [15:0] less;
-    logic [15:0] same;
-    less = '0;
-    same = '1;
-    for (int i = 0; i < BLOCK_W; i++) begin
-      less[i] = ~a[i] & b[i];
-      same[i] = a[i] ~^ b[i];
-    end
-    for (int width = 1; width < 16; width = width * 2) begin
-      for (int i = 0; i < 16; i = i + 2 * width) begin
-        less[i] = less[i + width] | (same[i + width] & less[i]);
-        same[i] = same[i + width] & same[i];
-      end
-    end
-    return less[0];
-  endfunction
-
-  // jump: the lowest candidate of every bank, all pairs compared at once
+  // jump to the lowest candidate row
+  // the window and summary candidates of one bank never share a row, so a tie goes to the lower bank
   always_comb begin
     for (int k = 0; k < MAP_BANKS; k++) begin
-      for (int c = 0; c < 2; c++) begin
-        cand_valid[2*k+c] = above_valid[k][c];
-        cand_exact[2*k+c] = above_exact[k][c];
-        cand_block[2*k+c] = above_block[k][c];
+      for (int i = 0; i < 2; i++) begin
+        cand_valid[2*k+i] = above_valid[k][i];
+        cand_exact[2*k+i] = above_exact[k][i];
+        cand_block[2*k+i] = above_block[k][i];
       end
     end
-    for (int i = 0; i < CANDIDATES; i++) begin
-      automatic logic wins = cand_valid[i];
-      for (int j = 0; j < CANDIDATES; j++) begin
-        if (j != i) begin
-          if (cand_valid[j] && (j < i ? ~below(cand_block[i], cand_block[j]) : below(cand_block[j], cand_block[i]))) begin
-            wins = 1'b0;
-          end
+    for (int c = 0; c < CANDIDATES; c++) begin
+      cand_pick[c] = cand_valid[c];
+      for (int d = 0; d < CANDIDATES; d++) begin
+        automatic logic [MAP_ROW_W-1:0] row_c = cand_block[c][BLOCK_W-1:BIT_W+BANK_W];
+        automatic logic [MAP_ROW_W-1:0] row_d = cand_block[d][BLOCK_W-1:BIT_W+BANK_W];
+        if (d != c && cand_valid[d] && (d < c ? row_d <= row_c : row_d < row_c)) begin
+          cand_pick[c] = 1'b0;
         end
       end
-      cand_win[i] = wins;
     end
     jump_found = |cand_valid;
-    jump_exact = |(cand_win & cand_exact);
+    jump_exact = |(cand_pick & cand_exact);
     jump_target = '0;
-    for (int i = 0; i < CANDIDATES; i++) begin
-      if (cand_win[i]) begin
-        jump_target = jump_target | cand_block[i];
-      end
+    for (int c = 0; c < CANDIDATES; c++) begin
+      jump_target = jump_target | ({BLOCK_W{cand_pick[c]}} & cand_block[c]);
     end
   end
 
-  // level of a block: the last entry at or below it
+  // table read port
   always_comb begin
+    probe = (state == SEARCH) ? {1'b0, scan_level | (LEVEL_W'(1) << search_bit)} : {1'b0, scan_level} + (LEVEL_W + 1)'(1);
+    probe_used = probe < level_count;
+    probe_entry = level_table[probe[LEVEL_W-1:0]];
+  end
+
+  // reset writes zeros through the write port, so the table flops need no reset gating
+  always_comb begin
+    table_data = rst ? '0 : tbl_wdata;
     for (int l = 0; l < LEVELS; l++) begin
-      at_or_below[l] = (l < int'(level_count)) & (level_table[l] <= lookup_block);
+      table_write[l] = rst | (tbl_we & (tbl_addr == LEVEL_W'(l)));
     end
-    found_level = '0;
+  end
+
+  always_ff @(posedge clk) begin
     for (int l = 0; l < LEVELS; l++) begin
-      if (at_or_below[l]) begin
-        found_level = LEVEL_W'(l);
+      if (table_write[l]) begin
+        level_table[l] <= table_data;
       end
-    end
-    found_lo = level_table[found_level];
-    found_hi = TOP;
-    if (32'(found_level) + 1 < 32'(level_count)) begin
-      found_hi = {1'b0, level_table[found_level + LEVEL_W'(1)]};
     end
   end
 
   assign lasts = 4'($countones(last_seen & {PORTS{link_up}}));
 
+  // groups of four bits keep the carry off a chain through all 24
+  function automatic logic [23:0] incremented(input logic [23:0] value, input logic carry);
+    logic [5:0] group_ones;
+    logic [5:0] group_carry;
+    for (int g = 0; g < 6; g++) begin
+      group_ones[g] = &value[4*g +: 4];
+    end
+    for (int g = 0; g < 6; g++) begin
+      group_carry[g] = carry;
+      for (int h = 0; h < g; h++) begin
+        group_carry[g] = group_carry[g] & group_ones[h];
+      end
+    end
+    for (int b = 0; b < 24; b++) begin
+      automatic logic toggle = group_carry[b / 4];
+      for (int i = 4 * (b / 4); i < b; i++) begin
+        toggle = toggle & value[i];
+      end
+      incremented[b] = value[b] ^ toggle;
+    end
+  endfunction
+
+  // counters
+  assign count_add[0] = 5'(step_done);
+  assign count_add[1] = 5'(issued_seen);
+  assign count_add[2] = marks_seen;
+  assign count_add[3] = 5'(marks_seen != '0);
+  assign step_count = count[0];
+  assign issue_count = count[1];
+  assign mark_count = count[2];
+  assign mark_busy_cycles = count[3];
+
+
   always_ff @(posedge clk) begin
     if (rst) begin
       enabled <= 1'b0;
       link_up <= 1'b0;
-      level_table <= '0;
       level_count <= (LEVEL_W + 1)'(1);
       start_seen <= 1'b0;
       pending <= 1'b0;
@@ -206,6 +231,9 @@ module level_ctrl
       step_done <= 1'b0;
       start_dropped <= 1'b0;
       cur_half <= 1'b0;
+      swap <= 1'b0;
+      scan_open <= 1'b0;
+      taken_clear <= 1'b0;
       state <= IDLE;
       range_age <= '0;
       level_used <= 1'b0;
@@ -215,24 +243,23 @@ module level_ctrl
       scan_lo <= '0;
       scan_hi <= '0;
       scan_level <= '0;
-      lookup_block <= '0;
       outstanding <= '0;
+      busy_seen <= '0;
+      beats_seen <= 1'b0;
+      intake_seen <= 1'b0;
       jump_valid <= 1'b0;
       jump_take <= '0;
-      step_count <= '0;
       issued_seen <= '0;
       marks_seen <= '0;
-      issue_count <= '0;
-      mark_count <= '0;
-      mark_busy_cycles <= '0;
+      count_low <= '0;
+      count_carry <= '0;
+      count <= '0;
+      counting <= 1'b0;
     end else begin
       if (enable_set) begin
         enabled <= 1'b1;
       end
       link_up <= enabled;
-      if (tbl_we) begin
-        level_table[tbl_addr] <= tbl_wdata;
-      end
       if (lcount_we) begin
         level_count <= lcount_wdata;
       end
@@ -244,21 +271,32 @@ module level_ctrl
         pending <= 1'b1;
       end
       step_done <= end_step;
+      swap <= begin_step;
 
-      // counters
+      // busy bits of the other units, one cycle old
+      busy_seen <= {1'b0, ret_busy} | walk_busy | mark_busy;
+      beats_seen <= beats_in;
+      intake_seen <= intake_busy;
+      taken_clear <= ((state == OPEN) | (state == DRAIN)) & issue_ok & ~prev_busy;
+      scan_open <= (state == OPEN) & ~close;
+
+      // blocks out and counters
       outstanding <= outstanding + OUT_W'(issued_count) - OUT_W'(lasts);
-      step_count <= step_count + 32'(step_done);
       issued_seen <= issued_count;
       marks_seen <= marks_applied;
-      issue_count <= issue_count + 32'(issued_seen);
-      mark_count <= mark_count + 32'(marks_seen);
-      mark_busy_cycles <= mark_busy_cycles + 32'(marks_seen != '0);
 
-      range_age <= (range_age == 2'd3) ? range_age : range_age + 2'd1;
+      // the carry of the low byte reaches the upper part a cycle later, and the low byte is read a cycle late to match
+      counting <= count_add != '0;
+      for (int n = 0; n < COUNTERS; n++) begin
+        {count_carry[n], count_low[n]} <= {1'b0, count_low[n]} + 9'(count_add[n]);
+        count[n] <= {incremented(count[n][31:8], count_carry[n]), count_low[n]};
+      end
+
+      range_age <= (range_age == 2'd2) ? range_age : range_age + 2'd1;
       level_used <= used_now;
       jump_valid <= 1'b0;
       jump_take <= '0;
-      if (~issue_ok & (outstanding == '0) & ((state == LOOKUP) | (state == OPEN) | (state == DRAIN))) begin
+      if (~issue_ok & (outstanding == '0) & ((state == SEARCH) | (state == NEXT) | (state == OPEN) | (state == DRAIN))) begin
         issue_ok <= 1'b1;
         issue_parity <= scan_parity;
       end
@@ -267,7 +305,7 @@ module level_ctrl
         IDLE: begin
         end
         SETTLE: begin
-          if (range_age == 2'd3) begin
+          if (range_age == 2'd2) begin
             state <= JUMP;
           end
         end
@@ -275,8 +313,12 @@ module level_ctrl
           if (~jump_found) begin
             state <= DONE;
           end else begin
-            state <= LOOKUP;
+            state <= SEARCH;
             lookup_block <= jump_target;
+            search_bit <= SEARCH_W'(LEVEL_W - 1);
+            scan_level <= '0;
+            found_lo <= level_table[0];
+            found_hi <= TOP;
             scan_parity <= ~scan_parity;
             issue_parity <= ~scan_parity;
             issue_ok <= 1'b1;
@@ -288,12 +330,31 @@ module level_ctrl
             end
           end
         end
-        LOOKUP: begin
-          state <= OPEN;
-          scan_level <= found_level;
-          scan_lo <= found_lo;
-          scan_hi <= found_hi;
-          range_age <= '0;
+        SEARCH: begin
+          automatic logic accept = probe_used & (probe_entry <= lookup_block);
+          automatic logic [BLOCK_W-1:0] lo = accept ? probe_entry : found_lo;
+          automatic logic [BLOCK_W:0] hi = accept ? found_hi : (probe_used ? {1'b0, probe_entry} : TOP);
+          if (accept) begin
+            scan_level <= probe[LEVEL_W-1:0];
+          end
+          found_lo <= lo;
+          found_hi <= hi;
+          search_bit <= search_bit - SEARCH_W'(1);
+          if (search_bit == '0) begin
+            state <= OPEN;
+            scan_lo <= lo;
+            scan_hi <= hi;
+            range_age <= '0;
+          end
+        end
+        NEXT: begin
+          if (probe_used & (probe_entry == scan_lo)) begin
+            scan_level <= probe[LEVEL_W-1:0];
+          end else begin
+            state <= OPEN;
+            scan_hi <= probe_used ? {1'b0, probe_entry} : TOP;
+            range_age <= '0;
+          end
         end
         OPEN: begin
           if (close) begin
@@ -310,8 +371,9 @@ module level_ctrl
             if (scan_hi == TOP) begin
               state <= DONE;
             end else begin
-              state <= LOOKUP;
-              lookup_block <= scan_hi[BLOCK_W-1:0];
+              state <= NEXT;
+              scan_level <= probe[LEVEL_W-1:0];
+              scan_lo <= scan_hi[BLOCK_W-1:0];
               scan_parity <= ~scan_parity;
               issue_ok <= 1'b0;
             end
@@ -346,8 +408,8 @@ module level_ctrl
                       & (mark_busy == '0) & (ret_busy == '0) & queues_empty;
   assign intake_pending = beats_any;
   assign clk_en = step_start | enable_set | tbl_we | lcount_we | start_seen | pending | step_active | step_done
-                  | start_dropped | (|last_seen) | (issued_count != '0) | (marks_applied != '0) | (issued_seen != '0)
-                  | (marks_seen != '0)
+                  | start_dropped | swap | taken_clear | (|last_seen) | (issued_count != '0) | (marks_applied != '0)
+                  | (issued_seen != '0) | (marks_seen != '0) | counting
                   | (enabled != link_up) | (outstanding != '0) | jump_valid | (|jump_take);
 
 endmodule
