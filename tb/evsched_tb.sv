@@ -542,7 +542,8 @@ module evsched_tb;
   function automatic void check_outputs();
     if (x_checks) begin
       if ($isunknown({xchg_ready, xchg_link_up, ret_credit, iss_valid, iss_link_up, step_done}))
-        fail("unknown value on a control output");
+        fail($sformatf("unknown value on a control output: xchg_ready %b, xchg_link_up %b, ret_credit %b, iss_valid %b, iss_link_up %b, step_done %b",
+                       xchg_ready, xchg_link_up, ret_credit, iss_valid, iss_link_up, step_done));
       for (int p = 0; p < PORTS; p++) begin
         if (iss_valid[p] === 1'b1 && $isunknown(iss_block[14*p +: 14])) fail($sformatf("unknown block on issue port %0d", p));
       end
