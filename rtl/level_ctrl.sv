@@ -100,6 +100,8 @@ module level_ctrl
   logic [COUNTERS-1:0][31:0]         count;
   logic [COUNTERS-1:0][4:0]          count_add;
   logic                              counting;
+  logic [COUNTERS-1:0][5:0]          count_ones;
+  logic [COUNTERS-1:0][23:0]         count_upper;
 
   logic                              begin_step;
   logic                              prev_busy;
@@ -187,13 +189,11 @@ module level_ctrl
 
   assign lasts = 4'($countones(last_seen & {PORTS{link_up}}));
 
-  // groups of four bits keep the carry off a chain through all 24
-  function automatic logic [23:0] incremented(input logic [23:0] value, input logic carry);
-    logic [5:0] group_ones;
+  // the carry into each group of four bits comes from registered all-ones flags of the groups below,
+  // which keeps it off a chain through all 24 bits
+  function automatic logic [23:0] incremented(input logic [23:0] value, input logic [5:0] group_ones,
+                                               input logic carry);
     logic [5:0] group_carry;
-    for (int g = 0; g < 6; g++) begin
-      group_ones[g] = &value[4*g +: 4];
-    end
     for (int g = 0; g < 6; g++) begin
       group_carry[g] = carry;
       for (int h = 0; h < g; h++) begin
@@ -214,6 +214,12 @@ module level_ctrl
   assign count_add[1] = 5'(issued_seen);
   assign count_add[2] = marks_seen;
   assign count_add[3] = 5'(marks_seen != '0);
+  always_comb begin
+    for (int n = 0; n < COUNTERS; n++) begin
+      count_upper[n] = incremented(count[n][31:8], count_ones[n], count_carry[n]);
+    end
+  end
+
   assign step_count = count[0];
   assign issue_count = count[1];
   assign mark_count = count[2];
@@ -254,6 +260,7 @@ module level_ctrl
       count_low <= '0;
       count_carry <= '0;
       count <= '0;
+      count_ones <= '0;
       counting <= 1'b0;
     end else begin
       if (enable_set) begin
@@ -289,7 +296,10 @@ module level_ctrl
       counting <= count_add != '0;
       for (int n = 0; n < COUNTERS; n++) begin
         {count_carry[n], count_low[n]} <= {1'b0, count_low[n]} + 9'(count_add[n]);
-        count[n] <= {incremented(count[n][31:8], count_carry[n]), count_low[n]};
+        count[n] <= {count_upper[n], count_low[n]};
+        for (int g = 0; g < 6; g++) begin
+          count_ones[n][g] <= &count_upper[n][4*g +: 4];
+        end
       end
 
       range_age <= (range_age == 2'd2) ? range_age : range_age + 2'd1;
