@@ -223,38 +223,53 @@ Return-to-issue budget
 
 The limit is 7 cycles from a level's last return transfer to the issue
 transfer of its first dependent in a later level, with no contention. Cycle
-0 is the cycle in which the return port samples the transfer. The budget
-holds while the exchange intake for the next step runs, because
-current-half marks take priority over next-half marks at every shared
-stage: walker arbitration, one word-buffer slot kept per walker bank for
-returns, lane packing and the per-bank word pick.
+0 is the cycle in which the return port samples the transfer, and the figure
+is the cycle at whose end ``iss_valid`` is registered. The budget holds while
+the exchange intake for the next step runs, because current-half marks take
+priority over next-half marks at every shared stage: walker arbitration, one
+word-buffer slot kept per walker bank for returns, lane packing and the
+per-bank word pick.
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 90
+   :widths: 8 46 46
 
    * - cycle
-     - stage
+     - dependent in the next level
+     - empty levels between
    * - 0
      - return transfer sampled and registered at the port
+     - as for the next level
    * - 1
      - routed to its walker bank, arbitrated, SRAM address registered
+     - as for the next level
    * - 2
      - fanout word read (0.218 ns clock to output) into the mark queue head
+     - as for the next level
    * - 3
-     - lane decode and per-bank word match
+     - lane decode and per-bank word pick, ``mk_*`` registered
+     - as for the next level
    * - 4
-     - merge into the window word, find and clear the first and last set
-       bits, close of empty levels decided
+     - merge into the window word, scan slot picked
+     - merge into the window word, ``range_busy`` registered with the mark
    * - 5
-     - ready queue bypass and issue allocation
+     - first and last set bits found and cleared, ``ex_*`` registered
+     - close of the empty level decided, jump candidates registered from the
+       merged word
    * - 6
-     - ``iss_valid`` registered at the issue port
+     - ready-queue bypass and port allocation, ``iss_valid`` registered
+     - lowest candidate chosen, ``jump_valid`` and ``jump_block`` registered
+   * - 7
+     -
+     - ready-queue bypass and port allocation, ``iss_valid`` registered
 
-The dependent is presented in cycle 6 when it lies in the next level. When
-empty levels lie between, including small levels that share a word, the
-jump costs one cycle and the dependent is presented in cycle 7 at the
-latest. The timing of cycle 2 is derived in `Timing budgets`_.
+The close and the jump each take a cycle of their own, because both are
+decided on registered inputs (busy bits, ``range_busy`` and the candidates)
+that no longer reach across two units within one clock. Small levels that
+share a word with the dependent cost no more than other empty levels. A
+dependent that has to be loaded from the summary, or that waits for a free
+window slot, is not covered by the budget. The timing of cycle 2 is derived in
+`Timing budgets`_.
 
 Mark throughput
 ---------------
@@ -334,6 +349,41 @@ Unit detail
 
 The micro-architecture of each unit and the signals between units are
 specified in :doc:`units`. This chapter describes the block as a whole.
+
+Every path between the bitmap banks and level control starts at a flop. Each
+bank registers its range bounds, its busy flag and its jump candidates, and
+level control registers the busy bits that it takes from the other units.
+This costs one cycle for the close of an empty level and one for the jump,
+which `Return-to-issue budget`_ carries. A bank scans one window word
+per cycle, picked a cycle ahead, with a single engine that also serves the
+write-back and the jump. Level control finds the level of a jump target by a
+six-cycle search over the level table, and the level after one that issued
+blocks by reading one entry.
+
+Trial synthesis at the slow corner with the RVT and LVT libraries and 12
+lanes gives the figures below. The slack is that of a synthesis at a clock
+of 1.051 ns, 60 ps inside the period, which is the margin kept for
+placement.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - unit
+     - cells
+     - registers
+     - register slack
+   * - ``bitmap_bank``, each of four
+     - 5,164
+     - 749
+     - +66 ps
+   * - ``level_ctrl``
+     - 5,244
+     - 1,230
+     - -2 ps
+
+The level table is 896 flops, and with the output inverter of each flop and
+its write multiplexer it takes about 2,700 cells, half of level control.
 
 Cell and area estimate
 ~~~~~~~~~~~~~~~~~~~~~~

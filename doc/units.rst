@@ -267,18 +267,54 @@ Bitmap banks (``bitmap_bank``)
 
 Each bank holds the SRAM wrapper, the occupancy summary of both halves
 (64 bits each), the four-word window of the current half with its extracted
-masks, and merge and scan. The bank takes ``mk_*`` every cycle without
+masks, and one scan engine. The bank takes ``mk_*`` every cycle without
 back-pressure. Bank k is ``bitmap_bank #(.BANK(k))``. Level control drives
 every bank alike, except ``jump_take``.
 
-A mark merges into its window word at the end of the cycle in which it is
-presented, and the scan extracts from the registered window words in the
-next cycle, so a dependent in the open level reaches its issue port in
-cycle 7. A summary word of the open range is chosen for loading one cycle
-before its read is issued. The jump candidates lag the window by up to two
-cycles, and the mark of the last cycle is offered beside them, so the jump
-after an empty level still sees a mark that merged in the cycle of the
-close.
+A current-half mark merges at the end of the cycle in which it is presented.
+It goes into the slot that holds its row, into the word being loaded, or into
+a free slot when the summary bit of its row is clear. Otherwise it becomes an
+SRAM masked write that sets the summary bit. A next-half mark is always an
+SRAM write. A write to a row whose summary bit is clear has every mask bit
+set, so the rest of the word reads as zero.
+
+The engine scans one slot per cycle. The slot is picked in the cycle before
+among the slots with marked blocks in the open range, so a mark that merges
+in cycle 4 is extracted in cycle 5. The engine finds the first and last set
+bit of the word, sends them to queues 2k and 2k+1 when these have room, and
+clears them into the extracted mask. The slot that is being scanned is picked
+for the next cycle only when no other slot has work, because its word does
+not yet show the extraction.
+
+The range is held in the bank as the first row at or above the word of
+``scan_lo``, the first row at or above the word of ``scan_hi``, and whether
+either word belongs to this bank. These bounds are registered one cycle after
+``scan_lo`` or ``scan_hi`` changes. Words between the two rows lie in the
+range whole, and the word of ``scan_hi`` is masked below ``scan_hi``. Bits
+below ``scan_lo`` in its word can only be list errors of closed levels. The
+engine clears them without issuing them.
+
+The first summary row from ``scan_lo`` on is found every cycle. While it lies
+in the range it is read in the next cycle, into a free slot, and its data ORs
+into the slot one cycle later together with the marks that merged meanwhile.
+The last free slot is left to a current-half mark of the same cycle. When no
+slot is free, a slot with marks outside the range and no extracted bit is
+chosen, and in the next cycle without a mark the engine reads its word for a
+full write-back and the scan pauses. A slot with no marked and no extracted
+bit leaves the window.
+
+``range_busy``, the jump candidates and the bounds are registered. They
+describe the window as it stood at the start of the previous cycle together
+with that cycle's mark, so ``range_busy`` falls one cycle after the last
+block of the range is extracted.
+
+The candidates for the jump after an empty level are the lowest window word
+at or above the word of ``scan_hi`` that holds a marked bit (index 0), and
+the first summary row from ``scan_lo`` on (index 1). Once the range has
+closed, that row also lies at or above ``scan_hi``. The window candidate is
+exact, and its bit comes from the engine, which picks no slot for scanning
+while a jump is decided. The summary candidate is a lower bound, the start of
+its row or ``scan_hi`` in the word of ``scan_hi``.
 
 .. list-table::
    :header-rows: 1
@@ -292,29 +328,33 @@ close.
      - SRAM half (row bit 6) that is the current half
    * - ``swap``
      - in
-     - pulse at the half swap: the summary of the old current half is
-       cleared and the window is emptied
+     - pulse in the cycle after ``cur_half`` changes: the summary of the new
+       current half takes that of the old next half, the new next half
+       starts empty and the window is emptied
    * - ``scan_open``
      - in
-     - extraction is allowed from blocks ``scan_lo`` to ``scan_hi`` - 1
+     - registered: extraction is allowed from blocks ``scan_lo`` to
+       ``scan_hi`` - 1; it rises one cycle after the range is set
    * - ``scan_lo[13:0]``, ``scan_hi[14:0]``
      - in
      - range of the open level; ``scan_hi`` is 16,384 for the last level
    * - ``taken_clear``
      - in
-     - the extracted masks are released
+     - registered: the extracted masks are released
    * - ``range_busy``
      - out
-     - the bank holds a marked block inside the range, in the window, in
-       the SRAM or in the ``mk_*`` registers
+     - registered: the bank held a marked block inside the range at the
+       start of the previous cycle, in the window, in a load or in the
+       summary, or that cycle's mark fell in the range
    * - ``above_valid[1:0]``, ``above_exact[1:0]``, ``above_block[1:0][13:0]``
      - out
-     - two candidates for the first marked block at or above ``scan_hi``:
-       index 0 from the window and summary, index 1 from the last mark
-       merged; exact when the block is a window bit, else a lower bound
+     - candidates for the first marked block at or above ``scan_hi``: index
+       0 from the window, exact, with bits 5:0 from the engine; index 1
+       from the summary, a lower bound
    * - ``jump_take``, ``jump_block[13:0]``
      - in
-     - the jump has extracted ``jump_block`` from this bank's window
+     - in the cycle after the jump: ``jump_block`` is extracted from this
+       bank's window
    * - ``rq_room[1:0]``
      - in
      - from ``ready_queues``: queue 2k (first) and 2k+1 (last) can take a
@@ -323,6 +363,50 @@ close.
      - out
      - registered: first (index 0) and last (index 1) block extracted
 
+.. list-table:: Registers of one bank
+   :header-rows: 1
+   :widths: 30 12 58
+
+   * - register
+     - bits
+     - contents
+   * - ``summary_cur``, ``summary_next``
+     - 64 each
+     - occupancy of the current and next half, one bit per row
+   * - ``slot_valid``, ``slot_row``
+     - 4 × 7
+     - window slots and their rows
+   * - ``slot_word``, ``slot_taken``
+     - 4 × 64 each
+     - marked blocks and extracted blocks of each slot
+   * - ``scan_pick``
+     - 4
+     - slot scanned in this cycle, one-hot
+   * - ``evict_valid``, ``evict_pick``
+     - 5
+     - write-back of this cycle
+   * - ``arrive_valid``, ``arrive_slot``
+     - 3
+     - slot whose SRAM read data arrives in this cycle
+   * - ``load_valid``, ``summary_row``
+     - 7
+     - first summary row from ``scan_lo`` on, and whether it is to be loaded
+   * - ``bounds``
+     - 28
+     - rows and bits of ``scan_lo`` and ``scan_hi`` in this bank
+   * - ``window_valid``, ``window_slot``, ``window_row``, ``summary_valid``
+     - 12
+     - jump candidates
+   * - ``range_busy``, ``ex_valid``, ``ex_row``, ``ex_block`` bits 5:0
+     - 21
+     - outputs
+   * - ``active``
+     - 1
+     - keeps the clock for one cycle after the last change
+
+The clock enable covers every change of the window, summary or bounds and the
+cycle after it, so the registered outputs settle before the clock stops.
+
 Level control (``level_ctrl``)
 ------------------------------
 
@@ -330,7 +414,54 @@ It holds the level table, LEVEL_COUNT, CONTROL.ENABLE, the step state
 machine, the half select, the intake and level barriers, the jump to the
 next occupied level, the counters and ``step_done``. It drives ``link_up``
 for the other units and registers the ``step_start`` and ``step_done``
-ports itself. Towards ``regport``:
+ports itself. The busy bits of the other units, ``beats_in`` and
+``intake_busy`` are registered on entry, and the step begin, the level close
+and the mask release are decided on these copies. Every job is held by some
+stage in every cycle from its return port to the ``mk_*`` registers, so a
+parity whose busy bit was clear in the previous cycle has no job left except
+in that cycle's ``mk_*`` registers, which ``range_busy`` covers. ``swap``,
+``taken_clear`` and ``scan_open`` are registered outputs.
+
+.. list-table:: Scan states
+   :header-rows: 1
+   :widths: 14 86
+
+   * - state
+     - action
+   * - ``IDLE``
+     - no step
+   * - ``SETTLE``
+     - three cycles after the step begins, until the banks have registered
+       the swapped summary and the new bounds
+   * - ``JUMP``
+     - picks the lowest of the eight candidates by row, the lower bank on a
+       tie, and flips the parity; an exact candidate reaches its ready
+       queue (``jump_valid``) and is cleared in its bank (``jump_take``) in
+       the next cycle; with no candidate the step goes to ``DONE``
+   * - ``SEARCH``
+     - finds the level of the jump target, one bit of the level index per
+       cycle over six cycles, reading one table entry per cycle
+   * - ``NEXT``
+     - after a level that issued blocks: level S+1 opens with ``scan_lo``
+       equal to the old ``scan_hi``, and its end is read from the table;
+       levels that are empty by the table are passed over, one per cycle
+   * - ``OPEN``
+     - the range is open from the second cycle on; the level closes, from
+       the third cycle on, when the issuing level has moved past the level
+       below, no job of that level's parity was busy and no bank was busy
+       in the range
+   * - ``DRAIN``
+     - after a close with blocks: waits until every block of the level has
+       been issued
+   * - ``DONE``
+     - waits for the last returns and marks, then pulses ``step_done``
+
+The counters keep their low byte in a register of its own. Its carry reaches
+the upper 24 bits one cycle later, and the low byte read through the
+register port is delayed by one cycle to match, so a read always sees one
+consistent count.
+
+Towards ``regport``:
 
 .. list-table::
    :header-rows: 1
