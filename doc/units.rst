@@ -188,14 +188,16 @@ Mark network (``mark_queue``, ``mark_merge``)
 ``mark_queue`` takes whole fanout words from the walker banks and packs
 their entries into two lane sets of ``MARK_LANES`` lanes, one for return
 words and one for exchange words. Each kind has a staging register of
-ceil(``MARK_LANES``/8) words and an entry buffer of ``MARK_LANES`` + 8 entries
-per staged word, whose first ``MARK_LANES`` entries are the lanes. The banks
-that offer a word of one kind are ranked in round-robin order, and the bank of
-rank m loads staging word m, so no load waits on the choice of another bank.
-In each cycle the staged words of one kind, return words first, are appended
-behind the entries that the take leaves. A return word of rank 0 goes
-straight into the return lanes instead when no return word is staged and the
-lanes will be empty, so a return skips the staging. An entry is a
+ceil(``MARK_LANES``/8) words and an entry buffer of ``MARK_LANES`` + 8
+entries, whose first ``MARK_LANES`` entries are the lanes. The banks that
+offer a word of one kind are ranked in round-robin order, and the bank of
+rank r loads the r-th free staging slot, so no load waits on the choice of
+another bank. In each cycle the staged words of one kind, return words
+first, are appended in slot order behind the entries that the take leaves,
+as long as they fit. A word that does not fit stays in its slot until the
+next take. A return word of rank 0 goes straight into the return lanes
+instead when no return word is staged and the lanes will be empty, so a
+return skips the staging. An entry is a
 current-half mark when its word belongs to a return job and its next-step
 flag is clear, and a next-half mark otherwise.
 

@@ -27,7 +27,7 @@ module mark_queue
 
   localparam int LANES = MARK_LANES;
   localparam int STAGE = (LANES + ENTRIES - 1) / ENTRIES;
-  localparam int DEPTH = LANES + ENTRIES * STAGE;
+  localparam int DEPTH = LANES + ENTRIES;
   localparam int FILL_W = $clog2(DEPTH + 1);
   localparam int INDEX_W = $clog2(ENTRIES);
 
@@ -49,7 +49,8 @@ module mark_queue
   logic [1:0][WALK_BANKS-1:0]                       offer;
   logic [1:0][WALK_BANKS-1:0][STAGE:0]              rank;
   logic [1:0][STAGE-1:0][WALK_BANKS-1:0]            pick;
-  logic [1:0]                                       stage_free;
+  logic [1:0][STAGE-1:0]                            slot_free;
+  logic [1:0][STAGE-1:0][WALK_BANKS-1:0]            slot_pick;
   logic [1:0][STAGE-1:0]                            load;
   logic [1:0][WALK_BANKS-1:0]                       taken;
   logic [1:0][WALK_BANKS-1:0]                       mask_next;
@@ -62,7 +63,9 @@ module mark_queue
 
   logic                                             append_kind;
   logic [1:0][FILL_W-1:0]                           kept;
-  logic [FILL_W-1:0]                                staged_total;
+  logic [FILL_W-1:0]                                appended_total;
+  logic [STAGE-1:0]                                 fit_after_take;
+  logic [1:0][STAGE-1:0]                            appended;
   logic [1:0]                                       append;
   logic [STAGE-1:0][FILL_W-1:0]                     start;
   logic [DEPTH-1:0][BLOCK_W-1:0]                    appended_block;
@@ -95,8 +98,8 @@ module mark_queue
     return part[0];
   endfunction
 
-  // bank pick: each offering bank counts the offers ahead of it in round-robin order, and the
-  // count is its staging slot, so no slot waits on the choice of another
+  // bank pick: each offering bank counts the offers ahead of it in round-robin order, so no
+  // bank waits on the choice of another
   always_comb begin
     for (int k = 0; k < 2; k++) begin
       for (int b = 0; b < WALK_BANKS; b++) begin
@@ -114,7 +117,7 @@ module mark_queue
     end
   end
 
-  // picked words, unpacked; slot 0 of the return kind also feeds the direct path
+  // words for the staging slots, unpacked; return slot 0 also feeds the direct path
   always_comb begin
     word_block = '0;
     word_count = '0;
@@ -123,7 +126,7 @@ module mark_queue
     for (int k = 0; k < 2; k++) begin
       for (int m = 0; m < STAGE; m++) begin
         for (int b = 0; b < WALK_BANKS; b++) begin
-          if (pick[k][m][b]) begin
+          if (slot_pick[k][m][b]) begin
             for (int e = 0; e < ENTRIES; e++) begin
               word_block[k][m][e] = word_block[k][m][e] | fw_word[b][ENTRY_LSB + BLOCK_W * e +: BLOCK_W];
             end
@@ -141,21 +144,31 @@ module mark_queue
     end
   end
 
-  // append of the staged words of one kind, behind what the take leaves
+  // append of the staged words of one kind, behind what the take leaves. Words go in slot
+  // order while they fit, and a word that does not fit waits in its slot for the next take.
   always_comb begin
     append_kind = ~|stage_valid[0];
-    staged_total = '0;
-    for (int m = 0; m < STAGE; m++) begin
-      if (stage_valid[append_kind][m]) begin
-        staged_total = staged_total + FILL_W'(stage_count[append_kind][m]);
-      end
-    end
     for (int k = 0; k < 2; k++) begin
       kept[k] = (fill[k] > FILL_W'(LANES)) ? fill[k] - FILL_W'(LANES) : '0;
     end
+    appended_total = kept[append_kind];
+    begin
+      automatic logic fits = 1'b1;
+      for (int m = 0; m < STAGE; m++) begin
+        fits = fits & (~stage_valid[append_kind][m]
+                       | (32'(appended_total) + 32'(stage_count[append_kind][m]) <= DEPTH));
+        fit_after_take[m] = stage_valid[append_kind][m] & fits;
+        if (fit_after_take[m]) begin
+          appended_total = appended_total + FILL_W'(stage_count[append_kind][m]);
+        end
+      end
+    end
     for (int k = 0; k < 2; k++) begin
-      append[k] = (append_kind == 1'(k)) & (|stage_valid[k])
-                  & (lane_take[k] ? (32'(kept[k]) + 32'(staged_total) <= DEPTH) : (fill[k] == '0));
+      for (int m = 0; m < STAGE; m++) begin
+        appended[k][m] = (append_kind == 1'(k)) & stage_valid[k][m]
+                         & (lane_take[k] ? fit_after_take[m] : (fill[k] == '0));
+      end
+      append[k] = |appended[k];
     end
   end
 
@@ -185,16 +198,19 @@ module mark_queue
     end
   end
 
-  // staging loads
+  // staging loads: the bank of rank r fills the r-th free slot
   always_comb begin
     for (int k = 0; k < 2; k++) begin
-      stage_free[k] = ~|stage_valid[k] | append[k];
+      automatic int free_before = 0;
       taken[k] = '0;
       for (int m = 0; m < STAGE; m++) begin
-        load[k][m] = stage_free[k] & (|pick[k][m]);
-        if (load[k][m]) begin
-          taken[k] = taken[k] | pick[k][m];
+        slot_free[k][m] = ~stage_valid[k][m] | appended[k][m];
+        for (int b = 0; b < WALK_BANKS; b++) begin
+          slot_pick[k][m][b] = slot_free[k][m] & (free_before < STAGE) & pick[k][free_before < STAGE ? free_before : 0][b];
         end
+        load[k][m] = |slot_pick[k][m];
+        taken[k] = taken[k] | slot_pick[k][m];
+        free_before = free_before + int'(slot_free[k][m]);
       end
     end
     fw_take = taken[0] | taken[1];
@@ -215,7 +231,7 @@ module mark_queue
     for (int k = 0; k < 2; k++) begin
       fill_next[k] = fill[k];
       if (append[k]) begin
-        fill_next[k] = kept[k] + staged_total;
+        fill_next[k] = appended_total;
       end else if (lane_take[k]) begin
         fill_next[k] = kept[k];
       end
@@ -275,9 +291,7 @@ module mark_queue
       rr_mask <= '0;
     end else begin
       for (int k = 0; k < 2; k++) begin
-        if (stage_free[k]) begin
-          stage_valid[k] <= load[k];
-        end
+        stage_valid[k] <= (stage_valid[k] & ~appended[k]) | load[k];
         if (|taken[k]) begin
           rr_mask[k] <= mask_next[k];
         end
