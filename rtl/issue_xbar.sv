@@ -30,16 +30,21 @@ module issue_xbar
 
   logic [QUEUES-1:0]                 offered;
   logic [PORTS-1:0]                  grant;
+  logic [QUEUES-1:0][PORT_W-1:0]     target;
+  logic [PORTS-1:0][PORT_W-1:0]      source;
 
   // queue q is offered port q + rotate, and the rotation moves every cycle, so a queue whose
-  // port has no credit tries another one in the next cycle
+  // port has no credit tries another one in the next cycle; the sums are unsigned vectors,
+  // because a size cast of an int stays signed and would index below zero
   always_comb begin
     for (int q = 0; q < QUEUES; q++) begin
-      offered[q] = credit_held[PORT_W'(q + int'(rotate))];
+      target[q] = PORT_W'(q) + rotate;
+      offered[q] = credit_held[target[q]];
       head_take[q] = head_valid[q] & issue_enable & link_up & offered[q];
     end
     for (int p = 0; p < PORTS; p++) begin
-      grant[p] = head_take[PORT_W'(p - int'(rotate))];
+      source[p] = PORT_W'(p) - rotate;
+      grant[p] = head_take[source[p]];
     end
   end
 
@@ -72,7 +77,7 @@ module issue_xbar
   always_ff @(posedge clk) begin
     for (int p = 0; p < PORTS; p++) begin
       if (grant[p]) begin
-        iss_block[p*BLOCK_W +: BLOCK_W] <= head_block[PORT_W'(p - int'(rotate))];
+        iss_block[p*BLOCK_W +: BLOCK_W] <= head_block[source[p]];
       end
     end
   end
