@@ -381,6 +381,10 @@ placement.
      - 5,244
      - 1,230
      - -2 ps
+   * - ``ready_queues`` and ``issue_xbar``
+     - 3,254
+     - 676
+     - +55 ps
 
 The level table is 896 flops, and with the output inverter of each flop and
 its write multiplexer it takes about 2,700 cells, half of level control.
