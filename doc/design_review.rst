@@ -40,7 +40,7 @@ requirement was eased. The fixes are described in :doc:`specification` and
        it takes a free slot or becomes an SRAM masked write that sets the
        summary bit, and the scanner rereads the summary until the level
        closes.
-     - ``random_1`` to ``random_3``, ``make model`` (``model/bank.m``)
+     - ``random`` (seeds 1 to 3), ``make model`` (``model/bank.m``)
    * - R3
      - high
      - Word 16 holds the end of level L and the start of L+1. Block 1030
@@ -51,7 +51,7 @@ requirement was eased. The fixes are described in :doc:`specification` and
      - A mark whose word is in the window, or being loaded, merges there
        whatever its level. A resident word is never reloaded and leaves only
        at zero or by a full write-back.
-     - ``random_1`` to ``random_3``, ``make model`` (``model/bank.m``, shared
+     - ``random`` (seeds 1 to 3), ``make model`` (``model/bank.m``, shared
        word and load in flight)
    * - R4
      - high
@@ -101,7 +101,7 @@ requirement was eased. The fixes are described in :doc:`specification` and
        evaluation side clears its credits and drops blocks in flight, and the
        block ignores returns and credits. Both sides advertise credits after
        it rises.
-     - ``core_reset``, ``credits``
+     - ``core_reset``, ``backpressure``
    * - R9
      - medium
      - Parts 0 to 2 of cone 40 are written, a core reset clears the
@@ -115,7 +115,7 @@ requirement was eased. The fixes are described in :doc:`specification` and
        core. Part 3 writes only after parts 0 to 2 of the same cone. List
        and table writes are taken only while idle, and otherwise refused
        with a sticky error.
-     - ``regport``, ``reg_reset``, ``core_reset``
+     - ``registers``, ``reg_reset``, ``core_reset``
    * - R10
      - high
      - Two walker slices in a 10 um channel need 1,024 scan flops (373 um²)
@@ -166,7 +166,7 @@ requirement was eased. The fixes are described in :doc:`specification` and
        request is pending, no step is active, all eight beats are in and the
        mark pipeline is empty. The intake reopens at the swap, and the old
        current half's summary is cleared there.
-     - ``step_cases``, ``random_1`` to ``random_3``
+     - ``step_edges``, ``random`` (seeds 1 to 3)
    * - C2
      - high
      - The last level closes while its blocks are still being evaluated.
@@ -176,7 +176,7 @@ requirement was eased. The fixes are described in :doc:`specification` and
      - ``step_done`` pulses only after every level has closed, every issued
        block has returned its last transfer and every mark of those returns
        has been written, in either half.
-     - ``step_cases``, ``make model`` (``model/barrier.m``)
+     - ``step_edges``, ``make model`` (``model/barrier.m``)
    * - C3
      - high
      - Two cones returned by level L both list block 1050 of level L+1. The
@@ -188,7 +188,7 @@ requirement was eased. The fixes are described in :doc:`specification` and
        until every mark from returns of the level below is written. That
        release does not wait for the level to close, because a level wider
        than the window would otherwise deadlock.
-     - ``random_1`` to ``random_3``, ``make model`` (``model/bank.m``)
+     - ``random`` (seeds 1 to 3), ``make model`` (``model/bank.m``)
    * - C4
      - high
      - A core reset comes after beats 0 to 4 of a step have been sent. The
@@ -200,7 +200,7 @@ requirement was eased. The fixes are described in :doc:`specification` and
        ``xchg_ready`` stay low until software reloads the level table and
        sets CONTROL.ENABLE. While ``xchg_link_up`` is low the sender restarts
        at beat 0, and the reset drops beats of a step that had not begun.
-     - ``core_reset``, ``regport``, four-state reset check
+     - ``core_reset``, ``registers``, four-state reset check
        (``scripts/reset_check``)
    * - C5
      - medium

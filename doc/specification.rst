@@ -333,7 +333,7 @@ counts are estimates at 16 lanes.
        ports holding credits
      - 3,500
    * - register port
-     - ``regport``
+     - ``registers``
      - front end on ``reg_clk``, handshake synchronizers, decode, list
        staging, status
      - 2,000
@@ -1063,20 +1063,20 @@ model of the step. Its runs are listed below.
        power, printing ``FIGURE mark_rate`` and ``FIGURE mark_lanes``
    * - ``latency``
      - directed return-to-issue cases, printing ``FIGURE return_latency``
-   * - ``random_1`` to ``random_3``
+   * - ``random`` (seeds 1 to 3)
      - random steps over level tables with levels wider than the window,
        words shared by several levels, repeat marks of extracted blocks and
        loads in flight
-   * - ``credits``
+   * - ``backpressure``
      - credit flow on all return and issue ports, and link bring-up
    * - ``core_reset``
      - ``rst_n`` alone in mid-traffic and while idle, then an access in the
        first cycle after it ends
    * - ``reg_reset``
      - ``reg_rst_n`` alone between list parts and in mid-access
-   * - ``regport``
+   * - ``registers``
      - register map, list staging, refused writes and reads
-   * - ``step_cases``
+   * - ``step_edges``
      - ``step_start`` early, late, repeated and during a step, and the end
        of step with returns still in flight
 
