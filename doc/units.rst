@@ -219,7 +219,9 @@ mark is a list error and its block must not issue twice.
 ``mk_row`` and ``mk_half`` come straight from registers. ``mk_valid``,
 ``mk_mask`` and ``marks_applied`` are decoded from the held set early in the
 next cycle, with the bit index of each lane held as two one-hot halves of
-eight bits.
+eight bits. The decode is budgeted at 300 ps after the clock edge for
+``mk_valid`` and ``mk_mask``, and at 400 ps for ``marks_applied``, which level
+control only registers.
 
 .. list-table::
    :header-rows: 1

@@ -87,8 +87,8 @@ module mark_merge
   assign ret_lane_take = use_return;
   assign xchg_lane_take = use_exchange & xchg_lane_valid[0];
 
-  // lane j selects its data by its own return valid, since return lanes are packed from lane 0;
-  // only the valid bit waits for lane 0
+  // lane j selects its data by its own return valid, which is safe because return lanes are
+  // packed from lane 0, so only the valid bits wait for lane 0
   always_comb begin
     for (int j = 0; j < LANES; j++) begin
       lane_from_return[j] = ret_lane_valid[j] & ~return_blocked;
@@ -212,7 +212,7 @@ module mark_merge
     end
   end
 
-  // busy by kind; the banks apply the marks of held_hit in the cycle they are read
+  // busy by kind, without held_hit, whose marks the banks apply in the cycle it is read
   always_comb begin
     mark_busy = queue_busy;
     for (int j = 0; j < LANES; j++) begin

@@ -31,7 +31,7 @@ module mark_queue
   localparam int FILL_W = $clog2(DEPTH + 1);
   localparam int INDEX_W = $clog2(ENTRIES);
 
-  // kind 0 is return words, kind 1 exchange words; next flags and parity exist for returns only
+  // kind 0 holds return words and kind 1 exchange words, which need no next flags or parity
   logic [1:0][STAGE-1:0]                            stage_valid;
   logic [1:0][STAGE-1:0][ENTRIES-1:0][BLOCK_W-1:0]  stage_block;
   logic [1:0][STAGE-1:0][COUNT_W-1:0]               stage_count;
@@ -117,7 +117,7 @@ module mark_queue
     end
   end
 
-  // words for the staging slots, unpacked; return slot 0 also feeds the direct path
+  // words for the staging slots, with return slot 0 also feeding the direct path
   always_comb begin
     word_block = '0;
     word_count = '0;
