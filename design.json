@@ -45,7 +45,7 @@
       "+test=latency",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=random +seed=3",
+      "+test=random +seed=3 +small_levels",
       "+test=backpressure +seed=4",
       "+test=core_reset +seed=5",
       "+test=reg_reset +seed=6",

@@ -201,6 +201,7 @@ module evsched_tb;
   bit latency_deps [int];
   string latency_case = "";
   string case_name [int];
+  bit unmeasured [int];
   int latency_max = -1;
   int latency_count = 0;
 
@@ -510,7 +511,7 @@ module evsched_tb;
       int block = job_block[id];
       int total = 0;
       foreach (outstanding[l]) total += outstanding[l];
-      if (total == 0 && case_name.exists(block)) begin
+      if (total == 0 && case_name.exists(block) && !unmeasured.exists(block)) begin
         latency_deps.delete();
         for (int k = 0; k < model.changed_count(block); k++) begin
           int marks [$];
@@ -858,6 +859,7 @@ module evsched_tb;
 
   // random scenario
 
+  bit small_levels = 1'b0;
   int scen_first [$];
   int scen_cones [$];
   int cone_source [int];
@@ -888,13 +890,14 @@ module evsched_tb;
     scen_cones.delete();
     cone_source.delete();
 
-    // level table with empty, tiny, medium and window-wide levels
+    // level table with empty, tiny, medium and window-wide levels, or 64 small ones
+    if (small_levels) levels = 64;
     scen_first.push_back(0);
     for (int l = 1; l < levels; l++) begin
       int r = rnd(100);
       int size;
       if (r < 12) size = 0;
-      else if (r < 40) size = 1 + rnd(12);
+      else if (small_levels || r < 40) size = 1 + rnd(small_levels ? 24 : 12);
       else if (r < 85) size = 16 + rnd(200);
       else size = 1100 + rnd(400);
       position += size;
@@ -920,7 +923,8 @@ module evsched_tb;
         for (int i = 0; i < count; i++) begin
           bit flag = rnd(100) < 15;
           int block = -1;
-          if (!flag) block = pick_block(source + 1 + ((rnd(100) < 55) ? 0 : rnd(levels - 1 - source)));
+          if (!flag && small_levels) block = pick_block(source + 1 + rnd(8));
+          else if (!flag) block = pick_block(source + 1 + ((rnd(100) < 55) ? 0 : rnd(levels - 1 - source)));
           if (block < 0) begin
             flag = 1'b1;
             block = pick_block(rnd(levels));
@@ -1145,7 +1149,26 @@ module evsched_tb;
       chain_link(64*w + 1, '{64*w + 13}, '{0}, {"three levels up in one word", bank});
       previous = 64*w + 13;
     end
-    chain_link(previous, '{3600, 2200}, '{0, 1}, "next level with a next-step mark");
+    // a burst of four returns into walker bank 3, of which only the last marks the next level;
+    // other returns are in flight, so it is checked but not measured
+    for (int k = 0; k < 3; k++) begin
+      int far [$];
+      bit none [$];
+      for (int w = 0; w < 3; w++) begin
+        far.delete();
+        none.delete();
+        for (int i = 0; i < 8; i++) begin
+          far.push_back(9000 + 256*k + 64*w + 8*i);
+          none.push_back(1'b0);
+        end
+        write_list(1603 + 8*k + w, list_word(far, none, w < 2));
+      end
+    end
+    write_list(1627, list_word('{3590}, '{0}, 1'b0));
+    model.set_changed(previous, '{1603, 1611, 1619, 1627});
+    case_name[previous] = "four-cone burst";
+    unmeasured[previous] = 1'b1;
+    chain_link(3590, '{9500, 2200}, '{0, 1}, "next level with a next-step mark");
 
     // eight cones per beat, one per intake lane, keep the intake busy beside the measured returns
     for (int k = 0; k < 8; k++) begin
@@ -1679,6 +1702,7 @@ module evsched_tb;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     trace = $test$plusargs("trace");
     test_mode = $test$plusargs("test_mode");
+    small_levels = $test$plusargs("small_levels");
     void'($value$plusargs("seed=%d", seed));
     rng_state ^= 64'(seed) * 64'h2545_F491_4F6C_DD1D;
     $display("run %s seed %0d, MARK_LANES %0d, test_mode %0d", test_name, seed, LANES, test_mode);
