@@ -1,6 +1,10 @@
 include = "signoff/evsched.limits.toml"
 design = "design.json"
 
+# the constraint audit traces every port before and after each exception, which took over an hour
+# on the first routed layout of about 146,000 cells
+patience = 6
+
 [files]
 synth = "build/flow/synth/evsched.v"
 def = "build/flow/results/asap7/evsched/base/6_final.def"
