@@ -44,7 +44,7 @@ $(SYNTH_DIR)/evsched.v: $(RTL_FILES) $(SYNTH_SDC) tools/synth.tcl design.json
 # sides and scan_en held low; the checker refuses linked paths, so it runs in the real folder
 EQUIV_DIR = $(realpath $(WORK_HOME))/equiv
 EQUIV_STAGE ?= 3_place
-EQUIV_LIBS = $(SYNTH_LIBS) $(MACRO_LIBS)
+EQUIV_LIBS = $(SLOW_LIBS)
 
 equiv: $(RESULTS)/$(EQUIV_STAGE).odb $(SYNTH_DIR)/evsched.v
 	rm -rf $(EQUIV_DIR)
