@@ -22,7 +22,7 @@ ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 
 .DEFAULT_GOAL := finish
 
-.PHONY: synth floorplan place cts route finish placed-def timing check-floorplan flow-checks equiv clean-flow ci
+.PHONY: synth floorplan place cts route finish placed-def timing check-floorplan flow-checks equiv clean-flow ci feed-points image
 
 synth: $(SYNTH_DIR)/evsched.v
 
@@ -56,12 +56,23 @@ placed-def: $(RESULTS)/3_place.def
 $(RESULTS)/3_place.def: $(RESULTS)/3_place.odb
 	LAYOUT_DB=$< LAYOUT_DEF=$@ $(OPENROAD_EXE) -exit -no_splash flow/write_def.tcl
 
-# timing at the slow corner in each sign-off mode, with the worst paths by unit
+# every threshold voltage that repair may use, at both corners
+LAYOUT_VT = RVT LVT SLVT
+corner_libs = $(foreach vt,$(LAYOUT_VT),\
+  $(ASAP7_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
+  $(ASAP7_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+  $(ASAP7_DIR)/lib/NLDM/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(ASAP7_DIR)/lib/NLDM/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(ASAP7_DIR)/lib/NLDM/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz) $(MACRO_LIBS)
+export SLOW_LIBS = $(call corner_libs,SS)
+export FAST_LIBS = $(call corner_libs,FF)
+
+# setup at the slow corner and hold at both, in each sign-off mode, with the worst paths by unit
 TIMING_STAGE ?= 3_place
 timing: $(RESULTS)/$(TIMING_STAGE).odb
 	mkdir -p $(REPORTS)
 	for mode in func shift; do \
-	  LAYOUT_DB=$< MODE=$$mode MODE_SDC=constraints/$$mode.sdc TIMING_LIBS="$(SYNTH_LIBS) $(MACRO_LIBS)" \
+	  LAYOUT_DB=$< MODE=$$mode MODE_SDC=constraints/$$mode.sdc \
 	  TREE_BUILT=$(if $(filter 3_%,$(TIMING_STAGE)),0,1) SPEF=$(if $(filter 6_%,$(TIMING_STAGE)),$(RESULTS)/6_final.spef) \
 	  $(OPENROAD_EXE) -exit -no_splash scripts/report_timing.tcl > $(REPORTS)/timing_$(TIMING_STAGE)_$$mode.txt 2>&1 || exit 1; \
 	  grep "^timing" $(REPORTS)/timing_$(TIMING_STAGE)_$$mode.txt; \
@@ -78,7 +89,7 @@ check-floorplan: $(RESULTS)/3_place.odb
 # every warning met while the constraints are read, which flags a name that matches nothing
 flow-checks: $(RESULTS)/3_place.odb
 	mkdir -p $(REPORTS)
-	LAYOUT_DB=$< FLOW_SDC=constraints/flow.sdc TIMING_LIBS="$(SYNTH_LIBS) $(MACRO_LIBS)" \
+	LAYOUT_DB=$< FLOW_SDC=constraints/flow.sdc TIMING_LIBS="$(SLOW_LIBS)" \
 	  $(OPENROAD_EXE) -exit -no_splash scripts/flow_checks.tcl > $(REPORTS)/flow_checks.log 2>&1 || \
 	  { tail -20 $(REPORTS)/flow_checks.log; exit 1; }
 	sed -n '/^reading /,/^constraints read/p' $(REPORTS)/flow_checks.log | grep -i "warning\|error" && \
@@ -87,3 +98,17 @@ flow-checks: $(RESULTS)/3_place.odb
 
 ci:
 	bash scripts/ci.sh
+
+# sign-off feed points on the M9 straps of the routed layout, for the [power] table of the sign-off configuration
+feed-points: $(RESULTS)/6_final.odb
+	LAYOUT_DB=$< FEED_POINTS=$(WORK_HOME)/feed_points.toml $(OPENROAD_EXE) -exit -no_splash flow/feed_points.tcl
+	@echo "feed points in $(WORK_HOME)/feed_points.toml"
+
+# picture of the routed layout, drawn by OpenROAD itself because the router has no viewer
+IMAGE_WIDTH ?= 640
+image: $(RESULTS)/6_final.def
+	mkdir -p doc
+	QT_QPA_PLATFORM=offscreen TECH_LEF=$(TECH_LEF) IMAGE=$(CURDIR)/doc/layout.png IMAGE_WIDTH=$(IMAGE_WIDTH) \
+	  LAYOUT_LEFS="$(foreach vt,R L SL,$(ASAP7_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(foreach macro,$(MACROS),$(ASAP7_DIR)/lef/$(macro).lef)" \
+	  LAYOUT_DEF=$< openroad -exit -no_splash flow/layout_image.tcl > $(WORK_HOME)/image.log 2>&1
+	ls -l doc/layout.png

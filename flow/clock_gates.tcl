@@ -1,58 +1,87 @@
-source [file join [file dirname [info script]] geometry.tcl]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 
-# the root-level clock gates stand together at the clock root, in the middle of the north band,
-# so that the tree above them is short and their enables lose little of the cycle to it
-set root_x [expr {$die_width / 2.0}]
-set root_y [expr {$core_top - 6.0}]
-set row ""
-foreach candidate [$block getRows] {
-    set box [$candidate getBBox]
-    if {[$box yMin] <= $root_y * $dbu && [$box yMax] > $root_y * $dbu && [$box xMin] <= $root_x * $dbu && [$box xMax] > $root_x * $dbu} {
-        set row $candidate
+# free span of a row at x, clear of fixed cells and macros
+proc free_site {row x width} {
+    set row_box [$row getBBox]
+    set site_width [[$row getSite] getWidth]
+    set x [expr {max([$row_box xMin], min($x, [$row_box xMax] - $width))}]
+    set x [expr {[$row_box xMin] + (($x - [$row_box xMin]) / $site_width) * $site_width}]
+    set taken {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set box [$inst getBBox]
+        if {[$inst getPlacementStatus] in {FIRM LOCKED FIXED COVER} && [$box yMin] < [$row_box yMax] && [$box yMax] > [$row_box yMin]} {
+            lappend taken [list [$box xMin] [$box xMax]]
+        }
     }
-}
-if {$row eq ""} {
-    error "no row at the clock root"
-}
-set row_box [$row getBBox]
-set site_width [[$row getSite] getWidth]
-
-set taken {}
-foreach inst [$block getInsts] {
-    set box [$inst getBBox]
-    if {[$inst isPlaced] && [$box yMin] < [$row_box yMax] && [$box yMax] > [$row_box yMin]} {
-        lappend taken [list [$box xMin] [$box xMax]]
-    }
-}
-
-set gates [lsort -dictionary [lmap inst [$block getInsts] {
-    expr {[string match ICG* [[$inst getMaster] getName]] ? [$inst getName] : [continue]}
-}]]
-set gap [expr {4 * $site_width}]
-set width_total 0
-foreach name $gates {
-    incr width_total [expr {[[[$block findInst $name] getMaster] getWidth] + $gap}]
-}
-set x [expr {round($root_x * $dbu) - $width_total / 2}]
-set x [expr {[$row_box xMin] + (($x - [$row_box xMin]) / $site_width) * $site_width}]
-foreach name $gates {
-    set inst [$block findInst $name]
-    set width [[$inst getMaster] getWidth]
-    set free 0
-    while {!$free} {
-        set free 1
-        foreach span $taken {
-            lassign $span left right
-            if {$x < $right && $x + $width > $left} {
-                set free 0
-                set x [expr {[$row_box xMin] + (($right - [$row_box xMin] + $site_width - 1) / $site_width) * $site_width}]
+    for {set step 0} {$step < 400} {incr step} {
+        foreach candidate [list [expr {$x + $step * $site_width}] [expr {$x - $step * $site_width}]] {
+            if {$candidate < [$row_box xMin] || $candidate + $width > [$row_box xMax]} {
+                continue
+            }
+            set clear 1
+            foreach span $taken {
+                lassign $span left right
+                if {$candidate < $right && $candidate + $width > $left} {
+                    set clear 0
+                    break
+                }
+            }
+            if {$clear} {
+                return $candidate
             }
         }
     }
-    $inst setOrient [$row getOrient]
-    $inst setLocation $x [$row_box yMin]
-    $inst setPlacementStatus FIRM
-    lappend taken [list $x [expr {$x + $width}]]
-    set x [expr {$x + $width + $gap}]
+    return ""
 }
-puts "clock gates at the root: [llength $gates]"
+
+# each root-level gate stands among the registers it clocks, so the tree above it carries most
+# of the insertion delay and its enable, which often starts at an input port, keeps the cycle
+set moved 0
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set sum_x 0.0
+    set sum_y 0.0
+    set sinks 0
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {[$iterm getInst] eq $inst || ![[$iterm getInst] isPlaced]} {
+            continue
+        }
+        lassign [[$iterm getInst] getLocation] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+        incr sinks
+    }
+    if {$sinks == 0} {
+        error "clock gate [$inst getName] drives no placed register"
+    }
+    set x [expr {round($sum_x / $sinks)}]
+    set y [expr {round($sum_y / $sinks)}]
+    set width [[$inst getMaster] getWidth]
+
+    # the nearest row with room, searching outward from the centroid
+    set rows [lsort -integer -index 0 [lmap row [$block getRows] {
+        list [expr {abs([[$row getBBox] yMin] - $y)}] $row
+    }]]
+    set placed 0
+    foreach entry $rows {
+        set row [lindex $entry 1]
+        set site [free_site $row $x $width]
+        if {$site ne ""} {
+            $inst setOrient [$row getOrient]
+            $inst setLocation $site [[$row getBBox] yMin]
+            $inst setPlacementStatus FIRM
+            set placed 1
+            break
+        }
+    }
+    if {!$placed} {
+        error "no room for clock gate [$inst getName]"
+    }
+    incr moved
+    puts [format "clock gate %s: %d sinks, at %.1f %.1f" [$inst getName] $sinks \
+        [expr {[lindex [$inst getLocation] 0] / double($dbu)}] [expr {[lindex [$inst getLocation] 1] / double($dbu)}]]
+}
+puts "clock gates among their registers: $moved"

@@ -12,15 +12,16 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM
 export GDS_ALLOW_EMPTY = fake.*
 
 # corners
-export ASAP7_USE_VT = RVT LVT
+# synthesis maps to RVT and LVT, and repair may also take SLVT where slack needs it
+export ASAP7_USE_VT = RVT LVT SLVT
 export CORNER = WC
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # floorplan
-export CORE_WIDTH = 271.89
-export CORE_HEIGHT = 194.40
+export CORE_WIDTH = 254.772
+export CORE_HEIGHT = 181.98
 export CORE_MARGIN_X = 1.08
 export CORE_MARGIN_Y = 1.08
 export DIE_AREA = 0 0 $(shell echo "$(CORE_WIDTH) + 2 * $(CORE_MARGIN_X)" | bc) $(shell echo "$(CORE_HEIGHT) + 2 * $(CORE_MARGIN_Y)" | bc)
@@ -32,7 +33,6 @@ export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/post_floorplan.tcl
 export IO_CONSTRAINTS = $(PROJECT_DIR)/flow/pins.tcl
 export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/macros.tcl
 export TAPCELL_TCL = $(PROJECT_DIR)/flow/tapcell.tcl
-export POST_TAPCELL_TCL = $(PROJECT_DIR)/flow/clock_gates.tcl
 export PDN_TCL = $(PROJECT_DIR)/flow/pdn.tcl
 
 # placement

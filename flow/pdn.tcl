@@ -12,8 +12,10 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offse
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
 # mesh on M8 and M9, fed at the bumps from above. M8 runs parallel to M6, so it drops to the M5 straps
-# through stacked vias, and its straps sit in the gaps between M6 pairs so that the M6 landings short nothing.
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 9.2 -pitch 27.0 -offset 2.749
+# through stacked vias, and its straps sit in the middle of the gaps between M6 pairs so that the M6
+# landings short nothing. The stack leaves an M6 landing as tall as the M8 strap is wide, and M6 may be
+# at most 0.64 um wide across its direction, so M8 takes narrow straps at a short pitch.
+add_pdn_stripe -grid core -layer M8 -width 0.64 -spacing 4.76 -pitch 10.8 -offset 3.405
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 10.9 -pitch 25.0 -offset 5.0
 
 add_pdn_connect -grid core -layers {M1 M2}

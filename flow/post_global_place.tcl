@@ -1,3 +1,6 @@
+source [file join [file dirname [info script]] clock_gates.tcl]
+global_placement -incremental -density $::env(PLACE_DENSITY)
+
 set block [ord::get_db_block]
 foreach blockage [$block getBlockages] {
     if {[$blockage getMaxDensity] > 0} {
@@ -6,3 +9,27 @@ foreach blockage [$block getBlockages] {
 }
 
 source [file join [file dirname [info script]] scan_stitch.tcl]
+
+# every port that switches keeps a buffer of its own: the stitched scan ports get one here, and the
+# port nets are held so that repair cannot fold a port buffer into the logic behind it
+set clock_ports {}
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+        lappend clock_ports [get_full_name $source]
+    }
+}
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getName] in $clock_ports || [$bterm getSigType] in {POWER GROUND}} {
+        continue
+    }
+    set cells [$net getITerms]
+    if {[llength $cells] != 1 || ![regexp {^(BUF|INV|CKINV)} [[[[lindex $cells 0] getInst] getMaster] getName]]} {
+        insert_buffer -net [$net getName] -buffer_cell BUFx2_ASAP7_75t_R -buffer_name port_buffer -net_name port_net
+        set net [$bterm getNet]
+        incr port_buffers
+    }
+    $net setDoNotTouch 1
+}
+puts "port buffers added: $port_buffers"

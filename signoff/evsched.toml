@@ -71,6 +71,7 @@ reason = "held stable from the request until its acknowledge is seen, and read o
 
 [power]
 mode = "func"
-# assumed bump sites, 16 um pads on a 50 um grid for each rail, each fed at three points of the M9 strap under it
-sources.VDD = [["M9", 18.58, 20.08], ["M9", 18.58, 26.08], ["M9", 18.58, 32.08], ["M9", 18.58, 70.08], ["M9", 18.58, 76.08], ["M9", 18.58, 82.08], ["M9", 18.58, 120.08], ["M9", 18.58, 126.08], ["M9", 18.58, 132.08], ["M9", 18.58, 170.08], ["M9", 18.58, 176.08], ["M9", 18.58, 182.08], ["M9", 68.58, 20.08], ["M9", 68.58, 26.08], ["M9", 68.58, 32.08], ["M9", 68.58, 70.08], ["M9", 68.58, 76.08], ["M9", 68.58, 82.08], ["M9", 68.58, 120.08], ["M9", 68.58, 126.08], ["M9", 68.58, 132.08], ["M9", 68.58, 170.08], ["M9", 68.58, 176.08], ["M9", 68.58, 182.08], ["M9", 118.58, 20.08], ["M9", 118.58, 26.08], ["M9", 118.58, 32.08], ["M9", 118.58, 70.08], ["M9", 118.58, 76.08], ["M9", 118.58, 82.08], ["M9", 118.58, 120.08], ["M9", 118.58, 126.08], ["M9", 118.58, 132.08], ["M9", 118.58, 170.08], ["M9", 118.58, 176.08], ["M9", 118.58, 182.08], ["M9", 168.58, 20.08], ["M9", 168.58, 26.08], ["M9", 168.58, 32.08], ["M9", 168.58, 70.08], ["M9", 168.58, 76.08], ["M9", 168.58, 82.08], ["M9", 168.58, 120.08], ["M9", 168.58, 126.08], ["M9", 168.58, 132.08], ["M9", 168.58, 170.08], ["M9", 168.58, 176.08], ["M9", 168.58, 182.08], ["M9", 218.58, 20.08], ["M9", 218.58, 26.08], ["M9", 218.58, 32.08], ["M9", 218.58, 70.08], ["M9", 218.58, 76.08], ["M9", 218.58, 82.08], ["M9", 218.58, 120.08], ["M9", 218.58, 126.08], ["M9", 218.58, 132.08], ["M9", 218.58, 170.08], ["M9", 218.58, 176.08], ["M9", 218.58, 182.08], ["M9", 268.58, 20.08], ["M9", 268.58, 26.08], ["M9", 268.58, 32.08], ["M9", 268.58, 70.08], ["M9", 268.58, 76.08], ["M9", 268.58, 82.08], ["M9", 268.58, 120.08], ["M9", 268.58, 126.08], ["M9", 268.58, 132.08], ["M9", 268.58, 170.08], ["M9", 268.58, 176.08], ["M9", 268.58, 182.08]]
-sources.VSS = [["M9", 6.08, 45.08], ["M9", 6.08, 51.08], ["M9", 6.08, 57.08], ["M9", 6.08, 95.08], ["M9", 6.08, 101.08], ["M9", 6.08, 107.08], ["M9", 6.08, 145.08], ["M9", 6.08, 151.08], ["M9", 6.08, 157.08], ["M9", 56.08, 45.08], ["M9", 56.08, 51.08], ["M9", 56.08, 57.08], ["M9", 56.08, 95.08], ["M9", 56.08, 101.08], ["M9", 56.08, 107.08], ["M9", 56.08, 145.08], ["M9", 56.08, 151.08], ["M9", 56.08, 157.08], ["M9", 106.08, 45.08], ["M9", 106.08, 51.08], ["M9", 106.08, 57.08], ["M9", 106.08, 95.08], ["M9", 106.08, 101.08], ["M9", 106.08, 107.08], ["M9", 106.08, 145.08], ["M9", 106.08, 151.08], ["M9", 106.08, 157.08], ["M9", 156.08, 45.08], ["M9", 156.08, 51.08], ["M9", 156.08, 57.08], ["M9", 156.08, 95.08], ["M9", 156.08, 101.08], ["M9", 156.08, 107.08], ["M9", 156.08, 145.08], ["M9", 156.08, 151.08], ["M9", 156.08, 157.08], ["M9", 206.08, 45.08], ["M9", 206.08, 51.08], ["M9", 206.08, 57.08], ["M9", 206.08, 95.08], ["M9", 206.08, 101.08], ["M9", 206.08, 107.08], ["M9", 206.08, 145.08], ["M9", 206.08, 151.08], ["M9", 206.08, 157.08], ["M9", 256.08, 45.08], ["M9", 256.08, 51.08], ["M9", 256.08, 57.08], ["M9", 256.08, 95.08], ["M9", 256.08, 101.08], ["M9", 256.08, 107.08], ["M9", 256.08, 145.08], ["M9", 256.08, 151.08], ["M9", 256.08, 157.08]]
+# assumed bump sites, 16 um pads on a 50 um grid for each rail, each fed at three points of the M9 strap
+# under it; make feed-points writes these two lines from the routed layout
+sources.VDD = [["M9", 18.580, 20.080], ["M9", 18.580, 26.080], ["M9", 18.580, 32.080], ["M9", 18.580, 70.080], ["M9", 18.580, 76.080], ["M9", 18.580, 82.080], ["M9", 18.580, 120.080], ["M9", 18.580, 126.080], ["M9", 18.580, 132.080], ["M9", 68.580, 20.080], ["M9", 68.580, 26.080], ["M9", 68.580, 32.080], ["M9", 68.580, 70.080], ["M9", 68.580, 76.080], ["M9", 68.580, 82.080], ["M9", 68.580, 120.080], ["M9", 68.580, 126.080], ["M9", 68.580, 132.080], ["M9", 118.580, 20.080], ["M9", 118.580, 26.080], ["M9", 118.580, 32.080], ["M9", 118.580, 70.080], ["M9", 118.580, 76.080], ["M9", 118.580, 82.080], ["M9", 118.580, 120.080], ["M9", 118.580, 126.080], ["M9", 118.580, 132.080], ["M9", 168.580, 20.080], ["M9", 168.580, 26.080], ["M9", 168.580, 32.080], ["M9", 168.580, 70.080], ["M9", 168.580, 76.080], ["M9", 168.580, 82.080], ["M9", 168.580, 120.080], ["M9", 168.580, 126.080], ["M9", 168.580, 132.080], ["M9", 218.580, 20.080], ["M9", 218.580, 26.080], ["M9", 218.580, 32.080], ["M9", 218.580, 70.080], ["M9", 218.580, 76.080], ["M9", 218.580, 82.080], ["M9", 218.580, 120.080], ["M9", 218.580, 126.080], ["M9", 218.580, 132.080]]
+sources.VSS = [["M9", 6.080, 45.080], ["M9", 6.080, 51.080], ["M9", 6.080, 57.080], ["M9", 6.080, 95.080], ["M9", 6.080, 101.080], ["M9", 6.080, 107.080], ["M9", 6.080, 145.080], ["M9", 6.080, 151.080], ["M9", 6.080, 157.080], ["M9", 56.080, 45.080], ["M9", 56.080, 51.080], ["M9", 56.080, 57.080], ["M9", 56.080, 95.080], ["M9", 56.080, 101.080], ["M9", 56.080, 107.080], ["M9", 56.080, 145.080], ["M9", 56.080, 151.080], ["M9", 56.080, 157.080], ["M9", 106.080, 45.080], ["M9", 106.080, 51.080], ["M9", 106.080, 57.080], ["M9", 106.080, 95.080], ["M9", 106.080, 101.080], ["M9", 106.080, 107.080], ["M9", 106.080, 145.080], ["M9", 106.080, 151.080], ["M9", 106.080, 157.080], ["M9", 156.080, 45.080], ["M9", 156.080, 51.080], ["M9", 156.080, 57.080], ["M9", 156.080, 95.080], ["M9", 156.080, 101.080], ["M9", 156.080, 107.080], ["M9", 156.080, 145.080], ["M9", 156.080, 151.080], ["M9", 156.080, 157.080], ["M9", 206.080, 45.080], ["M9", 206.080, 51.080], ["M9", 206.080, 57.080], ["M9", 206.080, 95.080], ["M9", 206.080, 101.080], ["M9", 206.080, 107.080], ["M9", 206.080, 145.080], ["M9", 206.080, 151.080], ["M9", 206.080, 157.080]]
