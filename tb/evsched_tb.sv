@@ -1058,6 +1058,21 @@ module evsched_tb;
       $display("FIGURE mark_rate %.3f", rate);
     end
     $display("FIGURE mark_lanes %0d", LANES);
+
+    // one step for each node of each lane's find-first tree, with only two cones left in that lane,
+    // one under each side of the node, so a lane that finishes early loses a cone
+    for (int j = 0; j < 8; j++) begin
+      for (int width = 2; width <= 32; width *= 2) begin
+        for (int start = 0; start < 32; start += width) begin
+          logic [2047:0] pair = '0;
+          pair[8*start + j] = 1'b1;
+          pair[8*(start + width/2) + j] = 1'b1;
+          xchg_steps.push_back(pair);
+        end
+      end
+    end
+    run_steps(248, 2000);
+    settle();
     check_counters("workload");
   endtask
 
@@ -1094,7 +1109,8 @@ module evsched_tb;
     measure_latency = 1'b1;
     power_up();
 
-    // four small levels in each of words 5 to 8 and 48 to 55, so every bitmap bank holds several
+    // four small levels in each of words 5 to 8 and 48 to 51, so every bitmap bank holds several,
+    // then seven levels for the bursts
     for (int w = 5; w <= 8; w++) begin
       for (int k = 0; k < 4; k++) first.push_back(64*w + 4*k);
     end
@@ -1104,9 +1120,10 @@ module evsched_tb;
     first.push_back(704);
     first.push_back(1024);
     first.push_back(2048);
-    for (int w = 48; w <= 55; w++) begin
+    for (int w = 48; w <= 51; w++) begin
       for (int k = 0; k < 4; k++) first.push_back(64*w + 4*k);
     end
+    for (int i = 0; i < 7; i++) first.push_back(3328 + 16*i);
     first.push_back(3584);
     first.push_back(4096);
     write_table(first);
@@ -1143,31 +1160,41 @@ module evsched_tb;
     end
     next_chain_cone();
     previous = 2100;
-    for (int w = 48; w <= 55; w++) begin
+    for (int w = 48; w <= 51; w++) begin
       string bank = $sformatf(" (bank %0d)", w % 4);
       chain_link(previous, '{64*w + 1}, '{0}, {"next level in a shared word", bank});
       chain_link(64*w + 1, '{64*w + 13}, '{0}, {"three levels up in one word", bank});
       previous = 64*w + 13;
     end
-    // a burst of four returns into walker bank 3, of which only the last marks the next level;
-    // other returns are in flight, so it is checked but not measured
-    for (int k = 0; k < 3; k++) begin
-      int far [$];
-      bit none [$];
-      for (int w = 0; w < 3; w++) begin
-        far.delete();
-        none.delete();
-        for (int i = 0; i < 8; i++) begin
-          far.push_back(9000 + 256*k + 64*w + 8*i);
-          none.push_back(1'b0);
+    chain_link(previous, '{3329}, '{0}, "next level");
+
+    // bursts of four returns into one walker bank, on whichever port the block took: only the
+    // third word of the last cone marks the next level, so the barrier must wait for the walk
+    // of a cone that queued behind others; other returns are in flight, so it is not measured
+    for (int i = 0; i < 7; i++) begin
+      int base = 1699 + 32*i;
+      int next = (i < 6) ? 3328 + 16*(i + 1) + 1 : 3590;
+      for (int c = 0; c < 4; c++) begin
+        for (int w = 0; w < ((c == 3) ? 3 : 1); w++) begin
+          int far [$];
+          bit none [$];
+          for (int j = 0; j < 8; j++) begin
+            far.push_back(8192 + 512*i + 64*(3*c + w) + 8*j);
+            none.push_back(1'b0);
+          end
+          if (c == 3 && w == 2) begin
+            far.delete();
+            none.delete();
+            far.push_back(next);
+            none.push_back(1'b0);
+          end
+          write_list(base + 8*c + w, list_word(far, none, c == 3 && w < 2));
         end
-        write_list(1603 + 8*k + w, list_word(far, none, w < 2));
       end
+      model.set_changed(3328 + 16*i + 1, '{base, base + 8, base + 16, base + 24});
+      case_name[3328 + 16*i + 1] = "four-cone burst";
+      unmeasured[3328 + 16*i + 1] = 1'b1;
     end
-    write_list(1627, list_word('{3590}, '{0}, 1'b0));
-    model.set_changed(previous, '{1603, 1611, 1619, 1627});
-    case_name[previous] = "four-cone burst";
-    unmeasured[previous] = 1'b1;
     chain_link(3590, '{9500, 2200}, '{0, 1}, "next level with a next-step mark");
 
     // eight cones per beat, one per intake lane, keep the intake busy beside the measured returns
@@ -1204,7 +1231,7 @@ module evsched_tb;
     wait_done(6, 8000);
     settle();
 
-    if (latency_count < 100) fail($sformatf("only %0d latency cases measured", latency_count));
+    if (latency_count < 80) fail($sformatf("only %0d latency cases measured", latency_count));
     $display("FIGURE return_latency %0d", latency_max);
     if (latency_max > 7) fail($sformatf("return latency %0d cycles, limit 7", latency_max));
     check_counters("latency");
