@@ -22,7 +22,7 @@ ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 
 .DEFAULT_GOAL := finish
 
-.PHONY: synth floorplan place cts route finish placed-def timing check-floorplan flow-checks equiv clean-flow ci feed-points image
+.PHONY: synth floorplan place cts route finish placed-def timing check-floorplan flow-checks equiv clean-flow ci signoff feed-points image
 
 synth: $(SYNTH_DIR)/evsched.v
 
@@ -98,6 +98,11 @@ flow-checks: $(RESULTS)/3_place.odb
 
 ci:
 	bash scripts/ci.sh
+
+# the whole sign-off of the routed A stepping from a clean checkout, then the project's own checks
+signoff: finish
+	signoff run signoff/evsched.toml -j 4 --out build/signoff/evsched
+	$(MAKE) checks
 
 # sign-off feed points on the M9 straps of the routed layout, for the [power] table of the sign-off configuration
 feed-points: $(RESULTS)/6_final.odb
