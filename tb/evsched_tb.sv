@@ -1059,6 +1059,10 @@ module evsched_tb;
     end
     $display("FIGURE mark_lanes %0d", LANES);
 
+    // 27 more loaded steps carry the counters past 65,536
+    repeat (27) xchg_steps.push_back(bits);
+    run_steps(27, 6000);
+
     // one step for each node of each lane's find-first tree, with only two cones left in that lane,
     // one under each side of the node, so a lane that finishes early loses a cone
     for (int j = 0; j < 8; j++) begin
@@ -1073,6 +1077,7 @@ module evsched_tb;
     end
     run_steps(248, 2000);
     settle();
+    reg_expect(MARK_COUNT_ADDR, 32'(model.marks_walked), '1, "MARK_COUNT over the run, every mark distinct");
     check_counters("workload");
   endtask
 
@@ -1169,26 +1174,26 @@ module evsched_tb;
     chain_link(previous, '{3329}, '{0}, "next level");
 
     // bursts of four returns into one walker bank, on whichever port the block took: only the
-    // third word of the last cone marks the next level, so the barrier must wait for the walk
+    // sixth word of the last cone marks the next level, so the barrier must wait for the walk
     // of a cone that queued behind others; other returns are in flight, so it is not measured
     for (int i = 0; i < 7; i++) begin
       int base = 1699 + 32*i;
       int next = (i < 6) ? 3328 + 16*(i + 1) + 1 : 3590;
       for (int c = 0; c < 4; c++) begin
-        for (int w = 0; w < ((c == 3) ? 3 : 1); w++) begin
+        for (int w = 0; w < ((c == 3) ? 6 : 1); w++) begin
           int far [$];
           bit none [$];
           for (int j = 0; j < 8; j++) begin
-            far.push_back(8192 + 512*i + 64*(3*c + w) + 8*j);
+            far.push_back(8192 + 1024*i + 64*(c + w) + 8*j);
             none.push_back(1'b0);
           end
-          if (c == 3 && w == 2) begin
+          if (c == 3 && w == 5) begin
             far.delete();
             none.delete();
             far.push_back(next);
             none.push_back(1'b0);
           end
-          write_list(base + 8*c + w, list_word(far, none, c == 3 && w < 2));
+          write_list(base + 8*c + w, list_word(far, none, c == 3 && w < 5));
         end
       end
       model.set_changed(3328 + 16*i + 1, '{base, base + 8, base + 16, base + 24});
