@@ -30,7 +30,9 @@ read_sdc -read_dir $::env(SIGNOFF_DIR) $::env(SYNTH_SDC)
 # the always-on gate has an enable that never falls after reset
 set_dont_touch [get_cells -hierarchical *u_icg]
 
-synthesize -effort $::env(SYNTH_EFFORT) -stages $out/stages
+# without -provable eqcheck gave no answer in 30 minutes, on the netlist of this script as on its layout;
+# with it the same RTL was proved in under a minute
+synthesize -effort $::env(SYNTH_EFFORT) -provable -stages $out/stages
 
 write_netlist $out/evsched.v
 report_results > $out/results.txt
