@@ -442,6 +442,49 @@ These figures are estimates. They are replaced by the measured figures after
 the first synthesis, which also sets ``MARK_LANES``. A width below 16 lanes
 would bring the count back toward 50,000.
 
+Measured size and RTL freeze
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first synthesis of the full RTL at 16 lanes gave 107,621 cells and
+13,856 registers, about twice the estimate. The walker alone takes about
+20,000 cells, because each of its 4,096 buffer flops needs a load
+multiplexer and an output inverter in this library. ``MARK_LANES`` is
+therefore set to 12, the narrowest accepted width, which comes nearest to
+50,000 placed instances. The bitmap banks and level control were then
+reduced from about 10,700 to 5,100 and from 7,400 to 5,300 cells each.
+
+.. list-table:: Measured size at 12 lanes
+   :header-rows: 1
+   :widths: 60 40
+
+   * - figure
+     - value
+   * - cells after synthesis
+     - 72,979
+   * - registers
+     - 13,420
+   * - placed standard cells, without taps and fill
+     - 97,194
+   * - standard-cell area after synthesis, with scan flops
+     - 10,838 um²
+   * - core, width × height
+     - 254.772 × 181.98 um (1.400:1)
+   * - die, width × height
+     - 256.932 × 184.14 um
+   * - die area
+     - 47,311 um²
+   * - utilization at the floorplan
+     - 50.0%
+
+The figures come from the layout run ``evsched`` of the runs table, on the
+RTL of commit 93eed40. The RTL was frozen at commit c61ee15, and the outline
+above is fixed from then on. A later RTL change needs a reason from a
+report, a review or a failing test.
+
+The 13,420 registers do not fit the plan's sixteen core chains of under 700
+flops (at most 11,200), so the chains hold 832 or 833 flops. This miss is
+listed as open.
+
 Memories
 --------
 
