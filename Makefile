@@ -110,7 +110,7 @@ feed-points: $(RESULTS)/6_final.odb
 	@echo "feed points in $(WORK_HOME)/feed_points.toml"
 
 # picture of the routed layout, drawn by OpenROAD itself because the router has no viewer
-IMAGE_WIDTH ?= 640
+IMAGE_WIDTH ?= 560
 image: $(RESULTS)/6_final.def
 	mkdir -p doc
 	QT_QPA_PLATFORM=offscreen TECH_LEF=$(TECH_LEF) IMAGE=$(CURDIR)/doc/layout.png IMAGE_WIDTH=$(IMAGE_WIDTH) \

@@ -18,6 +18,7 @@ foreach clock [all_clocks] {
         lappend clock_ports [get_full_name $source]
     }
 }
+set port_buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
 set port_buffers 0
 foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
@@ -25,11 +26,26 @@ foreach bterm [$block getBTerms] {
         continue
     }
     set cells [$net getITerms]
-    if {[llength $cells] != 1 || ![regexp {^(BUF|INV|CKINV)} [[[[lindex $cells 0] getInst] getMaster] getName]]} {
-        insert_buffer -net [$net getName] -buffer_cell BUFx2_ASAP7_75t_R -buffer_name port_buffer -net_name port_net
-        set net [$bterm getNet]
-        incr port_buffers
+    if {[llength $cells] == 1 && [regexp {^(BUF|INV|CKINV)} [[[[lindex $cells 0] getInst] getMaster] getName]]} {
+        $net setDoNotTouch 1
+        continue
     }
-    $net setDoNotTouch 1
+    if {[$bterm getIoType] eq "INPUT"} {
+        insert_buffer -net [$net getName] -buffer_cell BUFx2_ASAP7_75t_R -buffer_name port_buffer -net_name port_net
+    } else {
+        # an output buffer drives the port alone, so the register's own loads keep their timing
+        set name [regsub -all {\W} [$bterm getName] _]
+        set buffer [odb::dbInst_create $block $port_buffer_master "port_buffer_$name"]
+        set port_net [odb::dbNet_create $block "port_net_$name"]
+        $bterm disconnect
+        $bterm connect $port_net
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $port_net
+        set pin_box [$bterm getBBox]
+        $buffer setLocation [$pin_box xMin] [$pin_box yMin]
+        $buffer setPlacementStatus PLACED
+    }
+    [$bterm getNet] setDoNotTouch 1
+    incr port_buffers
 }
 puts "port buffers added: $port_buffers"

@@ -119,6 +119,10 @@ proc stitch {chain flops} {
         set tie [[lindex [$tie_net getITerms] 0] getInst]
         odb::dbInst_destroy $tie
         odb::dbNet_destroy $tie_net
+    } elseif {$tie_net ne "NULL" && [$tie_net getName] eq [$bterm getName]} {
+        # synthesis may share the tie with other constant pins; the net keeps them but loses the
+        # port's name, which a netlist written from the layout would otherwise join to the port
+        $tie_net rename "scan_tie_$chain"
     }
 }
 

@@ -1,0 +1,83 @@
+Runs
+====
+
+Every layout run below was made with ``make finish`` at 8 threads and judged
+with ``make timing`` (setup at SS, hold at SS and FF, parasitics extracted by
+the flow). Sign-off runs used ``signoff run`` at ``-j 4``. Setup and hold are
+the worst slack in the ``func`` mode, where every setup miss of these runs lay.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 14 9 9 11 10 8 9 9
+
+   * - run
+     - RTL commit
+     - stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - hold (ps)
+     - overflow
+     - DRC
+     - cells
+     - area (um2)
+   * - `first_layout <first_layout.rst>`_
+     - working tree, 16 lanes
+     - routed, layout sign-off
+     - -101
+     - -186
+     - +18.5 (SS)
+     - 92 tracks on 90 edges
+     - 186
+     - 145,950
+     - 17,749
+   * - `flow_measures <flow_measures.rst>`_
+     - f10a76d
+     - routed
+     - +58.4
+     - 0
+     - +9.5 (FF)
+     - none
+     - not run
+     - 94,764
+     - 12,819
+   * - `evsched <evsched.rst>`_
+     - 93eed40
+     - full sign-off
+     - +37.2
+     - 0
+     - +8.1 (FF)
+     - none
+     - see record
+     - 97,194
+     - 13,045
+
+Cells are placed standard cells without taps and fill, and area is their
+area. DRC counts the markers beyond those that stock blocks also break. An
+overflow of "none" means global routing left every edge within its
+capacity.
+
+Outline
+-------
+
+The outline is derived from the synthesis of the committed RTL at 93eed40,
+the first in which both the mark network and the bitmap banks close timing.
+Synthesis gives 72,771 cells with 9,848 um2 of standard cells and 13,420
+registers. Each of the 13,414 scan-capable flops grows by 0.0729 um2 when it
+is swapped for its scan twin, so the standard cells take 10,826 um2. With
+12,359 um2 of macros the core must hold 23,185 um2, and at 50% utilization it
+is 46,371 um2.
+
+A 1.4:1 rectangle of that area is 254.79 x 181.99 um. The height is rounded
+to 674 rows of 0.27 um (181.98 um) and the width to 1.4 times that on the
+0.054 um site grid (4,718 sites, 254.772 um), which gives a ratio of 1.400
+and 50.01% utilization at the floorplan. The die adds 1.08 um on each side.
+The belt of fanout macros (183.08 um) and the bitmap column (134.4 um tall,
+23.8 um from the south and north edges) both fit.
+
+Scan chains
+-----------
+
+With 13,420 registers the 16 core chains hold 832 or 833 flops each, above
+the limit of under 700. The limit can be met only with at most 11,200 core
+flops, so the floorplan check fails on ``scan_chains`` and the miss stands in
+``signoff/pending``.
