@@ -481,7 +481,7 @@ module evsched_tb;
       if (level < max_level) fail($sformatf("block %0d of level %0d issued after level %0d had begun", block, level, max_level));
       if (level > max_level) max_level = level;
     end
-    // the plan allows six cycles for a dependent in the next level and seven with empty levels between
+    // six cycles for a dependent in the next level, seven with empty levels between
     if (latency_armed && latency_deps.exists(block)) begin
       int cycles = int'(cycle - latency_edge);
       int limit = (latency_case.substr(0, 9) == "next level") ? 6 : 7;
