@@ -1109,9 +1109,11 @@ model of the step. Its runs are listed below.
    * - ``random`` (seeds 1 to 3)
      - random steps over level tables with levels wider than the window,
        words shared by several levels, repeat marks of extracted blocks and
-       loads in flight
+       loads in flight; seed 3 with small levels whose changes are jumps
+       between banks
    * - ``backpressure``
-     - credit flow on all return and issue ports, and link bring-up
+     - credit flow on all return and issue ports, link bring-up, and
+       ``step_start`` early, repeated and during a step
    * - ``core_reset``
      - ``rst_n`` alone in mid-traffic and while idle, then an access in the
        first cycle after it ends
@@ -1120,8 +1122,12 @@ model of the step. Its runs are listed below.
    * - ``registers``
      - register map, list staging, refused writes and reads
    * - ``step_edges``
-     - ``step_start`` early, late, repeated and during a step, and the end
-       of step with returns still in flight
+     - late ``step_start``, beats after ``step_start``, a block marked twice
+       across extraction, idle steps, and the end of step with returns
+       still in flight
+   * - ``core_reset`` and ``reg_reset`` with ``+test_mode``
+     - both reset runs again with every clock gate forced open and the reset
+       synchronizers bypassed
 
 ``FIGURE mark_rate`` is the number of marks applied per cycle over the
 measuring window of `Mark throughput`_. ``FIGURE return_latency`` is the
