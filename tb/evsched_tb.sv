@@ -154,6 +154,7 @@ module evsched_tb;
   bit hold_credits = 1'b0;
   bit hold_returns = 1'b0;
   int block_delay [int];
+  int port_two_owner [int];
 
   // exchange sender settings
   logic [2047:0] xchg_steps [$];
@@ -460,6 +461,24 @@ module evsched_tb;
     last_step_cycles = cycle - ((start_edge > eighth_beat_edge) ? start_edge : eighth_beat_edge);
   endfunction
 
+  // the returns named for the owner go to the first block of its level issued on port 2
+  function automatic void move_to_port_two(int level, int block);
+    int owner = port_two_owner[level];
+    int cones [$];
+    int none [$];
+    port_two_owner.delete(level);
+    if (owner == block) return;
+    foreach (job_block[id]) begin
+      if (job_block[id] == owner && job_sent[id] > 0) begin
+        fail($sformatf("block %0d began to return before a block of level %0d took port 2", owner, level));
+        return;
+      end
+    end
+    for (int k = 0; k < model.changed_count(owner); k++) cones.push_back(model.changed_at(owner, k));
+    model.set_changed(block, cones);
+    model.set_changed(owner, none);
+  endfunction
+
   function automatic void take_issue(int port, int block);
     int level = expect_level.exists(block) ? expect_level[block] : model.block_level[block];
     if (dut_credits[port] <= 0) fail($sformatf("block %0d issued on port %0d without a credit", block, port));
@@ -491,6 +510,7 @@ module evsched_tb;
       latency_count++;
       latency_armed = 1'b0;
     end
+    if (port == 2 && port_two_owner.exists(level)) move_to_port_two(level, block);
     if (trace) $display("%0d issue %0d level %0d port %0d", cycle, block, level, port);
     issued[block] = 1'b1;
     if (in_step) outstanding[level]++;
@@ -1724,6 +1744,44 @@ module evsched_tb;
       $display("idle step %0d took %0d cycles", k, last_step_cycles);
       if (last_step_cycles > 24) fail($sformatf("idle step took %0d cycles", last_step_cycles));
     end
+
+    // a changed cone queued behind the head of port 2 must keep the parity of its level: a block
+    // of level 20 and one of level 23, which open with opposite parities, return five cones into
+    // one walker bank, and only the last word of the fifth marks the level above; the first three
+    // are chains that fill the bank, so the fourth waits at the head and the fifth behind it
+    interleave = 1'b0;
+    bits = '0;
+    for (int i = 0; i < 2; i++) begin
+      int level = 20 + 3*i;
+      int base = 1200 + 48*i;
+      for (int c = 0; c < 5; c++) begin
+        int words = (c == 3) ? 1 : (c == 4) ? 6 : 4;
+        for (int w = 0; w < words; w++) begin
+          int far [$] = '{64*(50 + 5*i + c) + 8*w, 64*(50 + 5*i + c) + 8*w + 1};
+          if (c == 4 && w == words - 1) write_list(base + 8*c + w, list_word('{64*(level + 1) + 5}, '{0}, 1'b0));
+          else write_list(base + 8*c + w, list_word(far, '{0, 0}, w < words - 1));
+        end
+      end
+      for (int j = 0; j < 2; j++) begin
+        int blocks [$];
+        bit flags [$];
+        for (int k = 0; k < 8; k++) begin
+          blocks.push_back(64*level + 16*j + k);
+          flags.push_back(1'b0);
+          block_delay[64*level + 16*j + k] = 10;
+        end
+        write_list(610 + 2*i + j, list_word(blocks, flags, 1'b0));
+        bits[610 + 2*i + j] = 1'b1;
+      end
+      model.set_changed(64*level, '{base, base + 8, base + 16, base + 24, base + 32});
+      port_two_owner[level] = 64*level;
+    end
+    xchg_steps.push_back(bits);
+    start_step();
+    wait_done(6, 4000);
+    foreach (port_two_owner[level]) fail($sformatf("no block of level %0d issued on port 2", level));
+    interleave = 1'b1;
+
     settle();
     check_counters("step edges");
   endtask
