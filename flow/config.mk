@@ -12,12 +12,13 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM
 export GDS_ALLOW_EMPTY = fake.*
 
 # corners
-# synthesis maps to RVT and LVT, and repair may also take SLVT where slack needs it
-export ASAP7_USE_VT = RVT LVT SLVT
 export CORNER = WC
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# synthesis maps to RVT and LVT, and repair may also take SLVT where slack needs it
+export ASAP7_USE_VT = RVT LVT SLVT
 
 # floorplan
 export CORE_WIDTH = 254.772
