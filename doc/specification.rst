@@ -460,13 +460,13 @@ reduced from about 10,700 to 5,100 and from 7,400 to 5,300 cells each.
    * - figure
      - value
    * - cells after synthesis
-     - 72,979
+     - 72,771
    * - registers
      - 13,420
    * - placed standard cells, without taps and fill
      - 97,194
    * - standard-cell area after synthesis, with scan flops
-     - 10,838 um²
+     - 10,826 um²
    * - core, width × height
      - 254.772 × 181.98 um (1.400:1)
    * - die, width × height
