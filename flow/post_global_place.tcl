@@ -49,3 +49,6 @@ foreach bterm [$block getBTerms] {
     incr port_buffers
 }
 puts "port buffers added: $port_buffers"
+
+# the new port buffers join the supplies
+global_connect
