@@ -6,12 +6,10 @@ The routed layout of commit 4d31d7b (RTL of c61ee15, MARK_LANES 12, core
 
    signoff run signoff/evsched.toml -j 4 --out build/signoff/evsched
 
-The run started at the layout and had judged 19 check groups after 70
-minutes. The session ended before the remaining groups (mutants, gatesim,
-ir, drc, antenna, clocks, sdc, constrained, exceptions, goals, faults and
-record) reported, so this run gave no verdict. The constraint audit behind
-clocks, sdc, constrained and exceptions had run past an hour on the first
-layout, and the DRC deck took 70 minutes there. Mutants and goals were
+The run had judged 23 check groups after 77 minutes, when the session
+ended before the remaining groups (mutants, gatesim, ir, drc, antenna,
+goals, faults and record) reported, so this run gave no verdict. The DRC
+deck alone took 70 minutes on the first layout. Mutants and goals were
 judged in a separate run of the function checks on the same RTL (26 of 30
 and 18 of 20 caught, mark efficiency 0.998).
 
@@ -58,6 +56,11 @@ Every group that reported passed.
    * - power
      - pass
      - 4 of 4 items, activity of the workload run on the final netlist
+   * - clocks, sdc, constrained, exceptions
+     - pass
+     - built tree, port registers near the mean arrival, limits and
+       budgets as specified, nothing unconstrained, every exception with
+       its reason
 
 Worst slack from the run's timing reports (ps):
 
@@ -108,13 +111,16 @@ Lines from the report::
    PASS  macros       11 of 11 items passed, 3314 s
    PASS  bench        16 of 16 items passed, 3363 s
    PASS  power        4 of 4 items passed, 4190 s
+   PASS  constrained  19 of 19 items passed, 4622 s
+   PASS  exceptions   3 of 3 items passed, 4622 s
+   PASS  clocks       16 of 16 items passed, 4622 s
+   PASS  sdc          23 of 23 items passed, 4623 s
 
 Not run or not reported
 -----------------------
 
-IR drop, DRC, antennas, gate-level simulation, the constraint audit (clocks,
-sdc, constrained, exceptions), goals, faults and record were not reported by
-this run. The own checks ran on its layout (``make checks``): skew 63.8 ps
+IR drop, DRC, antennas, gate-level simulation, goals, faults and record were
+not reported by this run. The own checks ran on its layout (``make checks``): skew 63.8 ps
 at SS, SLVT 1.6%, idle power ratio 9.4%, hold buffers 2.09% of cell area,
 utilization 50.0%, no unknown control output after reset, and every chain
 shifted without a mismatch, but the core chains hold 833 flops against the

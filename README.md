@@ -53,10 +53,10 @@ The A stepping is **not signed off**. Its whole sign-off run (record in
 reported: lock, size, design, structure, equivalence with the synthesized
 netlist and the RTL, crossings, LVS, grid, macros, placement, routing,
 parasitics, corners, setup and hold slack in both modes at every corner,
-electrical limits, bench, coverage and power. It had not yet reported IR
-drop, DRC, antennas, gate-level simulation, the constraint audit (clocks,
-sdc, constrained, exceptions), goals, faults and record when the session
-ended, so it gave no verdict. The earlier layout's DRC run showed 186
+electrical limits, clocks, constraints and exceptions, bench, coverage and
+power. It had not yet reported IR drop, DRC, antennas, gate-level
+simulation, goals, faults and record when the session ended, so it gave no
+verdict. The earlier layout's DRC run showed 186
 markers on M6 width and V7 enclosure at the power grid, which the grid was
 changed for, and that change has not been judged by DRC yet.
 
