@@ -6,9 +6,9 @@ The routed layout of commit 4d31d7b (RTL of c61ee15, MARK_LANES 12, core
 
    signoff run signoff/evsched.toml -j 4 --out build/signoff/evsched
 
-The run had judged 23 check groups after 77 minutes, when the session
-ended before the remaining groups (mutants, gatesim, ir, drc, antenna,
-goals, faults and record) reported, so this run gave no verdict. The DRC
+The run had judged 25 check groups after 80 minutes, when the session
+ended before the remaining groups (mutants, drc, antenna, goals, faults and
+record) reported, so this run gave no verdict. The DRC
 deck alone took 70 minutes on the first layout. Mutants and goals were
 judged in a separate run of the function checks on the same RTL (26 of 30
 and 18 of 20 caught, mark efficiency 0.998).
@@ -56,6 +56,13 @@ Every group that reported passed.
    * - power
      - pass
      - 4 of 4 items, activity of the workload run on the final netlist
+   * - ir
+     - pass
+     - static drop 1.69% on VDD and 2.25% on VSS at the 45 feed points of
+       each rail (an estimate: macro power is the specification's figure)
+   * - gatesim
+     - pass
+     - 24 of 24 items, the bench on the synthesized and final netlists
    * - clocks, sdc, constrained, exceptions
      - pass
      - built tree, port registers near the mean arrival, limits and
@@ -115,12 +122,14 @@ Lines from the report::
    PASS  exceptions   3 of 3 items passed, 4622 s
    PASS  clocks       16 of 16 items passed, 4622 s
    PASS  sdc          23 of 23 items passed, 4623 s
+   PASS  ir           2 of 2 items passed, 4672 s
+   PASS  gatesim      24 of 24 items passed, 4800 s
 
 Not run or not reported
 -----------------------
 
-IR drop, DRC, antennas, gate-level simulation, goals, faults and record were
-not reported by this run. The own checks ran on its layout (``make checks``): skew 63.8 ps
+DRC, antennas, mutants, goals, faults and record were not reported by this
+run. The own checks ran on its layout (``make checks``): skew 63.8 ps
 at SS, SLVT 1.6%, idle power ratio 9.4%, hold buffers 2.09% of cell area,
 utilization 50.0%, no unknown control output after reset, and every chain
 shifted without a mismatch, but the core chains hold 833 flops against the

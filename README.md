@@ -31,7 +31,7 @@ testbench figures come from the sign-off command's bench check.
 | SLVT share of cells | 35% | 1.6% | `scripts/slvt_share` |
 | idle to full-load standard-cell power, SS | 15% | 9.4% | `scripts/power_ratio` |
 | hold buffers' share of cell area | under 8% | 2.09% | `scripts/hold_buffer_share` |
-| static IR drop per rail | 3% | not yet judged (the sign-off run did not reach `ir`) | sign-off `ir` |
+| static IR drop per rail | 3% | 1.69% VDD, 2.25% VSS (estimate: macro power as specified) | sign-off `ir` |
 | mark efficiency (`mark_rate` / `MARK_LANES`) | 0.95 | 0.998 (11.977 of 12) | sign-off `goals`, bench `workload` |
 | `MARK_LANES` | 12 to 24 | 12 | bench |
 | return-to-issue latency | 7 cycles | 7 | bench `latency` |
@@ -53,10 +53,10 @@ The A stepping is **not signed off**. Its whole sign-off run (record in
 reported: lock, size, design, structure, equivalence with the synthesized
 netlist and the RTL, crossings, LVS, grid, macros, placement, routing,
 parasitics, corners, setup and hold slack in both modes at every corner,
-electrical limits, clocks, constraints and exceptions, bench, coverage and
-power. It had not yet reported IR drop, DRC, antennas, gate-level
-simulation, goals, faults and record when the session ended, so it gave no
-verdict. The earlier layout's DRC run showed 186
+electrical limits, clocks, constraints and exceptions, bench, gate-level
+simulation, coverage, power and IR drop. It had not yet reported DRC,
+antennas, mutants, goals, faults and record when the session ended, so it
+gave no verdict. The earlier layout's DRC run showed 186
 markers on M6 width and V7 enclosure at the power grid, which the grid was
 changed for, and that change has not been judged by DRC yet.
 
