@@ -36,30 +36,32 @@ the worst slack in the ``func`` mode, where every setup miss of these runs lay.
      - +58.4
      - 0
      - +9.5 (FF)
-     - none
+     - 5 tracks on 5 edges
      - not run
      - 94,764
      - 12,819
    * - `evsched <evsched.rst>`_
-     - 93eed40
-     - full sign-off
-     - +37.2
+     - c61ee15
+     - full sign-off, all checks pass but ``record``
+     - +31.7
      - 0
-     - +8.1 (FF)
-     - none
-     - see record
-     - 97,194
-     - 13,045
+     - +8.0 (FF)
+     - 9 tracks on 8 edges
+     - 0
+     - 95,306
+     - 12,835
 
 Cells are placed standard cells without taps and fill, and area is their
-area. DRC counts the markers beyond those that stock blocks also break. An
-overflow of "none" means global routing left every edge within its
-capacity.
+area. DRC counts the markers beyond those that stock blocks also break.
+Overflow is that of the adjusted capacity after global routing, where every
+edge still had free tracks. The sign-off timing of the last run read +48.8 ps
+of setup and +7.8 ps of hold at FF.
 
 Outline
 -------
 
-The outline is derived from the synthesis of the committed RTL at 93eed40,
+The outline is derived from the synthesis of the committed RTL at 93eed40
+(last RTL change c61ee15),
 the first in which both the mark network and the bitmap banks close timing.
 Synthesis gives 72,771 cells with 9,848 um2 of standard cells and 13,420
 registers. Each of the 13,414 scan-capable flops grows by 0.0729 um2 when it

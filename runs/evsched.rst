@@ -6,17 +6,15 @@ The routed layout of commit 4d31d7b (RTL of c61ee15, MARK_LANES 12, core
 
    signoff run signoff/evsched.toml -j 4 --out build/signoff/evsched
 
-The run had judged 25 check groups after 80 minutes, when the session
-ended before the remaining groups (mutants, drc, antenna, goals, faults and
-record) reported, so this run gave no verdict. The DRC
-deck alone took 70 minutes on the first layout. Mutants and goals were
-judged in a separate run of the function checks on the same RTL (26 of 30
-and 18 of 20 caught, mark efficiency 0.998).
+The run took 93 minutes at ``-j 4``. Every check that judges the design
+passed. The verdict was SIGNOFF FAIL only because the ``record`` check found
+no row for the design in ``runs/signoff.csv``, which a run with
+``--record`` writes.
 
 Results
 -------
 
-Every group that reported passed.
+Every group passed but ``record``.
 
 .. list-table::
    :header-rows: 1
@@ -68,6 +66,48 @@ Every group that reported passed.
      - built tree, port registers near the mean arrival, limits and
        budgets as specified, nothing unconstrained, every exception with
        its reason
+   * - drc
+     - pass
+     - no marker beyond the stock rules on 99 of the 494 windows
+       (48,918 markers in 13 stock rules)
+   * - mutants, goals
+     - pass
+     - 26 of 30 mutants caught, mark efficiency 0.998, return latency 7
+   * - record
+     - error
+     - no row in ``runs/signoff.csv``
+
+Before and after
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - figure
+     - first layout
+     - this run
+   * - setup WNS ``func`` SS, sign-off (ps)
+     - -90.2
+     - +48.8
+   * - hold WNS FF, sign-off (ps)
+     - +4.4
+     - +7.8
+   * - DRC markers beyond the stock rules
+     - 186
+     - 0
+   * - ports without a buffer
+     - 2
+     - 0
+   * - placed cells
+     - 145,950
+     - 95,306
+   * - utilization (%)
+     - 57.2
+     - 54.6
+   * - IR drop, worst rail (%)
+     - not run
+     - 2.25
 
 Worst slack from the run's timing reports (ps):
 
@@ -124,15 +164,24 @@ Lines from the report::
    PASS  sdc          23 of 23 items passed, 4623 s
    PASS  ir           2 of 2 items passed, 4672 s
    PASS  gatesim      24 of 24 items passed, 4800 s
+   PASS  drc          3 of 3 items passed, 5378 s
+   PASS  mutants      2 of 2 items passed, 5585 s
+   PASS  goals        4 of 4 items passed, 0 s
+   ERROR record       0 of 1 items passed, 0 s
+           error run: runs/signoff.csv has no row for evsched: run once with --record, and commit it
+   SIGNOFF FAIL evsched (not signed off): 28 passed; failed: record; not applicable: frozen, antenna, rebuilt, levels, faults
 
-Not run or not reported
------------------------
+Own checks and open items
+-------------------------
 
-DRC, antennas, mutants, goals, faults and record were not reported by this
-run. The own checks ran on its layout (``make checks``): skew 63.8 ps
-at SS, SLVT 1.6%, idle power ratio 9.4%, hold buffers 2.09% of cell area,
+The own checks ran on this layout (``make checks``): skew 63.8 ps at SS,
+SLVT 1.6%, idle power ratio 9.4%, hold buffers 2.09% of cell area,
 utilization 50.0%, no unknown control output after reset, and every chain
-shifted without a mismatch, but the core chains hold 833 flops against the
-plan's limit of under 700. The ECO sizing figures on this layout are one
-data net over 90 ps and 969 endpoints within 4 ps of hold, 970 instances
-against the budget of 2,859 (3% of the instances).
+shifted without a mismatch. The core chains hold 833 flops against the
+plan's limit of under 700, which stands in ``signoff/pending``. The ECO
+sizing figures on this layout are one data net over 90 ps and 969 endpoints
+within 4 ps of hold, 970 instances against the budget of 2,859 (3% of the
+instances).
+
+Antennas are not judged on this kit. DRC was run on a fifth of the die's
+windows, as the command draws them, so the other windows are unchecked.
