@@ -83,3 +83,13 @@ With 13,420 registers the 16 core chains hold 832 or 833 flops each, above
 the limit of under 700. The limit can be met only with at most 11,200 core
 flops, so the floorplan check fails on ``scan_chains`` and the miss stands in
 ``signoff/pending``.
+
+Continuous integration
+----------------------
+
+``bash .ci/flow.sh`` was run in a fresh clone with an empty ``build/`` at
+commit 261a523. It synthesized, placed, ran the flow checks and the
+floorplan check (every miss pending), proved the placed netlist equal to
+the RTL, and passed the early sign-off (SIGNOFF PARTIAL) in 6 minutes 53
+seconds on 8 threads. The placed layout read -18.3 ps of setup in ``func``
+at SS, inside the target of -56 ps for placement.

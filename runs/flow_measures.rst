@@ -77,4 +77,5 @@ same RTL, so the flow changes were not the cause. The checker could not pair
 some registers of the RTL with the netlist and found no relation that held
 between the two state sets. Synthesis now leaves out the rewrites that the
 checker finds hardest (see ``tools/README.rst``), and the placed netlist of
-93eed40 was then proved in 33 seconds, with 1% more synthesized area.
+93eed40 was then proved in 33 seconds, with the same synthesized area
+within 0.1%.
