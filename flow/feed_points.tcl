@@ -5,8 +5,8 @@ set core [$block getCoreArea]
 set core_bottom [expr {[$core yMin] / double($dbu)}]
 set core_top [expr {[$core yMax] / double($dbu)}]
 
-# bump sites assumed for the chip: 16 um pads on a 50 um grid for each rail, the VSS rows half a
-# pitch above the VDD rows, and each pad over every other M9 strap of its rail
+# the chip's bump sites are assumed to be 16 um pads on a 50 um grid for each rail, with the VSS rows
+# half a pitch above the VDD rows and each pad over every other M9 strap of its rail
 set pitch 50.0
 set pad 16.0
 set points_per_pad {-6.0 0.0 6.0}

@@ -10,8 +10,8 @@ foreach blockage [$block getBlockages] {
 
 source [file join [file dirname [info script]] scan_stitch.tcl]
 
-# every port that switches keeps a buffer of its own: the stitched scan ports get one here, and the
-# port nets are held so that repair cannot fold a port buffer into the logic behind it
+# every port that switches keeps a buffer of its own. The stitched scan ports get one here, and the
+# port nets are held so that repair cannot fold a port buffer into the logic behind it.
 set clock_ports {}
 foreach clock [all_clocks] {
     foreach source [get_property $clock sources] {
