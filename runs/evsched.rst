@@ -109,6 +109,43 @@ Before and after
      - not run
      - 2.25
 
+Clock gate enables
+------------------
+
+Each root-level gate stands at the centroid of the registers it clocks, so
+the enables that start at input ports or across the block are checked
+against a later edge than at the clock root. Setup slack at the gates, from
+the flow's extraction at SS in ``func``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 24 24
+
+   * - gate
+     - first layout (ps)
+     - this run (ps)
+     - worst start
+   * - ``u_cg_issue``
+     - -22.5
+     - +58.3
+     - ``iss_credit[7]``
+   * - ``u_cg_level``
+     - -8.1
+     - +65.6
+     - ``step_start``
+   * - ``g_bank[0..3].u_cg``
+     - -49.5 to -23.2
+     - +31.7 to +63.9
+     - ``bounds`` of the bank
+   * - ``u_cg_intake``
+     - met
+     - +100.6
+     - ``xchg_valid``
+   * - ``u_cg_ret``
+     - met
+     - +89.5
+     - ``ret_valid[3]``
+
 Worst slack from the run's timing reports (ps):
 
 .. list-table::
