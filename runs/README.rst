@@ -42,7 +42,7 @@ the worst slack in the ``func`` mode, where every setup miss of these runs lay.
      - 12,819
    * - `evsched <evsched.rst>`_
      - c61ee15
-     - full sign-off, all checks pass but ``record``
+     - full sign-off twice, all checks pass, figures recorded
      - +31.7
      - 0
      - +8.0 (FF)

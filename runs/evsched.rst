@@ -11,6 +11,20 @@ passed. The verdict was SIGNOFF FAIL only because the ``record`` check found
 no row for the design in ``runs/signoff.csv``, which a run with
 ``--record`` writes.
 
+A second run on the same layout with ``--record`` (``--out
+build/signoff/evsched_record``, 81 minutes) passed every check again and
+wrote the 21 main figures to ``runs/signoff.csv``. Its own ``record`` check
+failed only on the pending row that had listed the missing record, which was
+still in place when the run started::
+
+   FAIL  record       0 of 1 items passed, 0 s
+           fail pending/*: nothing fails under the pending row evsched:record: remove the row
+           note: 21 figures were written to runs/signoff.csv, not compared
+   SIGNOFF FAIL evsched (not signed off): 28 passed; failed: record; not applicable: frozen, antenna, rebuilt, levels, faults
+
+With the figures committed and the row removed, the only remaining miss is
+the scan chain length, which is the project's own check.
+
 Results
 -------
 

@@ -1,0 +1,22 @@
+name,figure,value
+evsched,bench_idle_end_ns,105358
+evsched,bench_idle_start_ns,103134
+evsched,bench_load_end_ns,107082
+evsched,bench_load_start_ns,105713
+evsched,bench_mark_lanes,12
+evsched,bench_mark_rate,11.977
+evsched,bench_return_latency,7
+evsched,cell_area_um2,12834.6
+evsched,core_area_um2,46363.4
+evsched,die_area_um2,47311.5
+evsched,excepted_endpoints,10958
+evsched,exceptions,16
+evsched,hold_slack_ns,0.007833
+evsched,mark_efficiency,0.998083
+evsched,max_delays_ns,1.111
+evsched,period_ns,1.111
+evsched,power_mw,37.646
+evsched,setup_slack_ns,0.048751
+evsched,synth_cells,72759
+evsched,timed_endpoints,57420
+evsched,wire_length_um,760237
