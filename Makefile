@@ -22,7 +22,7 @@ ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 
 .DEFAULT_GOAL := finish
 
-.PHONY: synth floorplan place cts route finish placed-def timing check-floorplan flow-checks equiv clean-flow ci signoff feed-points image
+.PHONY: synth floorplan place cts route finish placed-def timing check-floorplan flow-checks equiv clean-flow ci signoff feed-points image views
 
 synth: $(SYNTH_DIR)/evsched.v
 
@@ -99,15 +99,42 @@ flow-checks: $(RESULTS)/3_place.odb
 ci:
 	bash scripts/ci.sh
 
-# the whole sign-off of the routed A stepping from a clean checkout, then the project's own checks
+# the whole sign-off of the routed A stepping from a clean checkout, its hand-off views, then the
+# project's own checks
 signoff: finish
 	signoff run signoff/evsched.toml -j 4 --out build/signoff/evsched
+	$(MAKE) views
 	$(MAKE) checks
 
 # sign-off feed points on the M9 straps of the routed layout, for the [power] table of the sign-off configuration
 feed-points: $(RESULTS)/6_final.odb
 	LAYOUT_DB=$< FEED_POINTS=$(WORK_HOME)/feed_points.toml $(OPENROAD_EXE) -exit -no_splash flow/feed_points.tcl
 	@echo "feed points in $(WORK_HOME)/feed_points.toml"
+
+# hand-off views of the routed layout: GDS, abstract, netlist, parasitics, a timing model for each
+# corner and the constraints of each mode
+VIEWS_DIR ?= $(CURDIR)/build/views/A
+VIEWS_LAYOUT ?= $(RESULTS)/6_final
+VIEW_CORNERS = SS TT FF
+VIEW_MODES = func shift
+view_env = LAYOUT_DB=$(VIEWS_LAYOUT).odb VIEW_DIR=$(VIEWS_DIR) VIEW_SPEF=$(VIEWS_LAYOUT).spef
+
+views: $(VIEWS_LAYOUT).odb $(VIEWS_LAYOUT).gds $(VIEWS_LAYOUT).spef
+	rm -rf $(VIEWS_DIR)
+	mkdir -p $(VIEWS_DIR)/logs
+	cp $(VIEWS_LAYOUT).gds $(VIEWS_DIR)/evsched.gds
+	cp $(VIEWS_LAYOUT).spef $(VIEWS_DIR)/evsched.spef
+	$(view_env) $(OPENROAD_EXE) -exit -no_splash flow/write_abstract.tcl > $(VIEWS_DIR)/logs/abstract.log 2>&1
+	$(foreach mode,$(VIEW_MODES),$(view_env) VIEW_MODE=$(mode) VIEW_SDC=constraints/$(mode).sdc \
+	  VIEW_LIBS="$(call corner_libs,SS)" $(OPENROAD_EXE) -exit -no_splash flow/write_mode_sdc.tcl \
+	  > $(VIEWS_DIR)/logs/sdc_$(mode).log 2>&1 &&) true
+	# the timing models take the functional constraints without the port driver, whose delay would
+	# otherwise count into every arc once here and again at the top
+	{ sed '/set_driving_cell/d' constraints/flow.sdc; sed '/flow.sdc/d' constraints/func.sdc; } > $(VIEWS_DIR)/logs/model_func.sdc
+	$(foreach corner,$(VIEW_CORNERS),$(view_env) VIEW_CORNER=$(corner) VIEW_SDC=$(VIEWS_DIR)/logs/model_func.sdc \
+	  VIEW_LIBS="$(call corner_libs,$(corner))" $(OPENROAD_EXE) -exit -no_splash flow/write_timing_view.tcl \
+	  > $(VIEWS_DIR)/logs/timing_$(corner).log 2>&1 &&) true
+	ls -l $(VIEWS_DIR)
 
 # picture of the routed layout, drawn by OpenROAD itself because the router has no viewer
 IMAGE_WIDTH ?= 560

@@ -24,7 +24,7 @@ $(CHECKS_DIR)/def/%.def $(CHECKS_DIR)/def/%.v: $(CHECK_RESULTS)/%.odb
 	CHECK_ODB=$< CHECK_DEF=$(CHECKS_DIR)/def/$*.def CHECK_VERILOG=$(CHECKS_DIR)/def/$*.v \
 	  $(CHECK_OPENROAD) -exit -no_splash scripts/write_def.tcl > $(CHECKS_DIR)/def/$*.log 2>&1
 
-CHECK_NAMES = utilization skew slvt_share power_ratio hold_buffer_share scan_shift reset_check eco_sizing
+CHECK_NAMES = utilization skew slvt_share power_ratio hold_buffer_share scan_shift reset_check eco_sizing views
 
 .PHONY: checks selftest $(addprefix check-,$(CHECK_NAMES)) $(addprefix selftest-,$(CHECK_NAMES))
 
@@ -51,6 +51,9 @@ check-reset_check: $(FINAL_NETLIST)
 
 check-eco_sizing: $(ROUTED_DEF)
 	scripts/eco_sizing $(ROUTED_DEF) $(SPEF_ARGS) --sdc $(CHECK_SDC)
+
+check-views:
+	scripts/views $(VIEWS_DIR)
 
 # every check runs, and the target fails if any of them failed or could not run
 checks:
@@ -96,6 +99,9 @@ selftest-reset_check: $(CASES)/made
 
 selftest-eco_sizing: $(CASES)/made
 	@$(call expect_fail,eco_sizing $(CASE_LAYOUT))
+
+selftest-views: $(CASES)/made
+	@$(call expect_fail,views $(CASES)/bad_views --top bad_block)
 
 selftest: $(addprefix selftest-,$(CHECK_NAMES))
 	@echo "selftest: every check failed its bad input"

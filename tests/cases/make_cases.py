@@ -157,6 +157,31 @@ def power(folder):
         "bench": {"top": "toggler_tb", "files": [str(folder / "toggler_tb.sv")], "plusargs": ["+test=workload"]}}, indent=1))
 
 
+# views of a two-port block whose fast model was written with the slow libraries loaded, and
+# whose netlist turned the output into an input
+def views(folder):
+    folder = folder / "bad_views"
+    folder.mkdir(exist_ok=True)
+    (folder / "bad_block.gds").write_bytes(bytes(16))
+    (folder / "bad_block.spef").write_text(SPEF_HEADER.format(design="bad_block"))
+    for mode in ("func", "shift"):
+        (folder / f"bad_block_{mode}.sdc").write_text("create_clock -name clk -period 1111 [get_ports clk]\n")
+    (folder / "bad_block.lef").write_text("\n".join([
+        "MACRO bad_block", "  CLASS BLOCK ;", "  SIZE 10 BY 10 ;",
+        "  PIN clk", "    DIRECTION INPUT ;", "    USE SIGNAL ;", "  END clk",
+        "  PIN dout", "    DIRECTION OUTPUT ;", "    USE SIGNAL ;", "  END dout",
+        "  PIN VDD", "    DIRECTION INOUT ;", "    USE POWER ;", "  END VDD",
+        "END bad_block", ""]))
+    (folder / "bad_block.v").write_text("module bad_block (clk,\n    dout);\n input clk;\n input dout;\nendmodule\n")
+    for corner, delay in (("FF", 300.0), ("TT", 250.0), ("SS", 550.0)):
+        (folder / f"bad_block_{corner}.lib").write_text("\n".join([
+            f"library (bad_block_{corner}) {{", "  time_unit : \"1ps\";", "  cell (\"bad_block\") {",
+            "    pin(\"clk\") {", "      direction : input;", "      clock : true;", "    }",
+            "    pin(\"dout\") {", "      direction : output;", "      timing() {", "        related_pin : \"clk\";",
+            "        timing_type : rising_edge;", "        cell_rise(scalar) {", f"          values(\"{delay}\");",
+            "        }", "      }", "    }", "  }", "}", ""]))
+
+
 parser = argparse.ArgumentParser(description="writes the bad inputs of the project's checks")
 parser.add_argument("folder")
 arguments = parser.parse_args()
@@ -165,3 +190,4 @@ target.mkdir(parents=True, exist_ok=True)
 layout(target)
 netlist(target)
 power(target)
+views(target)
