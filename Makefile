@@ -22,7 +22,7 @@ ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 
 .DEFAULT_GOAL := finish
 
-.PHONY: synth floorplan place cts route finish placed-def timing check-floorplan flow-checks equiv clean-flow ci signoff feed-points image views
+.PHONY: synth floorplan place cts route finish placed-def timing check-floorplan flow-checks equiv clean-flow ci signoff feed-points image views eco views-b checks-b
 
 synth: $(SYNTH_DIR)/evsched.v
 
@@ -69,10 +69,11 @@ export FAST_LIBS = $(call corner_libs,FF)
 
 # setup at the slow corner and hold at both, in each sign-off mode, with the worst paths by unit
 TIMING_STAGE ?= 3_place
+TIMING_SDC_SUFFIX ?=
 timing: $(RESULTS)/$(TIMING_STAGE).odb
 	mkdir -p $(REPORTS)
 	for mode in func shift; do \
-	  LAYOUT_DB=$< MODE=$$mode MODE_SDC=constraints/$$mode.sdc \
+	  LAYOUT_DB=$< MODE=$$mode MODE_SDC=constraints/$${mode}$(TIMING_SDC_SUFFIX).sdc \
 	  TREE_BUILT=$(if $(filter 3_%,$(TIMING_STAGE)),0,1) SPEF=$(if $(filter 6_%,$(TIMING_STAGE)),$(RESULTS)/6_final.spef) \
 	  $(OPENROAD_EXE) -exit -no_splash scripts/report_timing.tcl > $(REPORTS)/timing_$(TIMING_STAGE)_$$mode.txt 2>&1 || exit 1; \
 	  grep "^timing" $(REPORTS)/timing_$(TIMING_STAGE)_$$mode.txt; \
@@ -99,12 +100,23 @@ flow-checks: $(RESULTS)/3_place.odb
 ci:
 	bash scripts/ci.sh
 
-# the whole sign-off of the routed A stepping from a clean checkout, its hand-off views, then the
-# project's own checks
+# the whole sign-off of both steppings from a clean checkout: the A layout, its sign-off, views and
+# own checks, then the B ECO on it with the same. Every step runs, and any failure fails the target.
 signoff: finish
-	signoff run signoff/evsched.toml -j 4 --out build/signoff/evsched
-	$(MAKE) views
-	$(MAKE) checks
+	status=0; \
+	signoff run signoff/evsched.toml -j 4 --out build/signoff/evsched || status=1; \
+	$(MAKE) views || status=1; \
+	$(MAKE) checks || status=1; \
+	$(MAKE) views-b || status=1; \
+	signoff run signoff/evsched_b.toml -j 4 --out build/signoff/evsched_b || status=1; \
+	$(MAKE) checks-b || status=1; \
+	exit $$status
+
+# the own checks on the B layout, with the floorplan of A, which the ECO leaves as it was
+checks-b:
+	$(MAKE) checks CHECKS_DIR=$(CURDIR)/build/checks_b CHECK_RESULTS=$(ECO_RESULTS) \
+	  CHECK_SIGNOFF=$(CURDIR)/build/signoff/evsched_b CHECK_SDC=constraints/func_b.sdc \
+	  FLOORPLAN_DEF=$(CURDIR)/build/checks/def/2_floorplan.def VIEWS_DIR=$(CURDIR)/build/views/B
 
 # sign-off feed points on the M9 straps of the routed layout, for the [power] table of the sign-off configuration
 feed-points: $(RESULTS)/6_final.odb
@@ -115,9 +127,11 @@ feed-points: $(RESULTS)/6_final.odb
 # corner and the constraints of each mode
 VIEWS_DIR ?= $(CURDIR)/build/views/A
 VIEWS_LAYOUT ?= $(RESULTS)/6_final
+VIEW_SDC_SUFFIX ?=
 VIEW_CORNERS = SS TT FF
 VIEW_MODES = func shift
 view_env = LAYOUT_DB=$(VIEWS_LAYOUT).odb VIEW_DIR=$(VIEWS_DIR) VIEW_SPEF=$(VIEWS_LAYOUT).spef
+model_sdc_chain = constraints/flow.sdc constraints/func.sdc $(if $(VIEW_SDC_SUFFIX),constraints/func$(VIEW_SDC_SUFFIX).sdc)
 
 views: $(VIEWS_LAYOUT).odb $(VIEWS_LAYOUT).gds $(VIEWS_LAYOUT).spef
 	rm -rf $(VIEWS_DIR)
@@ -125,16 +139,38 @@ views: $(VIEWS_LAYOUT).odb $(VIEWS_LAYOUT).gds $(VIEWS_LAYOUT).spef
 	cp $(VIEWS_LAYOUT).gds $(VIEWS_DIR)/evsched.gds
 	cp $(VIEWS_LAYOUT).spef $(VIEWS_DIR)/evsched.spef
 	$(view_env) $(OPENROAD_EXE) -exit -no_splash flow/write_abstract.tcl > $(VIEWS_DIR)/logs/abstract.log 2>&1
-	$(foreach mode,$(VIEW_MODES),$(view_env) VIEW_MODE=$(mode) VIEW_SDC=constraints/$(mode).sdc \
+	$(foreach mode,$(VIEW_MODES),$(view_env) VIEW_MODE=$(mode) VIEW_SDC=constraints/$(mode)$(VIEW_SDC_SUFFIX).sdc \
 	  VIEW_LIBS="$(call corner_libs,SS)" $(OPENROAD_EXE) -exit -no_splash flow/write_mode_sdc.tcl \
 	  > $(VIEWS_DIR)/logs/sdc_$(mode).log 2>&1 &&) true
-	# the timing models take the functional constraints without the port driver, whose delay would
-	# otherwise count into every arc once here and again at the top
-	{ sed '/set_driving_cell/d' constraints/flow.sdc; sed '/flow.sdc/d' constraints/func.sdc; } > $(VIEWS_DIR)/logs/model_func.sdc
+	# the timing models take the functional constraints, joined into one file, without the port
+	# driver, whose delay would otherwise count into every arc once here and again at the top
+	sed -e '/set_driving_cell/d' -e '/^source \[file join/d' $(model_sdc_chain) > $(VIEWS_DIR)/logs/model_func.sdc
 	$(foreach corner,$(VIEW_CORNERS),$(view_env) VIEW_CORNER=$(corner) VIEW_SDC=$(VIEWS_DIR)/logs/model_func.sdc \
 	  VIEW_LIBS="$(call corner_libs,$(corner))" $(OPENROAD_EXE) -exit -no_splash flow/write_timing_view.tcl \
 	  > $(VIEWS_DIR)/logs/timing_$(corner).log 2>&1 &&) true
 	ls -l $(VIEWS_DIR)
+
+# B stepping: hold uncertainty 10 ps and data-net transition 90 ps, by ECO on the routed A database,
+# finished by the flow's own report, extraction and GDS steps in a variant of its own
+ECO_RESULTS = $(WORK_HOME)/results/asap7/$(DESIGN_TOP)/b
+ECO_REPORTS = $(WORK_HOME)/reports/asap7/$(DESIGN_TOP)/b
+ECO_FILL_CELLS = $(foreach vt,R L SL,$(foreach cell,FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10,$(cell)_ASAP7_75t_$(vt)))
+
+eco: $(ECO_RESULTS)/6_final.gds
+
+$(ECO_RESULTS)/6_1_fill.odb: $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef eco/b_stepping.tcl constraints/flow_b.sdc constraints/flow.sdc
+	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS)
+	ECO_START_DB=$(RESULTS)/6_final.odb ECO_SPEF=$(RESULTS)/6_final.spef ECO_SDC=constraints/flow_b.sdc \
+	  ECO_RESULTS=$(ECO_RESULTS) ECO_REPORTS=$(ECO_REPORTS) ECO_FILL_CELLS="$(ECO_FILL_CELLS)" THREADS=$(THREADS) \
+	  ECO_HOLD_MARGIN=3 ECO_SLEW_MARGIN=5 ECO_DISPLACEMENT="10 1" \
+	  $(OPENROAD_EXE) -exit -no_splash eco/b_stepping.tcl > $(ECO_REPORTS)/eco.log 2>&1 || { tail -20 $(ECO_REPORTS)/eco.log; exit 1; }
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
+
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
+	$(ORFS) FLOW_VARIANT=b do-6_report do-gds
+
+views-b: eco
+	$(MAKE) views VIEWS_DIR=$(CURDIR)/build/views/B VIEWS_LAYOUT=$(ECO_RESULTS)/6_final VIEW_SDC_SUFFIX=_b
 
 # picture of the routed layout, drawn by OpenROAD itself because the router has no viewer
 IMAGE_WIDTH ?= 560
