@@ -1074,7 +1074,7 @@ scripts measure the rows marked "script".
    * - instances touched by the ECO
      -
      - 3%
-     - script
+     - sign-off
    * - mark efficiency
      - 0.95 or more
      - 0.95 or more
@@ -1167,9 +1167,11 @@ equivalent to the frozen RTL and signed off again.
 ECO budget
 ~~~~~~~~~~
 
-The ECO may touch at most 3% of the A instances, counted as added, resized
-or moved standard cells against A's placed instance count without tap, fill
-or decap cells. At about 52,600 instances that is about 1,580.
+The ECO may touch at most 3% of the A instances, counted as added, removed,
+resized or moved standard cells against A's placed instance count without
+tap, fill or decap cells. At the 95,306 placed cells of the A layout that is
+2,859. The plan's figure, about 1,580, rested on the estimate of 52,600
+instances.
 
 To keep the ECO well inside that count, the A flow repairs with B's margins
 (a hold margin of at least 4 ps, and transition repaired toward 90 ps) while
@@ -1178,10 +1180,39 @@ logic. A hold fix adds a buffer and may displace about one neighbour, and a
 transition fix resizes a driver or adds a buffer. The ECO is therefore
 counted at up to two instances per fix. The first full A pass measures the
 nets above 90 ps and the endpoints whose hold slack is within 4 ps of zero.
-If the two counts together exceed about 750, the A repair margins are raised
-before closure.
+If the two counts together exceed half the budget, the A repair margins are
+raised before closure. The A layout gave one net and no endpoint, one
+against 1,429.
 
 The ECO runs as a script on the A database. Any RTL or test change is a
 patch in ``eco/`` that the build applies to a copy. The A database can
 then still be rebuilt. B has its own sign-off configuration with the same
 limits, a frozen table and its own targets.
+
+ECO
+~~~
+
+The B constraints are the A constraints with the hold uncertainty of both
+clocks raised to 10 ps and a transition limit of 90 ps on the data paths of
+both clocks. The clock nets keep the 120 ps limit of A, because the tree is
+frozen and its nets are no data nets. The ECO runs in this order on the
+routed A database, with the A layout's parasitics:
+
+#. Every clock net and every cell that drives one is marked as not to be
+   touched, and the fill is removed.
+#. Transition is repaired toward 90 ps less 5%, by resizing drivers and
+   adding buffers.
+#. Hold is repaired to a margin of 3 ps at both corners, with no cell moved
+   and the clock tree left as it is, then setup is repaired if it was lost.
+#. Every cell of A that was not resized is locked, and only new and
+   resized cells are legalized, within 10 um across and 1 um up or down
+   (about three rows).
+#. The wires of every net on a touched cell are removed, and those nets
+   are routed again, globally and in detail, around the A wiring.
+#. The fill is placed again, and the supplies are connected.
+
+The flow's own final steps then extract the parasitics and write the
+netlist, DEF and GDS of B. The sign-off configuration of B names the A
+layout as its start and keeps its ports, pins, outline, logic and clock
+tree, and a goal holds the touched cells (added, removed, resized and
+moved) to 2,859.

@@ -229,10 +229,19 @@ The own checks ran on this layout (``make checks``): skew 63.8 ps at SS,
 SLVT 1.6%, idle power ratio 9.4%, hold buffers 2.09% of cell area,
 utilization 50.0%, no unknown control output after reset, and every chain
 shifted without a mismatch. The core chains hold 833 flops against the
-plan's limit of under 700, which stands in ``signoff/pending``. The ECO
-sizing figures on this layout are one data net over 90 ps and 969 endpoints
-within 4 ps of hold, 970 instances against the budget of 2,859 (3% of the
-instances).
+plan's limit of under 700, which stands in ``signoff/pending``.
+
+The ECO sizing check first gave one data net over 90 ps and 969 endpoints
+within 4 ps of hold, against a hold WNS of +7.8 ps in the sign-off run. The
+969 endpoints were all port registers (``u_ret.last_seen``,
+``u_intake.port_data``, ``u_ret.fifo_cone``) with misses near -170 ps at FF,
+as large as the tree's insertion delay. The check's layout loader read the
+constraints without marking the tree as built, so the port budgets counted
+from the ideal clock edge instead of the mean arrival at the port
+registers. With the flag set before the constraints are read, the same
+layout and parasitics give one data net and no endpoint within 4 ps, one
+instance against the budget of 2,859 (3% of the instances). The skew and
+power checks share the loader, and neither depends on the port budgets.
 
 Antennas are not judged on this kit. DRC was run on a fifth of the die's
 windows, as the command draws them, so the other windows are unchecked.

@@ -24,7 +24,6 @@ foreach macro {fakeram_256x128 fakeregfile_128x64} {
 }
 
 read_def $::env(CHECK_DEF)
-read_sdc $::env(CHECK_SDC)
 
 # before routing the wires are estimated from placement with the platform's layer values
 set spef $::env(CHECK_SPEF)
@@ -32,6 +31,8 @@ if {$spef eq ""} {
     source $platform/setRC.tcl
     estimate_parasitics -placement
     puts "PARASITICS estimated from placement"
+    set ::clock_tree_built 0
+    read_sdc $::env(CHECK_SDC)
     return
 }
 
@@ -44,6 +45,12 @@ read_spef $spef
 if {$divider ne "/"} {
     sta::set_path_divider /
 }
+
+# a routed layout has its tree, so the port budgets count from the mean arrival at the port
+# registers. Without the flag they count from the ideal clock edge, and the port registers
+# show hold misses as large as the tree's insertion delay.
+set ::clock_tree_built 1
+read_sdc $::env(CHECK_SDC)
 
 # a driver with loads but no parasitics means the SPEF does not belong to this layout
 proc unannotated_loaded_drivers {} {
