@@ -2,8 +2,8 @@ Integration
 ===========
 
 ``evsched`` is delivered as one flat hard block per evaluation cluster, 32 per
-chip. Its core outline is a 1.4:1 rectangle of about 235 × 168 um, fixed at
-RTL freeze. The exchange input is on the north edge. The return and issue
+chip. Its core is 254.772 × 181.98 um (1.4:1) and its die 256.932 ×
+184.14 um, fixed at RTL freeze. The exchange input is on the north edge. The return and issue
 ports are on the east edge, facing the evaluation array. The register port,
 step control and resets are on the south edge, and the test ports are on
 the west edge. The block routes signals up to M7 and uses M8 and M9 for its
@@ -130,7 +130,7 @@ Software sequences
 Power and IR share
 ------------------
 
-.. list-table:: Power at SS (estimate)
+.. list-table:: Power at SS
    :header-rows: 1
    :widths: 50 25 25
 
@@ -144,18 +144,19 @@ Power and IR share
      - 6 mW
      - 6 mW
    * - standard cells
-     - 0.9 mW
-     - 16 mW
+     - 1.5 mW
+     - 15.5 mW
 
 The macro figures are the ones given for IR analysis and are not reduced for
-idle. The standard-cell figures are estimates from :doc:`specification` and
-are replaced by measured figures after the first synthesis and the workload
-run.
+idle, so they are estimates. The standard-cell figures were measured on the
+routed A layout at SS with extracted parasitics, over the idle and full-load
+stretches of the workload run (the project's idle-power check).
 
 The block is fed on its M9 straps at the chip's bump sites, assumed to be
 16 um pads on a 50 um pitch for each rail. Its static drop is limited to 3%
-of the supply per rail at the slow corner, measured from those feed points,
-and is estimated at about 0.5%. That share covers the block alone. The drop
+of the supply per rail at the slow corner, measured from those feed points.
+The sign-off analysis of the A layout gives 1.69% on VDD and 2.25% on VSS,
+with the macro power above. That share covers the block alone. The drop
 in the bumps, the package and any chip grid above the feed points adds to
 it, so the chip must hold those within the rest of its own drop limit. If
 the chip's bump pattern differs from the assumed one, the block's drop
@@ -192,7 +193,7 @@ timing on them, but they must be free of glitches.
 Scan ports
 ----------
 
-.. list-table:: Scan chains (lengths are estimates)
+.. list-table:: Scan chains of the A layout
    :header-rows: 1
    :widths: 30 20 20 30
 
@@ -203,11 +204,16 @@ Scan ports
    * - ``scan_in[15:0]``, ``scan_out[15:0]``
      - ``clk``
      - 16
-     - about 594, under 700
+     - 832 or 833
    * - ``scan_in[16]``, ``scan_out[16]``
      - ``reg_clk``
      - 1
-     - about 90
+     - REGCHAIN
+
+The core chains are longer than the limit of under 700 flops in
+:doc:`specification`, because the block holds 13,420 registers where the
+plan estimated 8,600. A full load of a core chain takes 833 shift cycles,
+or 8.3 us at 100 MHz.
 
 In shift, ``test_mode`` and ``scan_en`` are 1 and both clocks run at
 100 MHz. ``test_mode`` forces every clock gate of the block open and
@@ -222,6 +228,21 @@ Views delivered per stepping
 Each stepping is handed over with its own views and its own sign-off run.
 Until a stepping passes sign-off, its views come from the best routed
 database, and the project's README says that it is not signed off.
+``make views`` writes the A views into ``build/views/A``, and ``make
+views-b`` makes the B stepping and writes its views into ``build/views/B``.
+
+The Liberty models describe the ``func`` mode, with ``test_mode`` and
+``scan_en`` held at 0. Each corner's model is written in a session that has
+only that corner's libraries loaded, because with several corners loaded
+the fast model takes the slow clock-to-output delay and hides hold misses
+at the chip level. The models are written without the driving cell of the
+block's own constraints, so that the chip's real driver is counted once. The
+model leaves out the path exceptions that name ``-to`` or ``-through``
+points, which makes it tighter, never looser, than the block's own timing.
+The kit has one set of extraction rules, so one SPEF serves every corner.
+The SDC files are written from the block's constraints on the routed
+database, with the port budgets given against the register clock pin whose
+arrival is nearest the mean at the slow corner.
 
 .. list-table::
    :header-rows: 1
@@ -248,4 +269,4 @@ database, and the project's README says that it is not signed off.
    * - SDC
      - ``func`` and ``shift``
      - ``func`` and ``shift`` with 10 ps hold uncertainty and 90 ps
-       transition
+       transition on data paths

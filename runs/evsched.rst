@@ -24,7 +24,7 @@ still in place when the run started::
 
 With the figures committed and the row removed, a third run (``make
 signoff``'s command, ``--out build/signoff/evsched``, 93 minutes) was made on
-the layout rebuilt by the flow of commit 5b2ff88. That rebuild gave the same
+the layout rebuilt by the flow of commit 6606470. That rebuild gave the same
 DEF and SPEF, byte for byte, as the layout of 4d31d7b, and a GDS that differs
 only in its time stamps. Every check passed, the record check found all 23
 figures within 2% of ``runs/signoff.csv``, and the design is signed off::
