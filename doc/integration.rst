@@ -208,7 +208,7 @@ Scan ports
    * - ``scan_in[16]``, ``scan_out[16]``
      - ``reg_clk``
      - 1
-     - REGCHAIN
+     - 88
 
 The core chains are longer than the limit of under 700 flops in
 :doc:`specification`, because the block holds 13,420 registers where the
