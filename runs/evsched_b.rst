@@ -84,4 +84,4 @@ B constraints):
 Sign-off
 --------
 
-SIGNOFFB
+The whole sign-off run of B had not finished when this record was written.
