@@ -116,7 +116,7 @@ signoff: finish
 checks-b:
 	$(MAKE) checks CHECKS_DIR=$(CURDIR)/build/checks_b CHECK_RESULTS=$(ECO_RESULTS) \
 	  CHECK_SIGNOFF=$(CURDIR)/build/signoff/evsched_b CHECK_SDC=constraints/func_b.sdc \
-	  FLOORPLAN_DEF=$(CURDIR)/build/checks/def/2_floorplan.def VIEWS_DIR=$(CURDIR)/build/views/B
+	  FLOORPLAN_DEF=$(CURDIR)/build/checks/def/2_floorplan.def VIEWS_DIR=$(CURDIR)/build/views/B DATA_SLEW_LIMIT=90
 
 # sign-off feed points on the M9 straps of the routed layout, for the [power] table of the sign-off configuration
 feed-points: $(RESULTS)/6_final.odb

@@ -194,3 +194,23 @@ def simulate(folder, top, sources, settings=None, name="simulation"):
     if result.returncode != 0:
         raise CannotRun(f"the simulation of {top} exited {result.returncode}; see {log}")
     return result.stdout
+
+
+# slews of data nets and hold slack of endpoints at one corner, from scripts/eco_sizing.tcl
+def data_nets_and_hold(corner, environment, folder, hold_limit):
+    hold_report = folder / f"{corner}_hold.txt"
+    hold_report.unlink(missing_ok=True)
+    output = run_tcl(ROOT / "scripts" / "eco_sizing.tcl",
+                     {**environment, "CHECK_CORNER": corner, "CHECK_HOLD_REPORT": str(hold_report)}, folder / f"{corner}.log")
+    if not re.search(r"^DONE$", output, re.M) or not hold_report.exists():
+        raise CannotRun(f"eco_sizing.tcl stopped early at corner {corner}")
+    slews = {net: float(slew) for net, slew in re.findall(r"^SLEW (\S+) (\S+)$", output, re.M)}
+    data_nets = int(re.search(r"^DATA_NETS (\d+)", output, re.M).group(1))
+
+    # endpoint table rows: pin, optional (cell), required, actual, slack
+    endpoints = set()
+    for line in hold_report.read_text().splitlines():
+        row = re.match(r"^(\S+)(?: \([^)]*\))?\s+(-?[\d.]+)\s+(-?[\d.]+)\s+(-?[\d.]+)", line)
+        if row and float(row.group(4)) < hold_limit:
+            endpoints.add(row.group(1))
+    return slews, endpoints, data_nets

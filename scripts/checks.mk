@@ -24,7 +24,8 @@ $(CHECKS_DIR)/def/%.def $(CHECKS_DIR)/def/%.v: $(CHECK_RESULTS)/%.odb
 	CHECK_ODB=$< CHECK_DEF=$(CHECKS_DIR)/def/$*.def CHECK_VERILOG=$(CHECKS_DIR)/def/$*.v \
 	  $(CHECK_OPENROAD) -exit -no_splash scripts/write_def.tcl > $(CHECKS_DIR)/def/$*.log 2>&1
 
-CHECK_NAMES = utilization skew slvt_share power_ratio hold_buffer_share scan_shift reset_check eco_sizing views
+CHECK_NAMES = utilization skew slvt_share power_ratio hold_buffer_share scan_shift reset_check eco_sizing views data_transition
+DATA_SLEW_LIMIT ?= 120
 
 .PHONY: checks selftest $(addprefix check-,$(CHECK_NAMES)) $(addprefix selftest-,$(CHECK_NAMES))
 
@@ -54,6 +55,9 @@ check-eco_sizing: $(ROUTED_DEF)
 
 check-views:
 	scripts/views $(VIEWS_DIR)
+
+check-data_transition: $(ROUTED_DEF)
+	scripts/data_transition $(ROUTED_DEF) $(SPEF_ARGS) --sdc $(CHECK_SDC) --limit-ps $(DATA_SLEW_LIMIT)
 
 # every check runs, and the target fails if any of them failed or could not run
 checks:
@@ -99,6 +103,9 @@ selftest-reset_check: $(CASES)/made
 
 selftest-eco_sizing: $(CASES)/made
 	@$(call expect_fail,eco_sizing $(CASE_LAYOUT))
+
+selftest-data_transition: $(CASES)/made
+	@$(call expect_fail,data_transition $(CASE_LAYOUT))
 
 selftest-views: $(CASES)/made
 	@$(call expect_fail,views $(CASES)/bad_views --top bad_block)
