@@ -42,7 +42,7 @@ the worst slack in the ``func`` mode, where every setup miss of these runs lay.
      - 12,819
    * - `evsched <evsched.rst>`_
      - c61ee15
-     - full sign-off twice, all checks pass, figures recorded
+     - full sign-off three times, SIGNOFF PASS in the third
      - +31.7
      - 0
      - +8.0 (FF)
@@ -50,12 +50,23 @@ the worst slack in the ``func`` mode, where every setup miss of these runs lay.
      - 0
      - 95,306
      - 12,835
+   * - `evsched_b <evsched_b.rst>`_
+     - c61ee15
+     - B ECO on evsched, full sign-off, fails on clock pins held to the data limit
+     - +31.7
+     - 0
+     - +5.5 (FF)
+     - none, incremental
+     - 0
+     - 95,459
+     - 12,843
 
 Cells are placed standard cells without taps and fill, and area is their
 area. DRC counts the markers beyond those that stock blocks also break.
 Overflow is that of the adjusted capacity after global routing, where every
-edge still had free tracks. The sign-off timing of the last run read +48.8 ps
-of setup and +7.8 ps of hold at FF.
+edge still had free tracks. The sign-off timing of ``evsched`` read +48.8 ps
+of setup and +7.8 ps of hold at FF, and that of ``evsched_b`` +48.7 ps and
++5.6 ps with the B stepping's 10 ps of hold uncertainty.
 
 Outline
 -------

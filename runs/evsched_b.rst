@@ -8,6 +8,10 @@ at commit 31c075c, and judged by::
 
    signoff run signoff/evsched_b.toml -j 4 --record --out build/signoff/evsched_b
 
+The sign-off verdict is SIGNOFF FAIL on one group, ``electrical``, whose
+items are clock pins that the timer holds to the data-path limit. With that
+item listed as a fault of the tool, B is not signed off.
+
 Sizing and cause
 ----------------
 
@@ -84,4 +88,82 @@ B constraints):
 Sign-off
 --------
 
-The whole sign-off run of B had not finished when this record was written.
+The run took 102 minutes at ``-j 4``, 30 of them beside a second whole run
+of A that was started by mistake and stopped. Every group passed but
+``electrical``, and ``record`` wrote the 22 main figures to
+``runs/signoff.csv``::
+
+   FAIL  electrical   7 of 13 items passed, 2065 s
+           fail slew/func/SS: 16 pins over; worst u_walker.g_bank[3].u_bank.u_ram.u_ram/clk 0.114 ns (at most 0.09), ...
+           fail slew/func/TT: 3 pins over; worst u_walker.g_bank[3].u_bank.u_ram.u_ram/clk 0.09791 ns (at most 0.09), ...
+           fail slew/func/FF: 1 pins over; worst u_walker.g_bank[3].u_bank.u_ram.u_ram/clk 0.09045 ns (at most 0.09)
+   PASS  frozen       6 of 6 items passed, 1732 s
+   PASS  slack        42 of 42 items passed, 2079 s
+   PASS  goals        5 of 5 items passed, 0 s
+   N/A   record       22 figures were written to runs/signoff.csv, not compared
+   SIGNOFF FAIL evsched_b (not signed off): 28 passed; failed: electrical; not applicable: antenna, rebuilt, levels, faults, record
+
+The 16 pins over 90 ps at SS are the twelve SRAM clock pins and four of the
+buffers that drive them, all on the SRAM clock branches that the tree step
+hangs on the register tree. They are the same in A (up to 114 ps, within
+A's 120 ps) and are frozen in B. The B constraints set the 90 ps limit with
+``-data_path`` on both clocks, which the router's timer keeps off the clock
+network. The sign-off timer applies it to the propagated tree as well: read
+in the same timer on the B layout, a 15 ps ``-data_path`` limit flagged
+13,429 register clock pins and 902 tree buffer pins, and a further
+``-clock_path`` limit of 120 ps left the 16 pins at 90 ps. The command
+therefore cannot judge the data-net limit apart from the clock tree, and
+the item stands in ``signoff/pending`` as a fault of the tool. The own check
+``scripts/data_transition``, which leaves out every net with a pin in a
+clock network, stands in for it: on the sign-off layout and parasitics of
+this run it found no data net of B over 90 ps at SS, TT or FF, among 96,845.
+
+The SRAM clock branches could be brought under 90 ps in the A flow, with a
+stronger buffer nearer to each SRAM clock pin, which would remove the item
+with the tree still frozen in B. That needs a new A layout and both whole
+runs again, and has not been done.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - A (sign-off)
+     - B (sign-off)
+   * - setup WNS, ``func`` SS (ps)
+     - +48.8
+     - +48.7
+   * - setup WNS, ``shift`` SS (ps)
+     - +230.6
+     - +230.6
+   * - hold WNS, FF (ps)
+     - +7.8, with 6 ps uncertainty
+     - +5.6, with 10 ps uncertainty
+   * - hold WNS, SS (ps)
+     - +25.0
+     - +24.1
+   * - cells added, resized, moved, removed
+     -
+     - 153, 89, 0, 0
+   * - nets routed again
+     -
+     - 404
+   * - placed cells
+     - 95,306
+     - 95,459
+   * - cell area (um2)
+     - 12,835
+     - 12,843
+   * - static IR drop, VDD and VSS (%)
+     - 1.69, 2.25
+     - 1.69, 2.25
+   * - power on the workload, SS (mW)
+     - 37.65
+     - 37.65
+
+The own checks on B (``make checks-b``, on this run's layout and
+parasitics): skew 63.7 ps at SS, 51.3 ps at TT and 47.4 ps at FF, SLVT
+1.6%, idle power ratio 9.4%, hold buffers 2.15% of cell area, utilization
+50.0%, no unknown control output after reset, every chain shifted without a
+mismatch, views consistent, and no data net over 90 ps. The core chains
+hold 833 flops against under 700, as in A.

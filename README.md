@@ -19,31 +19,31 @@ and the logic between them. The B layout differs from it by 153 buffers.
 ## Targets and results
 
 The A figures come from the layout of commit 4d31d7b, which the flow of
-commit 6606470 rebuilds unchanged, and the B figures from the ECO on it
-(RTL frozen at c61ee15). They were judged by the sign-off command (runs
-`evsched` and `evsched_b` in [runs/README.rst](runs/README.rst)) and by the
-project's own checks (`make checks` and `make checks-b`). The testbench
+commit 6606470 rebuilds unchanged, and the B figures from the ECO on it at
+commit 31c075c (RTL frozen at c61ee15). They were judged by the sign-off
+command (runs `evsched` and `evsched_b` in [runs/README.rst](runs/README.rst))
+and by the project's own checks (`make checks` and `make checks-b`). The testbench
 figures come from the sign-off command's bench check.
 
 | target | limit A / B | A | B | judged by |
 |---|---|---|---|---|
-| setup slack, `func` and `shift`, SS 0.63 V 100 C with 5% OCV | 0 or better | +48.8 ps `func`, +230.6 ps `shift` | not judged yet | sign-off `slack` |
-| hold slack, SS, TT and FF | 0 or better, with 6 / 10 ps uncertainty | +7.8 ps (FF) | not judged yet | sign-off `slack` |
-| data-net transition | 120 / 90 ps | met | not judged yet | sign-off `electrical` |
-| core-domain skew, SRAM clock pins included | 80 ps | 63.8 ps SS, 51.3 ps TT, 47.4 ps FF | not judged yet | `scripts/skew` |
-| SLVT share of cells | 35% | 1.6% | not judged yet | `scripts/slvt_share` |
-| idle to full-load standard-cell power, SS | 15% | 9.4% | not judged yet | `scripts/power_ratio` |
-| hold buffers' share of cell area | under 8% | 2.09% | not judged yet | `scripts/hold_buffer_share` |
-| static IR drop per rail | 3% | 1.69% VDD, 2.25% VSS | not judged yet | sign-off `ir` (estimate: macro power as specified) |
-| instances touched by the ECO | 3% (2,859) | | 242 (0.25%) | sign-off `frozen` and `goals` (run with those checks only) |
-| mark efficiency (`mark_rate` / `MARK_LANES`) | 0.95 | 0.998 (11.977 of 12) | same RTL | sign-off `goals`, bench `workload` |
+| setup slack, `func` and `shift`, SS 0.63 V 100 C with 5% OCV | 0 or better | +48.8 ps `func`, +230.6 ps `shift` | +48.7 ps `func`, +230.6 ps `shift` | sign-off `slack` |
+| hold slack, SS, TT and FF | 0 or better, with 6 / 10 ps uncertainty | +7.8 ps (FF) | +5.6 ps (FF) | sign-off `slack` |
+| data-net transition | 120 / 90 ps | met | met on data nets; 16 frozen SRAM clock pins up to 114 ps fail the sign-off check (open, see below) | sign-off `electrical`, `scripts/data_transition` |
+| core-domain skew, SRAM clock pins included | 80 ps | 63.8 ps SS, 51.3 ps TT, 47.4 ps FF | 63.7 ps SS, 51.3 ps TT, 47.4 ps FF | `scripts/skew` |
+| SLVT share of cells | 35% | 1.6% | 1.6% | `scripts/slvt_share` |
+| idle to full-load standard-cell power, SS | 15% | 9.4% | 9.4% | `scripts/power_ratio` |
+| hold buffers' share of cell area | under 8% | 2.09% | 2.15% | `scripts/hold_buffer_share` |
+| static IR drop per rail | 3% | 1.69% VDD, 2.25% VSS | 1.69% VDD, 2.25% VSS | sign-off `ir` (estimate: macro power as specified) |
+| instances touched by the ECO | 3% (2,859) | | 242 (0.25%): 153 added, 89 resized, none moved | sign-off `frozen` and `goals` |
+| mark efficiency (`mark_rate` / `MARK_LANES`) | 0.95 | 0.998 (11.977 of 12) | 0.998 | sign-off `goals`, bench `workload` |
 | `MARK_LANES` | 12 to 24 | 12 | 12 | bench |
 | return-to-issue latency | 7 cycles | 7 | 7 | bench `latency` |
 | utilization at the floorplan, outline 1.4:1 | 50% | 50.0%, 1.400:1 (core 254.772 x 181.98 um) | frozen | `scripts/utilization` |
 | scan chains in `clk` | 16, each under 700 flops | 16 of 832 or 833 flops | same | `scripts/scan_shift`, floorplan check |
-| placed instances | about 50,000 (estimate) | 95,306 standard cells | 95,459 (flow's count) | sign-off `placement` |
-| mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | not judged yet | sign-off `mutants` |
-| line and branch coverage | 90% | met | not judged yet | sign-off `coverage` |
+| placed instances | about 50,000 (estimate) | 95,306 standard cells | 95,459 | sign-off `placement` |
+| mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | 26 of 30, 18 of 20 | sign-off `mutants` |
+| line and branch coverage | 90% | met | met | sign-off `coverage` |
 
 ## Status
 
@@ -51,18 +51,31 @@ The RTL is frozen at commit c61ee15. The outline is fixed from the 50%
 utilization floorplan: core 254.772 x 181.98 um, die 256.932 x 184.14 um,
 die area 47,311 um2.
 
-The A stepping is **signed off**: its whole sign-off run gave SIGNOFF PASS
-(record in [runs/evsched.rst](runs/evsched.rst)), and the project's own
-checks pass except the scan chain length below. The hand-off views are
-built by `make views`.
+The A stepping passes the sign-off command: its whole run gave **SIGNOFF
+PASS** (record in [runs/evsched.rst](runs/evsched.rst)). The project's own
+checks pass on it except the scan chain length below, so A is not signed
+off in full while that item is open. `make views` builds its hand-off
+views.
 
-The B stepping ECO is built (`make eco`), keeps setup and meets the B limits
-in the flow's own timing, touches 242 cells, and its netlist is proved equal
-to the RTL (record in [runs/evsched_b.rst](runs/evsched_b.rst)). Its whole
-sign-off run has not finished yet, so B is **not signed off**.
+The B stepping is **not signed off**. Its ECO (`make eco`) touches 242
+cells, keeps the clock tree, macros, pins and function (the sign-off
+command's `frozen` check), and its netlist is proved equal to the RTL. Its
+whole sign-off run passed every group but `electrical`, whose only misses
+are the 16 SRAM clock pins and buffers that the timer holds to the 90 ps
+data-path limit (record in [runs/evsched_b.rst](runs/evsched_b.rst)). The
+own checks pass on B except the scan chain length, and `make views-b`
+builds its views.
 
 Open items, each in `signoff/pending` where it is a miss:
 
+- B's transition check: the sign-off timer applies the B constraints'
+  90 ps limit, which they set on data paths, to the propagated clock tree as
+  well, and the SRAM clock branches of the frozen tree reach 114 ps at SS
+  (within A's 120 ps). This stands as a fault of the tool, and the own check
+  `scripts/data_transition` stands in: no data net of B exceeds 90 ps at
+  any corner. Bringing those branches under 90 ps in the A flow would close
+  the item with the tree frozen in B, and needs a new A layout and both
+  sign-off runs again.
 - The sixteen `clk` scan chains hold 832 or 833 flops against the plan's
   limit of under 700, in both steppings. The design has 13,420 registers
   where the plan estimated 8,600, and sixteen chains are fixed by the port
@@ -85,7 +98,7 @@ Open items, each in `signoff/pending` where it is a miss:
 | `make eco` | the B-stepping ECO on the routed A database, with its extraction and GDS |
 | `make views`, `make views-b` | the hand-off views of A and B (GDS, LEF, Liberty for SS, TT and FF, netlist, SPEF, SDC of each mode) into `build/views` |
 | `make signoff` | both steppings from a clean checkout: layout, sign-off, views and own checks of A, then the same for B |
-| `make checks`, `make checks-b` | the project's own checks on A or B (utilization, skew, SLVT share, power ratio, hold-buffer share, scan shift, four-state reset check, ECO sizing, views) |
+| `make checks`, `make checks-b` | the project's own checks on A or B (utilization, skew, SLVT share, power ratio, hold-buffer share, scan shift, four-state reset check, ECO sizing, views, data-net transition) |
 | `make model` | the two Murphi models of the protocol (outside CI) |
 | `make image` | the layout picture `doc/layout.png` |
 
