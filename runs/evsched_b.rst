@@ -118,10 +118,16 @@ the item stands in ``signoff/pending`` as a fault of the tool. The own check
 clock network, stands in for it: on the sign-off layout and parasitics of
 this run it found no data net of B over 90 ps at SS, TT or FF, among 96,845.
 
-The SRAM clock branches could be brought under 90 ps in the A flow, with a
-stronger buffer nearer to each SRAM clock pin, which would remove the item
-with the tree still frozen in B. That needs a new A layout and both whole
-runs again, and has not been done.
+The slow branches were read off the A database. Each fanout RAM's clock
+buffer stands at the mouth of its pin channel, 1 um above the belt
+(y = 86.4 um), and the RAM's clock pin lies at the south end of the pin edge
+(y = 1.5 um), so the branch runs about 85 um down the channel, which holds
+no cell. Each bitmap register file's buffer stands 6 um west of its two
+clock pins, and its output already reaches 109 ps. Bringing the branches
+under 90 ps in the A flow (a wider or higher route for the channel wires,
+and a stronger buffer for the register files) would remove the item with
+the tree still frozen in B. That needs a new A layout and both whole runs
+again, and has not been done.
 
 .. list-table::
    :header-rows: 1

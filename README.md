@@ -73,9 +73,10 @@ Open items, each in `signoff/pending` where it is a miss:
   well, and the SRAM clock branches of the frozen tree reach 114 ps at SS
   (within A's 120 ps). This stands as a fault of the tool, and the own check
   `scripts/data_transition` stands in: no data net of B exceeds 90 ps at
-  any corner. Bringing those branches under 90 ps in the A flow would close
-  the item with the tree frozen in B, and needs a new A layout and both
-  sign-off runs again.
+  any corner. The fanout RAM branches run about 85 um down the pin channels
+  to clock pins at the south end of the RAMs. Bringing the branches under
+  90 ps in the A flow would close the item with the tree frozen in B, and
+  needs a new A layout and both sign-off runs again.
 - The sixteen `clk` scan chains hold 832 or 833 flops against the plan's
   limit of under 700, in both steppings. The design has 13,420 registers
   where the plan estimated 8,600, and sixteen chains are fixed by the port
