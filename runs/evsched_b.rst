@@ -151,7 +151,7 @@ again, and has not been done.
    * - cells added, resized, moved, removed
      -
      - 153, 89, 0, 0
-   * - nets routed again
+   * - nets whose wiring changed, with the neighbours that the router moved
      -
      - 404
    * - placed cells
