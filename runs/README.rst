@@ -104,3 +104,9 @@ floorplan check (every miss pending), proved the placed netlist equal to
 the RTL, and passed the early sign-off (SIGNOFF PARTIAL) in 6 minutes 53
 seconds on 8 threads. The placed layout read -18.3 ps of setup in ``func``
 at SS, inside the target of -56 ps for placement.
+
+The whole of ``.ci/run`` was run in a fresh clone with an empty ``HOME`` at
+commit dc9ae6c: the function step (lock, design, bench and mutants, 401
+seconds), the self-test of the own checks, the views and data-transition
+checks among them (13 seconds), and the flow step (616 seconds) all passed,
+in 17 minutes 15 seconds.
