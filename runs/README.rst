@@ -52,7 +52,7 @@ the worst slack in the ``func`` mode, where every setup miss of these runs lay.
      - 12,835
    * - `evsched_b <evsched_b.rst>`_
      - c61ee15
-     - B ECO on evsched, full sign-off, fails on clock pins held to the data limit
+     - B ECO on evsched, full sign-off twice, SIGNOFF OPEN on clock pins held to the data limit
      - +31.7
      - 0
      - +5.5 (FF)

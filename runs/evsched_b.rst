@@ -10,7 +10,10 @@ at commit 31c075c, and judged by::
 
 The sign-off verdict is SIGNOFF FAIL on one group, ``electrical``, whose
 items are clock pins that the timer holds to the data-path limit. With that
-item listed as a fault of the tool, B is not signed off.
+item listed as a fault of the tool, a second whole run on the same layout
+(``--out build/signoff/evsched_b2``, 115 minutes) gave SIGNOFF OPEN, and its
+record check found all 24 figures within 2% of the first run's. B is not
+signed off.
 
 Sizing and cause
 ----------------
@@ -166,6 +169,12 @@ again, and has not been done.
    * - power on the workload, SS (mW)
      - 37.65
      - 37.65
+
+The second run, with the row in ``signoff/pending``::
+
+   OPEN  electrical   7 of 13 items passed, 2589 s
+   PASS  record       24 of 24 items passed, 0 s
+   SIGNOFF OPEN evsched_b (not signed off): 29 passed; open: electrical; not applicable: antenna, rebuilt, levels, faults
 
 The own checks on B (``make checks-b``, on this run's layout and
 parasitics): skew 63.7 ps at SS, 51.3 ps at TT and 47.4 ps at FF, SLVT

@@ -60,9 +60,10 @@ views.
 The B stepping is **not signed off**. Its ECO (`make eco`) touches 242
 cells, keeps the clock tree, macros, pins and function (the sign-off
 command's `frozen` check), and its netlist is proved equal to the RTL. Its
-whole sign-off run passed every group but `electrical`, whose only misses
-are the 16 SRAM clock pins and buffers that the timer holds to the 90 ps
-data-path limit (record in [runs/evsched_b.rst](runs/evsched_b.rst)). The
+whole sign-off run gives **SIGNOFF OPEN**: every group passes but
+`electrical`, whose only misses are the 16 SRAM clock pins and buffers that
+the timer holds to the 90 ps data-path limit, listed as a fault of the tool
+(record in [runs/evsched_b.rst](runs/evsched_b.rst)). The
 own checks pass on B except the scan chain length, and `make views-b`
 builds its views.
 
