@@ -112,3 +112,9 @@ max = 24
 [[goal]]
 figure = "bench_return_latency"
 max = 7
+
+# outline fixed at RTL freeze: die 256.932 x 184.14 um from the 50% utilization floorplan
+[[goal]]
+figure = "die_area_um2"
+min = 47300
+max = 47320
