@@ -8,8 +8,10 @@ RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 export PROJECT_DIR := $(CURDIR)
 export WORK_HOME := $(CURDIR)/build/flow
 SYNTH_DIR = $(WORK_HOME)/synth
-RESULTS = $(WORK_HOME)/results/asap7/$(DESIGN_TOP)/base
-REPORTS = $(WORK_HOME)/reports/asap7/$(DESIGN_TOP)/base
+# a variant (FLOW_VARIANT=name on the command line) keeps an experiment apart from the main results
+FLOW_VARIANT ?= base
+RESULTS = $(WORK_HOME)/results/asap7/$(DESIGN_TOP)/$(FLOW_VARIANT)
+REPORTS = $(WORK_HOME)/reports/asap7/$(DESIGN_TOP)/$(FLOW_VARIANT)
 
 -include model/model.mk
 include scripts/checks.mk

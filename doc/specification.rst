@@ -809,7 +809,14 @@ Channels
 A pair is 2 × 16.72 + 10 = 43.4 um wide, and four pairs take 173.8 um. The
 remaining 9 um up to x = 183 um lies between the backs of neighbouring pairs.
 These gaps and the pin channels are hard placement blockages, used only for
-pin access. They hold no cell and need no tap.
+pin access, apart from a clock pocket at the south end of each pin channel.
+The pocket is seven rows tall, starting at the fifth row of the core, which
+places it between the lowest macro pins (``clk``, ``ce_in``, ``we_in``) and
+the address pins. It is 2 um clear of either macro and 6 um wide. It stays
+blocked through placement and the clock tree, and is then opened with a tap
+at each end of every row. It holds the clock buffers of the two macros
+beside it, and hold buffers of their inputs where the repair puts them
+there.
 
 Each fanout macro has 267 signal pins on its 84 um edge (``rd_out`` at
 0.286 um pitch), and a pair brings 534 pins into its channel. Each pin takes
@@ -884,6 +891,21 @@ their inputs. The hold check at a macro input then asks for a data path of
 50 - 30 + 6 = 26 ps (A) or 30 ps (B) at the fast corner instead of 56 or
 60 ps, which the clock to output of a flop and a short wire nearly meet. This
 matters because there are 8 × 138 + 4 × 144 = 1,680 macro inputs.
+
+Every clock pin, SRAM clock pins included, must see at most 85 ps of
+transition at the slow corner in the A layout. The B stepping keeps the tree
+as it is and holds every net to 90 ps, and the remaining 5 ps cover the
+ECO's incremental routing. Each SRAM clock pin loads 25 fF. The two clock
+pins of a bitmap macro are driven by a BUFx24 placed a few um away. A fanout
+macro's clock pin lies at the south end of its pin channel, about 85 um from
+the mouth. One buffer at the mouth gives about 100 ps at the pin whatever
+its size, because the wire dominates, and a wider wire is not available
+since the router narrows wide rules back to the least width in this kit.
+The branch is therefore a BUFx8 at the channel mouth that drives the channel
+wire into a BUFx12f in the channel's clock pocket, next to the pin (see
+`Channels`_). After the SRAM branches are added, each tree buffer whose
+loads see more than 65 ps, with wires estimated from placement, is sized up
+one step, for up to four rounds.
 
 ``reg_clk`` has its own small tree at the south edge.
 

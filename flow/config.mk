@@ -28,6 +28,9 @@ export CORE_MARGIN_Y = 1.08
 export DIE_AREA = 0 0 $(shell echo "$(CORE_WIDTH) + 2 * $(CORE_MARGIN_X)" | bc) $(shell echo "$(CORE_HEIGHT) + 2 * $(CORE_MARGIN_Y)" | bc)
 export CORE_AREA = $(CORE_MARGIN_X) $(CORE_MARGIN_Y) $(shell echo "$(CORE_WIDTH) + $(CORE_MARGIN_X)" | bc) $(shell echo "$(CORE_HEIGHT) + $(CORE_MARGIN_Y)" | bc)
 export CHANNEL_WIDTH = 10.08
+export CLOCK_POCKET_FIRST_ROW = 5
+export CLOCK_POCKET_ROWS = 7
+export CLOCK_POCKET_INSET = 2.0
 export PAIR_GAP = 3.0
 export BITMAP_EAST_GAP = 24.03
 export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/post_floorplan.tcl
@@ -56,10 +59,19 @@ export TNS_END_PERCENT = 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(PROJECT_DIR)/flow/pre_cts.tcl
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/post_cts.tcl
+# drivers of the SRAM clock branches (post_cts.tcl), and the pocket rows in each pin channel
+export SRAM_CLOCK_BITMAP_DRIVER = BUFx24_ASAP7_75t_R
+export SRAM_CLOCK_MOUTH_DRIVER = BUFx8_ASAP7_75t_R
+export SRAM_CLOCK_POCKET_DRIVER = BUFx12f_ASAP7_75t_R
+# planned lead of the SRAM clock pins over the mean register clock arrival, in ps
+export SRAM_CLOCK_LEAD = 30
+# clock-net transition that post_cts.tcl sizes the tree's buffers to, at the slow corner with wires estimated
+export CLOCK_SLEW_TARGET = 65
 
 # routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/post_global_route.tcl
 
 # finishing
 export PRE_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/pre_final_report.tcl

@@ -43,3 +43,17 @@ set bitmap_bottom [expr {$core_bottom + ($core_top - $core_bottom - 4 * $bitmap_
 set track_pitch 0.048
 set bitmap_left [expr {floor($bitmap_left / $track_pitch) * $track_pitch}]
 set bitmap_bottom [expr {floor($bitmap_bottom / $track_pitch) * $track_pitch}]
+
+# clock pockets: a few rows in each pin channel between the lowest pins (clk, ce_in, we_in) and the
+# address pins, for the buffers that drive the fanout macros' clock pins
+set row_height 0.27
+set site_width 0.054
+set pocket_bottom [expr {$core_bottom + $::env(CLOCK_POCKET_FIRST_ROW) * $row_height}]
+set pocket_top [expr {$pocket_bottom + $::env(CLOCK_POCKET_ROWS) * $row_height}]
+set pockets {}
+foreach channel $channels {
+    lassign $channel left right
+    set pocket_left [expr {ceil(($left + $::env(CLOCK_POCKET_INSET)) / $site_width) * $site_width}]
+    set pocket_right [expr {floor(($right - $::env(CLOCK_POCKET_INSET)) / $site_width) * $site_width}]
+    lappend pockets [list $pocket_left $pocket_right]
+}

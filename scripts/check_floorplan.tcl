@@ -20,7 +20,7 @@ foreach line [split [read $config] "\n"] {
     }
 }
 close $config
-foreach name {CHANNEL_WIDTH PAIR_GAP BITMAP_EAST_GAP} {
+foreach name {CHANNEL_WIDTH PAIR_GAP BITMAP_EAST_GAP CLOCK_POCKET_FIRST_ROW CLOCK_POCKET_ROWS CLOCK_POCKET_INSET} {
     set ::env($name) [dict get $settings $name]
 }
 
