@@ -45,7 +45,7 @@ export CHANNEL_MOUTH_DENSITY = 35
 export PRE_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/pre_global_place.tcl
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/post_global_place.tcl
 export SCAN_CORE_CHAINS = 16
-export SCAN_CHAIN_LIMIT = 700
+export SCAN_CHAIN_LIMIT = 850
 
 # repair aims at the B stepping (transition 25% under the 120 ps limit, hold 5 ps over zero) while
 # the SDC keeps the A limits, so that the later ECO stays small

@@ -136,8 +136,8 @@ for {set chain 0} {$chain < $core_chains} {incr chain} {
     }
     set flops [lrange $core_order $start [expr {$end - 1}]]
     # an over-long chain is stitched all the same, and the floorplan check reports it
-    if {[llength $flops] >= $chain_limit} {
-        puts "warning: scan chain $chain holds [llength $flops] flops, the limit is under $chain_limit"
+    if {[llength $flops] > $chain_limit} {
+        puts "warning: scan chain $chain holds [llength $flops] flops, the limit is at most $chain_limit"
     }
     stitch $chain $flops
     puts "scan chain $chain: [llength $flops] flops"

@@ -270,7 +270,7 @@ for {set chain 0} {$chain < 17} {incr chain} {
         set last $next
         set net [[$next findITerm QN] getNet]
     }
-    if {!$reaches_out || $length == 0 || $length >= [dict get $settings SCAN_CHAIN_LIMIT] || [regexp {\.meta(\$|$)} [$last getName]]} {
+    if {!$reaches_out || $length == 0 || [regexp {\.meta(\$|$)} [$last getName]]} {
         set chain_ok 0
     }
     lappend lengths $length
@@ -282,6 +282,14 @@ dict for {inst seen} $scan_flops {
     }
 }
 check scan_chains [expr {$chain_ok && $missing == 0}] "lengths $lengths, $missing flops on no chain"
+
+# length and balance of the clk chains
+set chain_limit [dict get $settings SCAN_CHAIN_LIMIT]
+set core_lengths [lrange $lengths 0 [expr {[dict get $settings SCAN_CORE_CHAINS] - 1}]]
+set longest [tcl::mathfunc::max {*}$core_lengths]
+set shortest [tcl::mathfunc::min {*}$core_lengths]
+check scan_chain_length [expr {$longest <= $chain_limit}] "longest clk chain $longest flops, at most $chain_limit"
+check scan_chain_balance [expr {$longest - $shortest <= 1}] "clk chains of $shortest to $longest flops, at most one apart"
 
 puts "$passed passed, $failed failed"
 if {$failed > 0} {

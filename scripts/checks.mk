@@ -27,7 +27,7 @@ $(CHECKS_DIR)/def/%.def $(CHECKS_DIR)/def/%.v: $(CHECK_RESULTS)/%.odb
 CHECK_NAMES = utilization skew slvt_share power_ratio hold_buffer_share scan_shift reset_check eco_sizing views data_transition
 DATA_SLEW_LIMIT ?= 120
 
-.PHONY: checks selftest $(addprefix check-,$(CHECK_NAMES)) $(addprefix selftest-,$(CHECK_NAMES))
+.PHONY: checks selftest selftest-floorplan $(addprefix check-,$(CHECK_NAMES)) $(addprefix selftest-,$(CHECK_NAMES))
 
 check-utilization: $(FLOORPLAN_DEF)
 	scripts/utilization $(FLOORPLAN_DEF)
@@ -59,6 +59,14 @@ check-views:
 check-data_transition: $(ROUTED_DEF)
 	scripts/data_transition $(ROUTED_DEF) $(SPEF_ARGS) --sdc $(CHECK_SDC) --limit-ps $(DATA_SLEW_LIMIT)
 
+# placed cells by origin, as a table for the specification. It judges no target, only that every
+# cell has a known origin, so it stays out of CHECK_NAMES and a renamed cell never fails sign-off.
+CELL_ORIGINS_TABLE ?= $(CHECKS_DIR)/cell_origins.rst
+CELL_ORIGINS_BEFORE ?=
+
+check-cell_origins: $(ROUTED_DEF)
+	scripts/cell_origins $(ROUTED_DEF) --table $(CELL_ORIGINS_TABLE) $(addprefix --before ,$(CELL_ORIGINS_BEFORE))
+
 # every check runs, and the target fails if any of them failed or could not run
 checks:
 	@failed=""; \
@@ -80,11 +88,21 @@ expect_fail = scripts/$(1) && status=0 || status=$$?; \
   if [ $$status -ne 1 ]; then echo "selftest: $(firstword $(1)) ended with $$status on its bad input"; exit 1; fi; \
   echo "selftest: $(firstword $(1)) failed its bad input as it should"
 
+# a case must fail on its own rule and on no other rule of its group
+expect_rule = $(1) > $(CASES)/$(2).log 2>&1 && status=0 || status=$$?; \
+  if [ $$status -ne 1 ] || ! grep -q '$(3)' $(CASES)/$(2).log || grep '$(4)' $(CASES)/$(2).log | grep -qv '$(3)'; then \
+    echo "selftest: $(2) ended with $$status and not on its rule alone, see $(CASES)/$(2).log"; exit 1; fi; \
+  echo "selftest: $(2) failed on its rule as it should"
+
+$(CASES)/%.odb: $(CASES)/made tests/cases/case_layout.tcl
+	CASE_DEF=$(CASES)/$*.def CASE_DB=$@ $(CHECK_OPENROAD) -exit -no_splash tests/cases/case_layout.tcl > $(CASES)/$*_layout.log 2>&1
+
 selftest-utilization: $(CASES)/made
 	@$(call expect_fail,utilization $(CASES)/bad_block.def)
 
 selftest-skew: $(CASES)/made
 	@$(call expect_fail,skew $(CASE_LAYOUT))
+	@$(call expect_rule,scripts/skew $(CASES)/slow_clock_pin.def --spef $(CASES)/slow_clock_pin.spef --sdc $(CASES)/slow_clock_pin.sdc,skew_slow_clock_pin,^CHECK clock_pin_slew_SS_ps .*FAIL,^CHECK .*FAIL)
 
 selftest-slvt_share: $(CASES)/made
 	@$(call expect_fail,slvt_share $(CASES)/bad_block.def)
@@ -97,6 +115,16 @@ selftest-hold_buffer_share: $(CASES)/made
 
 selftest-scan_shift: $(CASES)/made
 	@$(call expect_fail,scan_shift $(CASES)/bad_netlist.v)
+	@$(call expect_rule,scripts/scan_shift $(CASES)/long_chain.v,scan_shift_long_chain,^CHECK scan_longest_core_chain .*FAIL,^CHECK .*FAIL)
+	@$(call expect_rule,scripts/scan_shift $(CASES)/uneven_chains.v,scan_shift_uneven_chains,^CHECK scan_core_chain_spread .*FAIL,^CHECK .*FAIL)
+
+floorplan_case = LAYOUT_DB=$(CASES)/$(1).odb FLOW_CONFIG=flow/config.mk $(CHECK_OPENROAD) -exit -no_splash scripts/check_floorplan.tcl
+
+# the case layouts hold only the chains and the ports that the check reads, and fail every rule
+# outside the scan group
+selftest-floorplan: $(CASES)/long_chain.odb $(CASES)/uneven_chains.odb
+	@$(call expect_rule,$(call floorplan_case,long_chain),floorplan_long_chain,^FAIL scan_chain_length,^FAIL scan_)
+	@$(call expect_rule,$(call floorplan_case,uneven_chains),floorplan_uneven_chains,^FAIL scan_chain_balance,^FAIL scan_)
 
 selftest-reset_check: $(CASES)/made
 	@$(call expect_fail,reset_check $(CASES)/bad_netlist.v)
@@ -110,5 +138,31 @@ selftest-data_transition: $(CASES)/made
 selftest-views: $(CASES)/made
 	@$(call expect_fail,views $(CASES)/bad_views --top bad_block)
 
-selftest: $(addprefix selftest-,$(CHECK_NAMES))
+selftest-cell_origins: $(CASES)/made
+	@$(call expect_fail,cell_origins $(CASES)/unknown_origin.def)
+
+.PHONY: check-cell_origins selftest-cell_origins
+
+# views of the B stepping against those of A, with the layouts that tell where the ECO worked
+COMPARE_VIEWS_A ?= $(CURDIR)/build/views/A
+COMPARE_VIEWS_B ?= $(CURDIR)/build/views/B
+
+check-views_compare:
+	scripts/views_compare $(COMPARE_VIEWS_A) $(COMPARE_VIEWS_B) --def-a $(RESULTS)/6_final.def --def-b $(ECO_RESULTS)/6_final.def
+
+STEPPING_CASE = $(CASES)/bad_steppings/A $(CASES)/bad_steppings/B --top bad_block \
+  --def-a $(CASES)/bad_steppings/a.def --def-b $(CASES)/bad_steppings/b.def
+
+# the moved pin and the clock-to-output at each corner must fail, and the hold buffer must account
+# for the input's change
+selftest-views_compare: $(CASES)/made
+	@$(call expect_fail,views_compare $(STEPPING_CASE) > $(CASES)/views_compare.log 2>&1)
+	@grep -q "^CHECK stepping_lef_differences 1 .*FAIL" $(CASES)/views_compare.log && \
+	  grep -q "^CHECK stepping_unexplained_arcs 3 .*FAIL" $(CASES)/views_compare.log && \
+	  grep -q "din: .*on the path of hold1" $(CASES)/views_compare.log || \
+	  { echo "selftest: views_compare did not fail on the pin and the output alone, see $(CASES)/views_compare.log"; exit 1; }
+
+.PHONY: check-views_compare selftest-views_compare
+
+selftest: $(addprefix selftest-,$(CHECK_NAMES)) selftest-floorplan selftest-cell_origins selftest-views_compare
 	@echo "selftest: every check failed its bad input"

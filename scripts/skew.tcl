@@ -51,6 +51,66 @@ foreach pin $sinks {
         [expr {$span eq "" ? $arrival : max([lindex $span 1], $arrival)}]]
 }
 
+# pins that the Liberty view marks as clocks
+proc clock_inputs {inst} {
+    set names {}
+    foreach port [get_lib_pins -of_objects [get_lib_cells -of_objects $inst]] {
+        if {[get_property $port is_clock]} {
+            lappend names [get_name $port]
+        }
+    }
+    set pins {}
+    foreach pin [get_pins -of_objects $inst -filter "direction == input"] {
+        if {[lsearch -exact $names [get_property $pin lib_pin_name]] >= 0} {
+            lappend pins $pin
+        }
+    }
+    return $pins
+}
+
+# transition at every clock pin of either clock: registers, macros and clock gates
+set clock_pins [dict create]
+foreach pin [all_registers -clock_pins] {
+    dict set clock_pins $pin register
+}
+foreach inst [get_cells * -filter "is_memory == 1 || is_macro == 1"] {
+    set pins [clock_inputs $inst]
+    if {[llength $pins] == 0} {
+        error "macro [get_full_name $inst] has no clock pin"
+    }
+    foreach pin $pins {
+        dict set clock_pins $pin macro
+    }
+}
+foreach inst [get_cells * -filter "ref_name =~ ICG*"] {
+    foreach pin [clock_inputs $inst] {
+        dict set clock_pins $pin gate
+    }
+}
+if {[dict size $clock_pins] == 0} {
+    error "no clock pin found"
+}
+
+set pin_count [dict create]
+set worst_slew [dict create]
+dict for {pin kind} $clock_pins {
+    set slew [get_property $pin slew_max]
+    set name [get_full_name $pin]
+    if {$slew eq "" || $slew eq "INF" || $slew eq "-INF" || $slew <= 0.0} {
+        error "no transition at clock pin $name"
+    }
+    if {$slew > $::env(CHECK_SLEW_LIMIT)} {
+        puts "SLOW $slew $name"
+    }
+    dict incr pin_count $kind
+    if {![dict exists $worst_slew $kind] || $slew > [lindex [dict get $worst_slew $kind] 0]} {
+        dict set worst_slew $kind [list $slew $name]
+    }
+}
+dict for {kind worst} $worst_slew {
+    puts "TRANSITION $kind [dict get $pin_count $kind] [lindex $worst 0] [lindex $worst 1]"
+}
+
 # a port that drives the sinks directly means the tree has not been built yet
 set root_fanout [llength [get_pins -quiet -of_objects [get_nets $clock_name] -filter "direction == input"]]
 if {$root_fanout > 32} {
