@@ -17,3 +17,20 @@ sdc = ["constraints/func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
+
+# committed abstract and timing models, which make update-views renews from the built ones
+[[rebuilt]]
+committed = "views/A/evsched.lef"
+built = "build/views/A/evsched.lef"
+
+[[rebuilt]]
+committed = "views/A/evsched_SS.lib"
+built = "build/views/A/evsched_SS.lib"
+
+[[rebuilt]]
+committed = "views/A/evsched_TT.lib"
+built = "build/views/A/evsched_TT.lib"
+
+[[rebuilt]]
+committed = "views/A/evsched_FF.lib"
+built = "build/views/A/evsched_FF.lib"

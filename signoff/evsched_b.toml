@@ -24,8 +24,25 @@ start = "build/flow/results/asap7/evsched/base/6_final.def"
 keep = ["ports", "logic", "clock_tree", "pins", "pin_order", "outline"]
 reason = "the B stepping is an ECO on the routed A database, with its clock tree, macros, pins and function frozen"
 
-# at most 3% of the 95,306 placed A instances without taps and fill
+# at most 3% of the 94,250 placed A instances without taps and fill
 [[goal]]
 figure = "eco_cells_touched"
 value = "cells_added + cells_removed + cells_resized + cells_moved"
-max = 2859
+max = 2827
+
+# committed abstract and timing models, which make update-views renews from the built ones
+[[rebuilt]]
+committed = "views/B/evsched.lef"
+built = "build/views/B/evsched.lef"
+
+[[rebuilt]]
+committed = "views/B/evsched_SS.lib"
+built = "build/views/B/evsched_SS.lib"
+
+[[rebuilt]]
+committed = "views/B/evsched_TT.lib"
+built = "build/views/B/evsched_TT.lib"
+
+[[rebuilt]]
+committed = "views/B/evsched_FF.lib"
+built = "build/views/B/evsched_FF.lib"
