@@ -102,16 +102,26 @@ flow-checks: $(RESULTS)/3_place.odb
 ci:
 	bash scripts/ci.sh
 
-# the whole sign-off of both steppings from a clean checkout: the A layout, its sign-off, views and
-# own checks, then the B ECO on it with the same. Every step runs, and any failure fails the target.
+# the whole sign-off of both steppings from a clean checkout: the A layout and its views, the B ECO
+# on it and its views, the sign-off runs of both side by side, then the own checks of each and B's
+# views against A's. The views come before the sign-off runs, which hold the committed ones to them.
+# Every step runs, and any failure fails the target. SIGNOFF_FLAGS (--release, --record) go to both
+# runs.
+SIGNOFF_FLAGS ?=
+
 signoff: finish
 	status=0; \
-	signoff run signoff/evsched.toml -j 4 --out build/signoff/evsched || status=1; \
 	$(MAKE) views || status=1; \
-	$(MAKE) checks || status=1; \
 	$(MAKE) views-b || status=1; \
-	signoff run signoff/evsched_b.toml -j 4 --out build/signoff/evsched_b || status=1; \
+	mkdir -p build/signoff; \
+	signoff run signoff/evsched.toml -j 4 --out build/signoff/evsched $(SIGNOFF_FLAGS) > build/signoff/evsched.log 2>&1 & a_run=$$!; \
+	signoff run signoff/evsched_b.toml -j 4 --out build/signoff/evsched_b $(SIGNOFF_FLAGS) > build/signoff/evsched_b.log 2>&1 & b_run=$$!; \
+	wait $$a_run || status=1; \
+	wait $$b_run || status=1; \
+	tail -n 40 build/signoff/evsched.log build/signoff/evsched_b.log; \
+	$(MAKE) checks || status=1; \
 	$(MAKE) checks-b || status=1; \
+	$(MAKE) check-views_compare || status=1; \
 	exit $$status
 
 # the own checks on the B layout, with the floorplan of A, which the ECO leaves as it was
