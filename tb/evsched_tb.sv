@@ -194,6 +194,15 @@ module evsched_tb;
   int reset_cycles = 0;
   bit ready_prev = 1'b0;
   bit link_prev = 1'b0;
+  longint accept_edges [$];
+
+  // intake timing model
+  bit intake_model = 1'b0;
+  bit model_ready = 1'b0;
+  bit model_port_full = 1'b0;
+  int model_port [8];
+  int model_work [8];
+  int model_beats = 0;
 
   // return latency measurement
   bit measure_latency = 1'b0;
@@ -400,6 +409,7 @@ module evsched_tb;
     if (xchg_ready === 1'b1) begin
       if (beats_coming == 0) first_beat_edge = cycle + 1;
       if (trace) $display("%0d beat %0d accepted", cycle + 1, beats_coming);
+      accept_edges.push_back(cycle + 1);
       beats_coming++;
       beats_accepted++;
       if (beat_requests > 0) beat_requests--;
@@ -425,6 +435,41 @@ module evsched_tb;
         else start_pending = 1'b1;
       end
     end
+  endfunction
+
+  // intake timing
+
+  function automatic int lane_cones(logic [255:0] beat, int lane);
+    int count = 0;
+    for (int m = 0; m < 32; m++) count += int'(beat[8*m + lane]);
+    return count;
+  endfunction
+
+  // the port beat moves to the working register in the cycle in which every lane emits its last cone, and
+  // ready needs a free port register or an empty working register in the next cycle
+  function automatic void check_intake();
+    bit done = 1'b1;
+    bit empty = 1'b1;
+    bit advance;
+    bit accept;
+    if (!intake_model) return;
+    if (xchg_ready !== model_ready) begin
+      fail($sformatf("xchg_ready %b after %0d beats, the intake timing gives %b", xchg_ready, model_beats, model_ready));
+      intake_model = 1'b0;
+      return;
+    end
+    accept = xchg_valid && model_ready;
+    foreach (model_work[j]) if (model_work[j] > 1) done = 1'b0;
+    advance = done && model_port_full;
+    foreach (model_work[j]) begin
+      if (advance) model_work[j] = model_port[j];
+      else if (model_work[j] > 0) model_work[j]--;
+      if (model_work[j] != 0) empty = 1'b0;
+    end
+    model_port_full = accept || (model_port_full && !advance);
+    if (accept) foreach (model_port[j]) model_port[j] = lane_cones(xchg_data, j);
+    if (accept) model_beats++;
+    model_ready = (model_beats < 8) && (!model_port_full || empty);
   endfunction
 
   // scoreboard
@@ -500,10 +545,11 @@ module evsched_tb;
       if (level < max_level) fail($sformatf("block %0d of level %0d issued after level %0d had begun", block, level, max_level));
       if (level > max_level) max_level = level;
     end
-    // six cycles for a dependent in the next level, seven with empty levels between
+    // six cycles for a dependent in the next level, seven with empty levels between. A level that is empty by
+    // the table is passed over when the level above the returning one opens, so it counts as no level.
     if (latency_armed && latency_deps.exists(block)) begin
       int cycles = int'(cycle - latency_edge);
-      int limit = (latency_case.substr(0, 9) == "next level") ? 6 : 7;
+      int limit = (latency_case.substr(0, 9) == "next level" || latency_case == "table-empty level between") ? 6 : 7;
       $display("latency %s, block %0d: %0d cycles", latency_case, block, cycles);
       if (cycles > limit) fail($sformatf("return latency %0d cycles for %s, limit %0d", cycles, latency_case, limit));
       if (cycles > latency_max) latency_max = cycles;
@@ -636,6 +682,7 @@ module evsched_tb;
     drive_returns();
     drive_credits();
     drive_exchange();
+    check_intake();
     drive_start();
     if (junk_cycles > 0) junk_cycles--;
     ready_prev = (xchg_ready === 1'b1);
@@ -1688,6 +1735,108 @@ module evsched_tb;
     check_counters("registers");
   endtask
 
+  // every cone here lists one block, 8192 + cone, and at most two lanes carry cones, so the walker and the mark
+  // network take each cone at once and the intake alone sets the pace
+  task automatic intake_timing();
+    logic [31:0] lane_one [8] = '{32'h80, 32'hC0, 32'h0, 32'h84, 32'h80, 32'h89, 32'h0, 32'h480};
+    logic [31:0] lane_four [8] = '{32'h0, 32'h1, 32'hE, 32'h20, 32'h0, 32'h210, 32'h0, 32'h100};
+    logic [2047:0] steps [$];
+    logic [2047:0] bits = '0;
+    bit listed [int];
+
+    // lanes 1 and 4 with up to three cones per beat
+    for (int k = 0; k < 8; k++) begin
+      for (int m = 0; m < 32; m++) begin
+        bits[256*k + 8*m + 1] = lane_one[k][m];
+        bits[256*k + 8*m + 4] = lane_four[k][m];
+      end
+    end
+    steps.push_back(bits);
+
+    // then one cone in each of lanes 2p and 2p+1 per beat, so that every lane ends a beat once on each of its
+    // 32 bits. The eighth beat of a step stays empty, because its end does not show at xchg_ready.
+    for (int i = 0; i < 128; i++) begin
+      int beat = i % 7;
+      int pair = i / 32;
+      int position = i % 32;
+      if (beat == 0) steps.push_back('0);
+      steps[$][256*beat + 8*position + 2*pair] = 1'b1;
+      steps[$][256*beat + 8*((position + 16) % 32) + 2*pair + 1] = 1'b1;
+    end
+
+    foreach (steps[s]) begin
+      for (int cone = 0; cone < 2048; cone++) begin
+        if (steps[s][cone] && !listed.exists(cone)) begin
+          write_list(cone, list_word('{8192 + cone}, '{0}, 1'b0));
+          listed[cone] = 1'b1;
+        end
+      end
+    end
+
+    foreach (steps[s]) begin
+      int waited = 0;
+      settle();
+      if (xchg_ready !== 1'b1) fail("xchg_ready low before the intake timing beats");
+      model_port_full = 1'b0;
+      foreach (model_work[j]) model_work[j] = 0;
+      model_beats = 0;
+      model_ready = 1'b1;
+      intake_model = 1'b1;
+      xchg_steps.push_back(steps[s]);
+      while (model_beats < 8 && intake_model) begin
+        @(negedge clk);
+        if (++waited > 500) begin
+          fail("intake timing beats not accepted");
+          break;
+        end
+      end
+      cycles(2);
+      intake_model = 1'b0;
+      run_steps(1, 4000);
+    end
+  endtask
+
+  // the walker banks are alike, so one stream through any of them is accepted in the same cycles. Each list
+  // marks eight words of bitmap bank 0, so the merge applies one mark per cycle and the walker bank fills.
+  task automatic bank_streams();
+    longint first [$];
+    for (int lane = 0; lane < 8; lane++) begin
+      logic [2047:0] bits = '0;
+      for (int q = 0; q < 24; q++) begin
+        int cone = 256*(q / 3) + 8*(16 + q % 3) + lane;
+        int blocks [$];
+        bit flags [$];
+        for (int e = 0; e < 8; e++) begin
+          blocks.push_back(256*((8*q + e) % 16) + 32 + q);
+          flags.push_back(1'b0);
+        end
+        write_list(cone, list_word(blocks, flags, 1'b0));
+        bits[cone] = 1'b1;
+      end
+      settle();
+      accept_edges.delete();
+      xchg_steps.push_back(bits);
+      run_steps(1, 6000);
+      if (accept_edges.size() != 8) begin
+        fail($sformatf("%0d beats recorded through walker bank %0d", accept_edges.size(), lane));
+        continue;
+      end
+      if (trace) $display("walker bank %0d: beats accepted at %p", lane, accept_edges);
+      for (int k = 7; k >= 0; k--) accept_edges[k] -= accept_edges[0];
+      if (lane == 0) begin
+        first = accept_edges;
+      end else begin
+        for (int k = 1; k < 8; k++) begin
+          if (accept_edges[k] != first[k]) begin
+            fail($sformatf("beat %0d through walker bank %0d accepted %0d cycles after the first, through bank 0 after %0d",
+                           k, lane, accept_edges[k], first[k]));
+            break;
+          end
+        end
+      end
+    end
+  endtask
+
   task automatic test_step_edges();
     int first [$];
     logic [2047:0] bits = '0;
@@ -1781,6 +1930,9 @@ module evsched_tb;
     wait_done(6, 4000);
     foreach (port_two_owner[level]) fail($sformatf("no block of level %0d issued on port 2", level));
     interleave = 1'b1;
+
+    intake_timing();
+    bank_streams();
 
     settle();
     check_counters("step edges");
