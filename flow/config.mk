@@ -65,6 +65,9 @@ export SRAM_CLOCK_MOUTH_DRIVER = BUFx8_ASAP7_75t_R
 export SRAM_CLOCK_POCKET_DRIVER = BUFx12f_ASAP7_75t_R
 # planned lead of the SRAM clock pins over the mean register clock arrival, in ps
 export SRAM_CLOCK_LEAD = 30
+# farthest distance, in um, from a tap's driver to an SRAM branch beyond which a repeater feeds it
+export SRAM_CLOCK_TAP_REACH = 60
+export SRAM_CLOCK_REPEATER = BUFx24_ASAP7_75t_R
 # clock-net transition that post_cts.tcl sizes the tree's buffers to, at the slow corner with wires estimated
 export CLOCK_SLEW_TARGET = 65
 

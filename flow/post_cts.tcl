@@ -145,9 +145,19 @@ proc pin_arrival {iterm} {
     return [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] arrival_max_rise]
 }
 
+proc clock_buffer_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+            return [$iterm getInst]
+        }
+    }
+    return ""
+}
+
 # a branch tapped at a leaf's input reaches its pins after the registers, since it has one or two
-# stages more than the leaf, so it is moved up the tree, a buffer at a time, to the tap that brings
-# its pins nearest the planned lead over the mean register arrival
+# stages more than the leaf. it is moved up the tree, a buffer at a time, to the tap that brings its
+# pins nearest the planned lead over the mean register arrival. a net that the clock gate drives is
+# never a tap, because the gate cannot be sized for the added wire.
 set arrivals {}
 foreach pin [all_registers -clock_pins] {
     lappend arrivals [get_property $pin arrival_max_rise]
@@ -155,6 +165,7 @@ foreach pin [all_registers -clock_pins] {
 set register_mean [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}]
 set sram_target [expr {$register_mean - $::env(SRAM_CLOCK_LEAD)}]
 puts [format "mean register clock arrival %.1f ps, SRAM clock pins aimed at %.1f ps" $register_mean $sram_target]
+set taps {}
 foreach branch $sram_branches {
     lassign $branch buffer entries
     set input [$buffer findITerm A]
@@ -167,16 +178,14 @@ foreach branch $sram_branches {
     set branch_delay [expr {$pin_latest - $tap_arrival}]
     set net $tap_net
     while {1} {
-        set upper ""
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set upper [$iterm getInst]
-            }
-        }
-        if {$upper eq "" || ![string match BUF* [[$upper getMaster] getName]]} {
+        set upper [clock_buffer_driver $net]
+        if {$upper eq ""} {
             break
         }
         set upper_input [$upper findITerm A]
+        if {[clock_buffer_driver [$upper_input getNet]] eq ""} {
+            break
+        }
         set upper_arrival [pin_arrival $upper_input]
         if {abs($upper_arrival + $branch_delay - $sram_target) >= abs($tap_arrival + $branch_delay - $sram_target)} {
             break
@@ -188,8 +197,53 @@ foreach branch $sram_branches {
         $input disconnect
         $input connect $net
     }
+    dict lappend taps $net $buffer
     puts [format "%s tapped on %s, pins expected at %.1f ps" [$buffer getName] [$net getName] [expr {$tap_arrival + $branch_delay}]]
 }
+
+# a tap high in the tree can lie far from its branches: eight walker branches across the whole belt
+# on the gate's top net left 121 ps at their inputs. branches beyond reach of the tap's driver are
+# therefore fed through a repeater, one for each side of the driver, halfway to their centre.
+set reach [expr {$::env(SRAM_CLOCK_TAP_REACH) * $dbu}]
+set repeater_master [$db findMaster $::env(SRAM_CLOCK_REPEATER)]
+set repeaters 0
+dict for {net buffers} $taps {
+    set driver_box [[clock_buffer_driver $net] getBBox]
+    set sides {}
+    foreach buffer $buffers {
+        set box [$buffer getBBox]
+        if {abs([$box xCenter] - [$driver_box xCenter]) + abs([$box yCenter] - [$driver_box yCenter]) > $reach} {
+            dict lappend sides [expr {[$box xCenter] < [$driver_box xCenter] ? "west" : "east"}] $buffer
+        }
+    }
+    dict for {side group} $sides {
+        set sum_x 0
+        set sum_y 0
+        foreach buffer $group {
+            set box [$buffer getBBox]
+            incr sum_x [$box xCenter]
+            incr sum_y [$box yCenter]
+        }
+        set x [expr {([$driver_box xCenter] + $sum_x / [llength $group]) / 2}]
+        set y [expr {([$driver_box yCenter] + $sum_y / [llength $group]) / 2}]
+        set name "sram_clock_repeater_$repeaters"
+        set repeater [odb::dbInst_create $block $repeater_master $name]
+        set repeater_net [odb::dbNet_create $block "${name}_net"]
+        $repeater_net setSigType CLOCK
+        [$repeater findITerm A] connect $net
+        [$repeater findITerm Y] connect $repeater_net
+        foreach buffer $group {
+            set input [$buffer findITerm A]
+            $input disconnect
+            $input connect $repeater_net
+        }
+        $repeater setLocation $x $y
+        $repeater setPlacementStatus PLACED
+        puts "$name on the $side of [$net getName] feeds [llength $group] branches"
+        incr repeaters
+    }
+}
+detailed_placement
 estimate_parasitics -placement
 
 # the tree builder leaves some nets of 20 to 30 loads near 90 ps, and B holds every pin of the frozen
