@@ -87,6 +87,14 @@ foreach inst [get_cells * -filter "ref_name =~ ICG*"] {
         dict set clock_pins $pin gate
     }
 }
+# inputs of the tree's own buffers and inverters, which B's sign-off holds to its limit too
+foreach inst [get_cells * -filter "ref_name =~ BUF* || ref_name =~ INV* || ref_name =~ CKINV*"] {
+    foreach pin [get_pins -of_objects $inst -filter "direction == input"] {
+        if {[llength [get_property $pin clocks]] > 0} {
+            dict set clock_pins $pin tree
+        }
+    }
+}
 if {[dict size $clock_pins] == 0} {
     error "no clock pin found"
 }
