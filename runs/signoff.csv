@@ -6,17 +6,17 @@ evsched,bench_load_start_ns,105713
 evsched,bench_mark_lanes,12
 evsched,bench_mark_rate,11.977
 evsched,bench_return_latency,7
-evsched,cell_area_um2,12834.6
+evsched,cell_area_um2,12896.8
 evsched,core_area_um2,46363.4
 evsched,die_area_um2,47311.5
 evsched,excepted_endpoints,10958
 evsched,exceptions,16
-evsched,hold_slack_ns,0.007833
+evsched,hold_slack_ns,0.007991
 evsched,mark_efficiency,0.998083
 evsched,max_delays_ns,1.111
 evsched,period_ns,1.111
-evsched,power_mw,37.646
-evsched,setup_slack_ns,0.048751
+evsched,power_mw,37.9171
+evsched,setup_slack_ns,0.041703
 evsched,synth_cells,72759
 evsched,timed_endpoints,57420
 evsched,wire_length_um,760237
@@ -27,18 +27,18 @@ evsched_b,bench_load_start_ns,105713
 evsched_b,bench_mark_lanes,12
 evsched_b,bench_mark_rate,11.977
 evsched_b,bench_return_latency,7
-evsched_b,cell_area_um2,12842.6
+evsched_b,cell_area_um2,12909
 evsched_b,core_area_um2,46363.4
 evsched_b,die_area_um2,47311.5
-evsched_b,eco_cells_touched,242
+evsched_b,eco_cells_touched,304
 evsched_b,excepted_endpoints,10958
 evsched_b,exceptions,16
-evsched_b,hold_slack_ns,0.00556
+evsched_b,hold_slack_ns,0.005422
 evsched_b,mark_efficiency,0.998083
 evsched_b,max_delays_ns,1.111
 evsched_b,period_ns,1.111
-evsched_b,power_mw,37.646
-evsched_b,setup_slack_ns,0.048742
+evsched_b,power_mw,37.9173
+evsched_b,setup_slack_ns,0.041705
 evsched_b,synth_cells,72759
 evsched_b,timed_endpoints,57420
 evsched_b,wire_length_um,760308
