@@ -219,3 +219,77 @@ idle power, static IR drop, the port budgets, the pin counts per edge and the
 fanout read in cycle 2. Their estimates are derived in :doc:`specification`,
 sections Idle power estimate, Static IR estimate, Timing budgets and Pins
 per edge.
+
+Closure items
+-------------
+
+The items below were found after the first sign-off of both steppings, in
+its reports, the own checks and the mutant check. Each has a fix in the
+flow or the testbench and a check that now passes on the layouts that the
+flow of commit 2cea644 builds.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 35 25
+
+   * - id
+     - failing case
+     - fix
+     - covered by
+   * - K1
+     - B holds every net of the frozen tree to 90 ps, and the fanout RAM
+       clock pins of A reached 114 ps at SS. Each lies about 85 um down its
+       pin channel from a BUFx8 at the mouth, and a stronger driver or a
+       wider wire did not help.
+     - A clock pocket at the channel's south end holds a BUFx12f beside the
+       pin, fed from the mouth buffer. Tree buffers over 65 ps are sized
+       up. The worst SRAM clock pin is now 42.1 ps at SS.
+     - ``scripts/skew`` (``clock_pin_slew_SS_ps``), sign-off
+       ``electrical`` of A and B
+   * - K2
+     - The skew check judged arrival alone, so a slow clock edge passed it.
+     - The skew check reports the worst transition at register, gate and
+       SRAM clock pins at each corner and fails one over 85 ps at SS.
+     - ``make selftest`` (case ``slow_clock_pin``)
+   * - K2a
+     - The two-stage branches, tapped at a leaf's input, reached the fanout
+       RAMs 50 ps after the registers. Moved up the tree for the planned
+       lead, the eight walker branches landed on the walker gate's top net
+       across the belt, and their buffers' inputs saw 121 ps at SS in
+       sign-off, which the skew check did not look at.
+     - No branch is tapped on a net that a clock gate drives, and branches
+       more than 60 um from their tap's driver are fed through a BUFx24
+       repeater. The skew check also holds the inputs of the tree's own
+       buffers to 85 ps. Six fanout RAMs are now clocked at about the mean
+       register arrival instead of 30 ps ahead, and the skew is 64.0 ps at
+       SS.
+     - ``scripts/skew``, which fails the layout with the overloaded net at
+       121.1 ps; sign-off ``electrical``
+   * - K3
+     - The timing repair after global routing sized a driver down for area
+       and left one data net at 123 ps against 120 at SS.
+     - The design repair runs once more after that timing repair, and the
+       nets it changes are routed again.
+     - ``scripts/data_transition``, sign-off ``electrical``
+   * - K4
+     - The scan chains held 833 flops against a bound of under 700, which
+       the measured 13,420 registers cannot meet in sixteen chains.
+     - The bound is at most 850 flops a chain, the sixteen chains at most
+       one flop apart, set once in the flow settings and read by the
+       stitcher and both checks.
+     - floorplan check, ``scripts/scan_shift``, ``make selftest`` (cases
+       ``long_chain`` and ``uneven_chains``)
+   * - K5
+     - Four mutants survived: an intake lane's count node, a walker bank 1
+       slot, a clock gate's ``test_mode`` and a counter's all-ones flag.
+     - The testbench checks intake acceptance cycle by cycle and compares
+       the beat timing of every walker bank. The level probe's match is
+       caught by the 6-cycle limit past a level that is empty by the table.
+     - sign-off ``mutants`` (28 of 30, 19 of 20 in control logic); the
+       gate's ``test_mode`` and the STEP_COUNT flag stay listed in the
+       testbench notes with their reasons
+   * - K6
+     - The planned size still rested on the early estimate.
+     - The placed cells of the A layout are counted by origin, and the table
+       stands in :doc:`specification`.
+     - ``make check-cell_origins``

@@ -60,6 +60,54 @@ The block was timed with inputs driven by ``BUFx2_ASAP7_75t_R`` and outputs
 loaded with 5 fF. A chip net that loads an output more than that needs a
 buffer next to the pin.
 
+Clock insertion and hold margin
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The port budgets count from the block's clock pins, so the chip balances
+its clock tree to the insertion delay of the block. The Liberty models give
+it at each corner as the clock tree paths of ``clk`` and ``reg_clk``,
+listed below for a sharp edge at the pin. The earliest ``clk`` sinks are
+the bitmap register files and two fanout RAMs, which are clocked about
+30 ps ahead of the registers by design, and the latest are registers. The
+chip should balance its own sinks to the middle of the two values, and
+must time with the models or flat to see the spread.
+
+.. list-table:: Clock insertion delay of the A stepping from its models (ps)
+   :header-rows: 1
+   :widths: 22 13 13 13 13 13 13
+
+   * - clock
+     - SS min
+     - SS max
+     - TT min
+     - TT max
+     - FF min
+     - FF max
+   * - ``clk``
+     - 302
+     - 376
+     - 217
+     - 266
+     - 167
+     - 205
+   * - ``reg_clk``
+     - 88
+     - 95
+     - 64
+     - 69
+     - 50
+     - 55
+
+The B models give the same figures within 0.1 ps, because the ECO leaves
+the tree as it is.
+
+The block meets hold at its ports with a minimum external delay of 0 and
+6 ps of hold uncertainty in A (10 ps in B). Inside the block the flow
+repaired hold to a further margin of 5 ps. The sign-off hold slack is
++8.0 ps at FF in A and +5.4 ps in B. A chip that times the block flat, with
+its own parasitics across the boundary, may find a few picoseconds less
+inside the block, which that margin is meant to cover.
+
 Link bring-up
 -------------
 
@@ -130,33 +178,48 @@ Software sequences
 Power and IR share
 ------------------
 
-.. list-table:: Power at SS
+.. list-table:: Power at SS, one cluster and the 32 clusters of the chip
    :header-rows: 1
-   :widths: 50 25 25
+   :widths: 40 15 15 15 15
 
    * - item
-     - idle
-     - full load
+     - idle, one
+     - full load, one
+     - idle, 32
+     - full load, 32
    * - fanout macros, 8 × 3 mW
      - 24 mW
      - 24 mW
+     - 768 mW
+     - 768 mW
    * - bitmap macros, 4 × 1.5 mW
      - 6 mW
      - 6 mW
+     - 192 mW
+     - 192 mW
    * - standard cells
-     - 1.5 mW
-     - 15.5 mW
+     - 1.70 mW
+     - 16.32 mW
+     - 54.2 mW
+     - 522.3 mW
 
-The macro figures are the ones given for IR analysis and are not reduced for
-idle, so they are estimates. The standard-cell figures were measured on the
-routed A layout at SS with extracted parasitics, over the idle and full-load
-stretches of the workload run (the project's idle-power check).
+The standard-cell figures were measured on the routed A layout at SS with
+the flow's extracted parasitics, over the idle and full-load stretches of
+the workload run (``scripts/power_ratio``). The B stepping adds 0.1% of
+cell area and reads 1.69 mW and 16.32 mW. The macro figures
+are the ones given for IR analysis and are not reduced for idle. They are
+estimates, because the SRAMs have only typical views, with no power data
+for the slow corner, and the same views serve their timing at every
+corner. The sign-off power run, at the typical corner over the workload
+run, gives 37.92 mW for the block, of which 34.70 mW is counted in the
+macros and 3.21 mW in the standard cells. Both steppings give the same
+figure.
 
 The block is fed on its M9 straps at the chip's bump sites, assumed to be
 16 um pads on a 50 um pitch for each rail. Its static drop is limited to 3%
 of the supply per rail at the slow corner, measured from those feed points.
-The sign-off analysis of the A layout gives 1.69% on VDD and 2.25% on VSS,
-with the macro power above. That share covers the block alone. The drop
+The sign-off analysis of the A layout gives the drop on each rail listed in
+the README's target table, with the macro power above. That share covers the block alone. The drop
 in the bumps, the package and any chip grid above the feed points adds to
 it, so the chip must hold those within the rest of its own drop limit. If
 the chip's bump pattern differs from the assumed one, the block's drop
@@ -210,10 +273,9 @@ Scan ports
      - 1
      - 88
 
-The core chains are longer than the limit of under 700 flops in
-:doc:`specification`, because the block holds 13,420 registers where the
-plan estimated 8,600. A full load of a core chain takes 833 shift cycles,
-or 8.3 us at 100 MHz.
+A core chain holds at most 850 flops, and the sixteen chains differ by at
+most one flop. A full load takes 833 shift cycles, or 8.33 us at 100 MHz.
+The chains of the B stepping are those of A, since the ECO adds no flop.
 
 In shift, ``test_mode`` and ``scan_en`` are 1 and both clocks run at
 100 MHz. ``test_mode`` forces every clock gate of the block open and
@@ -226,10 +288,13 @@ Views delivered per stepping
 ----------------------------
 
 Each stepping is handed over with its own views and its own sign-off run.
-Until a stepping passes sign-off, its views come from the best routed
-database, and the project's README says that it is not signed off.
 ``make views`` writes the A views into ``build/views/A``, and ``make
 views-b`` makes the B stepping and writes its views into ``build/views/B``.
+The LEF abstract and the three Liberty models of each stepping are also
+committed in ``views/A`` and ``views/B``. Their first line names the make
+target that wrote them, and each whole sign-off run holds them to the views
+just built. The GDS, netlist and SPEF are large and are built, not
+committed.
 
 The Liberty models describe the ``func`` mode, with ``test_mode`` and
 ``scan_en`` held at 0. Each corner's model is written in a session that has
@@ -259,7 +324,7 @@ arrival is nearest the mean at the slow corner.
      - equal to A, because the outline, macros and pins are frozen
    * - Liberty timing models
      - SS, TT and FF, ``func`` mode
-     - SS, TT and FF, with B's hold uncertainty and transition limit
+     - SS, TT and FF, ``func`` mode, with B's cells
    * - gate netlist
      - routed A netlist
      - ECO netlist, proved equivalent to the frozen RTL
@@ -270,3 +335,90 @@ arrival is nearest the mean at the slow corner.
      - ``func`` and ``shift``
      - ``func`` and ``shift`` with 10 ps hold uncertainty and 90 ps
        transition on data paths
+
+B stepping
+----------
+
+The B stepping differs from A only by its ECO, which added 220 cells (170
+hold buffers and 50 transition buffers) and resized 84 in the A layout,
+with the clock tree, macros, pins and function left as they were. Its ports,
+budgets, clocks, bring-up, scan chains, grid and bump sites are those of A.
+Its constraints raise the hold uncertainty of both clocks to 10 ps and hold
+every data net to 90 ps of transition. The chip must apply that uncertainty
+and limit itself, because the models carry neither.
+
+The abstract of B equals that of A line for line, apart from the comment at
+its top that names the make target. The timing models of B differ from
+those of A only at ports on whose paths the ECO worked.
+``make check-views_compare`` holds the views of B to those of A, and ``make
+signoff`` runs it after both sign-off runs. A model figure counts as changed
+when a table entry moves by more than 0.5 ps, compared at the index points
+of both tables, or when a capacitance or limit moves by more than 1%. Each
+change must lie where the ECO worked, which is one of the following:
+
+- a cell that the ECO added, resized or moved on the path from the port to
+  its first registers or from the last registers to the port, side branches
+  included
+- a net of that path that the ECO routed again
+- a wire that the ECO routed again on the same layer within 0.2 um of the
+  path, because the extraction folds such small coupling into ground
+  capacitance
+
+An arc that appears, disappears or changes the shape of its table always
+fails the check.
+
+.. list-table:: Ports whose models changed in B, at SS
+   :header-rows: 1
+   :widths: 22 10 17 17 34
+
+   * - ports
+     - pins
+     - largest change of setup or output delay
+     - largest change of hold
+     - cause
+   * - ``reg_addr``
+     - 11
+     - +40.2 ps
+     - -33.9 ps
+     - hold buffers added, input buffers resized to hold-buffer cells
+   * - ``reg_wdata``
+     - 16
+     - +42.2 ps
+     - -35.7 ps
+     - the same, and two pins beside wires that the ECO routed again
+   * - ``xchg_data[159]``
+     - 1
+     - +27.6 ps
+     - -24.3 ps
+     - a hold buffer resized
+   * - ``ret_credit[5]``
+     - 1
+     - +39.6 ps
+     -
+     - a transition buffer added on the output path
+   * - ``iss_link_up``
+     - 1
+     - -2.5 ps
+     -
+     - a hold buffer resized on the output path
+   * - ``scan_in[5]``
+     - 1
+     - +32.9 ps
+     - -29.4 ps
+     - a hold buffer added
+   * - ``reg_clk``
+     - 1
+     - minimum period +2.9 ps
+     -
+     - the paths above
+
+The same ports change at TT and FF by less (at most 27.1 ps at TT and
+18.9 ps at FF). The register port and the test inputs run at 100 MHz with
+budgets of 5 ns and 4 ns, so these changes use little of them. Two ``clk``
+ports change as well: ``xchg_data[159]`` needs 27.6 ps more setup at SS and
+``ret_credit[5]`` leaves 39.6 ps later, both inside the block's own port
+budgets, which the B sign-off holds. The chip must therefore time its side
+of the B stepping with the B models. The input capacitance falls by up to
+0.34 fF at register port pins whose input buffers the ECO resized to
+hold-buffer cells. The figures come from the layouts that the flow of
+commit 2cea644 builds.

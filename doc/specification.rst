@@ -481,6 +481,75 @@ RTL of commit 93eed40. The RTL was frozen at commit c61ee15, and the outline
 above is fixed from then on. A later RTL change needs a reason from a
 report, a review or a failing test.
 
+Cells by origin
+~~~~~~~~~~~~~~~
+
+The planned size is the measured one. The table counts the placed
+standard cells of the A layout by the step of the flow that made them, and
+gives their area. A resized cell stays with the step that made it. Taps,
+decap and fill cells and the SRAM macros are not counted.
+
+.. list-table:: Placed standard cells of the A layout by origin
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - origin
+     - cells
+     - area (um²)
+     - share of area (%)
+   * - synthesized logic
+     - 58,148
+     - 5,870.9
+     - 45.52
+   * - scan flops
+     - 13,414
+     - 4,893.8
+     - 37.95
+   * - clock gates
+     - 12
+     - 3.3
+     - 0.03
+   * - clock-tree buffers
+     - 589
+     - 132.7
+     - 1.03
+   * - SRAM clock buffers and repeaters
+     - 22
+     - 6.1
+     - 0.05
+   * - design repair (transition and capacitance)
+     - 1,454
+     - 154.1
+     - 1.20
+   * - timing repair
+     - 18,003
+     - 1,593.3
+     - 12.35
+   * - hold buffers
+     - 2,340
+     - 196.5
+     - 1.52
+   * - port buffers
+     - 526
+     - 45.9
+     - 0.36
+   * - tie cells
+     - 6
+     - 0.3
+     - 0.00
+   * - placed standard cells
+     - 94,514
+     - 12,896.8
+     - 100.00
+
+The counts come from ``make check-cell_origins`` on the layout that the
+flow of commit 2cea644 builds. The same layout holds 4,148 tap and end
+cells, 66,586 decap cells, 47,072 fill cells and the twelve SRAM macros.
+Synthesis and scan make 76% of the cells and 83% of the area, and timing
+repair adds 19.0% of the cells and 12.4% of the area. The B stepping adds
+170 hold buffers and 50 design-repair buffers and resizes 84 cells, for
+94,734 placed cells.
+
 Memories
 --------
 
@@ -899,9 +968,46 @@ its size, because the wire dominates, and a wider wire is not available
 since the router narrows wide rules back to the least width in this kit.
 The branch is therefore a BUFx8 at the channel mouth that drives the channel
 wire into a BUFx12f in the channel's clock pocket, next to the pin (see
-`Channels`_). After the SRAM branches are added, each tree buffer whose
-loads see more than 65 ps, with wires estimated from placement, is sized up
-one step, for up to four rounds.
+`Channels`_).
+
+Each branch has one or two stages more than a leaf buffer, so a branch fed
+from a leaf's input would reach its pins about 50 ps after the registers.
+Each branch is therefore moved up the tree, a buffer at a time, to the tap
+that brings its pins nearest 30 ps ahead of the mean register arrival, but
+never onto a net that a clock gate drives. The walker's tree descends from
+the north-west of the logic, while the belt spans the die, so the walker
+branches reach the gate's top net. Branches more than 60 um from their
+tap's driver are fed through a BUFx24 repeater, one for each side of the
+driver, halfway to the branches. The repeater costs one stage, so six of
+the eight fanout RAMs are clocked at about the mean register arrival rather
+than 30 ps ahead of it. The bitmap register files and the two fanout RAMs
+nearest the walker's tree keep the planned lead. After the branches are
+added, each tree buffer whose loads see more than 65 ps, with wires
+estimated from placement, is sized up one step, for up to four rounds.
+
+.. list-table:: Clock arrival at SS in the A layout (flow extraction)
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - sinks
+     - earliest (ps)
+     - latest (ps)
+   * - registers
+     - 354.7
+     - 386.1
+   * - bitmap register files
+     - 322.1
+     - 333.5
+   * - fanout RAMs of walker banks 2 and 3
+     - 328.4
+     - 328.5
+   * - other fanout RAMs
+     - 366.1
+     - 374.6
+
+The skew is 64.0 ps at SS, 42.6 ps at TT and 32.5 ps at FF, and the worst
+transition at any clock pin, the tree's own buffer inputs included, is
+63.7 ps at SS.
 
 ``reg_clk`` has its own small tree at the south edge.
 
@@ -1190,8 +1296,8 @@ ECO budget
 
 The ECO may touch at most 3% of the A instances, counted as added, removed,
 resized or moved standard cells against A's placed instance count without
-tap, fill or decap cells. At the 95,306 placed cells of the A layout that is
-2,859. The plan's figure, about 1,580, rested on the estimate of 52,600
+tap, fill or decap cells. At the 94,514 placed cells of the A layout that is
+2,835. The plan's figure, about 1,580, rested on the estimate of 52,600
 instances.
 
 To keep the ECO well inside that count, the A flow repairs with B's margins
@@ -1202,8 +1308,8 @@ transition fix resizes a driver or adds a buffer. The ECO is therefore
 counted at up to two instances per fix. The first full A pass measures the
 nets above 90 ps and the endpoints whose hold slack is within 4 ps of zero.
 If the two counts together exceed half the budget, the A repair margins are
-raised before closure. The A layout gave one net and no endpoint, one
-against 1,429.
+raised before closure. The A layout gave five nets and no endpoint, five
+against 1,417.
 
 The ECO runs as a script on the A database. Any RTL or test change is a
 patch in ``eco/`` that the build applies to a copy. The A database can
@@ -1236,4 +1342,4 @@ The flow's own final steps then extract the parasitics and write the
 netlist, DEF and GDS of B. The sign-off configuration of B names the A
 layout as its start and keeps its ports, pins, outline, logic and clock
 tree, and a goal holds the touched cells (added, removed, resized and
-moved) to 2,859.
+moved) to 2,835.
