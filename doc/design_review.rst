@@ -285,9 +285,16 @@ flow of commit 2cea644 builds.
      - The testbench checks intake acceptance cycle by cycle and compares
        the beat timing of every walker bank. The level probe's match is
        caught by the 6-cycle limit past a level that is empty by the table.
-     - sign-off ``mutants`` (28 of 30, 19 of 20 in control logic); the
-       gate's ``test_mode`` and the STEP_COUNT flag stay listed in the
-       testbench notes with their reasons
+       The scan shift check holds every clock gate's test enable to the
+       ``test_mode`` port. An own run presets STEP_COUNT to 2^24 - 8 and
+       reads it back past the carry into bit 24.
+     - sign-off ``mutants`` (28 of 30, 19 of 20 in control logic);
+       ``scripts/scan_shift`` (case ``gate_without_test_mode``, and a copy
+       of the final netlist with the level gate's test enable tied low);
+       ``make test-step_count_carry``, which fails on the flag mutant
+       (``tests/cases/step_count_flag.patch``). The sign-off mutant check
+       runs only the sign-off testbench and still counts both as
+       survivors.
    * - K6
      - The planned size still rested on the early estimate.
      - The placed cells of the A layout are counted by origin, and the table

@@ -117,11 +117,23 @@ selftest-scan_shift: $(CASES)/made
 	@$(call expect_fail,scan_shift $(CASES)/bad_netlist.v)
 	@$(call expect_rule,scripts/scan_shift $(CASES)/long_chain.v,scan_shift_long_chain,^CHECK scan_longest_core_chain .*FAIL,^CHECK .*FAIL)
 	@$(call expect_rule,scripts/scan_shift $(CASES)/uneven_chains.v,scan_shift_uneven_chains,^CHECK scan_core_chain_spread .*FAIL,^CHECK .*FAIL)
+	@$(call expect_rule,scripts/scan_shift $(CASES)/gate_without_test_mode.v,scan_shift_gate_without_test_mode,^CHECK scan_gates_without_test_mode .*FAIL,^CHECK .*FAIL)
 
 floorplan_case = LAYOUT_DB=$(CASES)/$(1).odb FLOW_CONFIG=flow/config.mk $(CHECK_OPENROAD) -exit -no_splash scripts/check_floorplan.tcl
 
 # the case layouts hold only the chains and the ports that the check reads, and fail every rule
 # outside the scan group
+# STEP_COUNT's carry past bit 24, a testbench run with the counter preset (tb/step_count_carry.sv); it
+# runs on the RTL, so CI runs it, and its self-test is the mutant of the all-ones flag of bits 24 to 27
+.PHONY: test-step_count_carry selftest-step_count_carry
+test-step_count_carry:
+	scripts/step_count_carry
+
+selftest-step_count_carry: tests/cases/step_count_flag.patch
+	rm -rf $(CASES)/step_count_flag && mkdir -p $(CASES)/step_count_flag && cp -r rtl $(CASES)/step_count_flag/
+	cd $(CASES)/step_count_flag && git apply $(CURDIR)/tests/cases/step_count_flag.patch
+	@$(call expect_rule,scripts/step_count_carry --rtl $(CASES)/step_count_flag/rtl --name step_count_flag,step_count_flag,^CHECK step_count_carry_errors .*FAIL,^CHECK .*FAIL)
+
 selftest-floorplan: $(CASES)/long_chain.odb $(CASES)/uneven_chains.odb
 	@$(call expect_rule,$(call floorplan_case,long_chain),floorplan_long_chain,^FAIL scan_chain_length,^FAIL scan_)
 	@$(call expect_rule,$(call floorplan_case,uneven_chains),floorplan_uneven_chains,^FAIL scan_chain_balance,^FAIL scan_)
@@ -164,5 +176,6 @@ selftest-views_compare: $(CASES)/made
 
 .PHONY: check-views_compare selftest-views_compare
 
-selftest: $(addprefix selftest-,$(CHECK_NAMES)) selftest-floorplan selftest-cell_origins selftest-views_compare
+selftest: $(addprefix selftest-,$(CHECK_NAMES)) selftest-floorplan selftest-cell_origins selftest-views_compare \
+  selftest-step_count_carry
 	@echo "selftest: every check failed its bad input"

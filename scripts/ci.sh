@@ -26,6 +26,7 @@ step() {
 }
 
 step function signoff run signoff/evsched.toml --only lock,design,bench,mutants --out build/ci/function
+step step_count_carry make test-step_count_carry
 step selftest make selftest
 step flow bash .ci/flow.sh
 

@@ -263,7 +263,7 @@ def chain_cells(lengths):
     return cells
 
 
-def chain_netlist(folder, name, lengths):
+def chain_netlist(folder, name, lengths, extra=()):
     lines = ["module evsched (clk, reg_clk, rst_n, reg_rst_n, test_mode, scan_en, scan_in, scan_out);",
              "  input clk, reg_clk, rst_n, reg_rst_n, test_mode, scan_en;",
              f"  input [{len(lengths) - 1}:0] scan_in;",
@@ -274,6 +274,7 @@ def chain_netlist(folder, name, lengths):
         lines += [f"  wire link_{chain}_{index};" for index in range(length - 1)]
     for inst, master, pins in chain_cells(lengths):
         lines.append(f"  {master} {inst} ({', '.join(f'.{pin}({net})' for pin, net in pins.items())});")
+    lines += list(extra)
     lines.append("endmodule")
     (folder / f"{name}.v").write_text("\n".join(lines) + "\n")
 
@@ -335,4 +336,11 @@ steppings(target)
 for case, lengths in (("long_chain", LONG_CHAIN), ("uneven_chains", UNEVEN_CHAINS)):
     chain_netlist(target, case, lengths)
     chain_layout(target, case, lengths)
+# balanced chains beside two clock gates that clock no chain: one takes test_mode through a
+# buffer, the other has its test enable tied low, against the rule that test_mode opens every gate
+chain_netlist(target, "gate_without_test_mode", [2] * 17, [
+    "  wire test_buffered, spare_clock, stuck_clock;",
+    "  BUFx2_ASAP7_75t_R test_buffer (.A(test_mode), .Y(test_buffered));",
+    "  ICGx2_ASAP7_75t_R good_gate (.CLK(clk), .ENA(low), .SE(test_buffered), .GCLK(spare_clock));",
+    "  ICGx2_ASAP7_75t_R stuck_gate (.CLK(clk), .ENA(low), .SE(low), .GCLK(stuck_clock));"])
 origins(target)
