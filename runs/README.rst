@@ -71,13 +71,24 @@ the worst slack in the ``func`` mode, where every setup miss of these runs lay.
      - 0 (router)
      - 94,514
      - 12,897
+   * - `release <release.rst>`_
+     - c61ee15, flow of 2cea644
+     - A and B rebuilt from a clean clone of 8c21e4b, both whole sign-off runs with the release bars, SIGNOFF PASS
+     - +41.7
+     - 0
+     - +8.0 (FF), B +5.4
+     - 4 tracks on 4 edges
+     - 0 (sign-off, 99 of 494 windows)
+     - 94,514 (B 94,734)
+     - 12,897 (B 12,909)
 
 Cells are placed standard cells without taps and fill, and area is their
 area. DRC counts the markers beyond those that stock blocks also break.
 Overflow is that of the adjusted capacity after global routing, where every
 edge still had free tracks. The sign-off timing of ``evsched`` read +48.8 ps
 of setup and +7.8 ps of hold at FF, and that of ``evsched_b`` +48.7 ps and
-+5.6 ps with the B stepping's 10 ps of hold uncertainty.
++5.6 ps with the B stepping's 10 ps of hold uncertainty. The release row
+gives the sign-off command's own figures.
 
 Outline
 -------

@@ -1,0 +1,184 @@
+Release run
+===========
+
+The release was judged on a fresh clone of commit 8c21e4b, with no build
+folder, by the command that the release note gives::
+
+   make signoff SIGNOFF_FLAGS=--release
+
+That commit holds the RTL frozen at c61ee15 and the flow of commit 2cea644.
+The target rebuilt the A layout (``make finish``, 8 threads), its views, the
+B ECO and its views, ran the whole sign-off of both steppings side by side
+with the release bars (``signoff run signoff/evsched.toml -j 4 --release``
+and the same for ``evsched_b.toml``), then the own checks of both steppings
+and the comparison of B's views with A's. It ended with exit status 0 after
+96 minutes 13 seconds of wall time on 15 cores. The sign-off command cannot
+take ``--release`` and ``--record`` in one run, so the record in
+``runs/signoff.csv`` had been written by runs with ``--record`` before, on
+the same layouts, and the release runs compared their figures with it.
+
+The rebuilt A database equals the one of the earlier builds of that flow
+(its first 16 hexadecimal digits of SHA-1 are 568847434ec91ab7), so the
+views that the release run built equal the committed ones, which
+``rebuilt`` confirmed in both runs.
+
+Verdicts
+--------
+
+Both whole runs with the release bars gave SIGNOFF PASS::
+
+   PASS  drc          3 of 3 items passed, 4479 s
+           note: the deck ran on 99 of the die's 494 windows; --seed draws others
+           note: 47310 markers lie in 12 rules that stock blocks break too, and are not judged
+   PASS  mutants      2 of 2 items passed, 4582 s
+   PASS  goals        7 of 7 items passed, 0 s
+   PASS  record       24 of 24 items passed, 0 s
+   SIGNOFF PASS evsched: 30 passed; not applicable: frozen, antenna, levels, faults
+
+   PASS  frozen       6 of 6 items passed, 569 s
+   PASS  electrical   13 of 13 items passed, 1535 s
+   PASS  drc          3 of 3 items passed, 4302 s
+           note: the deck ran on 99 of the die's 494 windows; --seed draws others
+           note: 46972 markers lie in 12 rules that stock blocks break too, and are not judged
+   PASS  goals        7 of 7 items passed, 0 s
+   PASS  record       24 of 24 items passed, 0 s
+   SIGNOFF PASS evsched_b: 31 passed; not applicable: antenna, levels, faults
+
+The checks not applicable are ``frozen`` for A (it has no earlier layout
+to keep), ``antenna`` (not judged on this kit), ``levels`` (no macro is a
+hardened block) and ``faults`` (the configurations list no project fault).
+Both reports hold ``release: true`` and no check left out.
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure (sign-off command)
+     - A (``evsched``)
+     - B (``evsched_b``)
+   * - setup slack, ``func``, SS
+     - +41.7 ps
+     - +41.7 ps
+   * - worst setup path, SS
+     - ``u_mm.held_left[9]`` to ``u_mm.mk_row[18]``
+     - the same
+   * - setup slack, ``shift``, SS
+     - +260.5 ps
+     - +260.5 ps
+   * - hold slack, SS / TT / FF
+     - +26.0 / +12.9 / +8.0 ps
+     - +24.6 / +10.8 / +5.4 ps
+   * - worst hold path, FF
+     - ``reg_wdata[6]`` to ``u_reg.wdata_hold[6]``
+     - ``reg_wdata[16]`` to ``u_reg.wdata_hold[16]``
+   * - worst transition, SS
+     - 93.7 ps against 120 (a data net)
+     - 87.2 ps against 90
+   * - static IR drop, VDD / VSS
+     - 1.70% / 2.26%
+     - 1.70% / 2.26%
+   * - power, TT, workload run
+     - 37.92 mW (34.70 in macros)
+     - 37.92 mW
+   * - placed cells, cell area
+     - 94,514, 12,896.8 um2
+     - 94,734, 12,909.0 um2
+   * - ECO cells touched
+     -
+     - 304 (220 added, 84 resized, none moved or removed)
+   * - line and branch coverage
+     - 99.7% and 99.5%
+     - the same
+   * - mutants caught, all and control
+     - 28 of 30, 19 of 20
+     - the same
+   * - wire length
+     - 762,176 um
+     - 762,263 um
+
+The surviving mutants are those listed in the testbench notes: the level
+gate's ``test_mode`` at its ``SE`` pin (9), the all-ones flag of bits 24 to
+27 of STEP_COUNT (21) and ``grant`` of issue port 7 as the load of
+``iss_block`` (93).
+
+Own checks
+----------
+
+Every own check passed on both steppings (``make checks`` and ``make
+checks-b``, on the sign-off command's layouts and parasitics):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 20 20
+
+   * - check
+     - limit
+     - A
+     - B
+   * - skew SS / TT / FF
+     - 80 ps
+     - 61.0 / 41.4 / 34.2 ps
+     - the same
+   * - worst clock-pin transition, SS
+     - 85 ps
+     - 63.8 ps
+     - 63.8 ps
+   * - SLVT share
+     - 35%
+     - 3.8%
+     - 3.8%
+   * - idle to full-load standard-cell power
+     - 15%
+     - 10.4%
+     - 10.4%
+   * - hold buffers' share of cell area
+     - 8%
+     - 1.52%
+     - 1.60%
+   * - scan chains, longest, spread
+     - 17, 850, 1
+     - 17, 833, 1
+     - the same
+   * - scan shift mismatches, reset check
+     - 0
+     - 0
+     - 0
+   * - ECO sizing: nets over 90 ps, hold endpoints within 4 ps
+     - 2,835 / 2,842
+     - 1 and 0
+     - 0 and 0
+   * - views: files, port mismatches, corner order misses
+     - 9, 0, 0
+     - 9, 0, 0
+     - 9, 0, 0
+   * - data nets over the transition limit
+     - 0
+     - 0 (120 ps)
+     - 0 (90 ps)
+   * - utilization, outline ratio
+     - 48 to 52%, 1.38 to 1.42
+     - 50.0%, 1.395
+     - the same
+   * - B views against A: LEF differences, unexplained arcs
+     - 0
+     -
+     - 0, 0
+
+Two own tests were added after commit 8c21e4b and were run on the builds of
+this release run, outside ``make signoff``:
+
+- ``scripts/scan_shift`` with the rule that every clock gate's test enable
+  comes from ``test_mode``: 12 gates, none without it, on the final
+  netlists of A and B. A copy of the A netlist with the level gate's test
+  enable tied low fails it.
+- ``make test-step_count_carry`` runs on the RTL and passed in CI.
+
+Continuous integration
+----------------------
+
+CI (``.ci/run``) passed on a fresh clone of commit 1ed6b50 with an empty
+HOME in 15 minutes 19 seconds: the function step 404 s, the STEP_COUNT
+carry run 2 s, the self-test 23 s and the flow step 486 s.
