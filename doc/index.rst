@@ -10,3 +10,4 @@ Evaluation scheduler
    models
    integration
    design_review
+   release

@@ -218,8 +218,8 @@ figure.
 The block is fed on its M9 straps at the chip's bump sites, assumed to be
 16 um pads on a 50 um pitch for each rail. Its static drop is limited to 3%
 of the supply per rail at the slow corner, measured from those feed points.
-The sign-off analysis of the A layout gives the drop on each rail listed in
-the README's target table, with the macro power above. That share covers the block alone. The drop
+The sign-off analysis of the release run gives 1.70% on VDD and 2.26% on
+VSS for both steppings, with the macro power above. That share covers the block alone. The drop
 in the bumps, the package and any chip grid above the feed points adds to
 it, so the chip must hold those within the rest of its own drop limit. If
 the chip's bump pattern differs from the assumed one, the block's drop

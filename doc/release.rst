@@ -1,0 +1,69 @@
+Release 1.0
+===========
+
+Release 1.0 delivers ``evsched`` in two steppings. A is the block as laid
+out by the flow. B is an ECO on the routed A database for the chip's
+end-of-life rule, with 10 ps of hold uncertainty and a 90 ps transition
+limit on data nets. Both come from the RTL frozen at commit c61ee15, and
+both are built by the flow of commit 2cea644. The release run, made with
+``make signoff SIGNOFF_FLAGS=--release`` on a clean clone of commit 8c21e4b,
+and its results are recorded in ``runs/release.rst``.
+
+Deliverables
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - view
+     - A stepping
+     - B stepping
+   * - GDS
+     - ``build/views/A/evsched.gds``
+     - ``build/views/B/evsched.gds``
+   * - LEF abstract
+     - ``views/A/evsched.lef`` (committed)
+     - ``views/B/evsched.lef`` (committed)
+   * - Liberty models at SS, TT and FF
+     - ``views/A/evsched_{SS,TT,FF}.lib`` (committed)
+     - ``views/B/evsched_{SS,TT,FF}.lib`` (committed)
+   * - gate netlist
+     - ``build/views/A/evsched.v``
+     - ``build/views/B/evsched.v``
+   * - SPEF
+     - ``build/views/A/evsched.spef``
+     - ``build/views/B/evsched.spef``
+   * - SDC of ``func`` and ``shift``
+     - ``build/views/A/evsched_{func,shift}.sdc``
+     - ``build/views/B/evsched_{func,shift}.sdc``
+   * - sign-off configuration
+     - ``signoff/evsched.toml``
+     - ``signoff/evsched_b.toml``
+
+The GDS, netlists and SPEF are large and are rebuilt, never committed. The
+abstract and models are committed, and each whole sign-off run holds them
+to the ones just built. How to use the views at the chip level is given in
+:doc:`integration`.
+
+Rebuilding
+----------
+
+``make signoff`` in a clean checkout rebuilds everything and judges it:
+the A layout (``make finish``), its views (``make views``), the B ECO and
+its views (``make views-b``), the sign-off runs of both steppings side by
+side, the project's own checks on both (``make checks``, ``make
+checks-b``) and the comparison of B's views with A's. In the release run it
+took 96 minutes on 15 cores, and any failed step fails the target. The
+flow gives the same databases at the same thread count (8 by default), so
+the committed views equal a fresh build. ``make update-views`` renews the
+committed views from ``build/views`` after a change to the layout.
+
+What is signed off
+------------------
+
+Both steppings gave SIGNOFF PASS in whole runs with the release bars, and
+every own check passed on both. The results, the figures and the items that
+no check covers are listed in the README and in the release record. Among
+them, the sign-off DRC ran on 99 of the die's 494 windows, and the SRAMs'
+typical-only views make every figure that passes through them an estimate.

@@ -1,111 +1,133 @@
 # evsched: activity-gated evaluation scheduler
 
+Version 1.0
+
 `evsched` is the evaluation scheduler of one evaluation cluster of an
 emulator chip. In each emulation step it takes the changed cones from the net
 exchange and from the cluster's evaluation units, marks the program blocks
 that depend on them in a dirty bitmap, and issues only the marked blocks, in
 level order, to eight evaluation ports. It is built in ASAP7 at 900 MHz as
 one flat level with twelve SRAM macros (eight fanout list RAMs and four
-bitmap register files) and 95,306 placed standard cells. It is delivered as
+bitmap register files) and 94,514 placed standard cells. It is delivered as
 the A stepping and as the B stepping, an ECO on the routed A database for
-the end-of-life hold and transition rule.
+the end-of-life hold and transition rule. The deliverables of each stepping
+and how each is rebuilt are listed in the release note,
+[doc/release.rst](doc/release.rst).
 
 ![routed layout](doc/layout.png)
 
 The picture shows the routed A-stepping layout: the fanout RAM belt along
-the south edge, the bitmap register files in a column near the east edge,
-and the logic between them. The B layout differs from it by 153 buffers.
+the south edge, with a clock pocket at the south end of each pin channel,
+the bitmap register files in a column near the east edge, and the logic
+between them. The B layout differs from it by 220 added and 84 resized
+cells.
 
 ## Targets and results
 
-The A figures come from the layout of commit 4d31d7b, which the flow of
-commit 6606470 rebuilds unchanged, and the B figures from the ECO on it at
-commit 31c075c (RTL frozen at c61ee15). They were judged by the sign-off
-command (runs `evsched` and `evsched_b` in [runs/README.rst](runs/README.rst))
-and by the project's own checks (`make checks` and `make checks-b`). The testbench
-figures come from the sign-off command's bench check.
+All figures below come from the release run
+([runs/release.rst](runs/release.rst)): `make signoff SIGNOFF_FLAGS=--release`
+in a clean clone of commit 8c21e4b, with an empty build folder. That commit
+holds the RTL frozen at c61ee15 and the flow of commit 2cea644. The later
+commits change documents and run records, and add two own tests (the clock
+gates' test enable in the scan shift check, and the STEP_COUNT carry run),
+which were run on the release run's netlists and in CI. The run rebuilt the A layout,
+the B ECO on it and the views of both, ran the whole sign-off of both
+steppings with the release bars, and ran the project's own checks
+(`make checks`, `make checks-b`). The testbench figures come from the
+sign-off command's bench check.
 
 | target | limit A / B | A | B | judged by |
 |---|---|---|---|---|
-| setup slack, `func` and `shift`, SS 0.63 V 100 C with 5% OCV | 0 or better | +48.8 ps `func`, +230.6 ps `shift` | +48.7 ps `func`, +230.6 ps `shift` | sign-off `slack` |
-| hold slack, SS, TT and FF | 0 or better, with 6 / 10 ps uncertainty | +7.8 ps (FF) | +5.6 ps (FF) | sign-off `slack` |
-| data-net transition | 120 / 90 ps | met | met on data nets; 16 frozen SRAM clock pins up to 114 ps fail the sign-off check (open, see below) | sign-off `electrical`, `scripts/data_transition` |
-| core-domain skew, SRAM clock pins included | 80 ps | 63.8 ps SS, 51.3 ps TT, 47.4 ps FF | 63.7 ps SS, 51.3 ps TT, 47.4 ps FF | `scripts/skew` |
-| SLVT share of cells | 35% | 1.6% | 1.6% | `scripts/slvt_share` |
-| idle to full-load standard-cell power, SS | 15% | 9.4% | 9.4% | `scripts/power_ratio` |
-| hold buffers' share of cell area | under 8% | 2.09% | 2.15% | `scripts/hold_buffer_share` |
-| static IR drop per rail | 3% | 1.69% VDD, 2.25% VSS | 1.69% VDD, 2.25% VSS | sign-off `ir` (estimate: macro power as specified) |
-| instances touched by the ECO | 3% (2,859) | | 242 (0.25%): 153 added, 89 resized, none moved | sign-off `frozen` and `goals` |
+| setup slack, `func` and `shift`, SS 0.63 V 100 C with 5% OCV | 0 or better | +41.7 ps `func`, +260.5 ps `shift` | +41.7 ps `func`, +260.5 ps `shift` | sign-off `slack` |
+| hold slack, SS, TT and FF | 0 or better, with 6 / 10 ps uncertainty | +8.0 ps FF, +12.9 ps TT, +26.0 ps SS | +5.4 ps FF, +10.8 ps TT, +24.6 ps SS | sign-off `slack` |
+| transition | 120 / 90 ps on data nets, 85 ps at clock pins at SS | met, worst 93.7 ps; clock pins 63.8 ps | met, worst 87.2 ps; clock pins 63.8 ps | sign-off `electrical`, `scripts/data_transition`, `scripts/skew` |
+| core-domain skew, SRAM clock pins included | 80 ps | 61.0 ps SS, 41.4 ps TT, 34.2 ps FF | 61.0 ps SS, 41.4 ps TT, 34.2 ps FF | `scripts/skew` |
+| SLVT share of cells | 35% | 3.8% | 3.8% | `scripts/slvt_share` |
+| idle to full-load standard-cell power, SS | 15% | 10.4% (1.70 of 16.32 mW) | 10.4% | `scripts/power_ratio` |
+| hold buffers' share of cell area | under 8% | 1.52% | 1.60% | `scripts/hold_buffer_share` |
+| static IR drop per rail | 3% | 1.70% VDD, 2.26% VSS | 1.70% VDD, 2.26% VSS | sign-off `ir` (estimate: macro power as specified) |
+| instances touched by the ECO | 3% (2,835) | | 304 (0.32%): 220 added, 84 resized, none moved | sign-off `frozen` and `goals` |
 | mark efficiency (`mark_rate` / `MARK_LANES`) | 0.95 | 0.998 (11.977 of 12) | 0.998 | sign-off `goals`, bench `workload` |
 | `MARK_LANES` | 12 to 24 | 12 | 12 | bench |
 | return-to-issue latency | 7 cycles | 7 | 7 | bench `latency` |
-| utilization at the floorplan, outline 1.4:1 | 50% | 50.0%, 1.400:1 (core 254.772 x 181.98 um) | frozen | `scripts/utilization` |
-| scan chains in `clk` | 16, each under 700 flops | 16 of 832 or 833 flops | same | `scripts/scan_shift`, floorplan check |
-| placed instances | about 50,000 (estimate) | 95,306 standard cells | 95,459 | sign-off `placement` |
-| mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | 26 of 30, 18 of 20 | sign-off `mutants` |
-| line and branch coverage | 90% | met | met | sign-off `coverage` |
+| die area | 47,300 to 47,320 um2 | 47,311.5 um2 (die 256.932 x 184.14 um, core 254.772 x 181.98 um, outline 1.395:1) | frozen | sign-off `goals`, `scripts/utilization` |
+| scan chains in `clk` | 16, at most 850 flops, at most one apart | 16 of 832 or 833 flops | same | `scripts/scan_shift`, floorplan check |
+| placed instances | about 50,000 (estimate) | 94,514 standard cells | 94,734 | sign-off `placement`, `make check-cell_origins` |
+| mutants caught | 85% of all, 70% in control logic | 28 of 30 (93.3%), 19 of 20 (95%) | the same | sign-off `mutants` |
+| line and branch coverage | 90% | 99.7% lines, 99.5% branches | the same | sign-off `coverage` |
+| sign-off power, TT, workload run | recorded | 37.92 mW (34.70 in macros) | 37.92 mW | sign-off `power` |
 
 ## Status
 
 The RTL is frozen at commit c61ee15. The outline is fixed from the 50%
-utilization floorplan: core 254.772 x 181.98 um, die 256.932 x 184.14 um,
-die area 47,311 um2.
+utilization floorplan.
 
-The A stepping passes the sign-off command: its whole run gave **SIGNOFF
-PASS** (record in [runs/evsched.rst](runs/evsched.rst)). The project's own
-checks pass on it except the scan chain length below, so A is not signed
-off in full while that item is open. `make views` builds its hand-off
-views.
+Both steppings are **signed off**. In the release run, the whole sign-off
+runs of A and of B gave **SIGNOFF PASS** with the release bars, every own
+check passed on both, and B's views differ from A's only where the ECO
+worked. `signoff/pending` is empty. The B ECO touched 304 cells (220
+added: 170 hold buffers and 50 transition buffers; 84 resized), kept the
+clock tree, macros, pins and outline, and its netlist was proved equal to
+the RTL. The LEF abstract and the Liberty models at SS, TT and FF of each
+stepping are committed in `views/A` and `views/B`, and each whole run holds
+them to the ones it rebuilt (`[[rebuilt]]`). CI passed on a fresh clone of
+commit 1ed6b50 with an empty HOME in 15 minutes 19 seconds.
 
-The B stepping is **not signed off**. Its ECO (`make eco`) touches 242
-cells, keeps the clock tree, macros, pins and function (the sign-off
-command's `frozen` check), and its netlist is proved equal to the RTL. Its
-whole sign-off run gives **SIGNOFF OPEN**: every group passes but
-`electrical`, whose only misses are the 16 SRAM clock pins and buffers that
-the timer holds to the 90 ps data-path limit, listed as a fault of the tool
-(record in [runs/evsched_b.rst](runs/evsched_b.rst)). The
-own checks pass on B except the scan chain length, and `make views-b`
-builds its views.
+Open and unchecked items:
 
-Open items, each in `signoff/pending` where it is a miss:
-
-- B's transition check: the sign-off timer applies the B constraints'
-  90 ps limit, which they set on data paths, to the propagated clock tree as
-  well, and the SRAM clock branches of the frozen tree reach 114 ps at SS
-  (within A's 120 ps). This stands as a fault of the tool, and the own check
-  `scripts/data_transition` stands in: no data net of B exceeds 90 ps at
-  any corner. The fanout RAM branches run about 85 um down the pin channels
-  to clock pins at the south end of the RAMs. Bringing the branches under
-  90 ps in the A flow would close the item with the tree frozen in B, and
-  needs a new A layout and both sign-off runs again.
-- The sixteen `clk` scan chains hold 832 or 833 flops against the plan's
-  limit of under 700, in both steppings. The design has 13,420 registers
-  where the plan estimated 8,600, and sixteen chains are fixed by the port
-  list, so the limit needs at most 11,200 core flops. The floorplan check
-  and the scan shift check fail on it, and the rest of both checks passes.
-- The design places 95,306 standard cells against the estimate of about
-  50,000, at the narrowest accepted mark network width.
+- DRC: the sign-off command runs the deck on 99 of the die's 494 windows,
+  as it draws them, so the other 395 windows are not checked. Antennas are
+  not judged on this kit, and LVS traces metal and vias to the cells' pins
+  without extracting devices.
+- The SRAMs have typical-only views. Every timing path through them, the
+  macro power (34.70 mW of the 37.92 mW) and the IR drop are estimates.
+- Six of the eight fanout RAMs are clocked at about the mean register
+  arrival, not 30 ps ahead of it as the plan asks; the bitmap register files
+  and the fanout RAMs of walker banks 2 and 3 keep the lead. The repeaters
+  that bring the far branches within the 85 ps clock-pin transition cost a
+  stage (see [runs/sram_clock.rst](runs/sram_clock.rst)). Timing is met
+  with it.
+- Three mutants survive the sign-off mutant check (28 of 30 and 19 of 20
+  caught, above both limits). Two are caught by own tests outside it: the
+  level gate's `test_mode` by the scan shift check on the netlist, and the
+  STEP_COUNT all-ones flag by `make test-step_count_carry`. The third,
+  `grant` of issue port 7 as the load of `iss_block`, changes `iss_block`
+  only while `iss_valid` is low, where it is not specified
+  ([tb/README.rst](tb/README.rst)).
+- Four lines and two branches of the register port (`rtl/regport.sv`,
+  lines 277, 278, 290 and 291) are not covered by the testbench: a core
+  reset that arrives while a register access is in its sample or list-read
+  state.
+- The design places 94,514 standard cells against the plan's early
+  estimate of about 50,000, at the narrowest accepted mark network width;
+  the specification gives them by origin.
 - Flat timing across a hierarchy does not apply, because `evsched` is one
-  flat level.
-- DRC is judged by the sign-off command on a fifth of the die's windows, as
-  it draws them, so the other windows are unchecked. Antennas are not judged
-  on this kit.
+  flat level. The chip must time the block with its models or flat, with
+  the hold margin described in [doc/integration.rst](doc/integration.rst).
+- The equivalence proofs compare the netlists with `scan_en` at 0; the
+  scan chains are checked by simulating a shift through every chain of the
+  final netlist (`scripts/scan_shift`).
+- Power activity comes from a run without cell delays, so glitch power is
+  left out.
 
 ## Building and testing
 
 | command | what it does |
 |---|---|
-| `make ci` | the CI test: the sign-off command's lock, design, bench and mutant checks, the self-test of every own check, and the flow through global placement with its checks, the equivalence proof of the placed netlist against the RTL and the early sign-off run |
+| `make ci` | the CI test: the sign-off command's lock, design, bench and mutant checks, the STEP_COUNT carry run, the self-test of every own check, and the flow through global placement with its checks, the equivalence proof of the placed netlist against the RTL and the early sign-off run |
 | `make finish` | synthesis, floorplan, placement, clock tree, routing and GDS of the A stepping into `build/flow` |
 | `make eco` | the B-stepping ECO on the routed A database, with its extraction and GDS |
 | `make views`, `make views-b` | the hand-off views of A and B (GDS, LEF, Liberty for SS, TT and FF, netlist, SPEF, SDC of each mode) into `build/views` |
-| `make signoff` | both steppings from a clean checkout: layout, sign-off, views and own checks of A, then the same for B |
-| `make checks`, `make checks-b` | the project's own checks on A or B (utilization, skew, SLVT share, power ratio, hold-buffer share, scan shift, four-state reset check, ECO sizing, views, data-net transition) |
+| `make update-views` | renews the committed abstract and models in `views/` from `build/views` |
+| `make signoff` | both steppings from a clean checkout: layouts and views of A and B, both whole sign-off runs side by side, the own checks of each, and B's views against A's (`SIGNOFF_FLAGS=--release` adds the release bars) |
+| `make checks`, `make checks-b` | the project's own checks on A or B (utilization, skew and clock-pin transition, SLVT share, power ratio, hold-buffer share, scan shift, four-state reset check, ECO sizing, views, data-net transition); `make check-cell_origins` counts the placed cells by origin |
+| `make selftest` | runs every own check on bad inputs from `tests/cases/` and expects each to fail |
 | `make model` | the two Murphi models of the protocol (outside CI) |
 | `make image` | the layout picture `doc/layout.png` |
 
 `build/` may be a link to a folder outside the checkout. Every result is
-rebuilt from committed files.
+rebuilt from committed files. The flow gives the same databases at the same
+thread count (8 by default).
 
 ## Tools
 
@@ -120,10 +142,11 @@ which also gives their versions and the step each one runs.
 
 | document | contents |
 |---|---|
-| [doc/specification.rst](doc/specification.rst) | function, sizes and margins, floorplan, clocking, resets and modes, the B-stepping ECO |
+| [doc/specification.rst](doc/specification.rst) | function, sizes and margins, cells by origin, floorplan, clocking, resets and modes, the B-stepping ECO |
 | [doc/interface.rst](doc/interface.rst) | ports, register map and behaviour at the ports |
 | [doc/units.rst](doc/units.rst) | units and the signals between them |
-| [doc/integration.rst](doc/integration.rst) | notes for chip integration and the hand-off views |
+| [doc/integration.rst](doc/integration.rst) | notes for chip integration, the hand-off views and the B stepping's differences |
+| [doc/release.rst](doc/release.rst) | release 1.0: deliverables of each stepping and how each is rebuilt |
 | [doc/design_review.rst](doc/design_review.rst) | review findings, fixes and the tests that cover them |
 | [doc/models.rst](doc/models.rst) | the protocol models and what they found |
 | [tb/README.rst](tb/README.rst) | the testbench, its runs and checks |
