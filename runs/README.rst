@@ -81,6 +81,16 @@ the worst slack in the ``func`` mode, where every setup miss of these runs lay.
      - 0 (sign-off, 99 of 494 windows)
      - 94,514 (B 94,734)
      - 12,897 (B 12,909)
+   * - `drc_windows <drc_windows.rst>`_
+     - c61ee15, flow of 2cea644
+     - DRC of the release layouts with ten more draws on A and four on B
+     -
+     -
+     -
+     -
+     - 0 in 309 of 494 windows (A), 254 (B)
+     -
+     -
 
 Cells are placed standard cells without taps and fill, and area is their
 area. DRC counts the markers beyond those that stock blocks also break.

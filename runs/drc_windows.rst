@@ -1,0 +1,41 @@
+DRC windows
+===========
+
+The sign-off command runs the kit's DRC deck on 99 of the die's 494
+windows, drawn by its seed, and judges only markers beyond the rules that
+stock blocks break too. Each whole run therefore leaves about four fifths
+of the die unchecked. To see more of it, the release run's layouts (clean
+clone of commit 8c21e4b, the same databases as the release) were judged
+again with other draws::
+
+   signoff run signoff/evsched.toml -j 4 --only drc --seed N --out build/signoff/drc_seedN
+   signoff run signoff/evsched_b.toml -j 4 --only drc --seed N --out build/signoff/drc_b_seedN
+
+These are partial runs (SIGNOFF PARTIAL), not sign-offs, and each drew 99
+windows. ``scripts/drc_windows`` counts the distinct windows that several
+runs of one layout checked together, naming each window by the extent of
+its vias; it judges nothing and fails on a folder without windows or a
+window without a via.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 14 50
+
+   * - runs
+     - DRC
+     - time each
+     - stock markers not judged
+   * - A, the release run's draw and seeds 2 to 11
+     - 0 in each
+     - 1,234 to 1,381 s (seeds 2 to 11)
+     - 46,247 to 49,105 in 11 to 14 rules
+   * - B, the release run's draw and seeds 2 to 5
+     - 0 in each
+     - 1,253 to 1,329 s (seeds 2 to 5)
+     - 46,665 to 47,008 in 11 to 14 rules
+
+Together the eleven draws on A checked 309 of the 494 windows (63%), and
+the five draws on B, with the seeds of A's first five, checked 254 (51%),
+with no marker beyond the stock rules in any. The remaining windows of each layout are unchecked.
+The draws are not uniform over the die: the first three drew 193 distinct
+windows, where independent draws would give about 240.
