@@ -65,5 +65,8 @@ What is signed off
 Both steppings gave SIGNOFF PASS in whole runs with the release bars, and
 every own check passed on both. The results, the figures and the items that
 no check covers are listed in the README and in the release record. Among
-them, the sign-off DRC ran on 99 of the die's 494 windows, and the SRAMs'
-typical-only views make every figure that passes through them an estimate.
+them, the sign-off DRC ran on 99 of the die's 494 windows in each whole run;
+further draws with other seeds checked 309 windows of A and 254 of B in
+all, with no marker beyond the stock rules, and the rest is unchecked. The
+SRAMs' typical-only views make every figure that passes through them an
+estimate.

@@ -181,4 +181,6 @@ Continuous integration
 
 CI (``.ci/run``) passed on a fresh clone of commit 1ed6b50 with an empty
 HOME in 15 minutes 19 seconds: the function step 404 s, the STEP_COUNT
-carry run 2 s, the self-test 23 s and the flow step 486 s.
+carry run 2 s, the self-test 23 s and the flow step 486 s. It passed again
+on a fresh clone of commit ea57b1f, which adds the README and release note
+of release 1.0, in 13 minutes 22 seconds (352 s, 2 s, 21 s and 423 s).

@@ -71,14 +71,18 @@ clock tree, macros, pins and outline, and its netlist was proved equal to
 the RTL. The LEF abstract and the Liberty models at SS, TT and FF of each
 stepping are committed in `views/A` and `views/B`, and each whole run holds
 them to the ones it rebuilt (`[[rebuilt]]`). CI passed on a fresh clone of
-commit 1ed6b50 with an empty HOME in 15 minutes 19 seconds.
+commit ea57b1f with an empty HOME in 13 minutes 22 seconds.
 
 Open and unchecked items:
 
 - DRC: the sign-off command runs the deck on 99 of the die's 494 windows,
-  as it draws them, so the other 395 windows are not checked. Antennas are
-  not judged on this kit, and LVS traces metal and vias to the cells' pins
-  without extracting devices.
+  as it draws them, so a whole run leaves the other 395 unchecked. Further
+  draws with other seeds on the release layouts found no marker beyond the
+  stock rules and raise the windows checked to 309 of 494 on A (eleven
+  draws) and 254 on B (five draws); the rest of the die is not checked
+  ([runs/drc_windows.rst](runs/drc_windows.rst)). Antennas are not judged
+  on this kit, and LVS traces metal and vias to the cells' pins without
+  extracting devices.
 - The SRAMs have typical-only views. Every timing path through them, the
   macro power (34.70 mW of the 37.92 mW) and the IR drop are estimates.
 - Six of the eight fanout RAMs are clocked at about the mean register
