@@ -42,7 +42,7 @@ $(SYNTH_DIR)/evsched.v: $(RTL_FILES) $(SYNTH_SDC) tools/synth.tcl design.json
 
 # equivalence of the last placed netlist against the RTL, with the scan outputs taken off both
 # sides and scan_en held low; the checker refuses linked paths, so it runs in the real folder
-EQUIV_DIR = $(realpath $(WORK_HOME))/equiv
+EQUIV_DIR = $(realpath $(WORK_HOME))/equiv/$(FLOW_VARIANT)
 EQUIV_STAGE ?= 3_place
 EQUIV_LIBS = $(SLOW_LIBS)
 
