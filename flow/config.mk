@@ -20,7 +20,9 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # synthesis maps to RVT and LVT, and repair may also take SLVT where slack needs it
 export ASAP7_USE_VT = RVT LVT SLVT
 
-# floorplan
+# floorplan: 1.4:1 at 50% of the floorplan's cells and macros, fixed at RTL freeze
+export UTILIZATION_TARGET = 50
+export OUTLINE_RATIO = 1.4
 export CORE_WIDTH = 254.772
 export CORE_HEIGHT = 181.98
 export CORE_MARGIN_X = 1.08

@@ -63,6 +63,20 @@ def existing(path, what):
     return path
 
 
+# flow settings as the make include states them, a variant's over those of the file it includes
+def flow_settings(path):
+    path = existing(path, "flow settings")
+    settings = {}
+    for line in path.read_text().splitlines():
+        included = re.match(r"include\s+\$\(PROJECT_DIR\)/(\S+)$", line)
+        setting = re.match(r"export\s+(\w+)\s*=\s*(.*)$", line)
+        if included:
+            settings.update(flow_settings(ROOT / included.group(1)))
+        elif setting:
+            settings[setting.group(1)] = setting.group(2).strip()
+    return settings
+
+
 def cell_lefs():
     lefs = [PLATFORM / "lef" / f"asap7sc7p5t_28_{tag}_1x_220121a.lef" for tag in FLAVOURS]
     lefs += [PLATFORM / "lef" / f"{macro}.lef" for macro in MACROS]

@@ -11,15 +11,21 @@ proc check {name ok detail} {
     }
 }
 
-# flow settings as the make include states them
-set settings {}
-set config [open $::env(FLOW_CONFIG)]
-foreach line [split [read $config] "\n"] {
-    if {[regexp {^export\s+(\w+)\s*=\s*(.*)$} $line -> name value]} {
-        dict set settings $name [string trim $value]
+# flow settings as the make include states them, a variant's over those of the file it includes
+proc read_settings {path} {
+    set settings {}
+    set config [open $path]
+    foreach line [split [read $config] "\n"] {
+        if {[regexp {^include\s+\$\(PROJECT_DIR\)/(\S+)$} $line -> included]} {
+            set settings [dict merge $settings [read_settings [file join [file dirname [info script]] .. $included]]]
+        } elseif {[regexp {^export\s+(\w+)\s*=\s*(.*)$} $line -> name value]} {
+            dict set settings $name [string trim $value]
+        }
     }
+    close $config
+    return $settings
 }
-close $config
+set settings [read_settings $::env(FLOW_CONFIG)]
 foreach name {CHANNEL_WIDTH PAIR_GAP BITMAP_EAST_GAP CLOCK_POCKET_FIRST_ROW CLOCK_POCKET_ROWS CLOCK_POCKET_INSET} {
     set ::env($name) [dict get $settings $name]
 }
@@ -65,12 +71,19 @@ foreach inst [$block getInsts] {
         incr cell_count
     }
 }
+# placement adds repair and tree cells to the floorplan's, so the band reaches further up than down
 set core_area [expr {($core_right - $core_left) * ($core_top - $core_bottom)}]
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
-check utilization [expr {$utilization >= 45.0 && $utilization <= 58.0}] \
-    [format "%.1f%% (%d cells, %.0f um2 of cells, %.0f um2 of macros, core %.0f um2)" $utilization $cell_count $cell_area $macro_area $core_area]
+set utilization_target [dict get $settings UTILIZATION_TARGET]
+set utilization_low [expr {$utilization_target - 5.0}]
+set utilization_high [expr {$utilization_target + 8.0}]
+check utilization [expr {$utilization >= $utilization_low && $utilization <= $utilization_high}] \
+    [format "%.1f%% (%d cells, %.0f um2 of cells, %.0f um2 of macros, core %.0f um2), %.0f%% to %.0f%%" $utilization $cell_count \
+        $cell_area $macro_area $core_area $utilization_low $utilization_high]
 set aspect [expr {($core_right - $core_left) / ($core_top - $core_bottom)}]
-check outline [expr {abs($aspect - 1.4) < 0.02}] [format "core %.2f x %.2f um, aspect %.3f" [expr {$core_right - $core_left}] [expr {$core_top - $core_bottom}] $aspect]
+set outline_ratio [dict get $settings OUTLINE_RATIO]
+check outline [expr {abs($aspect - $outline_ratio) < 0.02}] [format "core %.2f x %.2f um, aspect %.3f, planned %.2f" \
+    [expr {$core_right - $core_left}] [expr {$core_top - $core_bottom}] $aspect $outline_ratio]
 
 # macros: count, orientation, pin edge, distance from the core edge
 set fanout {}
@@ -118,6 +131,64 @@ foreach inst [concat $fanout $bitmap] {
     }
     check "macro_edge [$inst getName]" $ok "distances to the core edge $distances"
 }
+
+# belt: the backs of neighbouring pairs stand the planned gap apart
+set fanout_boxes [lsort -real -index 0 [lmap inst $fanout {
+    set box [$inst getBBox]
+    list [microns [$box xMin]] [microns [$box xMax]]
+}]]
+set measured_gaps {}
+for {set pair 1} {$pair < 4} {incr pair} {
+    lappend measured_gaps [format %.2f [expr {[lindex $fanout_boxes [expr {2 * $pair}] 0] - [lindex $fanout_boxes [expr {2 * $pair - 1}] 1]}]]
+}
+set gaps_ok 1
+foreach gap $measured_gaps {
+    if {abs($gap - [dict get $settings PAIR_GAP]) > 0.01} {
+        set gaps_ok 0
+    }
+}
+check pair_gap $gaps_ok "gaps between pairs $measured_gaps um, planned [dict get $settings PAIR_GAP]"
+
+# bitmap column: its planned distance from the east edge, and on both sides of every bank a row
+# strip of at least the tap rule's 14.04 um in every row beside it, since shorter rows get no tap
+set row_min_width 14.04
+set reach 6.0
+foreach inst [lsort -dictionary $bitmap] {
+    set box [$inst getBBox]
+    set left [microns [$box xMin]]
+    set right [microns [$box xMax]]
+    set strips {west {} east {}}
+    set row_heights {}
+    foreach row [$block getRows] {
+        set row_box [$row getBBox]
+        if {[$row_box yMax] <= [$box yMin] || [$row_box yMin] >= [$box yMax]} {
+            continue
+        }
+        dict set row_heights [$row_box yMin] 1
+        set row_left [microns [$row_box xMin]]
+        set row_right [microns [$row_box xMax]]
+        if {$row_right <= $left && $left - $row_right <= $reach} {
+            dict lappend strips west [expr {$row_right - $row_left}]
+        } elseif {$row_left >= $right && $row_left - $right <= $reach} {
+            dict lappend strips east [expr {$row_right - $row_left}]
+        }
+    }
+    set row_count [dict size $row_heights]
+    set ok 1
+    set detail {}
+    foreach side {west east} {
+        set widths [dict get $strips $side]
+        set narrowest [expr {[llength $widths] ? [tcl::mathfunc::min {*}$widths] : 0.0}]
+        if {[llength $widths] < $row_count || $narrowest < $row_min_width} {
+            set ok 0
+        }
+        lappend detail [format "%s %d of %d rows, narrowest %.2f um" $side [llength $widths] $row_count $narrowest]
+    }
+    check "bitmap_row_strip [$inst getName]" $ok [join $detail ", "]
+}
+set column_gap [expr {$core_right - [microns [[[lindex $bitmap 0] getBBox] xMax]]}]
+check bitmap_east_gap [expr {abs($column_gap - [dict get $settings BITMAP_EAST_GAP]) < 0.1}] \
+    [format "column %.2f um from the east core edge, planned %s" $column_gap [dict get $settings BITMAP_EAST_GAP]]
 
 # keep-outs: each channel and gap of the belt is a hard blockage and holds no cell
 foreach region [concat $channels $gaps] {
