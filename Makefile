@@ -8,8 +8,11 @@ RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 export PROJECT_DIR := $(CURDIR)
 export WORK_HOME := $(CURDIR)/build/flow
 SYNTH_DIR = $(WORK_HOME)/synth
-# a variant (FLOW_VARIANT=name on the command line) keeps an experiment apart from the main results
+# a variant (FLOW_VARIANT=name on the command line) keeps an experiment apart from the main results.
+# The variant compact is the derivative evsched_compact, with its own settings and constraints.
 FLOW_VARIANT ?= base
+FLOW_CONFIG = $(if $(filter compact%,$(FLOW_VARIANT)),flow/compact.mk,flow/config.mk)
+FLOW_SDC_FILE = $(if $(filter compact%,$(FLOW_VARIANT)),constraints/flow_compact.sdc,constraints/flow.sdc)
 RESULTS = $(WORK_HOME)/results/asap7/$(DESIGN_TOP)/$(FLOW_VARIANT)
 REPORTS = $(WORK_HOME)/reports/asap7/$(DESIGN_TOP)/$(FLOW_VARIANT)
 
@@ -18,13 +21,13 @@ include scripts/checks.mk
 include tools/tools.mk
 
 # the netlist and its SDC come from our own synthesis, so the stock synthesis rules are held back
-ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/$(FLOW_CONFIG) \
   NUM_CORES=$(THREADS) DONT_USE_CELLS="$(PNR_DONT_USE)" \
   -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
 .DEFAULT_GOAL := finish
 
-.PHONY: synth floorplan place cts route finish placed-def timing check-floorplan flow-checks equiv clean-flow ci signoff feed-points image views eco views-b checks-b
+.PHONY: synth floorplan place cts grt route finish placed-def timing check-floorplan flow-checks equiv clean-flow ci signoff feed-points image views eco views-b checks-b checks-compact congestion-image
 
 synth: $(SYNTH_DIR)/evsched.v
 
@@ -33,10 +36,12 @@ $(RESULTS)/1_2_yosys.v: $(SYNTH_DIR)/evsched.v
 	rm -f $(RESULTS)/1_synth.odb
 	cp $< $@
 
-$(RESULTS)/1_2_yosys.sdc: constraints/flow.sdc
+# a variant's constraints source A's by a relative path, which does not hold in the results folder,
+# so they are joined into one file there; A's own are copied as they are
+$(RESULTS)/1_2_yosys.sdc: $(FLOW_SDC_FILE) constraints/flow.sdc
 	mkdir -p $(RESULTS)
 	rm -f $(RESULTS)/1_synth.odb
-	cp $< $@
+	{ [ $< = constraints/flow.sdc ] || cat constraints/flow.sdc; sed '/^source \[file join/d' $<; } > $@
 
 floorplan: $(RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.sdc
 	$(ORFS) $(RESULTS)/2_floorplan.odb
@@ -46,6 +51,10 @@ place: floorplan
 
 cts: place
 	$(ORFS) $(RESULTS)/4_cts.odb
+
+# global route alone, where the congestion and timing of a layout are judged before detailed routing
+grt: cts
+	$(ORFS) $(RESULTS)/5_1_grt.odb
 
 route: cts
 	$(ORFS) $(RESULTS)/5_route.odb
@@ -71,7 +80,7 @@ export FAST_LIBS = $(call corner_libs,FF)
 
 # setup at the slow corner and hold at both, in each sign-off mode, with the worst paths by unit
 TIMING_STAGE ?= 3_place
-TIMING_SDC_SUFFIX ?=
+TIMING_SDC_SUFFIX ?= $(if $(filter compact%,$(FLOW_VARIANT)),_compact)
 timing: $(RESULTS)/$(TIMING_STAGE).odb
 	mkdir -p $(REPORTS)
 	for mode in func shift; do \
@@ -85,14 +94,14 @@ clean-flow:
 	rm -rf $(WORK_HOME)/results $(WORK_HOME)/logs $(WORK_HOME)/reports $(WORK_HOME)/objects
 
 check-floorplan: $(RESULTS)/3_place.odb
-	LAYOUT_DB=$< FLOW_CONFIG=flow/config.mk CHECK_CASE=$(CHECK_CASE) \
+	LAYOUT_DB=$< FLOW_CONFIG=$(FLOW_CONFIG) CHECK_CASE=$(CHECK_CASE) \
 	  $(OPENROAD_EXE) -exit -no_splash scripts/check_floorplan.tcl
 
 # unconstrained endpoints, unclocked registers, illegal macros and open supplies, and
 # every warning met while the constraints are read, which flags a name that matches nothing
 flow-checks: $(RESULTS)/3_place.odb
 	mkdir -p $(REPORTS)
-	LAYOUT_DB=$< FLOW_SDC=constraints/flow.sdc TIMING_LIBS="$(SLOW_LIBS)" \
+	LAYOUT_DB=$< FLOW_SDC=$(FLOW_SDC_FILE) TIMING_LIBS="$(SLOW_LIBS)" \
 	  $(OPENROAD_EXE) -exit -no_splash scripts/flow_checks.tcl > $(REPORTS)/flow_checks.log 2>&1 || \
 	  { tail -20 $(REPORTS)/flow_checks.log; exit 1; }
 	sed -n '/^reading /,/^constraints read/p' $(REPORTS)/flow_checks.log | grep -i "warning\|error" && \
@@ -102,25 +111,32 @@ flow-checks: $(RESULTS)/3_place.odb
 ci:
 	bash scripts/ci.sh
 
-# the whole sign-off of both steppings from a clean checkout: the A layout and its views, the B ECO
-# on it and its views, the sign-off runs of both side by side, then the own checks of each and B's
-# views against A's. The views come before the sign-off runs, which hold the committed ones to them.
-# Every step runs, and any failure fails the target. SIGNOFF_FLAGS (--release, --record) go to both
-# runs.
+# the whole sign-off of both steppings and of the derivative from a clean checkout: the A layout and
+# its views, the B ECO on it and its views, the derivative's layout and views, the three sign-off
+# runs side by side, then the own checks of each and B's views against A's. The views come before the
+# sign-off runs, which hold the committed ones to them. Every step runs, and any failure fails the
+# target. SIGNOFF_FLAGS (--release, --record) go to every run.
 SIGNOFF_FLAGS ?=
+COMPACT_RESULTS = $(WORK_HOME)/results/asap7/$(DESIGN_TOP)/compact
 
 signoff: finish
 	status=0; \
+	$(MAKE) finish FLOW_VARIANT=compact || status=1; \
 	$(MAKE) views || status=1; \
 	$(MAKE) views-b || status=1; \
+	$(MAKE) views-compact || status=1; \
 	mkdir -p build/signoff; \
 	signoff run signoff/evsched.toml -j 4 --out build/signoff/evsched $(SIGNOFF_FLAGS) > build/signoff/evsched.log 2>&1 & a_run=$$!; \
 	signoff run signoff/evsched_b.toml -j 4 --out build/signoff/evsched_b $(SIGNOFF_FLAGS) > build/signoff/evsched_b.log 2>&1 & b_run=$$!; \
+	signoff run signoff/evsched_compact.toml -j 4 --out build/signoff/evsched_compact $(SIGNOFF_FLAGS) \
+	  > build/signoff/evsched_compact.log 2>&1 & compact_run=$$!; \
 	wait $$a_run || status=1; \
 	wait $$b_run || status=1; \
-	tail -n 40 build/signoff/evsched.log build/signoff/evsched_b.log; \
+	wait $$compact_run || status=1; \
+	tail -n 40 build/signoff/evsched.log build/signoff/evsched_b.log build/signoff/evsched_compact.log; \
 	$(MAKE) checks || status=1; \
 	$(MAKE) checks-b || status=1; \
+	$(MAKE) checks-compact || status=1; \
 	$(MAKE) check-views_compare || status=1; \
 	exit $$status
 
@@ -130,10 +146,20 @@ checks-b:
 	  CHECK_SIGNOFF=$(CURDIR)/build/signoff/evsched_b CHECK_SDC=constraints/func_b.sdc \
 	  FLOORPLAN_DEF=$(CURDIR)/build/checks/def/2_floorplan.def VIEWS_DIR=$(CURDIR)/build/views/B DATA_SLEW_LIMIT=90
 
+# the own checks on the derivative, against its own outline and with its 90 ps limit. The ECO sizing
+# check is left out, because the derivative has the end-of-life rule designed in and no ECO stepping.
+COMPACT_CHECK_NAMES = $(filter-out eco_sizing,$(CHECK_NAMES))
+
+checks-compact:
+	$(MAKE) checks CHECK_NAMES="$(COMPACT_CHECK_NAMES)" CHECKS_DIR=$(CURDIR)/build/checks_compact \
+	  CHECK_RESULTS=$(COMPACT_RESULTS) CHECK_SIGNOFF=$(CURDIR)/build/signoff/evsched_compact \
+	  CHECK_SDC=constraints/func_compact.sdc CHECK_FLOW_CONFIG=flow/compact.mk \
+	  VIEWS_DIR=$(CURDIR)/build/views/compact DATA_SLEW_LIMIT=90
+
 # sign-off feed points on the M9 straps of the routed layout, for the [power] table of the sign-off configuration
 feed-points: $(RESULTS)/6_final.odb
-	LAYOUT_DB=$< FEED_POINTS=$(WORK_HOME)/feed_points.toml $(OPENROAD_EXE) -exit -no_splash flow/feed_points.tcl
-	@echo "feed points in $(WORK_HOME)/feed_points.toml"
+	LAYOUT_DB=$< FEED_POINTS=$(WORK_HOME)/feed_points_$(FLOW_VARIANT).toml $(OPENROAD_EXE) -exit -no_splash flow/feed_points.tcl
+	@echo "feed points in $(WORK_HOME)/feed_points_$(FLOW_VARIANT).toml"
 
 # hand-off views of the routed layout: GDS, abstract, netlist, parasitics, a timing model for each
 # corner and the constraints of each mode
@@ -174,10 +200,10 @@ COMMITTED_VIEWS ?= views
 BUILT_VIEWS ?= build/views
 COMMITTED_VIEW_FILES = evsched.lef $(foreach corner,$(VIEW_CORNERS),evsched_$(corner).lib)
 
-.PHONY: update-views
+.PHONY: update-views views-compact
 update-views:
-	for stepping in A B; do \
-	  target=views; [ $$stepping = A ] || target=views-b; \
+	for stepping in A B compact; do \
+	  case $$stepping in A) target=views;; B) target=views-b;; compact) target=views-compact;; esac; \
 	  mkdir -p $(COMMITTED_VIEWS)/$$stepping || exit 1; \
 	  for file in $(COMMITTED_VIEW_FILES); do \
 	    head -1 $(BUILT_VIEWS)/$$stepping/$$file | grep -qE "generated by make $$target( |$$)" || \
@@ -185,7 +211,7 @@ update-views:
 	    cp $(BUILT_VIEWS)/$$stepping/$$file $(COMMITTED_VIEWS)/$$stepping/$$file || exit 1; \
 	  done; \
 	done
-	ls -l $(COMMITTED_VIEWS)/A $(COMMITTED_VIEWS)/B
+	ls -l $(COMMITTED_VIEWS)/A $(COMMITTED_VIEWS)/B $(COMMITTED_VIEWS)/compact
 
 # B stepping: hold uncertainty 10 ps and data-net transition 90 ps, by ECO on the routed A database,
 # finished by the flow's own report, extraction and GDS steps in a variant of its own
@@ -209,11 +235,32 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
 views-b: eco
 	$(MAKE) views VIEWS_DIR=$(CURDIR)/build/views/B VIEWS_LAYOUT=$(ECO_RESULTS)/6_final VIEW_SDC_SUFFIX=_b VIEW_TARGET=views-b
 
+# the derivative's views, from its own routed layout and constraints
+views-compact:
+	$(MAKE) finish FLOW_VARIANT=compact
+	$(MAKE) views FLOW_VARIANT=compact VIEWS_DIR=$(CURDIR)/build/views/compact VIEW_SDC_SUFFIX=_compact VIEW_TARGET=views-compact
+
 # picture of the routed layout, drawn by OpenROAD itself because the router has no viewer
 IMAGE_WIDTH ?= 560
+IMAGE_FILE ?= doc/layout.png
+layout_lefs = $(foreach vt,R L SL,$(ASAP7_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(foreach macro,$(MACROS),$(ASAP7_DIR)/lef/$(macro).lef)
+
 image: $(RESULTS)/6_final.def
-	mkdir -p doc
-	QT_QPA_PLATFORM=offscreen TECH_LEF=$(TECH_LEF) IMAGE=$(CURDIR)/doc/layout.png IMAGE_WIDTH=$(IMAGE_WIDTH) \
-	  LAYOUT_LEFS="$(foreach vt,R L SL,$(ASAP7_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(foreach macro,$(MACROS),$(ASAP7_DIR)/lef/$(macro).lef)" \
+	mkdir -p $(dir $(IMAGE_FILE))
+	QT_QPA_PLATFORM=offscreen TECH_LEF=$(TECH_LEF) IMAGE=$(CURDIR)/$(IMAGE_FILE) IMAGE_WIDTH=$(IMAGE_WIDTH) \
+	  LAYOUT_LEFS="$(layout_lefs)" \
 	  LAYOUT_DEF=$< openroad -exit -no_splash flow/layout_image.tcl > $(WORK_HOME)/image.log 2>&1
-	ls -l doc/layout.png
+	ls -l $(IMAGE_FILE)
+
+# placement density at global route with a cross at every overflowing edge of the router's report,
+# for the run records
+CONGESTION_STAGE ?= 5_1_grt
+CONGESTION_REPORT ?= $(REPORTS)/congestion_post_last_repair.rpt
+
+congestion-image: $(RESULTS)/$(CONGESTION_STAGE).odb
+	mkdir -p $(dir $(IMAGE_FILE))
+	LAYOUT_DB=$< LAYOUT_DEF=$(RESULTS)/$(CONGESTION_STAGE).def $(OPENROAD_EXE) -exit -no_splash flow/write_def.tcl > $(WORK_HOME)/congestion_def.log 2>&1
+	QT_QPA_PLATFORM=offscreen TECH_LEF=$(TECH_LEF) IMAGE=$(CURDIR)/$(IMAGE_FILE) IMAGE_WIDTH=$(IMAGE_WIDTH) \
+	  LAYOUT_LEFS="$(layout_lefs)" CONGESTION_REPORT=$(CONGESTION_REPORT) \
+	  LAYOUT_DEF=$(RESULTS)/$(CONGESTION_STAGE).def openroad -exit -no_splash flow/congestion_image.tcl > $(WORK_HOME)/congestion_image.log 2>&1
+	ls -l $(IMAGE_FILE)

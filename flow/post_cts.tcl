@@ -165,18 +165,8 @@ foreach pin [all_registers -clock_pins] {
 set register_mean [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}]
 set sram_target [expr {$register_mean - $::env(SRAM_CLOCK_LEAD)}]
 puts [format "mean register clock arrival %.1f ps, SRAM clock pins aimed at %.1f ps" $register_mean $sram_target]
-set taps {}
-foreach branch $sram_branches {
-    lassign $branch buffer entries
-    set input [$buffer findITerm A]
-    set pin_latest 0.0
-    foreach entry $entries {
-        set pin_latest [expr {max($pin_latest, [pin_arrival [lindex $entry 0]])}]
-    }
-    set tap_net [$input getNet]
-    set tap_arrival [pin_arrival $input]
-    set branch_delay [expr {$pin_latest - $tap_arrival}]
-    set net $tap_net
+# the tap up the tree, from net, that brings pins a branch delay below it nearest the target
+proc best_tap {net tap_arrival branch_delay target} {
     while {1} {
         set upper [clock_buffer_driver $net]
         if {$upper eq ""} {
@@ -187,12 +177,32 @@ foreach branch $sram_branches {
             break
         }
         set upper_arrival [pin_arrival $upper_input]
-        if {abs($upper_arrival + $branch_delay - $sram_target) >= abs($tap_arrival + $branch_delay - $sram_target)} {
+        if {abs($upper_arrival + $branch_delay - $target) >= abs($tap_arrival + $branch_delay - $target)} {
             break
         }
         set net [$upper_input getNet]
         set tap_arrival $upper_arrival
     }
+    return [list $net $tap_arrival]
+}
+
+proc latest_pin {entries} {
+    set latest 0.0
+    foreach entry $entries {
+        set latest [expr {max($latest, [pin_arrival [lindex $entry 0]])}]
+    }
+    return $latest
+}
+
+set taps {}
+foreach branch $sram_branches {
+    lassign $branch buffer entries
+    set input [$buffer findITerm A]
+    set pin_latest [latest_pin $entries]
+    set tap_net [$input getNet]
+    set tap_arrival [pin_arrival $input]
+    set branch_delay [expr {$pin_latest - $tap_arrival}]
+    lassign [best_tap $tap_net $tap_arrival $branch_delay $sram_target] net tap_arrival
     if {$net ne $tap_net} {
         $input disconnect
         $input connect $net
@@ -207,6 +217,7 @@ foreach branch $sram_branches {
 set reach [expr {$::env(SRAM_CLOCK_TAP_REACH) * $dbu}]
 set repeater_master [$db findMaster $::env(SRAM_CLOCK_REPEATER)]
 set repeaters 0
+set repeater_groups {}
 dict for {net buffers} $taps {
     set driver_box [[clock_buffer_driver $net] getBBox]
     set sides {}
@@ -240,11 +251,37 @@ dict for {net buffers} $taps {
         $repeater setLocation $x $y
         $repeater setPlacementStatus PLACED
         puts "$name on the $side of [$net getName] feeds [llength $group] branches"
+        lappend repeater_groups [list $repeater $group]
         incr repeaters
     }
 }
 detailed_placement
 estimate_parasitics -placement
+
+# the taps above were chosen without the stage that a repeater adds, so where the variant asks for
+# it, each repeater climbs the tree in the same way, toward the target of the pins behind it
+if {[info exists ::env(SRAM_CLOCK_RETAP_REPEATERS)] && $::env(SRAM_CLOCK_RETAP_REPEATERS)} {
+    foreach entry $repeater_groups {
+        lassign $entry repeater group
+        set entries {}
+        foreach branch $sram_branches {
+            if {[lindex $branch 0] in $group} {
+                lappend entries {*}[lindex $branch 1]
+            }
+        }
+        set input [$repeater findITerm A]
+        set tap_net [$input getNet]
+        set tap_arrival [pin_arrival $input]
+        set branch_delay [expr {[latest_pin $entries] - $tap_arrival}]
+        lassign [best_tap $tap_net $tap_arrival $branch_delay $sram_target] net tap_arrival
+        if {$net ne $tap_net} {
+            $input disconnect
+            $input connect $net
+        }
+        puts [format "%s tapped on %s, pins expected at %.1f ps" [$repeater getName] [$net getName] [expr {$tap_arrival + $branch_delay}]]
+    }
+    estimate_parasitics -placement
+}
 
 # the tree builder leaves some nets of 20 to 30 loads near 90 ps, and B holds every pin of the frozen
 # tree to 90 ps, so a clock buffer whose loads see more than the target is sized up, a step a round

@@ -1,4 +1,4 @@
-include = ["signoff/evsched.limits.toml", "signoff/evsched.common.toml"]
+include = ["signoff/evsched.limits.toml", "signoff/evsched.common.toml", "signoff/evsched.power.toml"]
 design = "design.json"
 
 # the constraint audit traces every port before and after each exception, which took over an hour
