@@ -300,3 +300,62 @@ flow of commit 2cea644 builds.
      - The placed cells of the A layout are counted by origin, and the table
        stands in :doc:`specification`.
      - ``make check-cell_origins``
+
+Compact derivative
+------------------
+
+The plan's section on the derivative ``evsched_compact`` was reviewed by a
+reviewer with no part in it, given the requirements, that section and the
+figures of the released layouts. The plan was fixed for each finding below,
+and no requirement was eased. The outline arithmetic (60.06% at 615 rows by
+4,305 sites), the column's clearance from the south and north edges
+(15.8 um), the pin spacing on every edge, the belt, pockets and SRAM clock
+branches, the feed points, the scan chains and the sign-off configuration
+were found within budget.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - D1
+     - high
+     - A's belt (183.08 um) in the 232.47 um core leaves 49.39 um east of
+       it, and a bitmap column with a row strip on each side needs 51.56 um,
+       since rows stop 5.04 um short of a macro and rows under 14.04 um get
+       no tap and are dropped. With A's 24.03 um east gap the strip between
+       belt and column is 6.92 um and is lost in front of bitmap banks 0
+       and 1, whose pins face west.
+     - The gaps between the backs of the belt's pairs narrow from 3 um to
+       1 um (belt 177.08 um, east band 55.39 um), and the column stands
+       21 um from the east core edge, with a strip of about 15.9 um on each
+       side.
+     - floorplan check (``pair_gap``, ``bitmap_row_strip``,
+       ``bitmap_east_gap``), which fails the derivative's placed layout with
+       A's belt and east gap in its core (``make selftest-compact``, case
+       ``compact_with_a_belt.tcl``); the congestion map of the first
+       placement (``runs/evsched_compact.rst``)
+   * - D2
+     - medium
+     - A's flow repaired transition toward 90 ps and still left a data net
+       at 93.7 ps on the release layout. Repaired to the derivative's 90 ps
+       limit directly, sign-off ``electrical`` fails by a few ps.
+     - Transition is repaired toward 79 ps (a margin of 12% under 90 ps),
+       hold to 5 ps over the 10 ps uncertainty, and the design repair after
+       the post-route timing repair is kept.
+     - sign-off ``electrical`` and ``slack`` of ``evsched_compact``;
+       ``scripts/data_transition`` at 90 ps
+   * - D3
+     - medium
+     - A locked die area of at most 39,500 um² passes another outline, such
+       as 600 rows by 4,200 sites (37,586 um², 63% utilization), while the
+       outline must be fixed for the chip's floorplan.
+     - The locked goal is a band around the planned die, 39,457 to
+       39,477 um², as for A.
+     - sign-off ``goals`` (``die_area_um2``); ``scripts/utilization`` at
+       60%, which fails the derivative's floorplan cut down to 600 rows by
+       4,200 sites (``make selftest-compact``, ``tests/cases/shrink_outline.py``)

@@ -2,6 +2,7 @@ CHECKS_DIR := $(CURDIR)/build/checks
 CHECK_RESULTS ?= $(CURDIR)/build/flow/results/asap7/evsched/base
 CHECK_SIGNOFF ?= $(CURDIR)/build/signoff/evsched
 CHECK_SDC ?= constraints/func.sdc
+CHECK_FLOW_CONFIG ?= flow/config.mk
 
 export CHECK_WORK := $(CHECKS_DIR)
 export CHECK_OPENROAD ?= $(or $(OPENROAD_EXE),openroad)
@@ -30,7 +31,7 @@ DATA_SLEW_LIMIT ?= 120
 .PHONY: checks selftest selftest-floorplan $(addprefix check-,$(CHECK_NAMES)) $(addprefix selftest-,$(CHECK_NAMES))
 
 check-utilization: $(FLOORPLAN_DEF)
-	scripts/utilization $(FLOORPLAN_DEF)
+	scripts/utilization $(FLOORPLAN_DEF) --config $(CHECK_FLOW_CONFIG)
 
 check-skew: $(ROUTED_DEF)
 	scripts/skew $(ROUTED_DEF) $(SPEF_ARGS) --sdc $(CHECK_SDC)
@@ -179,3 +180,26 @@ selftest-views_compare: $(CASES)/made
 selftest: $(addprefix selftest-,$(CHECK_NAMES)) selftest-floorplan selftest-cell_origins selftest-views_compare \
   selftest-step_count_carry
 	@echo "selftest: every check failed its bad input"
+
+# the derivative's own bad inputs, made from its placed layout and floorplan. With A's belt in its
+# core the rows west of bitmap banks 0 and 1 are lost, and an outline of 600 rows by 4,200 sites is
+# 63% full; each must fail on its own rules and on no other.
+COMPACT_CASES = $(CASES)/compact
+COMPACT_LAYOUT = $(WORK_HOME)/results/asap7/$(DESIGN_TOP)/compact
+
+.PHONY: selftest-compact
+selftest-compact: $(COMPACT_LAYOUT)/3_place.odb $(COMPACT_LAYOUT)/2_floorplan.odb
+	mkdir -p $(COMPACT_CASES)
+	$(MAKE) --no-print-directory check-floorplan FLOW_VARIANT=compact CHECK_CASE=tests/cases/compact_with_a_belt.tcl \
+	  > $(COMPACT_CASES)/a_belt.log 2>&1 && status=0 || status=$$?; \
+	if [ $$status -eq 0 ] || ! grep -q '^FAIL bitmap_row_strip g_map\\\[0\\\]' $(COMPACT_CASES)/a_belt.log || \
+	   ! grep -q '^FAIL bitmap_row_strip g_map\\\[1\\\]' $(COMPACT_CASES)/a_belt.log || ! grep -q '^FAIL pair_gap' $(COMPACT_CASES)/a_belt.log || \
+	   grep '^FAIL' $(COMPACT_CASES)/a_belt.log | grep -qv '^FAIL \(pair_gap\|bitmap_row_strip\|bitmap_east_gap\)'; then \
+	  echo "selftest: the floorplan check did not fail A's belt in the derivative's core on its rules alone, see $(COMPACT_CASES)/a_belt.log"; \
+	  exit 1; fi
+	@echo "selftest: the floorplan check failed A's belt in the derivative's core as it should"
+	CHECK_ODB=$(COMPACT_LAYOUT)/2_floorplan.odb CHECK_DEF=$(COMPACT_CASES)/2_floorplan.def \
+	  $(CHECK_OPENROAD) -exit -no_splash scripts/write_def.tcl > $(COMPACT_CASES)/def.log 2>&1
+	scripts/utilization $(COMPACT_CASES)/2_floorplan.def --config flow/compact.mk
+	tests/cases/shrink_outline.py $(COMPACT_CASES)/2_floorplan.def $(COMPACT_CASES)/small_outline.def --rows 600 --sites 4200
+	@$(call expect_rule,scripts/utilization $(COMPACT_CASES)/small_outline.def --config flow/compact.mk,utilization_small_outline,^CHECK utilization_pct .*FAIL,^CHECK .*FAIL)

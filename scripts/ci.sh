@@ -1,12 +1,10 @@
 #!/usr/bin/env bash
-# runs each CI step, goes on after a failure, and ends with the count
+# runs each CI step, goes on after a failure, and ends with the count. The function checks and the
+# flows of A and of the derivative run side by side after the shared synthesis.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 mkdir -p build/ci
-
-passed=0
-failed=0
-failures=()
+rm -f build/ci/*.status
 
 step() {
     local name=$1
@@ -14,24 +12,28 @@ step() {
     echo "=== $name: $*"
     local start=$SECONDS
     if "$@" >"build/ci/$name.log" 2>&1; then
-        passed=$((passed + 1))
+        echo passed > "build/ci/$name.status"
         echo "--- $name passed ($((SECONDS - start)) s)"
         tail -n 3 "build/ci/$name.log"
     else
-        failed=$((failed + 1))
-        failures+=("$name")
+        echo failed > "build/ci/$name.status"
         echo "--- $name FAILED ($((SECONDS - start)) s)"
         tail -n 40 "build/ci/$name.log"
     fi
 }
 
-step function signoff run signoff/evsched.toml --only lock,design,bench,mutants --out build/ci/function
+step synth make synth
+step function signoff run signoff/evsched.toml --only lock,design,bench,mutants --out build/ci/function &
+step flow env THREADS=6 bash .ci/flow.sh base &
+step flow_compact env THREADS=6 bash .ci/flow.sh compact &
+wait
 step step_count_carry make test-step_count_carry
 step selftest make selftest
-step flow bash .ci/flow.sh
 
-if [ ${#failures[@]} -gt 0 ]; then
-    echo "failed steps: ${failures[*]}"
+passed=$(grep -l passed build/ci/*.status | wc -l)
+failed=$(grep -l failed build/ci/*.status | wc -l)
+if [ "$failed" -gt 0 ]; then
+    echo "failed steps: $(grep -l failed build/ci/*.status | xargs -n1 basename | sed 's/\.status$//' | tr '\n' ' ')"
 fi
 echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ]
+[ "$failed" -eq 0 ] && [ "$passed" -eq 6 ]

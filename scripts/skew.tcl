@@ -34,10 +34,19 @@ if {[llength $sinks] == 0} {
 set early ""
 set late ""
 set spans {register {} macro {}}
+set register_sum 0.0
+set register_count 0
+set macro_arrivals {}
 foreach pin $sinks {
     set arrival [get_property $pin arrival_max_rise]
     if {$arrival eq "" || $arrival eq "INF" || $arrival eq "-INF"} {
         error "no clock arrival at [get_full_name $pin]"
+    }
+    if {[get_property [get_cells -of_objects $pin] is_memory] || [get_property [get_cells -of_objects $pin] is_macro]} {
+        lappend macro_arrivals [get_full_name $pin] $arrival
+    } else {
+        set register_sum [expr {$register_sum + $arrival}]
+        incr register_count
     }
     if {$early eq "" || $arrival < [lindex $early 0]} {
         set early [list $arrival [get_full_name $pin]]
@@ -129,6 +138,11 @@ dict for {kind span} $spans {
     if {$span ne ""} {
         puts "SPAN $kind [lindex $span 0] [lindex $span 1]"
     }
+}
+# lead of each macro clock pin over the mean register arrival
+set register_mean [expr {$register_sum / max(1, $register_count)}]
+foreach {name arrival} $macro_arrivals {
+    puts [format "LEAD %s %.1f" $name [expr {$register_mean - $arrival}]]
 }
 puts "EARLY [lindex $early 0] [lindex $early 1]"
 puts "LATE [lindex $late 0] [lindex $late 1]"
