@@ -138,10 +138,10 @@ set fanout_boxes [lsort -real -index 0 [lmap inst $fanout {
     list [microns [$box xMin]] [microns [$box xMax]]
 }]]
 set measured_gaps {}
-for {set pair 1} {$pair < 4} {incr pair} {
+for {set pair 1} {$pair < 4 && [llength $fanout_boxes] == 8} {incr pair} {
     lappend measured_gaps [format %.2f [expr {[lindex $fanout_boxes [expr {2 * $pair}] 0] - [lindex $fanout_boxes [expr {2 * $pair - 1}] 1]}]]
 }
-set gaps_ok 1
+set gaps_ok [expr {[llength $measured_gaps] == 3}]
 foreach gap $measured_gaps {
     if {abs($gap - [dict get $settings PAIR_GAP]) > 0.01} {
         set gaps_ok 0
@@ -186,8 +186,8 @@ foreach inst [lsort -dictionary $bitmap] {
     }
     check "bitmap_row_strip [$inst getName]" $ok [join $detail ", "]
 }
-set column_gap [expr {$core_right - [microns [[[lindex $bitmap 0] getBBox] xMax]]}]
-check bitmap_east_gap [expr {abs($column_gap - [dict get $settings BITMAP_EAST_GAP]) < 0.1}] \
+set column_gap [expr {[llength $bitmap] ? $core_right - [microns [[[lindex $bitmap 0] getBBox] xMax]] : -1.0}]
+check bitmap_east_gap [expr {[llength $bitmap] && abs($column_gap - [dict get $settings BITMAP_EAST_GAP]) < 0.1}] \
     [format "column %.2f um from the east core edge, planned %s" $column_gap [dict get $settings BITMAP_EAST_GAP]]
 
 # keep-outs: each channel and gap of the belt is a hard blockage and holds no cell
