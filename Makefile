@@ -112,32 +112,34 @@ ci:
 	bash scripts/ci.sh
 
 # the whole sign-off of both steppings and of the derivative from a clean checkout: the A layout and
-# its views, the B ECO on it and its views, the derivative's layout and views, the three sign-off
-# runs side by side, then the own checks of each and B's views against A's. The views come before the
-# sign-off runs, which hold the committed ones to them. Every step runs, and any failure fails the
-# target. SIGNOFF_FLAGS (--release, --record) go to every run.
+# its views, the B ECO on it and its views, the derivative's layout and views beside the first sign-off
+# runs, the three sign-off runs, and the own checks of each and B's views against A's once its run has
+# ended. The views come before the sign-off runs, which hold the committed ones to them. A whole run
+# takes up to 18 GB, so no more than two share the memory: the derivative's starts when A's has ended.
+# Every step runs, and any failure fails the target. SIGNOFF_FLAGS (--release, --record) go to every run.
 SIGNOFF_FLAGS ?=
 COMPACT_RESULTS = $(WORK_HOME)/results/asap7/$(DESIGN_TOP)/compact
 
 signoff: finish
 	status=0; \
-	$(MAKE) finish FLOW_VARIANT=compact || status=1; \
 	$(MAKE) views || status=1; \
 	$(MAKE) views-b || status=1; \
-	$(MAKE) views-compact || status=1; \
 	mkdir -p build/signoff; \
+	$(MAKE) views-compact > build/signoff/views_compact.log 2>&1 & compact_views=$$!; \
 	signoff run signoff/evsched.toml -j 4 --out build/signoff/evsched $(SIGNOFF_FLAGS) > build/signoff/evsched.log 2>&1 & a_run=$$!; \
 	signoff run signoff/evsched_b.toml -j 4 --out build/signoff/evsched_b $(SIGNOFF_FLAGS) > build/signoff/evsched_b.log 2>&1 & b_run=$$!; \
+	wait $$compact_views || status=1; \
+	wait $$a_run || status=1; \
 	signoff run signoff/evsched_compact.toml -j 4 --out build/signoff/evsched_compact $(SIGNOFF_FLAGS) \
 	  > build/signoff/evsched_compact.log 2>&1 & compact_run=$$!; \
-	wait $$a_run || status=1; \
 	wait $$b_run || status=1; \
-	wait $$compact_run || status=1; \
-	tail -n 40 build/signoff/evsched.log build/signoff/evsched_b.log build/signoff/evsched_compact.log; \
+	tail -n 40 build/signoff/evsched.log build/signoff/evsched_b.log; \
 	$(MAKE) checks || status=1; \
 	$(MAKE) checks-b || status=1; \
-	$(MAKE) checks-compact || status=1; \
 	$(MAKE) check-views_compare || status=1; \
+	wait $$compact_run || status=1; \
+	tail -n 40 build/signoff/evsched_compact.log; \
+	$(MAKE) checks-compact || status=1; \
 	exit $$status
 
 # the own checks on the B layout, with the floorplan of A, which the ECO leaves as it was

@@ -42,3 +42,24 @@ evsched_b,setup_slack_ns,0.041705
 evsched_b,synth_cells,72759
 evsched_b,timed_endpoints,57420
 evsched_b,wire_length_um,760308
+evsched_compact,bench_idle_end_ns,105358
+evsched_compact,bench_idle_start_ns,103134
+evsched_compact,bench_load_end_ns,107082
+evsched_compact,bench_load_start_ns,105713
+evsched_compact,bench_mark_lanes,12
+evsched_compact,bench_mark_rate,11.977
+evsched_compact,bench_return_latency,7
+evsched_compact,cell_area_um2,13684.9
+evsched_compact,core_area_um2,38601.6
+evsched_compact,die_area_um2,39467.1
+evsched_compact,excepted_endpoints,10958
+evsched_compact,exceptions,16
+evsched_compact,hold_slack_ns,0.007938
+evsched_compact,mark_efficiency,0.998083
+evsched_compact,max_delays_ns,1.111
+evsched_compact,period_ns,1.111
+evsched_compact,power_mw,37.9692
+evsched_compact,setup_slack_ns,0.048146
+evsched_compact,synth_cells,72759
+evsched_compact,timed_endpoints,57420
+evsched_compact,wire_length_um,734634
