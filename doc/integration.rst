@@ -422,3 +422,166 @@ of the B stepping with the B models. The input capacitance falls by up to
 0.34 fF at register port pins whose input buffers the ECO resized to
 hold-buffer cells. The figures come from the layouts that the flow of
 commit 2cea644 builds.
+
+Compact derivative
+------------------
+
+``evsched_compact`` is the same block, from the same RTL, in a smaller
+outline for a later chip, with the end-of-life rule of the B stepping
+designed in. Its ports, protocols, register map, budgets, clocks, bring-up
+and scan chains are those of A, and the chip integrates it as it does A,
+with its own views (``make views-compact``, committed LEF and Liberty in
+``views/compact``).
+
+.. list-table:: The derivative against A and B
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - item
+     - A
+     - B
+     - derivative
+   * - core (um)
+     - 254.772 × 181.98
+     - as A
+     - 232.47 × 166.05
+   * - die (um)
+     - 256.932 × 184.14, 47,311 um²
+     - as A
+     - 234.63 × 168.21, 39,467 um²
+   * - utilization at the floorplan
+     - 50%
+     - as A
+     - 60%
+   * - gaps between the belt's pairs
+     - 3 um
+     - as A
+     - 1 um
+   * - hold uncertainty in its constraints
+     - 6 ps
+     - 10 ps
+     - 10 ps
+   * - transition limit
+     - 120 ps
+     - 90 ps on data nets
+     - 90 ps on every net
+   * - made by
+     - the flow
+     - ECO on A's routed database
+     - the flow, variant ``compact``
+   * - placed standard cells
+     - 94,514
+     - 94,734
+     - 103,977
+
+Outline and pins
+~~~~~~~~~~~~~~~~
+
+The pins keep A's edges, order and layers: the exchange and ``clk`` on the
+north edge, returns and issue ports on the east edge, port p of each
+together with port 0 at the north end, the register port, step control and
+resets on the south edge east of the belt, and the test ports on the west
+edge above the belt. Each edge's pins are spread over that edge of the
+smaller die, so their positions differ from A's and are taken from the
+derivative's LEF. The south edge is the densest, with 88 pins at a pitch of
+0.53 um between x = 182.2 and 228.6 um.
+
+Clock insertion and hold margin
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table:: Clock insertion delay of the derivative from its models (ps)
+   :header-rows: 1
+   :widths: 22 13 13 13 13 13 13
+
+   * - clock
+     - SS min
+     - SS max
+     - TT min
+     - TT max
+     - FF min
+     - FF max
+   * - ``clk``
+     - 322
+     - 392
+     - 229
+     - 275
+     - 175
+     - 209
+   * - ``reg_clk``
+     - 159
+     - 165
+     - 114
+     - 118
+     - 87
+     - 91
+
+The ``clk`` insertion is 16 to 20 ps longer than A's at SS and within 8 ps
+at FF. The earliest sinks are the bitmap register files, about 30 ps ahead
+of the mean register arrival at SS, and the fanout RAMs lie within 15 ps of
+it. The ``reg_clk`` insertion is 71 ps longer than A's at SS. The register
+port's front-end registers lie in two groups, beside the south edge and
+about 95 um north of it above the belt's east end, and the tree builder
+gave that tree four levels where A's has two. It runs at 100 MHz with 5 ns
+budgets, so this costs nothing there. The chip balances its clocks to
+these figures as for A.
+
+The derivative meets hold at its ports with a minimum external delay of 0
+and 10 ps of hold uncertainty, and the flow repaired hold to a further 5 ps
+inside it. Its sign-off hold slack with that uncertainty is +7.9 ps at FF,
++16.8 ps at TT and +26.2 ps at SS, against +8.0 ps at FF with 6 ps for A
+and +5.4 ps with 10 ps for B. It keeps more margin than B, whose ECO could
+only add to A's repair, but a chip that times it flat may still find a few
+picoseconds less inside the block, which the 5 ps are meant to cover.
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+.. list-table:: Power of the derivative at SS, one cluster and the 32 clusters of the chip
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - item
+     - idle, one
+     - full load, one
+     - idle, 32
+     - full load, 32
+   * - fanout macros, 8 × 3 mW
+     - 24 mW
+     - 24 mW
+     - 768 mW
+     - 768 mW
+   * - bitmap macros, 4 × 1.5 mW
+     - 6 mW
+     - 6 mW
+     - 192 mW
+     - 192 mW
+   * - standard cells
+     - 1.74 mW
+     - 16.28 mW
+     - 55.5 mW
+     - 521.1 mW
+   * - block
+     - 31.74 mW
+     - 46.28 mW
+     - 1,015.5 mW
+     - 1,481.1 mW
+
+The standard-cell figures were measured on the routed derivative at SS with
+the sign-off parasitics, over the idle and full-load stretches of the
+workload run (``scripts/power_ratio``, 10.7% idle to full load). They lie
+within 2% of A's (1.70 and 16.32 mW), since the logic and its activity are
+the same. The macro
+figures are those given for IR analysis, not reduced for idle, and are
+estimates. The sign-off power run at TT over the workload run gives
+37.97 mW, of which 34.70 mW is counted in the macros.
+
+The same 30 mW of macro power and about the same cell power lie in 83% of
+A's area, so the power density is about 20% higher. The derivative keeps
+A's grid, strap pitches and bump sites, 16 um pads on a 50 um pitch for each
+rail, which fit the smaller die in the same 5 × 3 feed-point groups per rail
+at the same coordinates. The sign-off analysis of its own layout gives a
+static drop of 1.23% on VDD and 1.61% on VSS, against A's 1.70% and 2.26%.
+The feed points are the same, and the die's east and north edges lie 22 and
+16 um nearer to them than A's, which is the most likely reason for the
+lower drop; it was not traced further. The drop in the bumps, the package
+and the chip's grid adds to it, as for A.

@@ -951,11 +951,15 @@ balance with the rest. Skew in the core domain, SRAM clock pins included,
 must stay at or under 80 ps.
 
 The SRAM clock pins are taken off the macro tree and hung on the register
-tree, with their arrival planned about 30 ps ahead of the flops that drive
-their inputs. The hold check at a macro input then asks for a data path of
-50 - 30 + 6 = 26 ps (A) or 30 ps (B) at the fast corner instead of 56 or
-60 ps, which the clock to output of a flop and a short wire nearly meet. This
-matters because there are 8 × 138 + 4 × 144 = 1,680 macro inputs.
+tree, with their arrival aimed up to about 30 ps ahead of the flops that
+drive their inputs. The hold check at a macro input then asks for a data
+path of 50 - 30 + 6 = 26 ps (A) or 30 ps (B) at the fast corner instead of
+56 or 60 ps, which the clock to output of a flop and a short wire nearly
+meet. This matters because there are 8 × 138 + 4 × 144 = 1,680 macro
+inputs. The lead is a means to fewer hold buffers, not a target. Where the
+repeater that keeps a far branch's transition in limit costs it, the
+macro's inputs take hold buffers instead. The lead of each macro and the
+hold buffers on SRAM inputs are given below.
 
 Every clock pin, SRAM clock pins included, must see at most 85 ps of
 transition at the slow corner in the A layout. The B stepping keeps the tree
@@ -973,17 +977,20 @@ wire into a BUFx12f in the channel's clock pocket, next to the pin (see
 Each branch has one or two stages more than a leaf buffer, so a branch fed
 from a leaf's input would reach its pins about 50 ps after the registers.
 Each branch is therefore moved up the tree, a buffer at a time, to the tap
-that brings its pins nearest 30 ps ahead of the mean register arrival, but
-never onto a net that a clock gate drives. The walker's tree descends from
-the north-west of the logic, while the belt spans the die, so the walker
-branches reach the gate's top net. Branches more than 60 um from their
-tap's driver are fed through a BUFx24 repeater, one for each side of the
-driver, halfway to the branches. The repeater costs one stage, so six of
-the eight fanout RAMs are clocked at about the mean register arrival rather
-than 30 ps ahead of it. The bitmap register files and the two fanout RAMs
-nearest the walker's tree keep the planned lead. After the branches are
-added, each tree buffer whose loads see more than 65 ps, with wires
-estimated from placement, is sized up one step, for up to four rounds.
+that brings its pins nearest the aimed lead ahead of the mean register
+arrival (30 ps in A), but never onto a net that a clock gate drives. The
+walker's tree descends from the north-west of the logic, while the belt
+spans the die, so the walker branches reach the gate's top net. Branches
+more than 60 um from their tap's driver are fed through a BUFx24 repeater,
+one for each side of the driver, halfway to the branches. The repeater
+costs one stage, so six of the eight fanout RAMs of A are clocked at about
+the mean register arrival, and their inputs take the hold buffers that the
+lead would have saved. The bitmap register files and the two fanout RAMs
+nearest the walker's tree keep a lead. The derivative of `Compact
+derivative`_ also moves each repeater up the tree once its stage is known.
+After the branches are added, each tree buffer whose loads see more than
+65 ps, with wires estimated from placement, is sized up one step, for up to
+four rounds.
 
 .. list-table:: Clock arrival at SS in the A layout (flow extraction)
    :header-rows: 1
@@ -1008,6 +1015,35 @@ estimated from placement, is sized up one step, for up to four rounds.
 The skew is 64.0 ps at SS, 42.6 ps at TT and 32.5 ps at FF, and the worst
 transition at any clock pin, the tree's own buffer inputs included, is
 63.7 ps at SS.
+
+.. list-table:: Lead of the SRAM clock pins over the mean register arrival in the A layout (flow extraction, ps)
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - macros
+     - SS
+     - TT
+     - FF
+   * - bitmap register files (``rclk`` and ``wclk``)
+     - +35.2 to +46.6
+     - +22.6 to +28.9
+     - +15.9 to +20.4
+   * - fanout RAMs of walker banks 2 and 3
+     - +40.2
+     - +25.2 to +25.4
+     - +16.6 to +16.8
+   * - fanout RAMs of walker banks 0 and 1
+     - +2.3 to +2.6
+     - -2.4 to -2.1
+     - -4.9 to -4.6
+   * - fanout RAMs of walker banks 4 to 7
+     - -6.0 to -0.5
+     - -9.8 to -4.5
+     - -11.3 to -6.4
+
+Of the 2,340 hold buffers of the A layout, 207 lie on paths into SRAM
+inputs, directly or behind another hold buffer (``scripts/hold_buffer_share``).
+The skew check prints the lead of every SRAM clock pin at each corner.
 
 ``reg_clk`` has its own small tree at the south edge.
 
@@ -1343,3 +1379,263 @@ netlist, DEF and GDS of B. The sign-off configuration of B names the A
 layout as its start and keeps its ports, pins, outline, logic and clock
 tree, and a goal holds the touched cells (added, removed, resized and
 moved) to 2,835.
+
+Compact derivative
+------------------
+
+The derivative ``evsched_compact`` is the RTL frozen at commit c61ee15,
+built once more for a later chip in a smaller outline and with the chip's
+end-of-life reliability rule designed in, so that it needs no ECO stepping.
+It keeps the macros, clocks, modes, ports, pin sides, scan structure and
+floorplan arrangement of A. Its flow is the variant ``compact``
+(``flow/compact.mk``), which includes A's settings and changes only those
+named in this section, and it is signed off with
+``signoff/evsched_compact.toml``. A and B stay as released: A's flow
+settings are not changed, and each setting that the derivative adds has no
+effect where it is not set.
+
+Outline
+~~~~~~~
+
+The outline is derived from the released synthesis, at 60% utilization at
+the floorplan and 1.4:1, on the 0.27 um rows and 0.054 um sites, and it is
+fixed from the derivative's first floorplan on.
+
+.. list-table:: Outline of the derivative
+   :header-rows: 1
+   :widths: 60 40
+
+   * - step
+     - result
+   * - standard cells after the scan swap and macros at the floorplan
+     - 10,826 + 12,359 = 23,185 um²
+   * - core area = 23,185 / 0.6
+     - 38,642 um²
+   * - height = √(38,642 / 1.4), on the row grid
+     - 615 rows, 166.05 um
+   * - width = 38,642 / 166.05, on the site grid
+     - 4,305 sites, 232.47 um
+   * - utilization at the floorplan
+     - 23,185 / 38,602.6 = 60.06%
+   * - die, with 1.08 um on each side
+     - 234.63 × 168.21 um, 39,467 um² (83.4% of A's)
+
+The utilization check (``scripts/utilization``) holds the floorplan to 60%
+within 2 points and to 1.4:1 within 0.02, reading both targets from the
+variant's settings. An outline of 600 rows by 4,200 sites, 63% full at the
+same ratio, fails it.
+
+Floorplan
+~~~~~~~~~
+
+The data flow is A's, so is the arrangement, and every macro position,
+channel, pocket, pin spread and keep-out is derived from the core by the
+same queries. Only the belt's pair gap and the column's distance from the
+east edge change. Rows stop 5.04 um short of a macro, and rows shorter than
+14.04 um are dropped, since they would get no tap. The east band beside
+the belt must therefore hold the 8.36 um column with at least 14.04 um of
+rows on each side, which is 5.04 + 14.04 + 5.04 + 8.36 + 5.04 + 14.04 =
+51.56 um.
+
+.. list-table:: East band of the derivative (um)
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - item
+     - A's belt
+     - derivative
+   * - belt, 4 × 43.52 plus three gaps between pairs
+     - 183.08 (gaps of 3)
+     - 177.08 (gaps of 1)
+   * - east band, 232.47 less the belt
+     - 49.39
+     - 55.39
+   * - column's distance from the east core edge
+     - 24.03
+     - 21.0
+   * - row strip east of the column, distance less 5.04
+     - 18.99
+     - 15.96
+   * - row strip between belt and column, band less distance, 8.36 and 10.08
+     - 6.92, dropped
+     - 15.95
+
+With A's belt the rows in front of bitmap banks 0 and 1, whose pins face
+west, would be lost, and their clock drivers and the mark merge beside them
+would have no rows. The column stands between 19.08 and 22.91 um from the
+east edge with both strips kept, and 21.0 um lies in the middle. As placed,
+on the 48 nm track grid, it stands 21.05 um from the edge, and its strips
+are 15.88 and 15.98 um wide. The column is centred between the south and
+north edges, 15.8 um from each.
+
+The floorplan check (``scripts/check_floorplan.tcl``) reads the pair gap,
+the east distance and the utilization target from the variant's settings
+and holds the placed layout to them, with a row strip of at least
+14.04 um on both sides of every bitmap bank in every row beside it. The
+derivative's placed layout with A's belt and east distance fails it on
+banks 0 and 1.
+
+.. list-table:: Rows and expected fill
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - item
+     - A
+     - derivative
+   * - row area outside macros, channels, gaps and tap halos
+     - 27,789 um²
+     - 20,533 um²
+   * - fill with the 10,826 um² of the floorplan
+     - 39.0%
+     - 52.7%
+   * - fill with A's 12,897 um² of routed cells
+     - 46.4%
+     - 62.8%
+
+The pins keep A's edges and order. The south edge holds the 88 pins of the
+register port and step control between x = 182.2 and 228.6 um, at a pitch
+of 0.53 um. The placement density target is 0.74, set from the congestion
+map of the first placement, and the channel mouths keep their limit of 35%
+(see ``runs/evsched_compact.rst``).
+
+Constraints and repair
+~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative's constraints (``constraints/func_compact.sdc``,
+``shift_compact.sdc`` and the flow's ``flow_compact.sdc``) are A's, with the
+hold uncertainty of both clocks raised to 10 ps and a transition limit of
+90 ps on every net, clock nets included. A's flow repaired toward 90 ps and
+still left a data net at 93.7 ps, so the derivative repairs with margins
+under its limits: transition toward 79 ps (a slew margin of 12%), hold to
+5 ps over the 10 ps uncertainty at both corners, and the design repair
+after the post-route timing repair is kept. Every clock pin, SRAM clock
+pins included, must see at most 85 ps at SS, and the core skew must stay
+within 80 ps at SS, TT and FF.
+
+Global routing holds back 15% of the tracks on M4 to M7 instead of A's 25%.
+Cell pins are reached on M1 to M3, and the macro pins on M4 lie in the
+channels, which hold no cells, while the overflow of the first layout lay
+on M6 over the macros and along the walker band. M2 and M3 keep 25%.
+
+Clock tree
+~~~~~~~~~~
+
+The tree is built as in A. The SRAM clock pins are aimed 15 ps ahead of
+the mean register arrival, and each repeater of far branches is moved up
+the tree once its stage is known, by the same rule as the branches. In the
+first layout of the derivative, with A's 30 ps aim, the walker branches
+were tapped on the gate's top net, the one fanout RAM near the driver came
+53 ps ahead of the mean and the skew at SS was 78.4 ps. With the 15 ps aim
+alone the branches stayed a level lower and the repeater put four fanout
+RAMs 40 ps behind the mean (skew 80.1 ps). With the repeater moved up as
+well the fanout RAMs lie within 15 ps of the mean.
+
+.. list-table:: Lead of the SRAM clock pins over the mean register arrival in the derivative (flow extraction, ps)
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - macros
+     - SS
+     - TT
+     - FF
+   * - bitmap register files (``rclk`` and ``wclk``)
+     - +31.1 to +39.6
+     - +18.9 to +25.2
+     - +11.4 to +17.2
+   * - fanout RAMs of walker banks 0 to 3
+     - -3.2 to -0.1
+     - -4.2 to -1.8
+     - -4.5 to -2.5
+   * - fanout RAMs of walker banks 4 to 7, behind the repeater
+     - +10.4 to +14.8
+     - +1.2 to +5.9
+     - -3.4 to +1.3
+
+Of the derivative's 3,243 hold buffers, 151 lie on paths into SRAM inputs.
+
+Cells by origin
+~~~~~~~~~~~~~~~
+
+.. list-table:: Placed standard cells by origin, A and the derivative
+   :header-rows: 1
+   :widths: 36 16 16 16 16
+
+   * - origin
+     - A cells
+     - A area (um²)
+     - derivative cells
+     - derivative area (um²)
+   * - synthesized logic
+     - 58,148
+     - 5,870.9
+     - 56,989
+     - 5,768.9
+   * - scan flops
+     - 13,414
+     - 4,893.8
+     - 13,414
+     - 4,893.8
+   * - clock gates
+     - 12
+     - 3.3
+     - 12
+     - 3.3
+   * - clock-tree buffers
+     - 589
+     - 132.7
+     - 594
+     - 132.4
+   * - SRAM clock buffers and repeaters
+     - 22
+     - 6.1
+     - 21
+     - 5.7
+   * - design repair (transition and capacitance)
+     - 1,454
+     - 154.1
+     - 1,203
+     - 144.5
+   * - timing repair
+     - 18,003
+     - 1,593.3
+     - 27,994
+     - 2,412.7
+   * - hold buffers
+     - 2,340
+     - 196.5
+     - 3,243
+     - 279.6
+   * - port buffers
+     - 526
+     - 45.9
+     - 501
+     - 43.9
+   * - tie cells
+     - 6
+     - 0.3
+     - 6
+     - 0.3
+   * - placed standard cells
+     - 94,514
+     - 12,896.8
+     - 103,977
+     - 13,684.9
+
+Both counts come from ``make check-cell_origins`` on the layouts that the
+committed flow builds. The derivative places 10% more cells and 6.1% more
+area than A. Timing repair makes most of the difference, 9,991 cells more,
+because transition is repaired toward 79 ps instead of 90 ps and the logic
+lies closer, so that repair buffers long nets sooner, and hold repair adds
+903 buffers for the 10 ps uncertainty. The derivative's layout also holds
+3,469 tap and end cells, 36,909 decap cells and 43,803 fill cells.
+
+Targets of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every target of `Targets`_ holds, with the B stepping's values for hold
+uncertainty (10 ps) and transition (90 ps on every net), and the die area
+is held to 39,457 to 39,477 um² by the locked limits
+(``signoff/evsched_compact.limits.toml``). The power grid, its layers,
+strap pitches and the bump sites are A's, with the same 5 × 3 feed-point
+groups per rail, and the static drop is computed from the derivative's own
+layout against 3% per rail.

@@ -91,6 +91,66 @@ the worst slack in the ``func`` mode, where every setup miss of these runs lay.
      - 0 in 309 of 494 windows (A), 254 (B)
      -
      -
+   * - `evsched_compact <evsched_compact.rst>`_, first placement
+     - c61ee15, flow of 98b20ff, density 0.74
+     - global route, derivative's outline
+     - +18.0
+     - 0
+     - +8.7 (FF)
+     - 35 tracks on 33 edges
+     - not routed
+     - 103,831
+     - 13,688
+   * - `evsched_compact <evsched_compact.rst>`_, density 0.70
+     - c61ee15, as above with density 0.70
+     - global route; overflow rose, rejected
+     - +19.5
+     - 0
+     - +7.8 (FF)
+     - 53 tracks on 47 edges
+     - not routed
+     - 105,135
+     - 13,781
+   * - `evsched_compact <evsched_compact.rst>`_, M5 to M7 at 15%
+     - c61ee15, as the first with M5 to M7 held back 15%
+     - global route
+     - +10.3
+     - 0
+     - +8.7 (FF)
+     - 12 tracks on 12 edges
+     - not routed
+     - 103,735
+     - 13,688
+   * - `evsched_compact <evsched_compact.rst>`_, M4 to M7 at 15%
+     - c61ee15, as above with M4 too
+     - routed; skew 78.4 ps at SS, near the limit
+     - +32.7
+     - 0
+     - +8.8 (FF)
+     - 8 tracks on 8 edges
+     - 0 (router)
+     - 103,893
+     - 13,698
+   * - `evsched_compact <evsched_compact.rst>`_, lead 15 ps
+     - c61ee15, as above with the SRAM clocks aimed 15 ps ahead
+     - routed; skew 80.1 ps at SS, a miss
+     - +28.7
+     - 0
+     - +9.6 (FF)
+     - 9 tracks on 9 edges
+     - 0 (router)
+     - 104,710
+     - 13,783
+   * - `evsched_compact <evsched_compact.rst>`_, final
+     - c61ee15, flow of 98b20ff (repeaters tapped again)
+     - routed, whole sign-off with ``--record``, SIGNOFF PASS
+     - +48.1 (sign-off)
+     - 0
+     - +7.9 (FF, sign-off, 10 ps)
+     - 10 tracks on 10 edges
+     - 0 (sign-off, 82 of 408 windows)
+     - 103,977
+     - 13,685
 
 Cells are placed standard cells without taps and fill, and area is their
 area. DRC counts the markers beyond those that stock blocks also break.
