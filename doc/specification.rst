@@ -1394,8 +1394,8 @@ named in this section, and it is signed off with
 settings are not changed, and each setting that the derivative adds has no
 effect where it is not set.
 
-Outline
-~~~~~~~
+Outline of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The outline is derived from the released synthesis, at 60% utilization at
 the floorplan and 1.4:1, on the 0.27 um rows and 0.054 um sites, and it is
@@ -1425,8 +1425,8 @@ within 2 points and to 1.4:1 within 0.02, reading both targets from the
 variant's settings. An outline of 600 rows by 4,200 sites, 63% full at the
 same ratio, fails it.
 
-Floorplan
-~~~~~~~~~
+Floorplan of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The data flow is A's, so is the arrangement, and every macro position,
 channel, pocket, pin spread and keep-out is derived from the core by the
@@ -1498,8 +1498,8 @@ of 0.53 um. The placement density target is 0.74, set from the congestion
 map of the first placement, and the channel mouths keep their limit of 35%
 (see ``runs/evsched_compact.rst``).
 
-Constraints and repair
-~~~~~~~~~~~~~~~~~~~~~~
+Constraints and repair of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The derivative's constraints (``constraints/func_compact.sdc``,
 ``shift_compact.sdc`` and the flow's ``flow_compact.sdc``) are A's, with the
@@ -1517,8 +1517,8 @@ Cell pins are reached on M1 to M3, and the macro pins on M4 lie in the
 channels, which hold no cells, while the overflow of the first layout lay
 on M6 over the macros and along the walker band. M2 and M3 keep 25%.
 
-Clock tree
-~~~~~~~~~~
+Clock tree of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The tree is built as in A. The SRAM clock pins are aimed 15 ps ahead of
 the mean register arrival, and each repeater of far branches is moved up
@@ -1553,8 +1553,8 @@ well the fanout RAMs lie within 15 ps of the mean.
 
 Of the derivative's 3,243 hold buffers, 151 lie on paths into SRAM inputs.
 
-Cells by origin
-~~~~~~~~~~~~~~~
+Cells of the derivative by origin
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 .. list-table:: Placed standard cells by origin, A and the derivative
    :header-rows: 1
