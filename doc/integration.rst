@@ -581,7 +581,8 @@ A's grid, strap pitches and bump sites, 16 um pads on a 50 um pitch for each
 rail, which fit the smaller die in the same 5 × 3 feed-point groups per rail
 at the same coordinates. The sign-off analysis of its own layout gives a
 static drop of 1.23% on VDD and 1.61% on VSS, against A's 1.70% and 2.26%.
-The feed points are the same, and the die's east and north edges lie 22 and
-16 um nearer to them than A's, which is the most likely reason for the
-lower drop; it was not traced further. The drop in the bumps, the package
-and the chip's grid adds to it, as for A.
+The feed points are the same. A's worst drop lies at its bitmap column
+(x = 227.6 um), east of the last column of feed points (x = 218.6 um),
+while the derivative's column stands at x = 204 to 212 um, inside it, and
+its worst drop lies under fanout RAM 5 in the belt. The drop in the bumps,
+the package and the chip's grid adds to it, as for A.

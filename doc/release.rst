@@ -1,5 +1,57 @@
+Releases
+========
+
+Release 1.1
+-----------
+
+Release 1.1 adds the derivative ``evsched_compact`` beside the A and B
+steppings of release 1.0, which it leaves as released. The derivative is
+the RTL frozen at commit c61ee15 in a die of 234.63 × 168.21 um (83% of
+A's area, 60% utilization at the floorplan), with the end-of-life rule of
+the B stepping (10 ps of hold uncertainty, 90 ps transition on every net)
+designed in, so that it has no ECO stepping of its own. It is built by the
+flow variant ``compact`` and signed off with
+``signoff/evsched_compact.toml``. The release run, made with ``make signoff
+SIGNOFF_FLAGS=--release`` on a clean clone of commit 4e61192, and its
+results are recorded in ``runs/release.rst``. In it A's database was
+rebuilt as released (its SHA-1 begins 568847434ec91ab7), and the committed
+views of A and B equal the rebuilt ones.
+
+.. list-table:: Deliverables of the derivative
+   :header-rows: 1
+   :widths: 36 64
+
+   * - view
+     - derivative
+   * - GDS
+     - ``build/views/compact/evsched.gds``
+   * - LEF abstract
+     - ``views/compact/evsched.lef`` (committed)
+   * - Liberty models at SS, TT and FF
+     - ``views/compact/evsched_{SS,TT,FF}.lib`` (committed)
+   * - gate netlist
+     - ``build/views/compact/evsched.v``
+   * - SPEF
+     - ``build/views/compact/evsched.spef``
+   * - SDC of ``func`` and ``shift``
+     - ``build/views/compact/evsched_{func,shift}.sdc``
+   * - sign-off configuration
+     - ``signoff/evsched_compact.toml``
+
+``make signoff`` in a clean checkout now rebuilds and judges all three:
+the A layout and its views, the B ECO and its views, the derivative's
+layout and views (``make views-compact``), the whole sign-off runs of A and
+B side by side and of the derivative once A's has ended, the own checks of
+each (``make checks``, ``make checks-b``, ``make checks-compact``) and the
+comparison of B's views with A's. ``make update-views`` renews the
+committed views of all three. The derivative gave SIGNOFF PASS with the
+release bars and every own check passed on it. Its DRC was judged on the
+sign-off command's sample of 82 of its 408 windows, and the rest is
+unchecked. How the derivative differs from A and B at the chip level is
+given in :doc:`integration`.
+
 Release 1.0
-===========
+-----------
 
 Release 1.0 delivers ``evsched`` in two steppings. A is the block as laid
 out by the flow. B is an ECO on the routed A database for the chip's
@@ -10,7 +62,7 @@ both are built by the flow of commit 2cea644. The release run, made with
 and its results are recorded in ``runs/release.rst``.
 
 Deliverables
-------------
+~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -47,7 +99,7 @@ to the ones just built. How to use the views at the chip level is given in
 :doc:`integration`.
 
 Rebuilding
-----------
+~~~~~~~~~~
 
 ``make signoff`` in a clean checkout rebuilds everything and judges it:
 the A layout (``make finish``), its views (``make views``), the B ECO and
@@ -60,7 +112,7 @@ the committed views equal a fresh build. ``make update-views`` renews the
 committed views from ``build/views`` after a change to the layout.
 
 What is signed off
-------------------
+~~~~~~~~~~~~~~~~~~
 
 Both steppings gave SIGNOFF PASS in whole runs with the release bars, and
 every own check passed on both. The results, the figures and the items that

@@ -1,5 +1,97 @@
-Release run
-===========
+Release runs
+============
+
+Release 1.1
+-----------
+
+Release 1.1 was judged on a fresh clone of commit 4e61192, with no build
+folder, by the command that the release note gives::
+
+   make signoff SIGNOFF_FLAGS=--release
+
+That commit holds the RTL frozen at c61ee15, the flow of A and B as
+released, and the derivative's variant. The target rebuilt the A layout
+(``make finish``, 8 threads), its views, the B ECO and its views, and the
+derivative's layout and views, ran the whole sign-off runs of A and B side
+by side and the derivative's once A's had ended, all with the release bars,
+then the own checks of each and the comparison of B's views with A's. It
+ended with exit status 0 after 102 minutes 41 seconds of wall time on 15
+cores. The machine's memory in use, sampled every 20 seconds, peaked at
+34 GB while the A and B runs stood side by side.
+
+The rebuilt databases equal those of the earlier builds. The first 16
+hexadecimal digits of the SHA-1 of ``6_final.odb`` are 568847434ec91ab7 for
+A (as released), 207349367c06e5bc for B and 2479aba419f3d55c for the
+derivative. The committed views of all three equal the rebuilt ones, which
+``rebuilt`` confirmed in each run. The derivative's figures in
+``runs/signoff.csv`` were recorded by its first whole run with
+``--record`` on the same layout (see ``runs/evsched_compact.rst``), and
+``record`` found every figure of this run within 2% of them.
+
+The clone stood outside the folder that holds the locked limits, so
+``lock`` had nothing to compare there and was not applicable in these
+runs. In the checkout, ``signoff lock`` passes (no locked file missing or
+changed, no pending row), and the derivative's record run passed ``lock``.
+
+.. code-block:: text
+
+   SIGNOFF PASS evsched: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+   SIGNOFF PASS evsched_b: 30 passed; not applicable: lock, antenna, levels, faults
+   PASS  drc          3 of 3 items passed, 2586 s
+           note: the deck ran on 82 of the die's 408 windows; --seed draws others
+           note: 43526 markers lie in 12 rules that stock blocks break too, and are not judged
+   PASS  mutants      2 of 2 items passed, 2682 s
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF PASS evsched_compact: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+
+The A and B figures of this run equal those of release 1.0 below. The
+derivative's:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 56
+
+   * - figure (sign-off command)
+     - derivative (``evsched_compact``)
+   * - setup slack, ``func`` / ``shift``, SS
+     - +48.1 ps / +246.1 ps
+   * - hold slack with 10 ps, SS / TT / FF
+     - +26.2 / +16.8 / +7.9 ps
+   * - worst transition, SS
+     - 78.4 ps against 90
+   * - static IR drop, VDD / VSS
+     - 1.23% / 1.61%
+   * - power, TT, workload run
+     - 37.97 mW (34.70 in macros)
+   * - placed cells, cell area
+     - 103,977, 13,684.9 um²
+   * - die area
+     - 39,467.1 um²
+   * - line and branch coverage, mutants caught
+     - 99.7% and 99.5%; 28 of 30, 19 of 20
+   * - wire length
+     - 734,634 um
+
+Every own check passed on all three (``make checks``, ``make checks-b``,
+``make checks-compact`` and ``make check-views_compare``). On the
+derivative: utilization 60.1% and ratio 1.395 at the floorplan, skew 58.7,
+38.9 and 28.6 ps at SS, TT and FF, worst clock-pin transition 64.3 ps, no
+data net over 90 ps, SLVT 2.8%, idle power 10.7% of full load (1.735 of
+16.284 mW), hold buffers 2.04% of the cell area (151 of 3,243 on SRAM
+inputs), sixteen ``clk`` chains of 832 or 833 flops with a clean shift
+simulation, the four-state reset check and the views check. The ECO sizing
+check does not apply to it.
+
+CI (``.ci/run``) passed on a fresh clone of commit 4e61192 with an empty
+HOME in 5 minutes 53 seconds, while this release run was building its
+layouts. The function checks (298 s) and the flows of A and of the
+derivative through placement (313 s and 321 s, each with its floorplan
+check, bad inputs, equivalence proof and early sign-off run) ran side by
+side, followed by the STEP_COUNT carry run and the self-test (16 s).
+
+Release 1.0
+-----------
 
 The release was judged on a fresh clone of commit 8c21e4b, with no build
 folder, by the command that the release note gives::
@@ -23,7 +115,7 @@ views that the release run built equal the committed ones, which
 ``rebuilt`` confirmed in both runs.
 
 Verdicts
---------
+~~~~~~~~
 
 Both whole runs with the release bars gave SIGNOFF PASS::
 
@@ -50,7 +142,7 @@ hardened block) and ``faults`` (the configurations list no project fault).
 Both reports hold ``release: true`` and no check left out.
 
 Figures
--------
+~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -105,7 +197,7 @@ gate's ``test_mode`` at its ``SE`` pin (9), the all-ones flag of bits 24 to
 ``iss_block`` (93).
 
 Own checks
-----------
+~~~~~~~~~~
 
 Every own check passed on both steppings (``make checks`` and ``make
 checks-b``, on the sign-off command's layouts and parasitics):
@@ -177,7 +269,7 @@ this release run, outside ``make signoff``:
 - ``make test-step_count_carry`` runs on the RTL and passed in CI.
 
 Continuous integration
-----------------------
+~~~~~~~~~~~~~~~~~~~~~~
 
 CI (``.ci/run``) passed on a fresh clone of commit 1ed6b50 with an empty
 HOME in 15 minutes 19 seconds: the function step 404 s, the STEP_COUNT
