@@ -80,7 +80,13 @@ A's arrangement with 1 um between the belt's pairs and the bitmap column
 uncertainty, and aims the SRAM clocks 15 ps ahead of the registers; the
 bitmap register files come 30 to 38 ps ahead and the fanout RAMs within
 9 ps of the mean register arrival at SS, and 151 hold buffers lie on SRAM
-inputs ([runs/evsched_compact.rst](runs/evsched_compact.rst)). The LEF
+inputs ([runs/evsched_compact.rst](runs/evsched_compact.rst)). In A
+and B the SRAM clocks were aimed 30 ps ahead of the registers; the bitmap
+register files and the fanout RAMs of walker banks 2 and 3 come 35 to 47 ps
+ahead of the mean register arrival at SS (flow extraction), the other six fanout RAMs within
+6 ps of it behind a repeater, and 207 of A's 2,340 hold buffers lie on SRAM
+inputs. The lead is a means to fewer hold buffers, not a target
+([doc/specification.rst](doc/specification.rst), Clock tree). The LEF
 abstract and the Liberty models at SS, TT and FF of each are committed in
 `views/A`, `views/B` and `views/compact`, and each whole run holds them to
 the ones it rebuilt (`[[rebuilt]]`). CI passed on a fresh clone of commit
