@@ -46,8 +46,9 @@ each (``make checks``, ``make checks-b``, ``make checks-compact``) and the
 comparison of B's views with A's. ``make update-views`` renews the
 committed views of all three. The derivative gave SIGNOFF PASS with the
 release bars and every own check passed on it. Its DRC was judged on the
-sign-off command's sample of 82 of its 408 windows, and the rest is
-unchecked. How the derivative differs from A and B at the chip level is
+sign-off command's sample of 82 of its 408 windows, and seven further
+draws raised that to 251 windows, with no marker beyond the stock rules;
+the other 157 are unchecked. How the derivative differs from A and B at the chip level is
 given in :doc:`integration`.
 
 Release 1.0

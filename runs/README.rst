@@ -82,13 +82,13 @@ the worst slack in the ``func`` mode, where every setup miss of these runs lay.
      - 94,514 (B 94,734)
      - 12,897 (B 12,909)
    * - `drc_windows <drc_windows.rst>`_
-     - c61ee15, flow of 2cea644
-     - DRC of the release layouts with ten more draws on A and four on B
+     - c61ee15, flow of 2cea644; the derivative's of 98b20ff
+     - DRC of the release layouts with ten more draws on A, four on B and seven on the derivative
      -
      -
      -
      -
-     - 0 in 309 of 494 windows (A), 254 (B)
+     - 0 in 309 of 494 windows (A), 254 (B), 251 of 408 (derivative)
      -
      -
    * - `evsched_compact <evsched_compact.rst>`_, first placement

@@ -39,3 +39,32 @@ the five draws on B, with the seeds of A's first five, checked 254 (51%),
 with no marker beyond the stock rules in any. The remaining windows of each layout are unchecked.
 The draws are not uniform over the die: the first three drew 193 distinct
 windows, where independent draws would give about 240.
+
+Derivative
+----------
+
+The derivative's die has 408 windows, of which each whole run checks 82.
+Its release run's layout (the same database as the one built in the
+checkout, SHA-1 beginning 2479aba419f3d55c) was judged again with seven
+other draws, seeds 2 to 4 at ``-j 4`` and seeds 5 to 8 at ``-j 3``, three or
+four side by side::
+
+   signoff run signoff/evsched_compact.toml -j 4 --only drc --seed N --out build/signoff/drc_compact_seedN
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 14 50
+
+   * - runs
+     - DRC
+     - time each
+     - stock markers not judged
+   * - derivative, the release run's draw and seeds 2 to 8
+     - 0 in each
+     - 868 to 1,104 s (seeds 2 to 8)
+     - 40,216 to 43,526 in 12 to 15 rules
+
+Together the eight draws checked 251 of the derivative's 408 windows
+(62%), with no marker beyond the stock rules in any. The remaining 157
+windows are unchecked.
+

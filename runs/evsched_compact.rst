@@ -250,4 +250,5 @@ The ECO sizing check is not run on the derivative, which has no ECO
 stepping. At SS with the sign-off parasitics the bitmap register files'
 clock pins come 30.1 to 38.1 ps ahead of the mean register arrival and the
 fanout RAMs' between 8.9 ps behind and 8.8 ps ahead of it. The sign-off
-run's DRC covered 82 of 408 windows; the others are not checked.
+run's DRC covered 82 of 408 windows, and seven further draws raised that
+to 251 (``runs/drc_windows.rst``); the other 157 are not checked.

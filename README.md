@@ -97,9 +97,10 @@ Open and unchecked items:
 - DRC: the sign-off command runs the deck on a drawn sample of the die's
   windows (99 of 494 on A and B, 82 of 408 on the derivative), so a whole
   run leaves the rest unchecked. Further draws with other seeds on the
-  release layouts of 1.0 raised the windows checked to 309 of 494 on A and
-  254 on B ([runs/drc_windows.rst](runs/drc_windows.rst)); the derivative
-  has had no further draw. No marker beyond the stock rules was found.
+  release layouts raised the windows checked to 309 of 494 on A, 254 on B
+  and 251 of 408 on the derivative (eight draws)
+  ([runs/drc_windows.rst](runs/drc_windows.rst)); the rest of each die is
+  not checked. No marker beyond the stock rules was found.
   Antennas are not judged on this kit, and LVS traces metal and vias to
   the cells' pins without extracting devices.
 - The SRAMs have typical-only views. Every timing path through them, the
