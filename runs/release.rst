@@ -89,6 +89,8 @@ layouts. The function checks (298 s) and the flows of A and of the
 derivative through placement (313 s and 321 s, each with its floorplan
 check, bad inputs, equivalence proof and early sign-off run) ran side by
 side, followed by the STEP_COUNT carry run and the self-test (16 s).
+It passed again on a fresh clone of commit c4516d9, which adds documents
+and run records only, in 6 minutes 31 seconds.
 
 Release 1.0
 -----------

@@ -89,8 +89,9 @@ inputs. The lead is a means to fewer hold buffers, not a target
 ([doc/specification.rst](doc/specification.rst), Clock tree). The LEF
 abstract and the Liberty models at SS, TT and FF of each are committed in
 `views/A`, `views/B` and `views/compact`, and each whole run holds them to
-the ones it rebuilt (`[[rebuilt]]`). CI passed on a fresh clone of commit
-4e61192 with an empty HOME in 5 minutes 53 seconds.
+the ones it rebuilt (`[[rebuilt]]`). CI passed on fresh clones with an empty HOME
+of commit 4e61192 in 5 minutes 53 seconds and of commit c4516d9, whose
+later changes are documents only, in 6 minutes 31 seconds.
 
 Open and unchecked items:
 
