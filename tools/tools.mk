@@ -25,9 +25,10 @@ export CELL_LEFS := $(foreach vt,$(SYNTH_VT),$(ASAP7_DIR)/lef/asap7sc7p5t_28_$(c
 
 # DFFHQx4 has no scan twin, and the platform list bars only the small drive strengths
 export SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*
-export SYNTH_EFFORT ?= medium
+# the 1.0 GHz grade builds at high effort, which also builds at medium and keeps the better netlist
+export SYNTH_EFFORT ?= $(if $(filter fast,$(DESIGN_VARIANT)),high,medium)
 export SIGNOFF_DIR ?= /opt/signoff
-export SYNTH_SDC := $(CURDIR)/constraints/flow.sdc
+export SYNTH_SDC ?= $(CURDIR)/constraints/flow.sdc
 
 PNR_DONT_USE := $(SYNTH_DONT_USE)
 
@@ -37,7 +38,7 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -no_inverters -max_
 
 $(SYNTH_DIR)/evsched.v: $(RTL_FILES) $(SYNTH_SDC) tools/synth.tcl design.json
 	mkdir -p $(SYNTH_DIR)
-	SYNTH_OUT=$(SYNTH_DIR) RTL_FILES="$(RTL_FILES)" DESIGN_TOP=$(DESIGN_TOP) THREADS=$(THREADS) \
+	SYNTH_SDC=$(SYNTH_SDC) SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_OUT=$(SYNTH_DIR) RTL_FILES="$(RTL_FILES)" DESIGN_TOP=$(DESIGN_TOP) THREADS=$(THREADS) \
 	  $(SYNTH_EXE) tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1
 
 # equivalence of the last placed netlist against the RTL, with the scan outputs taken off both
