@@ -7,12 +7,18 @@ RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 
 export PROJECT_DIR := $(CURDIR)
 export WORK_HOME := $(CURDIR)/build/flow
-SYNTH_DIR = $(WORK_HOME)/synth
 # a variant (FLOW_VARIANT=name on the command line) keeps an experiment apart from the main results.
-# The variant compact is the derivative evsched_compact, with its own settings and constraints.
+# The variants compact and fast, and those whose names begin so, are the derivative evsched_compact
+# and the 1.0 GHz grade evsched_fast, each with its own settings and constraints. The grade also has
+# its own netlist, synthesized at its clock.
 FLOW_VARIANT ?= base
-FLOW_CONFIG = $(if $(filter compact%,$(FLOW_VARIANT)),flow/compact.mk,flow/config.mk)
-FLOW_SDC_FILE = $(if $(filter compact%,$(FLOW_VARIANT)),constraints/flow_compact.sdc,constraints/flow.sdc)
+DESIGN_VARIANT = $(firstword $(foreach name,compact fast,$(if $(filter $(name)%,$(FLOW_VARIANT)),$(name))))
+FLOW_CONFIG = $(if $(DESIGN_VARIANT),flow/$(DESIGN_VARIANT).mk,flow/config.mk)
+FLOW_SDC_FILE = constraints/flow$(DESIGN_VARIANT:%=_%).sdc
+SYNTH_DIR = $(WORK_HOME)/synth$(if $(filter fast,$(DESIGN_VARIANT)),_fast)
+ifeq ($(DESIGN_VARIANT),fast)
+SYNTH_SDC = $(SYNTH_DIR)/flow_fast.sdc
+endif
 RESULTS = $(WORK_HOME)/results/asap7/$(DESIGN_TOP)/$(FLOW_VARIANT)
 REPORTS = $(WORK_HOME)/reports/asap7/$(DESIGN_TOP)/$(FLOW_VARIANT)
 
@@ -38,10 +44,14 @@ $(RESULTS)/1_2_yosys.v: $(SYNTH_DIR)/evsched.v
 
 # a variant's constraints source A's by a relative path, which does not hold in the results folder,
 # so they are joined into one file there; A's own are copied as they are
-$(RESULTS)/1_2_yosys.sdc: $(FLOW_SDC_FILE) constraints/flow.sdc
+$(RESULTS)/1_2_yosys.sdc: $(FLOW_SDC_FILE) constraints/flow.sdc scripts/join_sdc
 	mkdir -p $(RESULTS)
 	rm -f $(RESULTS)/1_synth.odb
-	{ [ $< = constraints/flow.sdc ] || cat constraints/flow.sdc; sed '/^source \[file join/d' $<; } > $@
+	scripts/join_sdc $< > $@
+
+$(WORK_HOME)/synth_fast/flow_fast.sdc: constraints/flow_fast.sdc constraints/flow.sdc scripts/join_sdc
+	mkdir -p $(dir $@)
+	scripts/join_sdc $< > $@
 
 floorplan: $(RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.sdc
 	$(ORFS) $(RESULTS)/2_floorplan.odb
@@ -80,7 +90,7 @@ export FAST_LIBS = $(call corner_libs,FF)
 
 # setup at the slow corner and hold at both, in each sign-off mode, with the worst paths by unit
 TIMING_STAGE ?= 3_place
-TIMING_SDC_SUFFIX ?= $(if $(filter compact%,$(FLOW_VARIANT)),_compact)
+TIMING_SDC_SUFFIX ?= $(DESIGN_VARIANT:%=_%)
 timing: $(RESULTS)/$(TIMING_STAGE).odb
 	mkdir -p $(REPORTS)
 	for mode in func shift; do \
@@ -172,7 +182,6 @@ VIEW_TARGET ?= views
 VIEW_CORNERS = SS TT FF
 VIEW_MODES = func shift
 view_env = LAYOUT_DB=$(VIEWS_LAYOUT).odb VIEW_DIR=$(VIEWS_DIR) VIEW_SPEF=$(VIEWS_LAYOUT).spef
-model_sdc_chain = constraints/flow.sdc constraints/func.sdc $(if $(VIEW_SDC_SUFFIX),constraints/func$(VIEW_SDC_SUFFIX).sdc)
 
 views: $(VIEWS_LAYOUT).odb $(VIEWS_LAYOUT).gds $(VIEWS_LAYOUT).spef
 	rm -rf $(VIEWS_DIR)
@@ -185,7 +194,7 @@ views: $(VIEWS_LAYOUT).odb $(VIEWS_LAYOUT).gds $(VIEWS_LAYOUT).spef
 	  > $(VIEWS_DIR)/logs/sdc_$(mode).log 2>&1 &&) true
 	# the timing models take the functional constraints, joined into one file, without the port
 	# driver, whose delay would otherwise count into every arc once here and again at the top
-	sed -e '/set_driving_cell/d' -e '/^source \[file join/d' $(model_sdc_chain) > $(VIEWS_DIR)/logs/model_func.sdc
+	scripts/join_sdc constraints/func$(VIEW_SDC_SUFFIX).sdc | sed '/set_driving_cell/d' > $(VIEWS_DIR)/logs/model_func.sdc
 	$(foreach corner,$(VIEW_CORNERS),$(view_env) VIEW_CORNER=$(corner) VIEW_SDC=$(VIEWS_DIR)/logs/model_func.sdc \
 	  VIEW_LIBS="$(call corner_libs,$(corner))" $(OPENROAD_EXE) -exit -no_splash flow/write_timing_view.tcl \
 	  > $(VIEWS_DIR)/logs/timing_$(corner).log 2>&1 &&) true

@@ -1,6 +1,11 @@
 source /opt/signoff/sdc.tcl
 
-set core_period 1111
+# a speed grade sets its period and port budgets before it sources this file
+foreach {name value} {core_period 1111 exchange_budget 500 evaluation_budget 445 step_budget 555} {
+    if {![info exists $name]} {
+        set $name $value
+    }
+}
 set reg_period 10000
 
 # core clock
@@ -34,23 +39,23 @@ set reg_side [at_mean_arrival reg_clk]
 # exchange
 set exchange_in [get_ports {xchg_valid xchg_data[*]}]
 set exchange_out [get_ports {xchg_ready xchg_link_up}]
-set_input_delay {*}$core_side -max 500 $exchange_in
+set_input_delay {*}$core_side -max $exchange_budget $exchange_in
 set_input_delay {*}$core_side -min 0 $exchange_in
-set_output_delay {*}$core_side -max 500 $exchange_out
+set_output_delay {*}$core_side -max $exchange_budget $exchange_out
 set_output_delay {*}$core_side -min 0 $exchange_out
 
 # evaluation returns and issue
 set evaluation_in [get_ports {ret_valid[*] ret_cone[*] ret_changed[*] ret_last[*] iss_credit[*]}]
 set evaluation_out [get_ports {ret_credit[*] iss_valid[*] iss_block[*] iss_link_up}]
-set_input_delay {*}$core_side -max 445 $evaluation_in
+set_input_delay {*}$core_side -max $evaluation_budget $evaluation_in
 set_input_delay {*}$core_side -min 0 $evaluation_in
-set_output_delay {*}$core_side -max 445 $evaluation_out
+set_output_delay {*}$core_side -max $evaluation_budget $evaluation_out
 set_output_delay {*}$core_side -min 0 $evaluation_out
 
 # step control
-set_input_delay {*}$core_side -max 555 [get_ports step_start]
+set_input_delay {*}$core_side -max $step_budget [get_ports step_start]
 set_input_delay {*}$core_side -min 0 [get_ports step_start]
-set_output_delay {*}$core_side -max 555 [get_ports step_done]
+set_output_delay {*}$core_side -max $step_budget [get_ports step_done]
 set_output_delay {*}$core_side -min 0 [get_ports step_done]
 
 # register port

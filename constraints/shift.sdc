@@ -1,7 +1,10 @@
 source /opt/signoff/sdc.tcl
 
 set shift_period 10000
-set crossing_bound 1111
+# a speed grade sets its own bound on the crossings, one core period, before it sources this file
+if {![info exists crossing_bound]} {
+    set crossing_bound 1111
+}
 
 # core clock at shift speed
 create_clock -name clk -period $shift_period [get_ports clk]

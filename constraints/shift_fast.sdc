@@ -1,0 +1,9 @@
+# the crossings keep the bound of one core period of the 1.0 GHz grade
+set crossing_bound 1000
+
+source [file join [file dirname [info script]] shift.sdc]
+
+# end-of-life reliability rule
+set_clock_uncertainty -hold 10 [get_clocks {clk reg_clk}]
+# on every net, clock pins included
+set_max_transition 90 [current_design]
