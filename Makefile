@@ -121,14 +121,16 @@ flow-checks: $(RESULTS)/3_place.odb
 ci:
 	bash scripts/ci.sh
 
-# the whole sign-off of both steppings and of the derivative from a clean checkout: the A layout and
-# its views, the B ECO on it and its views, the derivative's layout and views beside the first sign-off
-# runs, the three sign-off runs, and the own checks of each and B's views against A's once its run has
-# ended. The views come before the sign-off runs, which hold the committed ones to them. A whole run
-# takes up to 18 GB, so no more than two share the memory: the derivative's starts when A's has ended.
-# Every step runs, and any failure fails the target. SIGNOFF_FLAGS (--release, --record) go to every run.
+# the whole sign-off of both steppings, the derivative and the 1.0 GHz grade from a clean checkout:
+# the A layout and its views, the B ECO on it and its views, the layouts and views of the derivative and
+# the grade beside the first sign-off runs, the four sign-off runs, and the own checks of each and B's
+# views against A's once its run has ended. The views come before the sign-off runs, which hold the
+# committed ones to them. A whole run takes up to 18 GB, so no more than two share the memory: the
+# derivative's starts when A's has ended and the grade's when B's has ended. Every step runs, and any
+# failure fails the target. SIGNOFF_FLAGS (--release, --record) go to every run.
 SIGNOFF_FLAGS ?=
 COMPACT_RESULTS = $(WORK_HOME)/results/asap7/$(DESIGN_TOP)/compact
+FAST_RESULTS = $(WORK_HOME)/results/asap7/$(DESIGN_TOP)/fast
 
 signoff: finish
 	status=0; \
@@ -136,13 +138,17 @@ signoff: finish
 	$(MAKE) views-b || status=1; \
 	mkdir -p build/signoff; \
 	$(MAKE) views-compact > build/signoff/views_compact.log 2>&1 & compact_views=$$!; \
+	$(MAKE) views-fast > build/signoff/views_fast.log 2>&1 & fast_views=$$!; \
 	signoff run signoff/evsched.toml -j 4 --out build/signoff/evsched $(SIGNOFF_FLAGS) > build/signoff/evsched.log 2>&1 & a_run=$$!; \
 	signoff run signoff/evsched_b.toml -j 4 --out build/signoff/evsched_b $(SIGNOFF_FLAGS) > build/signoff/evsched_b.log 2>&1 & b_run=$$!; \
 	wait $$compact_views || status=1; \
+	wait $$fast_views || status=1; \
 	wait $$a_run || status=1; \
 	signoff run signoff/evsched_compact.toml -j 4 --out build/signoff/evsched_compact $(SIGNOFF_FLAGS) \
 	  > build/signoff/evsched_compact.log 2>&1 & compact_run=$$!; \
 	wait $$b_run || status=1; \
+	signoff run signoff/evsched_fast.toml -j 4 --out build/signoff/evsched_fast $(SIGNOFF_FLAGS) \
+	  > build/signoff/evsched_fast.log 2>&1 & fast_run=$$!; \
 	tail -n 40 build/signoff/evsched.log build/signoff/evsched_b.log; \
 	$(MAKE) checks || status=1; \
 	$(MAKE) checks-b || status=1; \
@@ -150,6 +156,9 @@ signoff: finish
 	wait $$compact_run || status=1; \
 	tail -n 40 build/signoff/evsched_compact.log; \
 	$(MAKE) checks-compact || status=1; \
+	wait $$fast_run || status=1; \
+	tail -n 40 build/signoff/evsched_fast.log; \
+	$(MAKE) checks-fast || status=1; \
 	exit $$status
 
 # the own checks on the B layout, with the floorplan of A, which the ECO leaves as it was
@@ -167,6 +176,14 @@ checks-compact:
 	  CHECK_RESULTS=$(COMPACT_RESULTS) CHECK_SIGNOFF=$(CURDIR)/build/signoff/evsched_compact \
 	  CHECK_SDC=constraints/func_compact.sdc CHECK_FLOW_CONFIG=flow/compact.mk \
 	  VIEWS_DIR=$(CURDIR)/build/views/compact DATA_SLEW_LIMIT=90
+
+# the own checks on the 1.0 GHz grade, in A's outline and with its 90 ps limit. The ECO sizing check is
+# left out, because the grade has the end-of-life rule designed in and no ECO stepping.
+checks-fast:
+	$(MAKE) checks CHECK_NAMES="$(COMPACT_CHECK_NAMES)" CHECKS_DIR=$(CURDIR)/build/checks_fast \
+	  CHECK_RESULTS=$(FAST_RESULTS) CHECK_SIGNOFF=$(CURDIR)/build/signoff/evsched_fast \
+	  CHECK_SDC=constraints/func_fast.sdc CHECK_FLOW_CONFIG=flow/fast.mk \
+	  VIEWS_DIR=$(CURDIR)/build/views/fast DATA_SLEW_LIMIT=90
 
 # sign-off feed points on the M9 straps of the routed layout, for the [power] table of the sign-off configuration
 feed-points: $(RESULTS)/6_final.odb
@@ -205,16 +222,16 @@ views: $(VIEWS_LAYOUT).odb $(VIEWS_LAYOUT).gds $(VIEWS_LAYOUT).spef
 	  $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/evsched_$(corner).lib)
 	ls -l $(VIEWS_DIR)
 
-# committed abstract and timing models of both steppings, renewed from the last make views and
-# make views-b
+# committed abstract and timing models of both steppings, the derivative and the grade, renewed from
+# the last make views, views-b, views-compact and views-fast
 COMMITTED_VIEWS ?= views
 BUILT_VIEWS ?= build/views
 COMMITTED_VIEW_FILES = evsched.lef $(foreach corner,$(VIEW_CORNERS),evsched_$(corner).lib)
 
-.PHONY: update-views views-compact
+.PHONY: update-views views-compact views-fast checks-fast
 update-views:
-	for stepping in A B compact; do \
-	  case $$stepping in A) target=views;; B) target=views-b;; compact) target=views-compact;; esac; \
+	for stepping in A B compact fast; do \
+	  case $$stepping in A) target=views;; B) target=views-b;; compact) target=views-compact;; fast) target=views-fast;; esac; \
 	  mkdir -p $(COMMITTED_VIEWS)/$$stepping || exit 1; \
 	  for file in $(COMMITTED_VIEW_FILES); do \
 	    head -1 $(BUILT_VIEWS)/$$stepping/$$file | grep -qE "generated by make $$target( |$$)" || \
@@ -222,7 +239,7 @@ update-views:
 	    cp $(BUILT_VIEWS)/$$stepping/$$file $(COMMITTED_VIEWS)/$$stepping/$$file || exit 1; \
 	  done; \
 	done
-	ls -l $(COMMITTED_VIEWS)/A $(COMMITTED_VIEWS)/B $(COMMITTED_VIEWS)/compact
+	ls -l $(COMMITTED_VIEWS)/A $(COMMITTED_VIEWS)/B $(COMMITTED_VIEWS)/compact $(COMMITTED_VIEWS)/fast
 
 # B stepping: hold uncertainty 10 ps and data-net transition 90 ps, by ECO on the routed A database,
 # finished by the flow's own report, extraction and GDS steps in a variant of its own
@@ -250,6 +267,11 @@ views-b: eco
 views-compact:
 	$(MAKE) finish FLOW_VARIANT=compact
 	$(MAKE) views FLOW_VARIANT=compact VIEWS_DIR=$(CURDIR)/build/views/compact VIEW_SDC_SUFFIX=_compact VIEW_TARGET=views-compact
+
+# the grade's views, from its own routed layout and constraints
+views-fast:
+	$(MAKE) finish FLOW_VARIANT=fast
+	$(MAKE) views FLOW_VARIANT=fast VIEWS_DIR=$(CURDIR)/build/views/fast VIEW_SDC_SUFFIX=_fast VIEW_TARGET=views-fast
 
 # picture of the routed layout, drawn by OpenROAD itself because the router has no viewer
 IMAGE_WIDTH ?= 560

@@ -1,5 +1,6 @@
 #!/usr/bin/env bash
-# the flow through global placement of one variant (base for A, compact for the derivative) with its checks
+# the flow through global placement of one variant (base for A, compact for the derivative, fast for
+# the 1.0 GHz grade) with its checks
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
@@ -7,6 +8,7 @@ variant=${1:-base}
 case $variant in
     base) name=evsched; config=flow/config.mk ;;
     compact) name=evsched_compact; config=flow/compact.mk ;;
+    fast) name=evsched_fast; config=flow/fast.mk ;;
     *) echo "unknown variant $variant"; exit 2 ;;
 esac
 results=build/flow/results/asap7/evsched/$variant

@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # runs each CI step, goes on after a failure, and ends with the count. The function checks and the
-# flows of A and of the derivative run side by side after the shared synthesis.
+# flows of A, the derivative and the 1.0 GHz grade run side by side after the shared synthesis.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 mkdir -p build/ci
@@ -24,8 +24,9 @@ step() {
 
 step synth make synth
 step function signoff run signoff/evsched.toml --only lock,design,bench,mutants --out build/ci/function &
-step flow env THREADS=6 bash .ci/flow.sh base &
-step flow_compact env THREADS=6 bash .ci/flow.sh compact &
+step flow env THREADS=5 bash .ci/flow.sh base &
+step flow_compact env THREADS=5 bash .ci/flow.sh compact &
+step flow_fast env THREADS=5 bash .ci/flow.sh fast &
 wait
 step step_count_carry make test-step_count_carry
 step selftest make selftest
@@ -36,4 +37,4 @@ if [ "$failed" -gt 0 ]; then
     echo "failed steps: $(grep -l failed build/ci/*.status | xargs -n1 basename | sed 's/\.status$//' | tr '\n' ' ')"
 fi
 echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ] && [ "$passed" -eq 6 ]
+[ "$failed" -eq 0 ] && [ "$passed" -eq 7 ]

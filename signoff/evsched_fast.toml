@@ -17,3 +17,20 @@ sdc = ["constraints/func_fast.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift_fast.sdc"]
+
+# committed abstract and timing models, which make update-views renews from the built ones
+[[rebuilt]]
+committed = "views/fast/evsched.lef"
+built = "build/views/fast/evsched.lef"
+
+[[rebuilt]]
+committed = "views/fast/evsched_SS.lib"
+built = "build/views/fast/evsched_SS.lib"
+
+[[rebuilt]]
+committed = "views/fast/evsched_TT.lib"
+built = "build/views/fast/evsched_TT.lib"
+
+[[rebuilt]]
+committed = "views/fast/evsched_FF.lib"
+built = "build/views/fast/evsched_FF.lib"
