@@ -359,3 +359,92 @@ were found within budget.
      - sign-off ``goals`` (``die_area_um2``); ``scripts/utilization`` at
        60%, which fails the derivative's floorplan cut down to 600 rows by
        4,200 sites (``make selftest-compact``, ``tests/cases/shrink_outline.py``)
+
+Faster speed grade
+------------------
+
+The plan's section on the 1.0 GHz grade ``evsched_fast`` was reviewed by a
+reviewer with no part in it, given the requirements, that section and the
+figures of the released layouts. The plan was fixed for each finding below,
+and no requirement was eased. The port budgets scaled with the period, the
+1.0 ns bound on the crossings, scan shift at 10 ns, the static drop with the
+scaled macro power, the hold-buffer share, the 90 ps transition and 80 ps
+skew, and the mark efficiency and latency, which are stated in cycles, were
+found within budget.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - F1
+     - high
+     - A's bitmap bank gates had +31.7 to +63.9 ps of enable slack at
+       1.111 ns from registers of their own bank, so about -79 to -47 ps at
+       1.0 ns, and ``u_cg_issue`` from ``iss_credit`` about -8 ps with the
+       400 ps budget. Driving an enable from nearer its gate buys nothing,
+       since a gate stands at its registers' centroid, and a clone gains
+       time only lower in the tree, which leaves the tree above it always
+       on.
+     - A gate is lowered or cloned only where it then sees a later edge,
+       judged by the idle ratio after the clock tree. The enables that
+       start at ports are derived with the port budgets in the
+       specification. With the grade's own netlist no enable failed after
+       the tree (bank gates +43.0 to +64.2 ps at global routing, +55.6 to
+       +74.9 ps routed; ``u_cg_issue`` +82.3 ps), so no gate was lowered
+       or cloned.
+     - enable slack per gate at placement, global routing and routed
+       (``make timing``, ``runs/evsched_fast.rst``); sign-off ``slack``;
+       ``scripts/power_ratio`` after the tree and after each repair
+   * - F2
+     - high
+     - The cycle-2 fanout read has about -11 ps at 1.0 ns by the budget. In
+       A only the fanout RAMs of walker banks 2 and 3 lead the registers
+       (+40 ps), and the other six lie within 6 ps of the mean behind their
+       repeater, so six of the eight paths miss by about 8 to 17 ps. A lead
+       also takes the same time from the cycle into the macro.
+     - Each macro's cycle in and out is budgeted together with the lead
+       that the tree gives it. The grade aims every SRAM clock 15 ps ahead
+       and taps the far-branch repeaters again, so every SRAM clock lies
+       within 22 ps of the mean register arrival at SS. The routed fanout
+       RAMs keep +50.8 ps or more in and +39.5 ps or more out, so the mark
+       queue head stays where A has it.
+     - per-macro worst setup in and out at placement, global routing and
+       routed (``make timing``, ``runs/evsched_fast.rst``); sign-off
+       ``slack``; ``scripts/skew`` with each macro's lead
+   * - F3
+     - high
+     - The plan took 20 uW per 1% of cells moved to SLVT, from the
+       52,600-cell estimate; with about 95,000 cells it is about 38 uW. With
+       idle about 1.9 mW and full load about 18.1 mW, the 15% ratio fails
+       at about 27% SLVT, below the 35% that the plan offered repair. A
+       ratio measured before the tree reads low.
+     - About 40 uW per point is used for the grade's 100,128 cells, and
+       the ratio binds before the SLVT limit. The ratio is measured after
+       the clock tree and after each repair, and the repair at global
+       routing returns cells with slack to a higher threshold before
+       detailed routing (9.4% SLVT and 14.3% after the tree, 7.2% and 13.4%
+       after global routing).
+     - ``scripts/power_ratio`` and ``scripts/slvt_share`` after the tree,
+       after global routing and routed (``runs/evsched_fast.rst``); own
+       checks of ``make checks-fast``; whole sign-off
+   * - F4
+     - medium
+     - The plan named four families at the top and left out level control,
+       the unit with the least slack in trial synthesis (-2 ps at 1.051 ns,
+       so about -53 ps at 1.0 ns from logic alone), and the ready queues and
+       issue crossbar (+55 ps there, about +4 ps at 1.0 ns).
+     - The families are ranked from the synthesis at 1.0 ns and from the
+       first placement, level control and the ready queues and issue
+       crossbar among them. In the grade's synthesis the 20 worst paths all
+       lay in the mark network; at placement only the fanout RAM inputs and
+       the mark queue failed, the ready queues and issue crossbar kept more
+       than +60 ps, and level control limited the first routed layout at
+       +18.1 ps.
+     - worst paths by family at synthesis, placement, global routing and
+       routed (``make timing``, the specification's Timing families of the
+       grade, ``runs/evsched_fast.rst``)

@@ -1639,3 +1639,363 @@ is held to 39,457 to 39,477 um² by the locked limits
 strap pitches and the bump sites are A's, with the same 5 × 3 feed-point
 groups per rail, and the static drop is computed from the derivative's own
 layout against 3% per rail.
+
+Faster speed grade
+------------------
+
+The grade ``evsched_fast`` is the RTL frozen at commit c61ee15, built for
+the chip's faster grade, whose exchange lanes run at 32 Gb/s, so that the
+core clock is 1.0 GHz. It keeps A's macros, modes, ports, pin sides, scan
+structure, outline (die 256.932 × 184.14 um) and arrangement, and has the
+end-of-life rule designed in as the derivative has. Its flow is the variant
+``fast`` (``flow/fast.mk``), which includes A's settings and changes only
+those named in this section, and it is signed off with
+``signoff/evsched_fast.toml``. A, B and the derivative stay as released.
+
+The grade has its own netlist, synthesized at the 1.0 ns clock from the
+same RTL (``build/flow/synth_fast``). Synthesis gave 72,572 cells and
+21,930 um² against A's 72,771 cells and 21,956 um² at 1.111 ns, and
+reported the clock met by its estimate of the layout.
+
+Constraints of the grade
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grade's constraints (``constraints/func_fast.sdc``,
+``shift_fast.sdc`` and the flow's ``flow_fast.sdc``) set the period and
+port budgets before they read A's, and then raise the hold uncertainty of
+both clocks to 10 ps and set 90 ps of transition on every net. ``clk`` has a
+period of 1.000 ns in ``func``. ``reg_clk`` stays at 10 ns, and both run at
+10 ns in ``shift``. The setup uncertainty stays 33 ps, because the jitter of
+the lane clock does not shrink with its rate. The port budgets keep their
+share of the period, and the crossings between ``reg_clk`` and ``clk`` are
+bounded by one core period, 1.0 ns, in both modes. Every exception keeps
+A's written reason.
+
+.. list-table:: Port path margins of the grade at SS (estimate)
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - interface
+     - internal share
+     - used, in / out
+     - spare, in / out
+   * - exchange
+     - 1,000 - 450 - 33 = 517 ps
+     - 90 / 140 ps
+     - 427 / 377 ps
+   * - returns, issue
+     - 1,000 - 400 - 33 = 567 ps
+     - 90 / 140 ps
+     - 477 / 427 ps
+   * - step control
+     - 1,000 - 500 - 33 = 467 ps
+     - 90 / 140 ps
+     - 377 / 327 ps
+   * - register port
+     - 10,000 - 5,000 - 33 = 4,967 ps
+     - 90 / 140 ps
+     - over 4.8 ns
+   * - test, in ``shift``
+     - 10,000 - 4,000 - 33 = 5,967 ps
+     - 90 / 140 ps
+     - over 5.7 ns
+
+Four root-level gate enables start at ports: ``u_cg_intake`` at
+``xchg_valid``, ``u_cg_ret`` at ``ret_valid``, ``u_cg_issue`` at
+``iss_credit`` and ``u_cg_level`` at ``step_start``. Their budgets are
+counted from the mean register arrival, as for every port, while the gate
+checks its enable against its own clock pin, which stands near the root.
+At SS the gates' clock pins see the edge about 200 to 250 ps before the mean
+register arrival (163 to 212 ps against 416 ps in the grade's layout), and
+the gate's setup is 52 to 64 ps. An enable from a port therefore has the
+internal share less about 300 ps.
+
+.. list-table:: Gate enables that start at ports, at SS
+   :header-rows: 1
+   :widths: 22 16 22 20 20
+
+   * - gate, port
+     - internal share
+     - less the gate's lead and setup
+     - left for the pin buffer and logic
+     - routed slack (flow extraction)
+   * - ``u_cg_intake``, ``xchg_valid``
+     - 517 ps
+     - 226 + 52 ps
+     - 239 ps
+     - +91.6 ps
+   * - ``u_cg_ret``, ``ret_valid``
+     - 567 ps
+     - 237 + 63 ps
+     - 267 ps
+     - +77.9 ps
+   * - ``u_cg_issue``, ``iss_credit``
+     - 567 ps
+     - 212 + 54 ps
+     - 301 ps
+     - +82.3 ps
+   * - ``u_cg_level``, ``step_start``
+     - 467 ps
+     - 253 + 61 ps
+     - 153 ps
+     - +47.0 ps
+
+The step control budget leaves the least, because its external delay is
+the largest. A gate lowered in the tree would see a later edge and gain up
+to its lead, at the cost of an always-on tree above it, but no gate enable
+failed after the clock tree, so no gate was lowered or cloned.
+
+Timing families of the grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The paths were ranked by family from the synthesis report and from the
+first placement of the grade, with scan flops, clock gates, 5% OCV and the
+uncertainties in (``make timing``, which lists the worst endpoint of each
+family, each macro's worst slack in and out and each gate's enable slack).
+The synthesis report times ideal clocks with wires by fanout alone, before
+any repair. At placement the clocks are still ideal, and only the design
+repair has run.
+
+.. list-table:: Worst setup slack by family at SS, grade at 1.0 ns (ps)
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - family
+     - synthesis
+     - placement
+     - global route
+     - routed
+   * - mark network (lane packing, queue head, merge)
+     - -150.7
+     - -6.6
+     - +21.8
+     - +29.9
+   * - into the fanout RAMs (address select and channel wire)
+     - not in the 20 worst
+     - -245.9
+     - -2.2
+     - +50.8
+   * - out of the fanout RAMs (cycle 2)
+     - not in the 20 worst
+     - +37.7
+     - +19.9
+     - +39.5
+   * - bitmap banks (merge and scan)
+     - not in the 20 worst
+     - +16.5
+     - +19.2
+     - over +30
+   * - level control
+     - not in the 20 worst
+     - +29.3
+     - +27.9
+     - over +30
+   * - ready queues and issue crossbar
+     - not in the 20 worst
+     - over +60
+     - over +40
+     - over +30
+   * - bitmap register files, in / out
+     - not in the 20 worst
+     - +85.0 / +533.2
+     - +46.9 / +516.0
+     - +56.9 / +519.0
+   * - root-level gate enables
+     - not in the 20 worst
+     - +183.0
+     - +19.9
+     - +47.0
+   * - port paths
+     - not in the 20 worst
+     - +53.9
+     - +26.7
+     - over +30
+
+At placement the fanout RAM inputs were the worst family by far. Their
+address is chosen among the walker, the return ports and the register port's
+list access (``u_reg.list_re``), and the select then crosses the channel
+wire to the pin at the south end of the channel, which took four slew
+buffers and about 230 ps before timing repair. The timing repair after the
+clock tree sized and buffered that path, and the routed layout keeps at
+least +50.8 ps on every fanout RAM input. The fanout read of cycle 2 keeps
+at least +39.5 ps, on the fanout RAM of walker bank 1, with the SRAM clock
+leads of `Clock tree of the grade`_, so the mark queue head was left where
+A has it. The root-level gates of the bitmap banks keep +55.6 to +74.9 ps
+after routing. The plan's estimate of -79 to -47 ps came from A's netlist,
+which was synthesized for 1.111 ns, while the grade's enables come from a
+netlist synthesized for 1.0 ns.
+
+Repair and threshold voltage of the grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Repair works with margins under the grade's limits: transition toward
+79 ps (a slew margin of 12%) and hold to 5 ps over the 10 ps uncertainty
+at both corners, as in the derivative. Synthesis maps to RVT and LVT only,
+and the timing repair after the clock tree may take SLVT where a path still
+fails. The timing repair at global routing then sizes every cell for slack
+and area together, which returns cells with slack to a higher threshold
+before detailed routing.
+
+Idle power is mostly the always-on part of the clock tree above the gates,
+and an SLVT cell leaks about 40 times as much as its RVT form at SS, so
+each 1% of the grade's 100,128 cells moved to SLVT adds about 40 uW. The
+idle ratio is therefore measured after the clock tree and after each
+repair, with ``scripts/power_ratio`` and ``scripts/slvt_share``.
+
+.. list-table:: Threshold-voltage mix and idle ratio of the grade at each repair (SS)
+   :header-rows: 1
+   :widths: 34 13 13 13 13 14
+
+   * - stage
+     - RVT
+     - LVT
+     - SLVT
+     - idle / full load
+     - ratio
+   * - clock tree and its timing repair (wires from placement)
+     - 75,486
+     - 14,171
+     - 9,267 (9.4%)
+     - 2.43 / 16.94 mW
+     - 14.3%
+   * - global route and its repair (wires from placement)
+     - 77,895
+     - 15,031
+     - 7,202 (7.2%)
+     - 2.25 / 16.74 mW
+     - 13.4%
+   * - routed (flow extraction)
+     - 77,895
+     - 15,031
+     - 7,202 (7.2%)
+     - 2.18 / 16.69 mW
+     - 13.1%
+
+The ratio binds before the SLVT limit of 35%: with about 2.2 mW idle and
+16.7 mW full load, it reaches 15% at about 15% SLVT.
+
+Clock tree of the grade
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The tree is built as in A, with the derivative's SRAM clock settings: the
+SRAM clock pins are aimed 15 ps ahead of the mean register arrival, and
+each repeater of far branches is moved up the tree once its stage is
+known. With A's 30 ps aim, the grade's first routed layout had the bitmap
+register files 16 to 56 ps ahead of the mean at SS and a skew of 72.3 ps.
+With the 15 ps aim every SRAM clock pin lies within 22 ps of the mean and
+the skew at SS is 42.1 ps (flow extraction).
+
+.. list-table:: Lead of the SRAM clock pins over the mean register arrival in the grade (flow extraction, ps)
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - macros
+     - SS
+     - TT
+     - FF
+   * - bitmap register files (``rclk`` and ``wclk``)
+     - +0.3 to +21.6
+     - -3.6 to +11.8
+     - -5.4 to +6.7
+   * - fanout RAMs of walker banks 0 to 3
+     - -5.3 to +14.0
+     - -4.2 to +7.8
+     - -3.6 to +4.4
+   * - fanout RAMs of walker banks 4 to 7, behind the repeater
+     - -1.5 to +7.0
+     - -3.1 to +0.9
+     - -6.4 to -2.9
+
+Each macro's cycle in and out is budgeted together with its lead. The
+bitmap register files have over +500 ps out and +56.9 ps or more in, so
+their lead serves only hold. The fanout RAMs keep +50.8 ps or more in and
++39.5 ps or more out, so a larger lead on any of them would only move
+slack from one side to the other.
+
+Cells of the grade by origin
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table:: Placed standard cells by origin, A and the grade
+   :header-rows: 1
+   :widths: 36 16 16 16 16
+
+   * - origin
+     - A cells
+     - A area (um²)
+     - grade cells
+     - grade area (um²)
+   * - synthesized logic
+     - 58,148
+     - 5,870.9
+     - 56,579
+     - 5,726.9
+   * - scan flops
+     - 13,414
+     - 4,893.8
+     - 13,414
+     - 4,892.7
+   * - clock gates
+     - 12
+     - 3.3
+     - 12
+     - 3.3
+   * - clock-tree buffers
+     - 589
+     - 132.7
+     - 482
+     - 106.2
+   * - SRAM clock buffers and repeaters
+     - 22
+     - 6.1
+     - 23
+     - 6.6
+   * - design repair (transition and capacitance)
+     - 1,454
+     - 154.1
+     - 1,595
+     - 192.7
+   * - timing repair
+     - 18,003
+     - 1,593.3
+     - 24,772
+     - 2,224.4
+   * - hold buffers
+     - 2,340
+     - 196.5
+     - 2,745
+     - 233.2
+   * - port buffers
+     - 526
+     - 45.9
+     - 500
+     - 43.0
+   * - tie cells
+     - 6
+     - 0.3
+     - 6
+     - 0.3
+   * - placed standard cells
+     - 94,514
+     - 12,896.8
+     - 100,128
+     - 13,429.3
+
+Both counts come from ``make check-cell_origins`` on the layouts that the
+committed flow builds. The grade places 5.9% more cells and 4.1% more area
+than A. Timing repair makes most of the difference, 6,769 cells more, and
+hold repair adds 405 buffers for the 10 ps uncertainty. The synthesized
+logic is 1,569 cells smaller, since synthesis at 1.0 ns chose larger and
+fewer cells. The grade's layout also holds 4,148 tap and end cells, 65,106
+decap cells and 49,441 fill cells.
+
+Targets of the grade
+~~~~~~~~~~~~~~~~~~~~
+
+Every target of `Targets`_ holds at 1.0 GHz, with the B stepping's values
+for hold uncertainty (10 ps) and transition (90 ps on every net). The die
+area is held to A's band, 47,300 to 47,320 um², by the locked limits
+(``signoff/evsched_fast.limits.toml``). The power grid, strap pitches and
+bump sites are A's, and the static drop is computed from the grade's own
+layout with the macro power scaled to the clock, 3.333 mW per fanout macro
+and 1.667 mW per bitmap macro, against 3% per rail. The mark efficiency and
+the return-to-issue latency are stated in cycles, so they hold as in A.

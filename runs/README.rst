@@ -151,6 +151,46 @@ the worst slack in the ``func`` mode, where every setup miss of these runs lay.
      - 0 (sign-off, 82 of 408 windows)
      - 103,977
      - 13,685
+   * - `evsched_fast <evsched_fast.rst>`_, first placement
+     - c61ee15, the grade's netlist at 1.0 ns, A's settings
+     - placed, ideal clocks; fanout RAM inputs and mark queue fail
+     - -245.9
+     - -5.37
+     - +6.4 (FF)
+     -
+     -
+     -
+     -
+   * - `evsched_fast <evsched_fast.rst>`_, the same at global routing
+     - c61ee15, as above
+     - global route; fanout RAM inputs and one cycle-2 read fail
+     - -16.9
+     - -0.08
+     - +6.6 (FF)
+     - 42 tracks before the last passes
+     -
+     -
+     -
+   * - `evsched_fast <evsched_fast.rst>`_, first routed (aim 30 ps)
+     - c61ee15, flow of ab600ae
+     - routed; sign-off ``slack`` and ``electrical`` pass; skew 72.3 ps at SS
+     - +18.1 (+32.0 sign-off)
+     - 0
+     - +5.1 (FF, sign-off, 10 ps)
+     - 4 tracks on 4 edges
+     - 0 (router)
+     - 100,332
+     - 13,418
+   * - `evsched_fast <evsched_fast.rst>`_, final (aim 15 ps, repeaters tapped again)
+     - c61ee15, flow of 102da16
+     - routed, whole sign-off with ``--record``
+     - +29.9 (flow)
+     - 0
+     - +6.0 (FF, flow, 10 ps)
+     - 6 tracks on 6 edges
+     - 0 (router)
+     - 100,128
+     - 13,429
 
 Cells are placed standard cells without taps and fill, and area is their
 area. DRC counts the markers beyond those that stock blocks also break.
