@@ -177,13 +177,14 @@ checks-compact:
 	  CHECK_SDC=constraints/func_compact.sdc CHECK_FLOW_CONFIG=flow/compact.mk \
 	  VIEWS_DIR=$(CURDIR)/build/views/compact DATA_SLEW_LIMIT=90
 
-# the own checks on the 1.0 GHz grade, in A's outline and with its 90 ps limit. The ECO sizing check is
-# left out, because the grade has the end-of-life rule designed in and no ECO stepping.
+# the own checks on the 1.0 GHz grade, in A's outline and with its 90 ps limit, and its workload run at
+# 1.0 ns for the power ratio. The ECO sizing check is left out, because the grade has the end-of-life
+# rule designed in and no ECO stepping.
 checks-fast:
 	$(MAKE) checks CHECK_NAMES="$(COMPACT_CHECK_NAMES)" CHECKS_DIR=$(CURDIR)/build/checks_fast \
 	  CHECK_RESULTS=$(FAST_RESULTS) CHECK_SIGNOFF=$(CURDIR)/build/signoff/evsched_fast \
 	  CHECK_SDC=constraints/func_fast.sdc CHECK_FLOW_CONFIG=flow/fast.mk \
-	  VIEWS_DIR=$(CURDIR)/build/views/fast DATA_SLEW_LIMIT=90
+	  VIEWS_DIR=$(CURDIR)/build/views/fast DATA_SLEW_LIMIT=90 CHECK_PERIOD_NS=1.0
 
 # sign-off feed points on the M9 straps of the routed layout, for the [power] table of the sign-off configuration
 feed-points: $(RESULTS)/6_final.odb

@@ -39,8 +39,12 @@ check-skew: $(ROUTED_DEF)
 check-slvt_share: $(ROUTED_DEF)
 	scripts/slvt_share $(ROUTED_DEF)
 
+# the workload runs at the design file's core clock unless a variant names its own period
+CHECK_PERIOD_NS ?=
+
 check-power_ratio: $(FINAL_NETLIST) $(ROUTED_DEF)
-	scripts/power_ratio $(FINAL_NETLIST) --def $(ROUTED_DEF) $(addprefix --spef ,$(SLOW_SPEF)) --sdc $(CHECK_SDC)
+	scripts/power_ratio $(FINAL_NETLIST) --def $(ROUTED_DEF) $(addprefix --spef ,$(SLOW_SPEF)) --sdc $(CHECK_SDC) \
+	  $(addprefix --period-ns ,$(CHECK_PERIOD_NS))
 
 check-hold_buffer_share: $(ROUTED_DEF)
 	scripts/hold_buffer_share $(ROUTED_DEF)

@@ -34,3 +34,7 @@ built = "build/views/fast/evsched_TT.lib"
 [[rebuilt]]
 committed = "views/fast/evsched_FF.lib"
 built = "build/views/fast/evsched_FF.lib"
+
+# the workload runs at the grade's 1.0 ns clock; the bench's default is A's 1.111 ns
+[power]
+workload = "test=workload +period_ns=1.0"
