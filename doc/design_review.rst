@@ -427,7 +427,7 @@ found within budget.
        the ratio binds before the SLVT limit. The ratio is measured after
        the clock tree and after each repair, and the repair at global
        routing returns cells with slack to a higher threshold before
-       detailed routing (9.4% SLVT and 14.3% after the tree, 7.2% and 13.4%
+       detailed routing (9.4% SLVT and 13.6% after the tree, 7.2% and 12.7%
        after global routing).
      - ``scripts/power_ratio`` and ``scripts/slvt_share`` after the tree,
        after global routing and routed (``runs/evsched_fast.rst``); own

@@ -586,3 +586,198 @@ The feed points are the same. A's worst drop lies at its bitmap column
 while the derivative's column stands at x = 204 to 212 um, inside it, and
 its worst drop lies under fanout RAM 5 in the belt. The drop in the bumps,
 the package and the chip's grid adds to it, as for A.
+
+Faster speed grade
+------------------
+
+``evsched_fast`` is the same block, from the same RTL, for the chip's
+faster grade, whose core clock is 1.0 GHz. It keeps A's outline, pins,
+ports, protocols, register map, bring-up and scan chains, has the
+end-of-life rule of the B stepping designed in, and comes with its own
+views (``make views-fast``, committed LEF and Liberty in ``views/fast``).
+Its netlist is synthesized at 1.0 ns, so its cells and their placement
+differ from A's, while its abstract equals A's but for the first line,
+which names the make target.
+
+.. list-table:: Port timing budgets of the grade in ``func``
+   :header-rows: 1
+   :widths: 22 12 33 33
+
+   * - interface
+     - clock
+     - input arrives at the pin by
+     - output path outside the block may take
+   * - exchange
+     - ``clk``
+     - 450 ps
+     - 450 ps
+   * - returns
+     - ``clk``
+     - 400 ps
+     - 400 ps
+   * - issue
+     - ``clk``
+     - 400 ps
+     - 400 ps
+   * - step control
+     - ``clk``
+     - 500 ps
+     - 500 ps
+   * - register port
+     - ``reg_clk``
+     - 5 ns
+     - 5 ns
+   * - test, in ``shift``
+     - ``clk``, ``reg_clk``
+     - 4 ns
+     - 4 ns
+
+``clk`` runs at 1.0 ns and ``reg_clk`` at 10 ns, and the crossings between
+them are bounded by 1.0 ns. The budgets are measured against the mean
+clock arrival at the port registers, with 33 ps of setup and 10 ps of hold
+uncertainty, a minimum external delay of 0, inputs driven by
+``BUFx2_ASAP7_75t_R`` and outputs loaded with 5 fF, as for A.
+
+Clock insertion and hold margin
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table:: Clock insertion delay of the grade from its models (ps)
+   :header-rows: 1
+   :widths: 22 13 13 13 13 13 13
+
+   * - clock
+     - SS min
+     - SS max
+     - TT min
+     - TT max
+     - FF min
+     - FF max
+   * - ``clk``
+     - 339
+     - 393
+     - 236
+     - 277
+     - 178
+     - 212
+   * - ``reg_clk``
+     - 85
+     - 91
+     - 61
+     - 66
+     - 46
+     - 52
+
+The ``clk`` insertion is 17 to 37 ps longer than A's at SS and within 11 ps
+at FF, and its spread is narrower (54 ps against 74 ps at SS), because
+every SRAM clock pin lies within 22 ps of the mean register arrival. The
+``reg_clk`` insertion is within 4 ps of A's. The chip balances its clocks
+to these figures as for A.
+
+The grade meets hold at its ports with a minimum external delay of 0 and
+10 ps of hold uncertainty, and the flow repaired hold to a further 5 ps
+inside it. Its sign-off hold slack with that uncertainty is +5.9 ps at FF,
++11.6 ps at TT and +25.4 ps at SS, the least on the register port's inputs
+(``reg_wdata`` and ``reg_addr``), against +8.0 ps at FF with 6 ps for A and
++5.4 ps with 10 ps for B. A chip that times it flat may find a few
+picoseconds less inside the block, which the 5 ps are meant to cover.
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+.. list-table:: Power of the grade at SS and 1.0 GHz, one cluster and the 32 clusters of the chip
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - item
+     - idle, one
+     - full load, one
+     - idle, 32
+     - full load, 32
+   * - fanout macros, 8 × 3.333 mW
+     - 26.7 mW
+     - 26.7 mW
+     - 853 mW
+     - 853 mW
+   * - bitmap macros, 4 × 1.667 mW
+     - 6.7 mW
+     - 6.7 mW
+     - 213 mW
+     - 213 mW
+   * - standard cells
+     - 2.27 mW
+     - 18.25 mW
+     - 72.6 mW
+     - 584.0 mW
+   * - block
+     - 35.60 mW
+     - 51.58 mW
+     - 1,139.2 mW
+     - 1,650.6 mW
+
+The standard-cell figures were measured on the routed grade at SS with the
+sign-off parasitics, over the idle and full-load stretches of the workload
+run at 1.0 ns (``scripts/power_ratio``, 12.5% idle to full load). Full load
+is 12% above A's 16.32 mW, about the ratio of the clocks, and idle 34% above
+A's 1.70 mW, because the clock tree that runs at idle is clocked faster and
+7.2% of the grade's cells are SLVT against A's 3.8%. The macro figures are
+those given for IR analysis at 1.0 GHz, not reduced for idle, and are
+estimates. The sign-off power run at SS over the workload run at 1.0 ns
+gives 41.97 mW.
+
+The grade keeps A's grid, strap pitches and bump sites, 16 um pads on a
+50 um pitch for each rail with the same 5 × 3 feed-point groups. The
+sign-off analysis of its own layout with the scaled macro power gives a
+static drop of 1.87% on VDD and 2.47% on VSS, against A's 1.70% and 2.26%.
+As in A, the worst drop lies at the bitmap column (x = 227.6 um), east of
+the last column of feed points. The drop in the bumps, the package and the
+chip's grid adds to it, as for A.
+
+.. list-table:: The grade against A, B and the derivative
+   :header-rows: 1
+   :widths: 24 19 19 19 19
+
+   * - item
+     - A
+     - B
+     - derivative
+     - grade
+   * - ``clk`` period
+     - 1.111 ns
+     - 1.111 ns
+     - 1.111 ns
+     - 1.000 ns
+   * - port budgets (exchange, returns and issue, step control)
+     - 500, 445, 555 ps
+     - as A
+     - as A
+     - 450, 400, 500 ps
+   * - die (um)
+     - 256.932 × 184.14
+     - as A
+     - 234.63 × 168.21
+     - as A
+   * - hold uncertainty in its constraints
+     - 6 ps
+     - 10 ps
+     - 10 ps
+     - 10 ps
+   * - transition limit
+     - 120 ps
+     - 90 ps on data nets
+     - 90 ps on every net
+     - 90 ps on every net
+   * - netlist
+     - synthesized at 1.111 ns
+     - A's, with the ECO
+     - A's
+     - synthesized at 1.0 ns
+   * - made by
+     - the flow
+     - ECO on A's routed database
+     - the flow, variant ``compact``
+     - the flow, variant ``fast``
+   * - placed standard cells
+     - 94,514
+     - 94,734
+     - 103,977
+     - 100,128

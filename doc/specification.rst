@@ -1842,7 +1842,7 @@ each 1% of the grade's 100,128 cells moved to SLVT adds about 40 uW. The
 idle ratio is therefore measured after the clock tree and after each
 repair, with ``scripts/power_ratio`` and ``scripts/slvt_share``.
 
-.. list-table:: Threshold-voltage mix and idle ratio of the grade at each repair (SS)
+.. list-table:: Threshold-voltage mix and idle ratio of the grade at each repair (SS, workload at 1.0 ns)
    :header-rows: 1
    :widths: 34 13 13 13 13 14
 
@@ -1856,23 +1856,23 @@ repair, with ``scripts/power_ratio`` and ``scripts/slvt_share``.
      - 75,486
      - 14,171
      - 9,267 (9.4%)
-     - 2.43 / 16.94 mW
-     - 14.3%
+     - 2.53 / 18.69 mW
+     - 13.6%
    * - global route and its repair (wires from placement)
      - 77,895
      - 15,031
      - 7,202 (7.2%)
-     - 2.25 / 16.74 mW
-     - 13.4%
+     - 2.36 / 18.48 mW
+     - 12.7%
    * - routed (flow extraction)
      - 77,895
      - 15,031
      - 7,202 (7.2%)
-     - 2.18 / 16.69 mW
-     - 13.1%
+     - 2.29 / 18.44 mW
+     - 12.4%
 
-The ratio binds before the SLVT limit of 35%: with about 2.2 mW idle and
-16.7 mW full load, it reaches 15% at about 15% SLVT.
+The ratio binds before the SLVT limit of 35%: with 2.27 mW idle and
+18.25 mW full load (sign-off parasitics), it reaches 15% at about 19% SLVT.
 
 Clock tree of the grade
 ~~~~~~~~~~~~~~~~~~~~~~~

@@ -126,9 +126,9 @@ SRAM clock pin within 22 ps of the mean register arrival.
    * - SLVT share
      - 5.7%
      - 7.2%
-   * - idle / full load
-     - 12.4% (2.06 of 16.53 mW)
-     - 13.1% (2.18 of 16.69 mW)
+   * - idle / full load, workload at 1.0 ns
+     - 11.8% (2.16 of 18.27 mW)
+     - 12.4% (2.29 of 18.44 mW)
    * - hold buffers
      - 1.83% of cell area
      - 1.74%
@@ -137,7 +137,7 @@ SRAM clock pin within 22 ps of the mean register arrival.
      - 0
 
 The lower aim moved slack from the bitmap register files' outputs, where it
-was not needed, and closed the skew to 42 ps. The idle ratio rose by 0.7
+was not needed, and closed the skew to 42 ps. The idle ratio rose by 0.6
 points with 1.5 points more SLVT cells, which the timing repair after the
 new tree took. The layout routed with no router violation.
 
@@ -150,7 +150,8 @@ Threshold voltage and idle ratio at each repair
 -----------------------------------------------
 
 Measured on the final flow with ``scripts/slvt_share`` and
-``scripts/power_ratio`` (SS, wires from placement before routing):
+``scripts/power_ratio`` (SS, workload at 1.0 ns, wires from placement
+before routing):
 
 .. list-table::
    :header-rows: 1
@@ -162,21 +163,30 @@ Measured on the final flow with ``scripts/slvt_share`` and
      - ratio
    * - after the clock tree and its timing repair
      - 9,267 (9.4%)
-     - 2.43 / 16.94 mW
-     - 14.3%
+     - 2.53 / 18.69 mW
+     - 13.6%
    * - after global routing and its repair
      - 7,202 (7.2%)
-     - 2.25 / 16.74 mW
-     - 13.4%
+     - 2.36 / 18.48 mW
+     - 12.7%
    * - routed, flow extraction
      - 7,202 (7.2%)
-     - 2.18 / 16.69 mW
-     - 13.1%
+     - 2.29 / 18.44 mW
+     - 12.4%
 
 The repair at global routing sized 10,972 cells, 7,302 of them to another
 threshold voltage, and returned 2,065 SLVT cells to LVT or RVT before
-detailed routing. The ratio after the clock tree, 14.3%, is the nearest to
-the limit of any stage.
+detailed routing. The ratio after the clock tree, 13.6%, is the nearest to
+the limit of any stage. With the sign-off parasitics the routed ratio is
+12.5% (2.27 of 18.25 mW).
+
+The first measurements of this record ran the workload at the bench's
+default clock of 1.111 ns, because the power-ratio check took its period
+from the design file: 14.3% after the tree, 13.4% after global routing and
+13.1% routed. The check now takes the grade's 1.0 ns, and the whole
+sign-off's power run failed on the same cause until its workload named the
+period (``period/clk``: the workload runs clk at 1.112 ns, and the mode func
+signs it off at 1 ns).
 
 Not done
 --------
