@@ -146,6 +146,103 @@ new tree took. The layout routed with no router violation.
    The grade's routed layout: A's arrangement, with the fanout RAM belt
    along the south edge and the bitmap column near the east edge.
 
+Each SRAM macro
+---------------
+
+Lead of each SRAM clock pin over the mean register arrival, from ``make
+checks-fast`` with the sign-off parasitics (a bitmap register file's
+``wclk`` lies within 0.6 ps of its ``rclk``), and the worst setup slack into
+and out of each macro at SS from ``make timing`` on the routed layout (flow
+extraction). Of the 2,745 hold buffers, 119 lie on paths into SRAM inputs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 11 11 11 16 17
+
+   * - macro
+     - lead SS (ps)
+     - lead TT (ps)
+     - lead FF (ps)
+     - slack in (ps)
+     - slack out (ps)
+   * - bitmap register file 0 (``rclk``)
+     - -0.2
+     - -4.1
+     - -5.8
+     - +83.6
+     - +557.9
+   * - bitmap register file 1
+     - +16.0
+     - +7.8
+     - +3.6
+     - +127.2
+     - +598.2
+   * - bitmap register file 2
+     - +20.9
+     - +11.4
+     - +6.5
+     - +106.1
+     - +592.7
+   * - bitmap register file 3
+     - +1.3
+     - -0.7
+     - -1.6
+     - +56.9
+     - +519.0
+   * - fanout RAM, walker bank 0
+     - +10.2
+     - +3.8
+     - +0.7
+     - +72.0
+     - +50.5
+   * - fanout RAM, walker bank 1
+     - -5.5
+     - -6.4
+     - -6.8
+     - +62.8
+     - +39.5
+   * - fanout RAM, walker bank 2
+     - -7.4
+     - -6.7
+     - -6.1
+     - +71.8
+     - +111.6
+   * - fanout RAM, walker bank 3
+     - -9.9
+     - -8.6
+     - -7.8
+     - +53.1
+     - +71.6
+   * - fanout RAM, walker bank 4
+     - -6.4
+     - -7.8
+     - -8.5
+     - +54.1
+     - +101.1
+   * - fanout RAM, walker bank 5
+     - +3.9
+     - -1.6
+     - -5.1
+     - +51.2
+     - +99.2
+   * - fanout RAM, walker bank 6
+     - -1.0
+     - -6.3
+     - -9.3
+     - +50.8
+     - +101.1
+   * - fanout RAM, walker bank 7
+     - -2.7
+     - -7.4
+     - -10.1
+     - +63.0
+     - +126.7
+
+The sign-off run's worst setup path is the cycle-2 read of walker bank 1's
+fanout RAM (+40.4 ps with the sign-off parasitics), the RAM with the lowest
+slack out, which lags the mean by 5.5 ps. A lead there would move slack
+from its inputs (+62.8 ps) to its outputs.
+
 Threshold voltage and idle ratio at each repair
 -----------------------------------------------
 

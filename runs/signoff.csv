@@ -63,3 +63,24 @@ evsched_compact,setup_slack_ns,0.048146
 evsched_compact,synth_cells,72759
 evsched_compact,timed_endpoints,57420
 evsched_compact,wire_length_um,734634
+evsched_fast,bench_idle_end_ns,105358
+evsched_fast,bench_idle_start_ns,103134
+evsched_fast,bench_load_end_ns,107082
+evsched_fast,bench_load_start_ns,105713
+evsched_fast,bench_mark_lanes,12
+evsched_fast,bench_mark_rate,11.977
+evsched_fast,bench_return_latency,7
+evsched_fast,cell_area_um2,13429.3
+evsched_fast,core_area_um2,46363.4
+evsched_fast,die_area_um2,47311.5
+evsched_fast,excepted_endpoints,10958
+evsched_fast,exceptions,16
+evsched_fast,hold_slack_ns,0.005899
+evsched_fast,mark_efficiency,0.998083
+evsched_fast,max_delays_ns,1
+evsched_fast,period_ns,1
+evsched_fast,power_mw,41.9655
+evsched_fast,setup_slack_ns,0.04038
+evsched_fast,synth_cells,72560
+evsched_fast,timed_endpoints,57420
+evsched_fast,wire_length_um,775535
