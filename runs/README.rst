@@ -183,12 +183,12 @@ the worst slack in the ``func`` mode, where every setup miss of these runs lay.
      - 13,418
    * - `evsched_fast <evsched_fast.rst>`_, final (aim 15 ps, repeaters tapped again)
      - c61ee15, flow of 102da16
-     - routed, whole sign-off with ``--record``
-     - +29.9 (flow)
+     - routed, whole sign-off with ``--record``, SIGNOFF PASS
+     - +40.4 (sign-off)
      - 0
-     - +6.0 (FF, flow, 10 ps)
+     - +5.9 (FF, sign-off, 10 ps)
      - 6 tracks on 6 edges
-     - 0 (router)
+     - 0 (sign-off, 99 of 494 windows)
      - 100,128
      - 13,429
 
@@ -198,7 +198,8 @@ Overflow is that of the adjusted capacity after global routing, where every
 edge still had free tracks. The sign-off timing of ``evsched`` read +48.8 ps
 of setup and +7.8 ps of hold at FF, and that of ``evsched_b`` +48.7 ps and
 +5.6 ps with the B stepping's 10 ps of hold uncertainty. The release row
-gives the sign-off command's own figures.
+gives the sign-off command's own figures. The grade's rows are at its
+1.0 ns clock with its own constraints.
 
 Outline
 -------

@@ -146,6 +146,39 @@ new tree took. The layout routed with no router violation.
    The grade's routed layout: A's arrangement, with the fanout RAM belt
    along the south edge and the bitmap column near the east edge.
 
+Whole sign-off
+--------------
+
+The first whole run with ``--record`` (40 minutes at ``-j 8``) passed every
+group but ``power`` and ``ir``: the bench's workload runs at its default
+clock of 1.111 ns unless told otherwise, and ``power`` refuses a workload
+that does not run at the signed-off period. The configuration now passes
+``+period_ns=1.0`` to the workload run, and the second whole run with
+``--record`` on the same layout passed::
+
+   PASS  slack        42 of 42 items passed, 1056 s
+   PASS  electrical   13 of 13 items passed, 1053 s
+   PASS  power        4 of 4 items passed, 1084 s
+   PASS  ir           2 of 2 items passed, 1363 s
+   PASS  drc          3 of 3 items passed, 1711 s
+   PASS  mutants      2 of 2 items passed, 1809 s
+   PASS  clocks       16 of 16 items passed, 2394 s
+   SIGNOFF PASS evsched_fast: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+   setup/func/SS 0.04038 ns (at least 0), u_walker.g_bank[1].u_bank.u_ram.u_ram/rd_out[116] to u_walker.g_bank[1].u_bank.chains_owned[1]$_SDFF_PP0_/D
+   hold/func/FF 0.005899 ns (at least 0), reg_wdata[11] to u_reg.wdata_hold[11]$_DFFE_PP_/D
+   slew/func/SS 0 pins over; worst rebuffer9905/A 0.07809 ns (at most 0.09)
+   drop/VDD 1.8722 % (at most 3), 11.8 mV at g_map[2].u_bank.u_ram.u_ram (227.62, 109.008)
+   drop/VSS 2.4667 % (at most 3), 15.5 mV at g_map[0].u_bank.u_ram.u_ram (227.62, 41.424)
+   total 41.97 mW on the run test=workload +period_ns=1.0, mode func, corner SS
+
+``make checks-fast`` on the same layout and the sign-off parasitics passed
+every own check: skew 40.6 / 32.0 / 27.7 ps (SS / TT / FF), clock pins
+60.4 ps, SLVT 7.2%, idle ratio 12.5% (2.27 of 18.25 mW at 1.0 ns), hold
+buffers 1.74%, 16 chains of 832 or 833 flops, no data net over 90 ps, and
+the reset and views checks. The DRC deck ran on the command's sample of 99
+of the die's 494 windows; the rest is unchecked.
+
 Each SRAM macro
 ---------------
 
