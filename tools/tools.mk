@@ -25,8 +25,10 @@ export CELL_LEFS := $(foreach vt,$(SYNTH_VT),$(ASAP7_DIR)/lef/asap7sc7p5t_28_$(c
 
 # DFFHQx4 has no scan twin, and the platform list bars only the small drive strengths
 export SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*
-# the 1.0 GHz grade builds at high effort, which also builds at medium and keeps the better netlist
-export SYNTH_EFFORT ?= $(if $(filter fast,$(DESIGN_VARIANT)),high,medium)
+# the 1.0 GHz grade builds at high effort, which also builds at medium and keeps the better netlist.
+# Set by variant, not taken from the environment, since make passes it down to the make that builds
+# another variant.
+export SYNTH_EFFORT = $(if $(filter fast,$(DESIGN_VARIANT)),high,medium)
 export SIGNOFF_DIR ?= /opt/signoff
 export SYNTH_SDC ?= $(CURDIR)/constraints/flow.sdc
 
