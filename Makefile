@@ -16,9 +16,9 @@ DESIGN_VARIANT = $(firstword $(foreach name,compact fast,$(if $(filter $(name)%,
 FLOW_CONFIG = $(if $(DESIGN_VARIANT),flow/$(DESIGN_VARIANT).mk,flow/config.mk)
 FLOW_SDC_FILE = constraints/flow$(DESIGN_VARIANT:%=_%).sdc
 SYNTH_DIR = $(WORK_HOME)/synth$(if $(filter fast,$(DESIGN_VARIANT)),_fast)
-ifeq ($(DESIGN_VARIANT),fast)
-SYNTH_SDC = $(SYNTH_DIR)/flow_fast.sdc
-endif
+# each make sets the synthesis constraints of its own variant, since a make that builds one variant
+# passes its settings down to the make that builds another
+SYNTH_SDC = $(if $(filter fast,$(DESIGN_VARIANT)),$(SYNTH_DIR)/flow_fast.sdc,$(CURDIR)/constraints/flow.sdc)
 RESULTS = $(WORK_HOME)/results/asap7/$(DESIGN_TOP)/$(FLOW_VARIANT)
 REPORTS = $(WORK_HOME)/reports/asap7/$(DESIGN_TOP)/$(FLOW_VARIANT)
 
