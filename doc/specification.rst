@@ -11,7 +11,9 @@ marked blocks are issued, lowest level first.
 The block is built in ASAP7 at 900 MHz as one flat level of about 50,000
 placed standard cells and twelve SRAM macros. It is delivered twice, as the
 A stepping and as the B stepping, which is made from the routed A database
-by ECO.
+by ECO. The same RTL is also built as the derivative of `Compact
+derivative`_, in a smaller outline, and as the 1.0 GHz grade of `Faster
+speed grade`_.
 
 The ports, the register map and the behaviour seen at the ports are given in
 :doc:`interface`. The signals between the units are given in :doc:`units`.
