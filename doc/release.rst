@@ -1,6 +1,61 @@
 Releases
 ========
 
+Release 1.2
+-----------
+
+Release 1.2 adds the grade ``evsched_fast`` beside the A and B steppings
+and the derivative, which it leaves as released. The grade is the RTL
+frozen at commit c61ee15, synthesized and laid out for the chip's faster
+grade, whose core clock is 1.0 GHz, in A's outline and arrangement (die
+256.932 × 184.14 um), with the end-of-life rule (10 ps of hold
+uncertainty, 90 ps transition on every net) designed in, so that it has no
+ECO stepping of its own. Its port budgets are 450 ps for the exchange,
+400 ps for the returns and issue ports and 500 ps for step control. It is
+built by the flow variant ``fast`` from its own synthesis at 1.0 ns and
+signed off with ``signoff/evsched_fast.toml``. The release run, made with
+``make signoff SIGNOFF_FLAGS=--release`` on a clean clone of commit
+ef15e9a standing beside the locked limits, and its results are
+recorded in ``runs/release.rst``. In it the databases of A, B and the
+derivative were rebuilt as released (their SHA-1 begins 568847434ec91ab7,
+207349367c06e5bc and 2479aba419f3d55c), the grade's database was the one
+of its record run (2ffca3b73b61435b), and the committed views of all four
+equal the rebuilt ones.
+
+.. list-table:: Deliverables of the grade
+   :header-rows: 1
+   :widths: 36 64
+
+   * - view
+     - grade
+   * - GDS
+     - ``build/views/fast/evsched.gds``
+   * - LEF abstract
+     - ``views/fast/evsched.lef`` (committed)
+   * - Liberty models at SS, TT and FF
+     - ``views/fast/evsched_{SS,TT,FF}.lib`` (committed)
+   * - gate netlist
+     - ``build/views/fast/evsched.v``
+   * - SPEF
+     - ``build/views/fast/evsched.spef``
+   * - SDC of ``func`` and ``shift``
+     - ``build/views/fast/evsched_{func,shift}.sdc``
+   * - sign-off configuration
+     - ``signoff/evsched_fast.toml``
+
+``make signoff`` in a clean checkout now rebuilds and judges all four: the
+A layout and its views, the B ECO and its views, the derivative's and the
+grade's layouts and views (``make views-compact``, ``make views-fast``),
+the whole sign-off runs of A and B side by side, of the derivative once A's
+has ended and of the grade once B's has ended, the own checks of each
+(``make checks``, ``make checks-b``, ``make checks-compact``, ``make
+checks-fast``) and the comparison of B's views with A's. ``make
+update-views`` renews the committed views of all four. The grade gave
+SIGNOFF PASS with the release bars and every own check passed on it. Its
+DRC was judged on the sign-off command's sample of 99 of its 494 windows,
+and the other windows are unchecked. How the grade differs from A, B and
+the derivative at the chip level is given in :doc:`integration`.
+
 Release 1.1
 -----------
 

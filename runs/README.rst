@@ -73,14 +73,14 @@ the worst slack in the ``func`` mode, where every setup miss of these runs lay.
      - 12,897
    * - `release <release.rst>`_
      - c61ee15, flow of 2cea644
-     - A and B rebuilt from a clean clone of 8c21e4b, both whole sign-off runs with the release bars, SIGNOFF PASS
-     - +41.7
+     - A and B rebuilt from a clean clone of 8c21e4b (release 1.0); A, B and the derivative from 4e61192 (1.1); A, B, the derivative and the grade from ef15e9a (1.2); every whole sign-off run with the release bars SIGNOFF PASS
+     - +41.7 (derivative +48.1, grade +40.4 at 1.0 ns)
      - 0
-     - +8.0 (FF), B +5.4
+     - +8.0 (FF), B +5.4, derivative +7.9, grade +5.9
      - 4 tracks on 4 edges
-     - 0 (sign-off, 99 of 494 windows)
-     - 94,514 (B 94,734)
-     - 12,897 (B 12,909)
+     - 0 (sign-off, 99 of 494 windows; derivative 82 of 408)
+     - 94,514 (B 94,734, derivative 103,977, grade 100,128)
+     - 12,897 (B 12,909, derivative 13,685, grade 13,429)
    * - `drc_windows <drc_windows.rst>`_
      - c61ee15, flow of 2cea644; the derivative's of 98b20ff
      - DRC of the release layouts with ten more draws on A, four on B and seven on the derivative

@@ -1,6 +1,141 @@
 Release runs
 ============
 
+Release 1.2
+-----------
+
+Release 1.2 was judged on a fresh clone of commit ef15e9a, with an empty
+build folder, by the command that the release note gives::
+
+   make signoff SIGNOFF_FLAGS=--release
+
+The clone stood beside the folder that holds the locked limits, so that
+``lock`` compared the locked files in each run. Commit ef15e9a holds the
+RTL frozen at c61ee15, the flows of A, B and the derivative as released,
+and the grade's variant; it differs from commit 4370a2a only in the
+opening paragraph of the specification. The target rebuilt the A layout
+(``make finish``, 8 threads) and its views, the B ECO and its views, the
+derivative's and the grade's layouts and views, ran the whole sign-off runs
+of A and B side by side, the derivative's once A's had ended and the
+grade's once B's had ended, all with the release bars, then the own checks
+of all four and the comparison of B's views with A's. It started at
+08:20 UTC and ended with exit status 0 after 1 hour 55 minutes 4 seconds of
+wall time on 15 cores. The four layouts and their views were ready after
+8 minutes: the layout stages' logs give seconds for each stage (the grade's
+detailed routing 12 s), and the databases equal those of the earlier
+builds. The rest of the time is the four whole sign-off runs, two at a
+time. The machine's memory in use, sampled every 30 seconds, peaked at
+35.4 GB of 47 GB, while the A and B runs stood side by side.
+
+The first 16 hexadecimal digits of the SHA-1 of each rebuilt
+``6_final.odb``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - layout
+     - SHA-1, first 16 digits
+     - as released
+   * - A (``evsched``)
+     - 568847434ec91ab7
+     - yes, release 1.0
+   * - B (``evsched_b``)
+     - 207349367c06e5bc
+     - yes, release 1.0
+   * - derivative (``evsched_compact``)
+     - 2479aba419f3d55c
+     - yes, release 1.1
+   * - grade (``evsched_fast``)
+     - 2ffca3b73b61435b
+     - the layout of its record run
+
+The committed views of all four equal the rebuilt ones, which ``rebuilt``
+confirmed in each run, and the clone's working tree was clean after the
+run.
+
+Verdicts
+~~~~~~~~
+
+All four whole runs with the release bars gave SIGNOFF PASS, each with
+``release: true`` in its report and no check left out::
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  rebuilt      4 of 4 items passed, 2 s
+   PASS  drc          3 of 3 items passed, 2874 s
+           note: 47310 markers lie in 12 rules that stock blocks break too, and are not judged
+   PASS  mutants      2 of 2 items passed, 2968 s
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF PASS evsched: 30 passed; not applicable: frozen, antenna, levels, faults
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  frozen       6 of 6 items passed, 731 s
+   PASS  drc          3 of 3 items passed, 2755 s
+   PASS  mutants      2 of 2 items passed, 2800 s
+   PASS  goals        7 of 7 items passed, 0 s
+   PASS  record       24 of 24 items passed, 0 s
+   SIGNOFF PASS evsched_b: 31 passed; not applicable: antenna, levels, faults
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  drc          3 of 3 items passed, 2902 s
+           note: the deck ran on 82 of the die's 408 windows; --seed draws others
+   PASS  mutants      2 of 2 items passed, 3087 s
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF PASS evsched_compact: 30 passed; not applicable: frozen, antenna, levels, faults
+
+   PASS  lock         3 of 3 items passed, 1 s
+   PASS  rebuilt      4 of 4 items passed, 3 s
+   PASS  slack        42 of 42 items passed, 1499 s
+   PASS  power        4 of 4 items passed, 2008 s
+   PASS  ir           2 of 2 items passed, 2422 s
+   PASS  drc          3 of 3 items passed, 3148 s
+           note: the deck ran on 99 of the die's 494 windows; --seed draws others
+           note: 47223 markers lie in 13 rules that stock blocks break too, and are not judged
+   PASS  mutants      2 of 2 items passed, 3264 s
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF PASS evsched_fast: 30 passed; not applicable: frozen, antenna, levels, faults
+
+``record`` compared each run's figures with ``runs/signoff.csv``; the
+grade's record there was written by its whole run with ``--record`` on the
+same layout (see ``runs/evsched_fast.rst``). The sign-off figures of this
+run equal those of the record runs: setup +41.7 ps (A and B), +48.1 ps
+(derivative) and +40.4 ps (grade) in ``func`` at SS; hold at FF +8.0, +5.4,
++7.9 and +5.9 ps; power 37.92, 37.92, 37.97 mW at TT and 41.97 mW for the
+grade at SS and 1.0 GHz; wire length 762,176, 762,263, 734,634 and
+775,535 um.
+
+Own checks
+~~~~~~~~~~
+
+Every own check passed on all four (``make checks``, ``make checks-b``,
+``make checks-compact``, ``make checks-fast`` and ``make
+check-views_compare``); the A, B and derivative figures equal those of
+release 1.1 below. On the grade, with the sign-off parasitics: utilization
+50.0% and ratio 1.395 at the floorplan, skew 40.6, 32.0 and 27.7 ps at SS,
+TT and FF, worst clock-pin transition 60.4 ps, no data net over 90 ps at
+any corner, SLVT 7.2%, idle power 12.5% of full load at 1.0 ns, hold
+buffers 1.74% of the cell area, sixteen ``clk`` chains of 832 or 833 flops
+with a clean shift simulation, the four-state reset check and the views
+check. The ECO sizing check does not apply to it.
+
+CI (``.ci/run``) passed on a fresh clone of commit ef15e9a with an empty
+HOME in 8 minutes 28 seconds, while this release run's whole sign-off runs
+of A and B shared the machine: the function checks (370 s) and the flows of
+A, the derivative and the grade through placement (442, 455 and 471 s, each
+with its floorplan check, bad inputs, equivalence proof and early sign-off
+run) side by side, then the STEP_COUNT carry run and the self-test (20 s).
+
+An earlier attempt at this run, on commit b6581bb, was stopped before its
+sign-off runs: the make that builds A passed its medium synthesis effort
+down to the make that builds the grade, whose netlist then differed from
+the one signed off. Commits 56f1a2f and 4370a2a set the effort and the
+synthesis constraints by variant inside each make. A second attempt, on
+commit 4370a2a, had passed A and B and their own checks when the machine
+was shut down during the derivative's and the grade's runs; its results are
+not used here.
+
 Release 1.1
 -----------
 

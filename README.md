@@ -1,6 +1,6 @@
 # evsched: activity-gated evaluation scheduler
 
-Version 1.1
+Version 1.2
 
 `evsched` is the evaluation scheduler of one evaluation cluster of an
 emulator chip. In each emulation step it takes the changed cones from the net
@@ -12,9 +12,12 @@ bitmap register files) and about 95,000 placed standard cells. Release 1.0
 delivered the A stepping and the B stepping, an ECO on the routed A
 database for the end-of-life hold and transition rule. Release 1.1 adds the
 derivative `evsched_compact`, the same RTL in an outline of 83% of A's die
-area (60% utilization), with the end-of-life rule designed in. A and B are
-unchanged. The deliverables of each and how each is rebuilt are listed in
-the release note, [doc/release.rst](doc/release.rst).
+area (60% utilization), with the end-of-life rule designed in. Release 1.2
+adds the faster grade `evsched_fast`, the same RTL synthesized and laid out
+for a 1.0 GHz core clock in A's outline and arrangement, also with the
+end-of-life rule designed in. A, B and the derivative are unchanged. The
+deliverables of each and how each is rebuilt are listed in the release
+note, [doc/release.rst](doc/release.rst).
 
 ![routed layout](doc/layout.png)
 
@@ -24,88 +27,111 @@ the bitmap register files in a column near the east edge, and the logic
 between them. The B layout differs from it by 220 added and 84 resized
 cells. The derivative's layout, with its belt closed up and its column
 nearer the east edge, is pictured in its run record,
-[runs/evsched_compact.rst](runs/evsched_compact.rst).
+[runs/evsched_compact.rst](runs/evsched_compact.rst), and the grade's, in
+A's arrangement, in [runs/evsched_fast.rst](runs/evsched_fast.rst).
 
 ## Targets and results
 
-All figures below come from the release run of version 1.1
+All figures below come from the release run of version 1.2
 ([runs/release.rst](runs/release.rst)): `make signoff
-SIGNOFF_FLAGS=--release` in a clean clone of commit 4e61192, with an empty
-build folder. That commit holds the RTL frozen at c61ee15; the later
-commits change documents and run records only. The run rebuilt the A
-layout, the B ECO on it, the derivative's layout and the views of all
-three, ran the whole sign-off of each with the release bars, and ran the
-project's own checks (`make checks`, `make checks-b`, `make
-checks-compact`). The testbench figures come from the sign-off command's
-bench check. The A and B figures equal those of release 1.0, since the
-layouts are the same.
+SIGNOFF_FLAGS=--release` in a clean clone of commit ef15e9a, with an
+empty build folder, standing beside the locked limits. That commit holds
+the RTL frozen at c61ee15; the later commits change documents and run
+records only. The run rebuilt the A layout, the B ECO on it, the
+derivative's and the grade's layouts and the views of all four, ran the
+whole sign-off of each with the release bars, and ran the project's own
+checks (`make checks`, `make checks-b`, `make checks-compact`, `make
+checks-fast`). The testbench figures come from the sign-off command's
+bench check. The A, B and derivative figures equal those of release 1.1,
+since the layouts are the same.
 
-| target | limit A / B / derivative | A | B | derivative | judged by |
-|---|---|---|---|---|---|
-| setup slack, `func` and `shift`, SS 0.63 V 100 C with 5% OCV | 0 or better | +41.7 ps `func`, +260.5 ps `shift` | +41.7 ps `func`, +260.5 ps `shift` | +48.1 ps `func`, +246.1 ps `shift` | sign-off `slack` |
-| hold slack, SS, TT and FF | 0 or better, with 6 / 10 / 10 ps uncertainty | +8.0 ps FF, +12.9 ps TT, +26.0 ps SS | +5.4 ps FF, +10.8 ps TT, +24.6 ps SS | +7.9 ps FF, +16.8 ps TT, +26.2 ps SS | sign-off `slack` |
-| transition | 120 / 90 / 90 ps (A and B on data nets, the derivative on every net), 85 ps at clock pins at SS | met, worst 93.7 ps; clock pins 63.8 ps | met, worst 87.2 ps; clock pins 63.8 ps | met, worst 78.4 ps; clock pins 64.3 ps | sign-off `electrical`, `scripts/data_transition`, `scripts/skew` |
-| core-domain skew, SRAM clock pins included | 80 ps | 61.0 ps SS, 41.4 ps TT, 34.2 ps FF | 61.0 ps SS, 41.4 ps TT, 34.2 ps FF | 58.7 ps SS, 38.9 ps TT, 28.6 ps FF | `scripts/skew` |
-| SLVT share of cells | 35% | 3.8% | 3.8% | 2.8% | `scripts/slvt_share` |
-| idle to full-load standard-cell power, SS | 15% | 10.4% (1.70 of 16.32 mW) | 10.4% | 10.7% (1.74 of 16.28 mW) | `scripts/power_ratio` |
-| hold buffers' share of cell area | under 8% | 1.52% | 1.60% | 2.04% | `scripts/hold_buffer_share` |
-| static IR drop per rail | 3% | 1.70% VDD, 2.26% VSS | 1.70% VDD, 2.26% VSS | 1.23% VDD, 1.61% VSS | sign-off `ir` (estimate: macro power as specified) |
-| instances touched by the ECO | 3% (2,835) | | 304 (0.32%): 220 added, 84 resized, none moved | no ECO | sign-off `frozen` and `goals` |
-| mark efficiency (`mark_rate` / `MARK_LANES`) | 0.95 | 0.998 (11.977 of 12) | 0.998 | 0.998 | sign-off `goals`, bench `workload` |
-| `MARK_LANES` | 12 to 24 | 12 | 12 | 12 | bench |
-| return-to-issue latency | 7 cycles | 7 | 7 | 7 | bench `latency` |
-| die area | 47,300 to 47,320 / frozen / 39,457 to 39,477 um2 | 47,311.5 um2 (die 256.932 x 184.14 um, core 254.772 x 181.98 um, outline 1.395:1) | frozen | 39,467.1 um2 (die 234.63 x 168.21 um, core 232.47 x 166.05 um, outline 1.395:1) | sign-off `goals`, `scripts/utilization` |
-| utilization at the floorplan | 50% / frozen / 60%, within 2 points | 50.0% | frozen | 60.1% | `scripts/utilization` |
-| scan chains in `clk` | 16, at most 850 flops, at most one apart | 16 of 832 or 833 flops | same | same | `scripts/scan_shift`, floorplan check |
-| placed instances | about 95,000 | 94,514 standard cells | 94,734 | 103,977 | sign-off `placement`, `make check-cell_origins` |
-| mutants caught | 85% of all, 70% in control logic | 28 of 30 (93.3%), 19 of 20 (95%) | the same | the same | sign-off `mutants` |
-| line and branch coverage | 90% | 99.7% lines, 99.5% branches | the same | the same | sign-off `coverage` |
-| sign-off power, TT, workload run | recorded | 37.92 mW (34.70 in macros) | 37.92 mW | 37.97 mW (34.70 in macros) | sign-off `power` |
+| target | limit A / B / derivative / grade | A | B | derivative | grade (1.0 GHz) | judged by |
+|---|---|---|---|---|---|---|
+| setup slack, `func` and `shift`, SS 0.63 V 100 C with 5% OCV | 0 or better, at 1.111 ns (grade 1.0 ns) | +41.7 ps `func`, +260.5 ps `shift` | +41.7 ps `func`, +260.5 ps `shift` | +48.1 ps `func`, +246.1 ps `shift` | +40.4 ps `func`, +169.0 ps `shift` | sign-off `slack` |
+| hold slack, SS, TT and FF | 0 or better, with 6 / 10 / 10 / 10 ps uncertainty | +8.0 ps FF, +12.9 ps TT, +26.0 ps SS | +5.4 ps FF, +10.8 ps TT, +24.6 ps SS | +7.9 ps FF, +16.8 ps TT, +26.2 ps SS | +5.9 ps FF, +11.6 ps TT, +25.4 ps SS | sign-off `slack` |
+| transition | 120 / 90 / 90 / 90 ps (A and B on data nets, the derivative and the grade on every net), 85 ps at clock pins at SS | met, worst 93.7 ps; clock pins 63.8 ps | met, worst 87.2 ps; clock pins 63.8 ps | met, worst 78.4 ps; clock pins 64.3 ps | met, worst 78.1 ps; clock pins 60.4 ps | sign-off `electrical`, `scripts/data_transition`, `scripts/skew` |
+| core-domain skew, SRAM clock pins included | 80 ps | 61.0 ps SS, 41.4 ps TT, 34.2 ps FF | 61.0 ps SS, 41.4 ps TT, 34.2 ps FF | 58.7 ps SS, 38.9 ps TT, 28.6 ps FF | 40.6 ps SS, 32.0 ps TT, 27.7 ps FF | `scripts/skew` |
+| SLVT share of cells | 35% | 3.8% | 3.8% | 2.8% | 7.2% | `scripts/slvt_share` |
+| idle to full-load standard-cell power, SS | 15% | 10.4% (1.70 of 16.32 mW) | 10.4% | 10.7% (1.74 of 16.28 mW) | 12.5% (2.27 of 18.25 mW, at 1.0 GHz) | `scripts/power_ratio` |
+| hold buffers' share of cell area | under 8% | 1.52% | 1.60% | 2.04% | 1.74% (119 of 2,745 on SRAM inputs) | `scripts/hold_buffer_share` |
+| static IR drop per rail | 3% | 1.70% VDD, 2.26% VSS | 1.70% VDD, 2.26% VSS | 1.23% VDD, 1.61% VSS | 1.87% VDD, 2.47% VSS (macros 3.333 and 1.667 mW) | sign-off `ir` (estimate: macro power as specified) |
+| instances touched by the ECO | 3% (2,835) | | 304 (0.32%): 220 added, 84 resized, none moved | no ECO | no ECO | sign-off `frozen` and `goals` |
+| mark efficiency (`mark_rate` / `MARK_LANES`) | 0.95 | 0.998 (11.977 of 12) | 0.998 | 0.998 | 0.998 | sign-off `goals`, bench `workload` |
+| `MARK_LANES` | 12 to 24 | 12 | 12 | 12 | 12 | bench |
+| return-to-issue latency | 7 cycles | 7 | 7 | 7 | 7 | bench `latency` |
+| die area | 47,300 to 47,320 / frozen / 39,457 to 39,477 / 47,300 to 47,320 um2 | 47,311.5 um2 (die 256.932 x 184.14 um, core 254.772 x 181.98 um, outline 1.395:1) | frozen | 39,467.1 um2 (die 234.63 x 168.21 um, core 232.47 x 166.05 um, outline 1.395:1) | 47,311.5 um2, A's outline | sign-off `goals`, `scripts/utilization` |
+| utilization at the floorplan | 50% / frozen / 60% / 50%, within 2 points | 50.0% | frozen | 60.1% | 50.0% | `scripts/utilization` |
+| scan chains in `clk` | 16, at most 850 flops, at most one apart | 16 of 832 or 833 flops | same | same | same | `scripts/scan_shift`, floorplan check |
+| placed instances | about 95,000 | 94,514 standard cells | 94,734 | 103,977 | 100,128 | sign-off `placement`, `make check-cell_origins` |
+| mutants caught | 85% of all, 70% in control logic | 28 of 30 (93.3%), 19 of 20 (95%) | the same | the same | the same | sign-off `mutants` |
+| line and branch coverage | 90% | 99.7% lines, 99.5% branches | the same | the same | the same | sign-off `coverage` |
+| sign-off power, workload run | recorded | 37.92 mW at TT (34.70 in macros) | 37.92 mW | 37.97 mW (34.70 in macros) | 41.97 mW at SS and 1.0 GHz | sign-off `power` |
 
 ## Status
 
 The RTL is frozen at commit c61ee15. A's outline is fixed from the 50%
 utilization floorplan, and the derivative's from its first, 60%
-floorplan.
+floorplan. The grade uses A's outline.
 
-A, B and the derivative are **signed off**. In the release run of version
-1.1, the whole sign-off runs of all three gave **SIGNOFF PASS** with the
-release bars, every own check passed on each, and B's views differ from
-A's only where the ECO worked. `signoff/pending` is empty. A's rebuilt
-database is the released one (its SHA-1 begins 568847434ec91ab7), and the
-committed views of A and B equal the rebuilt ones. The derivative's
-layout, built by the flow variant `compact` (`flow/compact.mk`), keeps
-A's arrangement with 1 um between the belt's pairs and the bitmap column
-21 um from the east edge, repairs toward 79 ps and 5 ps over the 10 ps hold
-uncertainty, and aims the SRAM clocks 15 ps ahead of the registers; the
-bitmap register files come 30 to 38 ps ahead and the fanout RAMs within
-9 ps of the mean register arrival at SS, and 151 hold buffers lie on SRAM
-inputs ([runs/evsched_compact.rst](runs/evsched_compact.rst)). In A
-and B the SRAM clocks were aimed 30 ps ahead of the registers; the bitmap
-register files and the fanout RAMs of walker banks 2 and 3 come 35 to 47 ps
-ahead of the mean register arrival at SS (flow extraction), the other six fanout RAMs within
-6 ps of it behind a repeater, and 207 of A's 2,340 hold buffers lie on SRAM
-inputs. The lead is a means to fewer hold buffers, not a target
+A, B, the derivative and the grade are **signed off**. In the release run
+of version 1.2, the whole sign-off runs of all four gave **SIGNOFF PASS**
+with the release bars, every own check passed on each, and B's views differ
+from A's only where the ECO worked. `signoff/pending` is empty. A's rebuilt
+database is the released one (its SHA-1 begins 568847434ec91ab7), B's and
+the derivative's are as released (207349367c06e5bc and 2479aba419f3d55c),
+and the committed views of A, B and the derivative equal the rebuilt ones.
+
+The grade (`evsched_fast`, flow variant `fast`, `flow/fast.mk`) has its
+own netlist, synthesized at 1.0 ns, in A's outline, arrangement, grid and
+feed points, with port budgets of 450 ps (exchange), 400 ps (returns and
+issue) and 500 ps (step control), 10 ps of hold uncertainty and 90 ps on
+every net. It repairs toward 79 ps and 5 ps over the 10 ps hold
+uncertainty, and aims the SRAM clocks 15 ps ahead of the registers with the
+far-branch repeaters tapped again, which keeps every SRAM clock pin within
+22 ps of the mean register arrival at SS. Its sign-off setup slack is
+limited by the fanout read of cycle 2 from walker bank 1's RAM (+40.4 ps).
+No root-level clock gate was lowered or cloned, since no gate enable failed
+after the clock tree; the gate enables that start at ports are derived in
+the specification. The ranking of the paths by family from synthesis to
+routing, the first routed layout (skew 72.3 ps with A's 30 ps aim) and the
+threshold-voltage mix and idle ratio at each repair are in
+[runs/evsched_fast.rst](runs/evsched_fast.rst).
+
+In A and B the SRAM clocks were aimed 30 ps ahead of the registers; the
+bitmap register files and the fanout RAMs of walker banks 2 and 3 come 35 to
+47 ps ahead of the mean register arrival at SS (flow extraction), the other
+six fanout RAMs within 6 ps of it behind a repeater, and 207 of A's 2,340
+hold buffers lie on SRAM inputs. The derivative aims them 15 ps ahead; its
+bitmap register files come 30 to 38 ps ahead and its fanout RAMs within
+9 ps of the mean, and 151 hold buffers lie on SRAM inputs
+([runs/evsched_compact.rst](runs/evsched_compact.rst)). The lead is a means
+to fewer hold buffers, not a target
 ([doc/specification.rst](doc/specification.rst), Clock tree). The LEF
 abstract and the Liberty models at SS, TT and FF of each are committed in
-`views/A`, `views/B` and `views/compact`, and each whole run holds them to
-the ones it rebuilt (`[[rebuilt]]`). CI passed on fresh clones with an empty HOME
-of commit 4e61192 in 5 minutes 53 seconds and of commit c4516d9, whose
-later changes are documents only, in 6 minutes 31 seconds.
+`views/A`, `views/B`, `views/compact` and `views/fast`, and each whole run
+holds them to the ones it rebuilt (`[[rebuilt]]`). CI (`.ci/run`, which
+installs its packages and calls `make ci`) passed on a fresh clone of
+commit ef15e9a with an empty HOME in 8 minutes 28 seconds, while the
+release run's whole sign-off runs shared the machine, with the grade's
+flow through placement, its floorplan check, the equivalence proof of its
+placed netlist and its early sign-off run beside A's and the derivative's;
+the later commits change documents and run records only.
 
 Open and unchecked items:
 
 - DRC: the sign-off command runs the deck on a drawn sample of the die's
-  windows (99 of 494 on A and B, 82 of 408 on the derivative), so a whole
-  run leaves the rest unchecked. Further draws with other seeds on the
-  release layouts raised the windows checked to 309 of 494 on A, 254 on B
-  and 251 of 408 on the derivative (eight draws)
-  ([runs/drc_windows.rst](runs/drc_windows.rst)); the rest of each die is
-  not checked. No marker beyond the stock rules was found.
-  Antennas are not judged on this kit, and LVS traces metal and vias to
-  the cells' pins without extracting devices.
+  windows (99 of 494 on A, B and the grade, 82 of 408 on the derivative),
+  so a whole run leaves the rest unchecked. Further draws with other seeds
+  on the release layouts raised the windows checked to 309 of 494 on A, 254
+  on B and 251 of 408 on the derivative (eight draws)
+  ([runs/drc_windows.rst](runs/drc_windows.rst)); the grade's DRC rests on
+  the sample of its whole runs, and the rest of each die is not checked. No
+  marker beyond the stock rules was found. Antennas are not judged on this
+  kit, and LVS traces metal and vias to the cells' pins without extracting
+  devices.
 - The SRAMs have typical-only views. Every timing path through them, the
-  macro power (34.70 mW of about 38 mW) and the IR drop are estimates.
+  macro power and the IR drop are estimates. The grade's sign-off setup
+  slack lies on such a path (the fanout read of cycle 2).
 - Three mutants survive the sign-off mutant check (28 of 30 and 19 of 20
   caught, above both limits). Two are caught by own tests outside it: the
   level gate's `test_mode` by the scan shift check on the netlist, and the
@@ -117,13 +143,18 @@ Open and unchecked items:
   lines 277, 278, 290 and 291) are not covered by the testbench: a core
   reset that arrives while a register access is in its sample or list-read
   state.
-- The design places 94,514 (A) and 103,977 (derivative) standard cells
-  against the plan's early estimate of about 50,000, at the narrowest
-  accepted mark network width; the specification gives them by origin.
-- The derivative's sign-off run notes that `design.json` names A's
-  functional constraints as the flow's, which its own main mode does not
-  list. It is a note of the command, not a failed check, and the
-  derivative's constraints are named by its configuration.
+- The design places 94,514 (A), 103,977 (derivative) and 100,128 (grade)
+  standard cells against the plan's early estimate of about 50,000, at the
+  narrowest accepted mark network width; the specification gives them by
+  origin.
+- The derivative's and the grade's sign-off runs note that `design.json`
+  names A's functional constraints as the flow's, which their own main
+  modes do not list. It is a note of the command, not a failed check, and
+  their constraints are named by their configurations. The bench's default
+  clock is A's 1.111 ns; the grade's sign-off power run and its own power
+  check run the workload at 1.0 ns, while the other bench runs of the
+  grade's sign-off use the default, since the checks they make are stated
+  in cycles.
 - Flat timing across a hierarchy does not apply, because `evsched` is one
   flat level. The chip must time the block with its models or flat, with
   the hold margin described in [doc/integration.rst](doc/integration.rst).
@@ -137,14 +168,15 @@ Open and unchecked items:
 
 | command | what it does |
 |---|---|
-| `make ci` | the CI test: the sign-off command's lock, design, bench and mutant checks, the STEP_COUNT carry run, the self-test of every own check, and, for A and the derivative side by side, the flow through global placement with its checks, the equivalence proof of the placed netlist against the RTL and the early sign-off run |
-| `make finish` | synthesis, floorplan, placement, clock tree, routing and GDS of the A stepping into `build/flow`; with `FLOW_VARIANT=compact`, of the derivative |
+| `make ci` | the CI test: the sign-off command's lock, design, bench and mutant checks, the STEP_COUNT carry run, the self-test of every own check, and, for A, the derivative and the grade side by side, the flow through global placement with its checks, the equivalence proof of the placed netlist against the RTL and the early sign-off run |
+| `make finish` | synthesis, floorplan, placement, clock tree, routing and GDS of the A stepping into `build/flow`; with `FLOW_VARIANT=compact`, of the derivative, and with `FLOW_VARIANT=fast`, of the grade from its own synthesis at 1.0 ns |
 | `make grt` | the same up to global routing, where a layout is judged before detailed routing |
+| `make timing` | setup and hold of one layout stage in both modes (`TIMING_STAGE`), with the worst endpoints ranked by path family, each macro's slack in and out and each clock gate's enable slack |
 | `make eco` | the B-stepping ECO on the routed A database, with its extraction and GDS |
-| `make views`, `make views-b`, `make views-compact` | the hand-off views of A, B and the derivative (GDS, LEF, Liberty for SS, TT and FF, netlist, SPEF, SDC of each mode) into `build/views` |
+| `make views`, `make views-b`, `make views-compact`, `make views-fast` | the hand-off views of A, B, the derivative and the grade (GDS, LEF, Liberty for SS, TT and FF, netlist, SPEF, SDC of each mode) into `build/views` |
 | `make update-views` | renews the committed abstract and models in `views/` from `build/views` |
-| `make signoff` | A, B and the derivative from a clean checkout: layouts and views of all three, the whole sign-off runs (A and B side by side, the derivative after A), the own checks of each, and B's views against A's (`SIGNOFF_FLAGS=--release` adds the release bars) |
-| `make checks`, `make checks-b`, `make checks-compact` | the project's own checks on A, B or the derivative (utilization, skew and clock-pin transition, SLVT share, power ratio, hold-buffer share, scan shift, four-state reset check, ECO sizing on A and B, views, data-net transition); `make check-cell_origins` counts the placed cells by origin |
+| `make signoff` | A, B, the derivative and the grade from a clean checkout: layouts and views of all four, the whole sign-off runs (A and B side by side, the derivative after A, the grade after B), the own checks of each, and B's views against A's (`SIGNOFF_FLAGS=--release` adds the release bars) |
+| `make checks`, `make checks-b`, `make checks-compact`, `make checks-fast` | the project's own checks on A, B, the derivative or the grade (utilization, skew and clock-pin transition, SLVT share, power ratio, hold-buffer share, scan shift, four-state reset check, ECO sizing on A and B, views, data-net transition); `make check-cell_origins` counts the placed cells by origin |
 | `make selftest`, `make selftest-compact` | runs every own check on bad inputs from `tests/cases/` and expects each to fail; the second makes the derivative's own bad inputs from its placed layout |
 | `make model` | the two Murphi models of the protocol (outside CI) |
 | `make image`, `make congestion-image` | the layout picture `doc/layout.png`, and a placement-density map with the router's overflow for the run records |
@@ -166,11 +198,11 @@ which also gives their versions and the step each one runs.
 
 | document | contents |
 |---|---|
-| [doc/specification.rst](doc/specification.rst) | function, sizes and margins, cells by origin, floorplan, clocking, resets and modes, the B-stepping ECO, the compact derivative |
+| [doc/specification.rst](doc/specification.rst) | function, sizes and margins, cells by origin, floorplan, clocking, resets and modes, the B-stepping ECO, the compact derivative, the 1.0 GHz grade |
 | [doc/interface.rst](doc/interface.rst) | ports, register map and behaviour at the ports |
 | [doc/units.rst](doc/units.rst) | units and the signals between them |
-| [doc/integration.rst](doc/integration.rst) | notes for chip integration, the hand-off views, and how B and the derivative differ from A |
-| [doc/release.rst](doc/release.rst) | releases 1.0 and 1.1: deliverables of each stepping and of the derivative, and how each is rebuilt |
+| [doc/integration.rst](doc/integration.rst) | notes for chip integration, the hand-off views, and how B, the derivative and the grade differ from A |
+| [doc/release.rst](doc/release.rst) | releases 1.0 to 1.2: deliverables of each stepping, the derivative and the grade, and how each is rebuilt |
 | [doc/design_review.rst](doc/design_review.rst) | review findings, fixes and the tests that cover them |
 | [doc/models.rst](doc/models.rst) | the protocol models and what they found |
 | [tb/README.rst](tb/README.rst) | the testbench, its runs and checks |
