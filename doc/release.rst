@@ -52,8 +52,10 @@ has ended and of the grade once B's has ended, the own checks of each
 checks-fast``) and the comparison of B's views with A's. ``make
 update-views`` renews the committed views of all four. The grade gave
 SIGNOFF PASS with the release bars and every own check passed on it. Its
-DRC was judged on the sign-off command's sample of 99 of its 494 windows,
-and the other windows are unchecked. How the grade differs from A, B and
+DRC was judged on the sign-off command's sample of 99 of its 494 windows in
+each whole run; with six further draws on the release layout, 290 of the
+494 windows were checked with no marker beyond the stock rules, and the
+other 204 are unchecked. How the grade differs from A, B and
 the derivative at the chip level is given in :doc:`integration`.
 
 Release 1.1

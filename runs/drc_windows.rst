@@ -68,3 +68,31 @@ Together the eight draws checked 251 of the derivative's 408 windows
 (62%), with no marker beyond the stock rules in any. The remaining 157
 windows are unchecked.
 
+
+Grade
+-----
+
+The grade's die is A's and has 494 windows, of which each whole run checks
+99. Its release 1.2 run's layout (clean clone of commit ef15e9a, SHA-1
+beginning 2ffca3b73b61435b, the database of its record run) was judged
+again with six other draws, seeds 2 to 7 at ``-j 4``, three side by side::
+
+   signoff run signoff/evsched_fast.toml -j 4 --only drc --seed N --out build/signoff/drc_fast_seedN
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 14 50
+
+   * - runs
+     - DRC
+     - time each
+     - stock markers not judged
+   * - grade, the release run's draw and seeds 2 to 7
+     - 0 in each
+     - 858 to 962 s (seeds 2 to 7)
+     - 46,180 to 47,807 in 13 to 16 rules
+
+Together the seven draws checked 290 of the grade's 494 windows (59%),
+with no marker beyond the stock rules in any (``scripts/drc_windows`` on
+the release run's folder and the six others). The remaining 204 windows
+are unchecked.

@@ -177,7 +177,9 @@ every own check: skew 40.6 / 32.0 / 27.7 ps (SS / TT / FF), clock pins
 60.4 ps, SLVT 7.2%, idle ratio 12.5% (2.27 of 18.25 mW at 1.0 ns), hold
 buffers 1.74%, 16 chains of 832 or 833 flops, no data net over 90 ps, and
 the reset and views checks. The DRC deck ran on the command's sample of 99
-of the die's 494 windows; the rest is unchecked.
+of the die's 494 windows; six further draws on the release layout raised
+the windows checked to 290, with no marker beyond the stock rules (`DRC
+windows <drc_windows.rst>`_), and the rest is unchecked.
 
 Each SRAM macro
 ---------------

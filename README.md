@@ -124,9 +124,10 @@ Open and unchecked items:
   so a whole run leaves the rest unchecked. Further draws with other seeds
   on the release layouts raised the windows checked to 309 of 494 on A, 254
   on B and 251 of 408 on the derivative (eight draws)
-  ([runs/drc_windows.rst](runs/drc_windows.rst)); the grade's DRC rests on
-  the sample of its whole runs, and the rest of each die is not checked. No
-  marker beyond the stock rules was found. Antennas are not judged on this
+  ([runs/drc_windows.rst](runs/drc_windows.rst)), and six further draws on
+  the grade's release layout raised its windows checked to 290 of 494
+  (seven draws); the rest of each die is not checked. No marker beyond the
+  stock rules was found. Antennas are not judged on this
   kit, and LVS traces metal and vias to the cells' pins without extracting
   devices.
 - The SRAMs have typical-only views. Every timing path through them, the
