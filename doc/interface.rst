@@ -248,10 +248,13 @@ by pulses. The first ``ret_credit`` pulse comes no earlier than the cycle
 after ``iss_link_up`` rises.
 
 After a core reset, ``iss_link_up`` stays low for the reset itself and
-until software has set CONTROL.ENABLE through the register port. Software
-must set ENABLE no earlier than 16 core cycles after the end of the reset
-(a register write takes longer than that), so that every evaluation unit
-has seen the link low before it rises again.
+until software has set CONTROL.ENABLE through the register port. The links
+must not rise before the 16th rising edge of ``clk`` after ``rst_n`` rises,
+so that every evaluation unit has seen the link low before it rises again.
+An ENABLE write raised after ``rst_n`` has risen keeps this, because it sets
+ENABLE no earlier than the 15th edge and the links follow one edge later.
+An ENABLE write stalled by the core reset raises them much earlier
+(`Register accesses across resets`_), and `Resets`_ excludes it.
 
 Step control
 ------------
@@ -283,6 +286,12 @@ Each reset is asserted asynchronously and released through a two-stage
 synchronizer of its own clock, which ``test_mode`` bypasses. A reset must be
 held for at least four cycles of its own clock.
 
+Counting the first rising edge of ``clk`` after ``rst_n`` rises as edge 1,
+the core reset ends at edge 2 and the core runs from edge 3. When ``rst_n``
+rises inside the capture window of edge 1, these edges and every edge
+counted from them come one cycle later. Both link outputs fall at the first
+rising edge of ``clk`` after ``rst_n`` falls.
+
 .. list-table::
    :header-rows: 1
    :widths: 30 70
@@ -293,19 +302,26 @@ held for at least four cycles of its own clock.
      - The step, the intake, the mark network, the bitmap occupancy, the
        credit counts, the level table (entries 0, LEVEL_COUNT 1), CONTROL,
        the counters and the sticky errors are reset. Both link outputs fall.
-       The fanout lists keep their contents. A register request in progress
-       stalls and completes after the reset; a partly staged list word is
-       discarded.
+       The fanout lists keep their contents, and a partly staged list word
+       is discarded. A register access in progress is not abandoned and is
+       acknowledged once.
    * - ``reg_rst_n`` alone
-     - The register port front end and core side return to idle, an access
-       in progress is abandoned without acknowledge, a partly staged list
-       word is discarded and the sticky errors are cleared. The scheduler
-       keeps running.
+     - The register port front end and core side return to idle, a partly
+       staged list word is discarded and the sticky errors are cleared. An
+       access in progress is abandoned without acknowledge, and a write
+       whose core side has already acted stays applied. The scheduler keeps
+       running.
    * - both
-     - both of the above
+     - both of the above. The access in progress is abandoned, a LIST part 3
+       whose core side has acted stays written, and LEVEL, LEVEL_COUNT and
+       CONTROL take their reset values.
 
-After a core reset, software reloads the level table and LEVEL_COUNT,
-then sets CONTROL.ENABLE, which raises both link outputs.
+The outcome of an access that meets a reset is given in `Register accesses
+across resets`_. After a core reset, software waits for the acknowledge of
+the access that was in progress, reloads the level table and LEVEL_COUNT,
+and then sets CONTROL.ENABLE, which raises both link outputs. No
+CONTROL.ENABLE write may be in progress when a core reset begins. Where the
+system cannot ensure this, it asserts ``reg_rst_n`` together with ``rst_n``.
 
 Register port
 -------------
@@ -317,6 +333,49 @@ and holds them until ``reg_ack`` rises. ``reg_rdata`` is valid while
 the block drops ``reg_ack``. A new request may be raised once ``reg_ack`` is
 low. Every request is acknowledged, including refused writes and accesses to
 unused addresses.
+
+With ``reg_clk`` at 100 MHz and ``clk`` at 900 MHz an access runs as below,
+counting the first rising edge of ``reg_clk`` at which ``reg_req`` is high
+as edge 1, for a requester that drops ``reg_req`` before edge 6. Each
+synchronizer can take one edge more in silicon.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - ``reg_clk`` edge
+     - handshake
+   * - 1
+     - the front end takes the request
+   * - 2
+     - the request is passed to the core side
+   * - 2 to 3
+     - the core side synchronizes the request at the first two ``clk``
+       edges after edge 2, enters CORE_SAMPLE at the third and acts at the
+       fourth: it enters CORE_DONE with its acknowledge set and
+       raises the write strobe, and the write takes effect at the fifth. A
+       LIST read enters CORE_LIST_READ at the fourth edge and acts at the
+       sixth, when the list word is read.
+   * - 3 and 4
+     - the acknowledge is synchronized
+   * - 5
+     - ``reg_ack`` rises with ``reg_rdata``
+   * - 6
+     - the front end takes the drop of ``reg_req``
+   * - 7
+     - the drop is passed to the core side, which clears its acknowledge
+       and returns to CORE_IDLE at the third ``clk`` edge after it
+   * - 8 and 9
+     - the cleared acknowledge is synchronized
+   * - 10
+     - ``reg_ack`` falls
+
+The requester drops ``reg_req`` while ``reg_rst_n`` is low. ``reg_ack`` is
+low from the first rising edge of ``reg_clk`` after ``reg_rst_n`` falls
+until a new access is acknowledged. A request that is still high at the
+third rising edge of ``reg_clk`` after ``reg_rst_n`` rises is taken as a
+new access, so that edge is its edge 1. It runs in full, and ``reg_ack``
+rises at the seventh edge after ``reg_rst_n`` rises.
 
 Register map
 ------------
@@ -432,6 +491,228 @@ sets STATUS.WRITE_REFUSED and is acknowledged. A LIST read while not idle
 returns 0 and sets STATUS.READ_REFUSED. A LIST read returns the memory
 contents, not the staging.
 
+Register accesses across resets
+-------------------------------
+
+A core reset alone does not abandon a register access. The handshake state
+of the core side is kept through the reset, so the access is acknowledged
+once, either with what it did before the reset or by running after it. A
+register port reset abandons the access, but a write whose core side has
+already acted stays applied. The tables give the outcome by the state of the
+core side or the handshake edge at which the reset begins, as a zero-delay
+simulation of the released RTL shows it. `Outcomes found by analysis`_ adds
+those that the asynchronous reset edge can give in silicon.
+
+Core reset (``rst_n`` alone):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 34 42
+
+   * - core side when ``rst_n`` falls
+     - register read or LIST read
+     - write
+   * - CORE_IDLE with the request raised, either still in the front end and
+       synchronizer or synchronized but not yet sampled
+     - Stalls and runs after the reset. It returns the value after the
+       reset, a register at its reset value and a LIST read the word in the
+       list memory.
+     - Stalls and is applied after the reset, to the registers as the reset
+       left them. A LEVEL entry or LEVEL_COUNT takes the written value,
+       CONTROL.ENABLE is set, a LIST part 0 to 2 is staged, and a LIST part
+       3 finds the staging cleared, is not written and sets STAGING_ERROR.
+   * - CORE_SAMPLE
+     - as in CORE_IDLE, since the sample is not taken
+     - as in CORE_IDLE
+   * - CORE_LIST_READ
+     - The LIST read runs again after the reset and returns the word in the
+       list memory.
+     - does not occur
+   * - CORE_DONE, until the core side has seen ``reg_req`` drop
+     - Completes with the value read before the reset.
+     - Was applied before the reset. LEVEL, LEVEL_COUNT and CONTROL then
+       take their reset values, a LIST word written by part 3 is kept, and
+       a staged part is discarded.
+
+In every case the next access completes. An access stalled with its request
+already at the core side (synchronized in CORE_IDLE, or in CORE_SAMPLE or
+CORE_LIST_READ) runs as below, with ``clk`` edges counted from the rise of
+``rst_n`` as in `Resets`_. A request that is still in the front end
+when the reset ends follows the handshake of `Register port`_ and reaches
+the core side later.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - ``clk`` edge
+     - event
+   * - 3
+     - the core side enters CORE_SAMPLE
+   * - 4
+     - the core side acts, with its acknowledge set and the write strobe
+       raised (a LIST read acts at edge 6)
+   * - 5
+     - LEVEL, LEVEL_COUNT or CONTROL.ENABLE is written
+   * - 6
+     - after an ENABLE write, ``xchg_link_up`` and ``iss_link_up`` rise
+   * - 7
+     - after an ENABLE write, ``xchg_ready`` rises
+
+``reg_ack`` rises at the third rising edge of ``reg_clk`` after the core
+side acts.
+
+A CONTROL.ENABLE write stalled by a core reset therefore sets ENABLE at
+edge 5 and raises both links at edge 6, or later when its request is still
+in the front end as the reset ends, while the level table holds zeros and
+LEVEL_COUNT is 1. ``iss_link_up`` is then low for the
+length of the reset plus five cycles, nine at the shortest reset, so the
+evaluation side still sees it low, but the exchange sender can send beats
+at once. From the first accepted beat STATUS.IDLE is clear and
+INTAKE_PENDING is set, and every LEVEL and LEVEL_COUNT write of the reload
+is refused with WRITE_REFUSED. Only a core reset clears ENABLE, so the
+block is recovered by a further core reset with no ENABLE write in
+progress.
+
+A LEVEL or LEVEL_COUNT write stalled by a core reset is applied at edge 5 to the cleared table, and acknowledged. The reload that
+follows its acknowledge writes the table and LEVEL_COUNT again, so the order
+of `Resets`_ gives the intended table.
+
+Register port reset (``reg_rst_n`` alone), with the edges of the handshake
+in `Register port`_ and a requester that drops ``reg_req`` in the reset:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 32 42
+
+   * - ``reg_rst_n`` falls
+     - register read or LIST read
+     - write
+   * - before edge 1, with ``reg_req`` raised and not yet taken
+     - no effect, no acknowledge
+     - no effect, no acknowledge
+   * - from edge 1 until the core side acts
+     - abandoned, no acknowledge
+     - not applied, no acknowledge
+   * - from the act of the core side until edge 5, while the acknowledge is
+       synchronized
+     - The data is discarded, and no acknowledge is given.
+     - Applied without acknowledge. LEVEL, LEVEL_COUNT, CONTROL.ENABLE and a
+       LIST part 3 word take effect, and a LIST part 0 to 2 is discarded
+       with the staging.
+   * - from edge 5 until ``reg_req`` drops, with ``reg_ack`` high
+     - Complete. ``reg_ack`` and ``reg_rdata`` fall at the first rising
+       edge of ``reg_clk`` after ``reg_rst_n`` falls, so a requester that
+       has not sampled ``reg_ack`` before that edge sees no acknowledge.
+     - Applied, with the acknowledge as for a read.
+   * - after ``reg_req`` has dropped, until edge 10
+     - Complete. ``reg_ack`` falls at the first rising edge of ``reg_clk``
+       after ``reg_rst_n`` falls instead of at edge 10.
+     - complete, as for a read
+   * - ``reg_req`` held high through the reset
+     - Runs again after the reset and is acknowledged as `Register port`_
+       gives.
+     - Runs again after the reset. A write whose core side had acted is
+       applied a second time, except a LIST part 3, which then finds the
+       staging cleared, is not written again and sets STAGING_ERROR. A
+       LIST part 0 to 2 is staged.
+
+In every row the sticky errors and the staging are cleared, the scheduler
+keeps running and the next access completes.
+
+Outcomes found by analysis
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The synchronizers that bring ``rst_n`` and ``reg_rst_n`` into the core clear
+both their stages asynchronously. The release of each reset is synchronous
+to ``clk``, but its assertion reaches the core logic at any moment of the
+cycle, and the logic takes it at the next clock edge. A reset that begins
+inside the capture window of an edge can be seen at that edge by some
+registers and only at the next edge by others. A zero-delay simulation
+always resolves such an edge cleanly, into the outcomes above, so the
+outcomes below are found by analysis and are not shown by the testbench.
+They hold for the A and B steppings, the derivative and the 1.0 GHz grade.
+A later stepping removes the crossing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - reset beginning inside the capture window of
+     - possible outcome
+   * - the ``clk`` edge at which the core side acts, from CORE_SAMPLE or
+       from CORE_LIST_READ, under a core reset
+     - The core side can return to CORE_IDLE with its acknowledge set.
+       ``reg_ack`` then rises, with ``reg_rdata`` holding the data of an
+       earlier access or a mix with the current one, and never falls. The
+       core side can also stop in CORE_DONE with its acknowledge clear, and
+       then ``reg_ack`` never rises. In both cases the register port hangs
+       until ``reg_rst_n``. Other splits give a read acknowledged with some
+       bits of an earlier read, and a LIST part 3 that is acknowledged but
+       not written, or written and then run again after the reset, which
+       sets STAGING_ERROR. A split into CORE_LIST_READ for an access that is
+       not a LIST read is cleared at the next edge, because the reset is
+       then still asserted.
+   * - the ``clk`` edge at which a write strobe is raised, under either
+       reset
+     - The strobe can settle late and write one corrupt word. This can be a
+       fanout list word under either reset, or a level table entry or
+       LEVEL_COUNT under a register port reset alone, since a core reset
+       clears those again at its next edge.
+   * - the latch window of a root clock gate whose enable is low, under
+       either reset
+     - The gate can pass a shortened clock pulse to its branch. Registers
+       that the reset clears are cleared at the following edges, and the
+       others have unchanged inputs while their gate is closed. The fanout
+       list macros take such a pulse with chip enable low, which their
+       model does not cover.
+
+A register port reset returns a hung register port to idle. It resets the
+front end and the core side, ``reg_ack`` falls and the next access
+completes, and the scheduler is not touched.
+
+Resets in the C stepping
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the C stepping the synchronizers that bring ``rst_n`` and ``reg_rst_n``
+into the core catch the reset asynchronously in a first stage and assert it
+to the core logic only at a clock edge, two stages later. The outcomes found
+by analysis above therefore do not occur in C. Its ports differ from the
+released steppings as follows, with edges counted as in `Resets`_.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - event
+     - A, B, derivative, grade
+     - C
+   * - both link outputs fall after ``rst_n`` falls
+     - at the first ``clk`` edge
+     - at the third ``clk`` edge
+   * - core reset ends after ``rst_n`` rises
+     - at edge 2, the core runs from edge 3
+     - at edge 3, the core runs from edge 4
+   * - stalled CONTROL.ENABLE write (excluded by `Resets`_)
+     - ENABLE set at edge 5, links rise at edge 6
+     - ENABLE set at edge 6, links rise at edge 7
+   * - a register write whose core side acts after ``reg_rst_n`` falls
+     - not applied
+     - applied when the core side acts at the first or second ``clk``
+       edge after ``reg_rst_n`` falls, still without acknowledge
+   * - ``rst_n`` or ``reg_rst_n`` pulsed while ``clk`` is stopped
+     - the reset is asserted at once and seen for two ``clk`` cycles once
+       ``clk`` runs again
+     - the pulse is caught, and the reset is seen for one ``clk`` cycle
+       once ``clk`` runs again
+   * - always-on gate closed at power-up
+     - opened by the core reset
+     - opened by the caught core reset
+
+Every other outcome of `Register accesses across resets`_ holds in C, one
+``clk`` edge later where it is counted from a reset. In ``shift``
+``test_mode`` bypasses the synchronizers as in the released steppings.
+
 Where requests meet
 -------------------
 
@@ -463,5 +744,15 @@ Where requests meet
      - the return is walked first; the order is otherwise free
    * - a sticky bit set and cleared in one cycle
      - stays set
+   * - register access in progress at a core reset
+     - acknowledged once, with the outcome of `Register accesses across
+       resets`_
+   * - CONTROL.ENABLE write in progress at a core reset
+     - ENABLE set soon after the reset with the level table cleared, and
+       excluded by `Resets`_
+   * - register write whose core side has acted, at a register port reset
+     - applied without acknowledge
+   * - ``reg_req`` held high through a register port reset
+     - run again after the reset and acknowledged
    * - CONTROL.ENABLE written 0
      - no effect; only a core reset clears it
