@@ -27,6 +27,20 @@ module evsched_tb;
   localparam logic [31:0] STICKY_MASK = 32'h3F00;
   localparam logic [31:0] STATUS_MASK = 32'h3F0F;
 
+  // reset timing of the released RTL: the links and step_done are low within LINK_FALL_CYCLES core cycles of
+  // rst_n falling, the core reset synchronizer releases RESET_RELEASE_EDGES core edges after rst_n rises
+  // (at once with test_mode), and a CONTROL.ENABLE write held up by a core reset raises the links
+  // ENABLE_LINK_EDGES edges after that
+  localparam int LINK_FALL_CYCLES = 1;
+  localparam int RESET_RELEASE_EDGES = 2;
+  localparam int ENABLE_LINK_EDGES = 4;
+
+  // handshake timing: reg_ack rises at the third reg_clk edge after the core side acts and at the fifth of an
+  // access, whose first edge is the third after a register port reset ends (the first with test_mode)
+  localparam int ACK_REG_EDGES = 3;
+  localparam int ACCESS_ACK_EDGE = 5;
+  localparam int REG_RELEASE_EDGES = 2;
+
   // ports
 
   logic clk = 1'b0;
@@ -422,8 +436,14 @@ module evsched_tb;
     end
   endfunction
 
+  int start_at_edge = 0;
+
   function automatic void drive_start();
     step_start = 1'b0;
+    if (start_at_edge > 0 && closing_edge() == start_at_edge) begin
+      start_at_edge = 0;
+      start_requests++;
+    end
     if (junk_cycles > 0) begin
       step_start = 1'b1;
     end else if (start_requests > 0) begin
@@ -617,12 +637,12 @@ module evsched_tb;
     end
     if (rst_n === 1'b0) reset_cycles++;
     if (!x_checks) return;
-    if ((rst_n === 1'b0 && reset_cycles > 3) || (rst_n === 1'b1 && !links_allowed)) begin
+    if ((rst_n === 1'b0 && reset_cycles > LINK_FALL_CYCLES) || (rst_n === 1'b1 && !links_allowed)) begin
       if (iss_link_up !== 1'b0 || xchg_link_up !== 1'b0) fail("link output high in core reset or before CONTROL.ENABLE");
     end
     if (iss_link_up !== 1'b1 && (iss_valid !== '0 || ret_credit !== '0)) fail("issue or return credit while iss_link_up is low");
     if (xchg_link_up !== 1'b1 && xchg_ready !== 1'b0) fail("xchg_ready high while xchg_link_up is low");
-    if (rst_n === 1'b0 && reset_cycles > 3 && step_done !== 1'b0) fail("step_done in core reset");
+    if (rst_n === 1'b0 && reset_cycles > LINK_FALL_CYCLES && step_done !== 1'b0) fail("step_done in core reset");
   endfunction
 
   function automatic void scoreboard();
@@ -708,6 +728,29 @@ module evsched_tb;
     end
     if (reg_ack === 1'b1 && reg_ack_prev !== 1'b1) rdata_held = reg_rdata;
     reg_ack_prev = reg_ack;
+  end
+
+  // reg_clk edges, counted for the handshake timing at the resets
+  longint reg_edges = 0;
+  longint ack_rise_edge = 0;
+  longint reg_release_edge = 0;
+  longint reg_edges_at [1:8];
+
+  always @(posedge reg_clk) reg_edges++;
+
+  always @(posedge reg_rst_n) reg_release_edge = reg_edges;
+
+  always @(posedge rst_n) begin
+    for (int k = 1; k <= 8; k++) begin
+      @(posedge clk);
+      reg_edges_at[k] = reg_edges;
+    end
+  end
+
+  // no acknowledge while the port is in reset
+  always @(posedge reg_ack) begin
+    ack_rise_edge = reg_edges;
+    if (reg_x_checks && reg_rst_n === 1'b0) fail("reg_ack rose in register port reset");
   end
 
   task automatic reg_access(input bit write, input logic [15:0] addr, input logic [31:0] wdata,
@@ -806,6 +849,11 @@ module evsched_tb;
   endtask
 
   task automatic power_up();
+    // the reset pins fall just after time 0, so that a synchronizer stage that the simulator starts at 1
+    // sees the edge of its clear
+    rst_n = 1'b1;
+    reg_rst_n = 1'b1;
+    #0.1;
     rst_n = 1'b0;
     reg_rst_n = 1'b0;
     reset_cycles = 0;
@@ -922,6 +970,515 @@ module evsched_tb;
     @(negedge clk);
     junk_cycles = 3;
     sb_active = 1'b1;
+  endtask
+
+  // reset lengths of the reset runs
+  localparam int RESET_HOLD_CYCLES = 40;
+  localparam int STALL_RESET_CYCLES = 24;
+  localparam int REG_RESET_HOLD_CYCLES = 5;
+
+  // core side of the register port, timed from the ports. The front end passes a request on at the second
+  // reg_clk edge after reg_req rises, the request synchronizer takes two core edges, the core side samples
+  // the request at the next edge and acts at the one after, and a list read takes two more for its word.
+  localparam int FRONT_EDGES = 2;
+  localparam int CROSSING_EDGES = 2;
+  localparam int LIST_READ_EDGES = 2;
+
+  localparam int CORE_IDLE = 0;
+  localparam int CORE_SAMPLE = 1;
+  localparam int CORE_LIST_READ = 2;
+  localparam int CORE_DONE = 3;
+  localparam string PHASE_NAME [4] = '{"idle", "sample", "list read", "done"};
+
+  int front_edges = 0;
+  int core_edges = 0;
+
+  always @(posedge reg_clk) begin
+    if (reg_req !== 1'b1 || reg_rst_n !== 1'b1) front_edges <= 0;
+    else if (front_edges < FRONT_EDGES) front_edges <= front_edges + 1;
+  end
+
+  always @(posedge clk) begin
+    if (front_edges < FRONT_EDGES) core_edges <= 0;
+    else core_edges <= core_edges + 1;
+  end
+
+  realtime reg_rise_ns = 0.0;
+  realtime reg_period_ns = 10.0;
+  realtime clk_rise_ns = 0.0;
+  realtime clk_period_ns = 1.0;
+
+  always @(posedge reg_clk) begin
+    reg_period_ns = $realtime - reg_rise_ns;
+    reg_rise_ns = $realtime;
+  end
+
+  always @(posedge clk) begin
+    clk_period_ns = $realtime - clk_rise_ns;
+    clk_rise_ns = $realtime;
+  end
+
+  // the core edge that closes the current cycle, counted from the front end passing the request on, 0 before
+  function automatic int closing_edge();
+    if (front_edges == FRONT_EDGES) return core_edges + 1;
+    if (front_edges == FRONT_EDGES - 1 && reg_clk === 1'b0 && reg_rise_ns + reg_period_ns < clk_rise_ns + clk_period_ns) return 1;
+    return 0;
+  endfunction
+
+  // state of the core side in the current cycle, which a reset asserted now lands in
+  function automatic int core_phase(bit list_read);
+    int edge_number = closing_edge();
+    if (edge_number <= CROSSING_EDGES + 1) return CORE_IDLE;
+    if (edge_number == CROSSING_EDGES + 2) return CORE_SAMPLE;
+    if (list_read && edge_number <= CROSSING_EDGES + 2 + LIST_READ_EDGES) return CORE_LIST_READ;
+    return CORE_DONE;
+  endfunction
+
+  // register access in the background, for resets that meet it
+  logic [31:0] side_data = '0;
+  bit side_acked = 1'b0;
+
+  task automatic start_side_access(bit write, logic [15:0] addr, logic [31:0] wdata);
+    side_done = 1'b0;
+    side_acked = 1'b0;
+    fork
+      begin
+        logic [31:0] data;
+        bit acked;
+        reg_access(write, addr, wdata, data, acked);
+        side_data = data;
+        side_acked = acked;
+        side_done = 1'b1;
+      end
+    join_none
+    @(posedge reg_req);
+  endtask
+
+  task automatic wait_side_access();
+    int waited = 0;
+    while (!side_done) begin
+      @(negedge reg_clk);
+      if (++waited > 400) begin
+        fail("register access did not end");
+        finish_run();
+      end
+    end
+  endtask
+
+  task automatic hold_core_reset(int count, output bit acked_in_reset);
+    acked_in_reset = 1'b0;
+    core_reset_assert();
+    repeat (count) begin
+      @(negedge clk);
+      if (reg_ack === 1'b1) acked_in_reset = 1'b1;
+    end
+    core_reset_release();
+  endtask
+
+  // core edge after rst_n rises at which a stalled access is carried out
+  function automatic int stalled_act_edge(bit list_read);
+    return (test_mode ? 0 : RESET_RELEASE_EDGES) + 2 + (list_read ? LIST_READ_EDGES : 0);
+  endfunction
+
+  task automatic check_stalled_ack(bit list_read, string what);
+    longint expected = reg_edges_at[stalled_act_edge(list_read)] + ACK_REG_EDGES;
+    if (ack_rise_edge != expected)
+      fail($sformatf("%s: reg_ack rose %0d reg_clk edges after the core side acted, expected %0d", what,
+                     ack_rise_edge - reg_edges_at[stalled_act_edge(list_read)], ACK_REG_EDGES));
+  endtask
+
+  // an access that a core reset meets before its core side has acted waits for the end of the reset and is
+  // then carried out; one that has acted completes without waiting, and the reset clears what it wrote
+  function automatic bit stalled_by_core_reset(int phase);
+    return phase != CORE_DONE;
+  endfunction
+
+  // a core reset in every core cycle of a register read, a list read and a LEVEL write, from the rise of
+  // reg_req to reg_ack; the scheduler is idle with its links down
+  task automatic core_reset_sweep(int cone);
+    string kind_name [3] = '{"register read", "list read", "level write"};
+    int landed [3][4];
+    int resets = 0;
+
+    for (int kind = 0; kind < 3; kind++) begin
+      int offset = 0;
+      int last_edge = 0;
+      int retries = 0;
+      for (int p = 0; p < 4; p++) landed[kind][p] = 0;
+
+      while (offset < 80) begin
+        logic [15:0] addr;
+        logic [31:0] wdata = '0;
+        logic [31:0] previous = '0;
+        logic [31:0] expected;
+        int edge_number;
+        int phase;
+        bit stalled;
+        bit acked_in_reset;
+
+        if (kind == 0) begin
+          addr = LEVEL_COUNT_ADDR;
+          previous = 32'(2 + rnd(63));
+          reg_wr(addr, previous);
+        end else if (kind == 1) begin
+          addr = 16'(4*cone + offset % 4);
+          previous = model.list_word[cone][32*(offset % 4) +: 32];
+        end else begin
+          addr = LEVEL_BASE + 16'(1 + rnd(63));
+          wdata = 32'(1 + rnd(16383));
+        end
+
+        start_side_access(kind == 2, addr, wdata);
+        repeat (offset) @(negedge clk);
+        edge_number = closing_edge();
+        phase = core_phase(kind == 1);
+
+        // acknowledged: the sweep has passed the access
+        if (reg_ack === 1'b1) begin
+          wait_side_access();
+          break;
+        end
+
+        // the register clock drifts against the core clock, so a step of one cycle from reg_req can skip a core
+        // edge; the skipped edge is then taken from the next access, which leaves this one alone
+        if (edge_number > last_edge + 1 && retries < 8) begin
+          wait_side_access();
+          retries++;
+          offset--;
+          continue;
+        end
+        if (edge_number > 0) last_edge = edge_number;
+
+        landed[kind][phase]++;
+        resets++;
+        stalled = stalled_by_core_reset(phase);
+        hold_core_reset(RESET_HOLD_CYCLES, acked_in_reset);
+        wait_side_access();
+        if (trace) $display("%0d core reset %0d cycles after reg_req, %s %s, edge %0d", cycle, offset, kind_name[kind], PHASE_NAME[phase], edge_number);
+
+        if (!side_acked) begin
+          fail($sformatf("%s met by a core reset in the %s state was not acknowledged", kind_name[kind], PHASE_NAME[phase]));
+        end else if (stalled && acked_in_reset) begin
+          fail($sformatf("%s met by a core reset in the %s state was acknowledged in the reset", kind_name[kind], PHASE_NAME[phase]));
+        end else if (!stalled && !acked_in_reset) begin
+          fail($sformatf("%s met by a core reset in the %s state waited for the end of the reset", kind_name[kind], PHASE_NAME[phase]));
+        end else if (stalled) begin
+          check_stalled_ack(kind == 1, $sformatf("%s stalled in the %s state", kind_name[kind], PHASE_NAME[phase]));
+        end
+
+        if (kind == 0) begin
+          expected = stalled ? 32'd1 : previous;
+          if (side_data !== expected)
+            fail($sformatf("LEVEL_COUNT read met by a core reset in the %s state returned %h, expected %h", PHASE_NAME[phase], side_data, expected));
+          reg_expect(LEVEL_COUNT_ADDR, 32'd1, '1, "LEVEL_COUNT after a core reset");
+        end else if (kind == 1) begin
+          if (side_data !== previous)
+            fail($sformatf("list read met by a core reset in the %s state returned %h, expected %h", PHASE_NAME[phase], side_data, previous));
+          status_expect(32'h1, "status after a list read met by a core reset");
+        end else begin
+          expected = stalled ? (wdata & 32'h3FFF) : 32'd0;
+          reg_expect(addr, expected, '1, $sformatf("LEVEL write met by a core reset in the %s state", PHASE_NAME[phase]));
+        end
+        offset++;
+      end
+
+      $display("core reset sweep, %s: idle %0d, sample %0d, list read %0d, done %0d", kind_name[kind],
+               landed[kind][CORE_IDLE], landed[kind][CORE_SAMPLE], landed[kind][CORE_LIST_READ], landed[kind][CORE_DONE]);
+      for (int p = 0; p < 4; p++) begin
+        if (landed[kind][p] == 0 && (p != CORE_LIST_READ || kind == 1))
+          fail($sformatf("no core reset landed in the %s state of a %s", PHASE_NAME[p], kind_name[kind]));
+      end
+    end
+    $display("core reset sweep: %0d resets", resets);
+  endtask
+
+  function automatic int stalled_enable_cycles();
+    return (test_mode ? 0 : RESET_RELEASE_EDGES) + ENABLE_LINK_EDGES;
+  endfunction
+
+  // a LEVEL write and a CONTROL.ENABLE write held up by a core reset; leaves the links up with the table not
+  // reloaded, so the caller resets the core again
+  task automatic stalled_writes();
+    bit acked_in_reset;
+    int waited;
+
+    // LEVEL write: taken after the reset, into the cleared table
+    reg_wr(LEVEL_COUNT_ADDR, 32'd9);
+    start_side_access(1'b1, LEVEL_BASE + 16'd6, 32'd1234);
+    hold_core_reset(STALL_RESET_CYCLES, acked_in_reset);
+    wait_side_access();
+    if (!side_acked || acked_in_reset) fail("LEVEL write stalled by a core reset did not complete after it");
+    check_stalled_ack(1'b0, "stalled LEVEL write");
+    reg_expect(LEVEL_BASE + 16'd6, 32'd1234, '1, "LEVEL write stalled by a core reset");
+    reg_expect(LEVEL_BASE + 16'd5, 32'd0, '1, "level entry beside a stalled write");
+    reg_expect(LEVEL_COUNT_ADDR, 32'd1, '1, "LEVEL_COUNT after a stalled LEVEL write");
+
+    // CONTROL.ENABLE write: the links rise a fixed time after the reset, with LEVEL_COUNT still 1
+    reg_wr(LEVEL_COUNT_ADDR, 32'd9);
+    start_side_access(1'b1, CONTROL_ADDR, 32'h1);
+    core_reset_assert();
+    cycles(STALL_RESET_CYCLES);
+    rst_n = 1'b1;
+    links_allowed = 1'b1;
+    waited = 0;
+    xchg_steps.push_back(random_exchange(20));
+    while (iss_link_up !== 1'b1 && waited < 100) begin
+      @(negedge clk);
+      waited++;
+      if (waited == 1) begin
+        junk_cycles = 3;
+        sb_active = 1'b1;
+      end
+    end
+    if (waited != stalled_enable_cycles() || xchg_link_up !== 1'b1 || xchg_ready !== 1'b0)
+      fail($sformatf("stalled CONTROL.ENABLE write: iss_link_up %b, xchg_link_up %b and xchg_ready %b %0d cycles after the core reset, expected both links high and ready low after %0d",
+                     iss_link_up, xchg_link_up, xchg_ready, waited, stalled_enable_cycles()));
+    @(negedge clk);
+    if (xchg_ready !== 1'b1) fail("xchg_ready did not rise in the cycle after the links rose on a stalled enable");
+    wait_side_access();
+    if (!side_acked) fail("CONTROL.ENABLE write stalled by a core reset was not acknowledged");
+    check_stalled_ack(1'b0, "stalled CONTROL.ENABLE write");
+    reg_expect(LEVEL_COUNT_ADDR, 32'd1, '1, "LEVEL_COUNT with the links up after a stalled enable");
+    reg_expect(LEVEL_BASE + 16'd1, 32'd0, '1, "level table with the links up after a stalled enable");
+    status_expect(32'h8 | (32'h1 << INTAKE_PENDING), "status after a stalled enable, beats in");
+
+    // the reload is refused once beats of a step are in
+    waited = 0;
+    while (beats_coming < 8 && waited < 400) begin
+      @(negedge clk);
+      waited++;
+    end
+    cycles(10);
+    reg_wr(LEVEL_BASE + 16'd1, 32'd100);
+    reg_wr(LEVEL_COUNT_ADDR, 32'd2);
+    status_expect(32'h8 | (32'h1 << INTAKE_PENDING) | (32'h1 << WRITE_REFUSED), "reload after a stalled enable with beats in");
+    reg_expect(LEVEL_BASE + 16'd1, 32'd0, '1, "level entry refused after a stalled enable");
+    reg_expect(LEVEL_COUNT_ADDR, 32'd1, '1, "LEVEL_COUNT refused after a stalled enable");
+  endtask
+
+  // a write abandoned by a register port reset stays applied when its core side has acted
+  function automatic bit abandoned_write_applied(int phase);
+    return phase == CORE_DONE;
+  endfunction
+
+  task automatic assert_reg_reset();
+    reg_rst_n = 1'b0;
+    @(posedge reg_clk);
+    #0.1;
+    if (reg_ack !== 1'b0 || reg_rdata !== '0) fail("reg_ack or reg_rdata high after the first reg_clk edge of a register port reset");
+    repeat (REG_RESET_HOLD_CYCLES - 1) @(negedge reg_clk);
+    if (reg_ack !== 1'b0) fail("reg_ack high in register port reset");
+    #2.9 reg_rst_n = 1'b1;
+  endtask
+
+  // a register port reset in every reg_clk cycle of a LEVEL_COUNT read and of a LEVEL write, from the rise
+  // of reg_req to the fall of reg_ack, with VALUE_REFUSED set before each; the requester drops reg_req in
+  // the reset
+  task automatic reg_reset_sweep();
+    string kind_name [2] = '{"LEVEL_COUNT read", "LEVEL write"};
+    logic [31:0] count_value;
+    int applied [2];
+    int met [4];
+
+    reg_rd(LEVEL_COUNT_ADDR, count_value);
+    for (int kind = 0; kind < 2; kind++) begin
+      int offset = 0;
+      applied[0] = 0;
+      applied[1] = 0;
+      while (offset < 30) begin
+        logic [15:0] addr = (kind == 0) ? LEVEL_COUNT_ADDR : LEVEL_BASE + 16'(1 + rnd(63));
+        logic [31:0] wdata = 32'(rnd(16384));
+        logic [31:0] previous;
+        logic [31:0] readback;
+        int phase;
+
+        reg_wr(LEVEL_COUNT_ADDR, 32'd0);
+        if (kind == 1) reg_rd(addr, previous);
+        start_side_access(kind == 1, addr, wdata);
+        repeat (offset) @(posedge reg_clk);
+        #1.3;
+
+        // the access has ended: the sweep has passed it
+        if (side_done && reg_ack === 1'b0) break;
+
+        phase = core_phase(1'b0);
+        reg_abandon = 1'b1;
+        assert_reg_reset();
+        wait_side_access();
+        reg_abandon = 1'b0;
+        if (trace) $display("%0d register port reset %0d cycles after reg_req, %s, core side %s, acknowledged %b", cycle, offset, kind_name[kind], PHASE_NAME[phase], side_acked);
+
+        if (kind == 0) begin
+          if (side_acked && side_data !== count_value) fail($sformatf("LEVEL_COUNT read %h at a register port reset, expected %h", side_data, count_value));
+        end else begin
+          reg_rd(addr, readback);
+          if (readback === (wdata & 32'h3FFF) && readback !== previous) applied[1]++;
+          else applied[0]++;
+          if (side_acked && readback !== (wdata & 32'h3FFF)) begin
+            fail($sformatf("acknowledged LEVEL write lost at a register port reset: %h, expected %h", readback, wdata & 32'h3FFF));
+          end else if (abandoned_write_applied(phase) && readback !== (wdata & 32'h3FFF)) begin
+            fail($sformatf("LEVEL write whose core side had acted was lost at a register port reset: %h, expected %h", readback, wdata & 32'h3FFF));
+          end else if (!abandoned_write_applied(phase) && !side_acked && readback !== previous) begin
+            fail($sformatf("LEVEL write abandoned in the %s state of its core side took effect: %h, expected %h", PHASE_NAME[phase], readback, previous));
+          end
+        end
+        reg_expect(STATUS_ADDR, 32'h0, STICKY_MASK, "sticky errors after a register port reset");
+        reg_expect(LEVEL_COUNT_ADDR, count_value, '1, "LEVEL_COUNT after a register port reset");
+        offset++;
+      end
+      if (kind == 1) begin
+        $display("register port reset sweep, %s: %0d cycles, applied in %0d, not in %0d", kind_name[kind], offset, applied[1], applied[0]);
+        if (applied[0] == 0 || applied[1] == 0) fail("register port reset sweep did not show both outcomes of a LEVEL write");
+      end else begin
+        $display("register port reset sweep, %s: %0d cycles", kind_name[kind], offset);
+      end
+      if (offset < 9) fail($sformatf("register port reset sweep of a %s ended after %0d cycles", kind_name[kind], offset));
+    end
+
+    // a LEVEL write with the reset one core cycle at a time around the act of its core side
+    foreach (met[p]) met[p] = 0;
+    for (int target = 1; target <= CROSSING_EDGES + 4; target++) begin
+      logic [15:0] addr = LEVEL_BASE + 16'(1 + rnd(63));
+      logic [31:0] wdata = 32'(rnd(16384));
+      logic [31:0] previous;
+      int phase;
+      int waited = 0;
+
+      reg_rd(addr, previous);
+      start_side_access(1'b1, addr, wdata);
+      while (closing_edge() != target && waited < 100) begin
+        @(negedge clk);
+        waited++;
+      end
+      phase = core_phase(1'b0);
+      reg_abandon = 1'b1;
+      assert_reg_reset();
+      wait_side_access();
+      reg_abandon = 1'b0;
+      if (side_acked) fail("LEVEL write acknowledged across a register port reset at its core side");
+      met[phase]++;
+      reg_expect(addr, abandoned_write_applied(phase) ? wdata & 32'h3FFF : previous, '1,
+                 $sformatf("LEVEL write abandoned in the %s state of its core side", PHASE_NAME[phase]));
+    end
+    if (met[CORE_IDLE] == 0 || met[CORE_SAMPLE] == 0 || met[CORE_DONE] == 0)
+      fail("register port reset did not meet the idle, sample and done states of a LEVEL write");
+  endtask
+
+  function automatic int held_ack_edges();
+    return (test_mode ? 0 : REG_RELEASE_EDGES) + ACCESS_ACK_EDGE;
+  endfunction
+
+  // reg_req held high through a register port reset: a STATUS read, a LEVEL write and a LIST part 3 run again
+  // after the reset and are acknowledged; the part 3 then finds the staging cleared
+  task automatic held_request();
+    int cone = 1900;
+    logic [127:0] word = '0;
+
+    write_list(cone, word);
+    for (int kind = 0; kind < 3; kind++) begin
+      for (int offset = 0; offset < 10; offset++) begin
+        logic [15:0] addr;
+        logic [31:0] wdata = rnd_word();
+        logic [127:0] staged = {rnd_word(), rnd_word(), rnd_word(), rnd_word()};
+        int phase;
+
+        if (kind == 0) begin
+          addr = STATUS_ADDR;
+        end else if (kind == 1) begin
+          addr = LEVEL_BASE + 16'(1 + rnd(63));
+        end else begin
+          addr = 16'(4*cone + 3);
+          for (int k = 0; k < 3; k++) reg_wr(16'(4*cone + k), staged[32*k +: 32]);
+          wdata = staged[127:96];
+        end
+        start_side_access(kind != 0, addr, wdata);
+        repeat (offset) @(posedge reg_clk);
+        #1.3;
+        if (reg_ack === 1'b1 || side_done) begin
+          wait_side_access();
+          break;
+        end
+        phase = core_phase(1'b0);
+        assert_reg_reset();
+        wait_side_access();
+        if (!side_acked || ack_rise_edge != reg_release_edge + held_ack_edges())
+          fail($sformatf("request held through a register port reset: acknowledged %b at reg_clk edge %0d after the reset, expected %0d",
+                         side_acked, ack_rise_edge - reg_release_edge, held_ack_edges()));
+        if (kind == 0 && side_acked && (side_data & STICKY_MASK) !== 32'h0)
+          fail($sformatf("status %h read after a register port reset, expected no sticky bit", side_data));
+        if (kind == 1) reg_expect(addr, wdata & 32'h3FFF, '1, "LEVEL write held through a register port reset");
+        if (kind == 2) begin
+          if (abandoned_write_applied(phase)) word = staged;
+          expect_list(cone, word, $sformatf("part 3 held through a register port reset in the %s state", PHASE_NAME[phase]));
+          reg_expect(STATUS_ADDR, 32'h1 << STAGING_ERROR, STICKY_MASK, "part 3 run again after a register port reset");
+          reg_wr(STATUS_ADDR, STICKY_MASK);
+        end
+      end
+    end
+  endtask
+
+  // both resets over a LIST part 3 write, before and after its core side acts: the access is abandoned, the
+  // word is written only if the core side has acted, and LEVEL_COUNT takes its reset value
+  task automatic both_resets();
+    int cone = 1900;
+    logic [127:0] word = '0;
+    int targets [2] = '{CROSSING_EDGES + 1, CROSSING_EDGES + 3};
+
+    write_list(cone, word);
+    foreach (targets[i]) begin
+      logic [127:0] staged = {rnd_word(), rnd_word(), rnd_word(), rnd_word()};
+      int phase;
+      int waited = 0;
+
+      reg_wr(LEVEL_COUNT_ADDR, 32'd7);
+      for (int k = 0; k < 3; k++) reg_wr(16'(4*cone + k), staged[32*k +: 32]);
+      start_side_access(1'b1, 16'(4*cone + 3), staged[127:96]);
+      while (closing_edge() != targets[i] && waited < 100) begin
+        @(negedge clk);
+        waited++;
+      end
+      phase = core_phase(1'b0);
+      reg_abandon = 1'b1;
+      core_reset_assert();
+      reg_rst_n = 1'b0;
+      cycles(RESET_HOLD_CYCLES);
+      core_reset_release();
+      @(negedge reg_clk);
+      #2.9 reg_rst_n = 1'b1;
+      wait_side_access();
+      reg_abandon = 1'b0;
+      if (side_acked) fail("LIST part 3 acknowledged across both resets");
+      if (abandoned_write_applied(phase)) word = staged;
+      model.list_word[cone] = word;
+      expect_list(cone, word, $sformatf("part 3 met by both resets in the %s state", PHASE_NAME[phase]));
+      reg_expect(LEVEL_COUNT_ADDR, 32'd1, '1, "LEVEL_COUNT after both resets");
+      status_expect(32'h1, "status after both resets");
+    end
+  endtask
+
+  // a dropped step_start sets START_DROPPED at the second core edge after the edge that takes it
+  localparam int DROP_EDGES = 2;
+
+  // a W1C write of START_DROPPED met by a dropped step_start whose set comes one cycle before the clear to two
+  // cycles after it; a start must be pending and the links up
+  task automatic sticky_race();
+    for (int shift = -1; shift <= 2; shift++) begin
+      logic [31:0] data;
+
+      start_step();
+      cycles(8);
+      reg_expect(STATUS_ADDR, 32'h1 << START_DROPPED, 32'h1 << START_DROPPED, "START_DROPPED before the race");
+      start_side_access(1'b1, STATUS_ADDR, 32'h1 << START_DROPPED);
+      start_at_edge = CROSSING_EDGES + 2 - DROP_EDGES + shift;
+      wait_side_access();
+      if (start_at_edge != 0) fail("step_start not placed against the STATUS write");
+      start_at_edge = 0;
+      reg_rd(STATUS_ADDR, data);
+      if (data[START_DROPPED] !== (shift >= 0))
+        fail($sformatf("START_DROPPED %b after its clear met a dropped step_start set %0d cycles after it, expected %b",
+                       data[START_DROPPED], shift, shift >= 0));
+    end
+    reg_wr(STATUS_ADDR, 32'h1 << START_DROPPED);
   endtask
 
   // random scenario
@@ -1483,6 +2040,14 @@ module evsched_tb;
     if ((reg_rdata & STATUS_MASK) !== 32'h1) fail($sformatf("status %h right after core reset, expected 1", reg_rdata));
     reg_req = 1'b0;
 
+    // resets that meet register accesses
+    core_reset_sweep(cone);
+    stalled_writes();
+    core_reset_assert();
+    cycles(8);
+    core_reset_release();
+    both_resets();
+
     // reload, enable and step again
     write_table(scen_first);
     enable_links();
@@ -1572,6 +2137,10 @@ module evsched_tb;
     reg_expect(STATUS_ADDR, 32'h1 << STAGING_ERROR, 32'h1 << STAGING_ERROR, "part 3 after a register port reset");
     expect_list(cone, kept, "list word after a discarded staging");
     check_counters("register port reset");
+
+    // resets that meet register accesses, with the scheduler idle
+    reg_reset_sweep();
+    held_request();
   endtask
 
   task automatic test_registers();
@@ -1712,6 +2281,7 @@ module evsched_tb;
     start_step();
     cycles(30);
     status_expect(32'h8, "step_start pending");
+    sticky_race();
     reg_wr(16'(4*22 + 1), 32'h0);
     status_expect(32'h8 | (32'h1 << WRITE_REFUSED), "list write refused while a start is pending");
     reg_wr(STATUS_ADDR, STICKY_MASK);
