@@ -121,16 +121,18 @@ flow-checks: $(RESULTS)/3_place.odb
 ci:
 	bash scripts/ci.sh
 
-# the whole sign-off of both steppings, the derivative and the 1.0 GHz grade from a clean checkout:
-# the A layout and its views, the B ECO on it and its views, the layouts and views of the derivative and
-# the grade beside the first sign-off runs, the four sign-off runs, and the own checks of each and B's
-# views against A's once its run has ended. The views come before the sign-off runs, which hold the
-# committed ones to them. A whole run takes up to 18 GB, so no more than two share the memory: the
-# derivative's starts when A's has ended and the grade's when B's has ended. Every step runs, and any
-# failure fails the target. SIGNOFF_FLAGS (--release, --record) go to every run.
+# the whole sign-off of the three steppings, the derivative and the 1.0 GHz grade from a clean
+# checkout: the A layout and its views, the B ECO on it and its views, the layouts and views of the
+# derivative, the grade and the C ECO on B beside the first sign-off runs, the five sign-off runs,
+# and the own checks of each and B's views against A's once its run has ended. The views come before
+# the sign-off runs, which hold the committed ones to them. A whole run takes up to 18 GB, so no more
+# than two share the memory: the derivative's starts when A's has ended, C's when B's has ended and
+# the grade's when the derivative's has ended. Every step runs, and any failure fails the target.
+# SIGNOFF_FLAGS (--release, --record) go to every run.
 SIGNOFF_FLAGS ?=
 COMPACT_RESULTS = $(WORK_HOME)/results/asap7/$(DESIGN_TOP)/compact
 FAST_RESULTS = $(WORK_HOME)/results/asap7/$(DESIGN_TOP)/fast
+signoff_run = signoff run signoff/$(1).toml -j 4 --out build/signoff/$(1) $(SIGNOFF_FLAGS) > build/signoff/$(1).log 2>&1
 
 signoff: finish
 	status=0; \
@@ -139,23 +141,27 @@ signoff: finish
 	mkdir -p build/signoff; \
 	$(MAKE) views-compact > build/signoff/views_compact.log 2>&1 & compact_views=$$!; \
 	$(MAKE) views-fast > build/signoff/views_fast.log 2>&1 & fast_views=$$!; \
-	signoff run signoff/evsched.toml -j 4 --out build/signoff/evsched $(SIGNOFF_FLAGS) > build/signoff/evsched.log 2>&1 & a_run=$$!; \
-	signoff run signoff/evsched_b.toml -j 4 --out build/signoff/evsched_b $(SIGNOFF_FLAGS) > build/signoff/evsched_b.log 2>&1 & b_run=$$!; \
+	$(MAKE) views-c > build/signoff/views_c.log 2>&1 & c_views=$$!; \
+	$(call signoff_run,evsched) & a_run=$$!; \
+	$(call signoff_run,evsched_b) & b_run=$$!; \
 	wait $$compact_views || status=1; \
 	wait $$fast_views || status=1; \
+	wait $$c_views || status=1; \
 	wait $$a_run || status=1; \
-	signoff run signoff/evsched_compact.toml -j 4 --out build/signoff/evsched_compact $(SIGNOFF_FLAGS) \
-	  > build/signoff/evsched_compact.log 2>&1 & compact_run=$$!; \
+	$(call signoff_run,evsched_compact) & compact_run=$$!; \
 	wait $$b_run || status=1; \
-	signoff run signoff/evsched_fast.toml -j 4 --out build/signoff/evsched_fast $(SIGNOFF_FLAGS) \
-	  > build/signoff/evsched_fast.log 2>&1 & fast_run=$$!; \
+	$(call signoff_run,evsched_c) & c_run=$$!; \
 	tail -n 40 build/signoff/evsched.log build/signoff/evsched_b.log; \
 	$(MAKE) checks || status=1; \
 	$(MAKE) checks-b || status=1; \
 	$(MAKE) check-views_compare || status=1; \
 	wait $$compact_run || status=1; \
+	$(call signoff_run,evsched_fast) & fast_run=$$!; \
 	tail -n 40 build/signoff/evsched_compact.log; \
 	$(MAKE) checks-compact || status=1; \
+	wait $$c_run || status=1; \
+	tail -n 40 build/signoff/evsched_c.log; \
+	$(MAKE) checks-c || status=1; \
 	wait $$fast_run || status=1; \
 	tail -n 40 build/signoff/evsched_fast.log; \
 	$(MAKE) checks-fast || status=1; \
@@ -223,16 +229,17 @@ views: $(VIEWS_LAYOUT).odb $(VIEWS_LAYOUT).gds $(VIEWS_LAYOUT).spef
 	  $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/evsched_$(corner).lib)
 	ls -l $(VIEWS_DIR)
 
-# committed abstract and timing models of both steppings, the derivative and the grade, renewed from
-# the last make views, views-b, views-compact and views-fast
+# committed abstract and timing models of the three steppings, the derivative and the grade, renewed
+# from the last make views, views-b, views-c, views-compact and views-fast
 COMMITTED_VIEWS ?= views
 BUILT_VIEWS ?= build/views
 COMMITTED_VIEW_FILES = evsched.lef $(foreach corner,$(VIEW_CORNERS),evsched_$(corner).lib)
+VIEW_STEPPINGS ?= A B C compact fast
 
 .PHONY: update-views views-compact views-fast checks-fast
 update-views:
-	for stepping in A B compact fast; do \
-	  case $$stepping in A) target=views;; B) target=views-b;; compact) target=views-compact;; fast) target=views-fast;; esac; \
+	for stepping in $(VIEW_STEPPINGS); do \
+	  case $$stepping in A) target=views;; B) target=views-b;; C) target=views-c;; compact) target=views-compact;; fast) target=views-fast;; esac; \
 	  mkdir -p $(COMMITTED_VIEWS)/$$stepping || exit 1; \
 	  for file in $(COMMITTED_VIEW_FILES); do \
 	    head -1 $(BUILT_VIEWS)/$$stepping/$$file | grep -qE "generated by make $$target( |$$)" || \
@@ -240,7 +247,7 @@ update-views:
 	    cp $(BUILT_VIEWS)/$$stepping/$$file $(COMMITTED_VIEWS)/$$stepping/$$file || exit 1; \
 	  done; \
 	done
-	ls -l $(COMMITTED_VIEWS)/A $(COMMITTED_VIEWS)/B $(COMMITTED_VIEWS)/compact $(COMMITTED_VIEWS)/fast
+	ls -l $(addprefix $(COMMITTED_VIEWS)/,$(VIEW_STEPPINGS))
 
 # B stepping: hold uncertainty 10 ps and data-net transition 90 ps, by ECO on the routed A database,
 # finished by the flow's own report, extraction and GDS steps in a variant of its own
@@ -263,6 +270,100 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
 
 views-b: eco
 	$(MAKE) views VIEWS_DIR=$(CURDIR)/build/views/B VIEWS_LAYOUT=$(ECO_RESULTS)/6_final VIEW_SDC_SUFFIX=_b VIEW_TARGET=views-b
+
+# C stepping sources: the released RTL and testbench copied to build/c with the patches of eco/
+# applied. No fuzz is allowed, so a hunk that no longer matches its context fails the copy.
+C_DIR = build/c
+C_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("eco/design_c.json"))["files"]))')
+C_PATCH = patch -p1 --batch --fuzz=0 --no-backup-if-mismatch
+
+.PHONY: c-sources synth-c
+c-sources: $(C_DIR)/rtl/applied $(C_DIR)/tb/applied
+
+$(C_DIR)/rtl/applied: eco/c_stepping_rtl.patch $(wildcard rtl/*.sv)
+	rm -rf $(C_DIR)/rtl
+	mkdir -p $(C_DIR)
+	cp -r rtl $(C_DIR)/rtl
+	cd $(C_DIR) && $(C_PATCH) < $(CURDIR)/eco/c_stepping_rtl.patch
+	touch $@
+
+$(C_DIR)/tb/applied: eco/c_stepping_bench.patch $(wildcard tb/*.sv tb/cells/*.sv)
+	rm -rf $(C_DIR)/tb
+	mkdir -p $(C_DIR)
+	cp -r tb $(C_DIR)/tb
+	cd $(C_DIR) && $(C_PATCH) < $(CURDIR)/eco/c_stepping_bench.patch
+	touch $@
+
+# C's netlist, from A's synthesis script, constraints and effort on the patched RTL
+synth-c: $(C_DIR)/rtl/applied
+	$(MAKE) synth FLOW_VARIANT=base SYNTH_DIR=$(WORK_HOME)/synth_c RTL_FILES="$(C_RTL_FILES)"
+
+# the reset check from a closed always-on gate must fail on C without the caught reset in the gate
+# enable, where nothing opens the gate
+C_CASE = $(CASES)/c_gate_without_catch
+
+.PHONY: selftest-reset_check_c
+selftest-reset_check_c: $(C_DIR)/rtl/applied tests/cases/c_gate_without_catch.patch
+	rm -rf $(C_CASE)
+	mkdir -p $(C_CASE)
+	cp -r $(C_DIR)/rtl $(C_CASE)/rtl
+	cd $(C_CASE) && $(C_PATCH) < $(CURDIR)/tests/cases/c_gate_without_catch.patch
+	$(MAKE) synth FLOW_VARIANT=base SYNTH_DIR=$(C_CASE)/synth RTL_FILES="$(patsubst $(C_DIR)/%,$(C_CASE)/%,$(C_RTL_FILES))"
+	@$(call expect_fail,reset_check $(C_CASE)/synth/evsched.v --start-closed-gate > $(C_CASE)/reset_check.log 2>&1)
+	@grep -q "^clock gate u_cg_aon.u_icg passed no edge in reset" $(C_CASE)/reset_check.log || \
+	  { echo "selftest: reset_check did not find the always-on gate closed, see $(C_CASE)/reset_check.log"; exit 1; }
+
+# C stepping: the reset synchronizers on the always-on branch assert on a clock edge, by functional
+# ECO on the routed B database with B's constraints, finished by the flow's own report, extraction
+# and GDS steps in a variant of its own. The added flops take their names from C's netlist.
+C_RESULTS = $(WORK_HOME)/results/asap7/$(DESIGN_TOP)/c
+C_REPORTS = $(WORK_HOME)/reports/asap7/$(DESIGN_TOP)/c
+C_NETLIST = $(WORK_HOME)/synth_c/evsched.v
+
+.PHONY: eco-c views-c checks-c image-c
+eco-c: synth-c
+	$(MAKE) $(C_RESULTS)/6_final.gds
+
+$(C_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/6_final.gds $(C_NETLIST) eco/c_stepping.tcl constraints/flow_b.sdc constraints/flow.sdc
+	mkdir -p $(C_RESULTS) $(C_REPORTS)
+	ECO_START_DB=$(ECO_RESULTS)/6_final.odb ECO_SPEF=$(ECO_RESULTS)/6_final.spef ECO_SDC=constraints/flow_b.sdc \
+	  ECO_NETLIST=$(C_NETLIST) ECO_RESULTS=$(C_RESULTS) ECO_REPORTS=$(C_REPORTS) ECO_FILL_CELLS="$(ECO_FILL_CELLS)" \
+	  THREADS=$(THREADS) ECO_HOLD_MARGIN=3 ECO_SLEW_MARGIN=5 ECO_DISPLACEMENT="10 1" \
+	  $(OPENROAD_EXE) -exit -no_splash eco/c_stepping.tcl > $(C_REPORTS)/eco.log 2>&1 || { tail -20 $(C_REPORTS)/eco.log; exit 1; }
+	cp $(C_RESULTS)/6_1_fill.sdc $(C_RESULTS)/6_final.sdc
+
+$(C_RESULTS)/6_final.gds: $(C_RESULTS)/6_1_fill.odb
+	$(ORFS) FLOW_VARIANT=c do-6_report do-gds
+
+views-c: eco-c
+	$(MAKE) views VIEWS_DIR=$(CURDIR)/build/views/C VIEWS_LAYOUT=$(C_RESULTS)/6_final VIEW_SDC_SUFFIX=_b VIEW_TARGET=views-c
+
+# picture of the area that the ECO changed, with the synchronizers, the always-on gate and the cells
+# that the ECO added
+C_IMAGE_FILE ?= runs/evsched_c.png
+C_IMAGE_AREA ?= 180 85 190 96
+C_IMAGE_CELLS = u_rst_sync.stage* u_reg_rst_core_sync.stage* *_stage3_input u_cg_aon*
+
+image-c: $(C_RESULTS)/6_final.def
+	mkdir -p $(dir $(C_IMAGE_FILE))
+	QT_QPA_PLATFORM=offscreen TECH_LEF=$(TECH_LEF) IMAGE=$(CURDIR)/$(C_IMAGE_FILE) IMAGE_WIDTH=$(IMAGE_WIDTH) \
+	  LAYOUT_LEFS="$(layout_lefs)" IMAGE_AREA="$(C_IMAGE_AREA)" IMAGE_CELLS="$(C_IMAGE_CELLS)" \
+	  LAYOUT_DEF=$< openroad -exit -no_splash flow/eco_area_image.tcl > $(WORK_HOME)/image_c.log 2>&1
+	ls -l $(C_IMAGE_FILE)
+
+# the plain second and third stages of the synchronizers on the always-on branch are no scan flops
+C_PLAIN_FLOPS = --plain-flops 'u_rst_sync.stage[23]*' 'u_reg_rst_core_sync.stage[23]*'
+
+# the own checks on the C layout, with the floorplan of A and the limits of B, the reset check from
+# a closed always-on gate, and C's views against B's with the layouts that tell where the ECO worked
+checks-c:
+	status=0; \
+	$(MAKE) checks CHECKS_DIR=$(CURDIR)/build/checks_c CHECK_RESULTS=$(C_RESULTS) \
+	  CHECK_SIGNOFF=$(CURDIR)/build/signoff/evsched_c CHECK_SDC=constraints/func_b.sdc \
+	  FLOORPLAN_DEF=$(CURDIR)/build/checks/def/2_floorplan.def VIEWS_DIR=$(CURDIR)/build/views/C DATA_SLEW_LIMIT=90 \
+	  RESET_CHECK_ARGS=--start-closed-gate SCAN_SHIFT_ARGS="$(C_PLAIN_FLOPS)" || status=1; \
+	scripts/views_compare build/views/B build/views/C --def-a $(ECO_RESULTS)/6_final.def --def-b $(C_RESULTS)/6_final.def || status=1; \
+	exit $$status
 
 # the derivative's views, from its own routed layout and constraints
 views-compact:

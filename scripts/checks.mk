@@ -49,11 +49,17 @@ check-power_ratio: $(FINAL_NETLIST) $(ROUTED_DEF)
 check-hold_buffer_share: $(ROUTED_DEF)
 	scripts/hold_buffer_share $(ROUTED_DEF)
 
+# a stepping may name plain flops that stay out of the chains (--plain-flops)
+SCAN_SHIFT_ARGS ?=
+
 check-scan_shift: $(FINAL_NETLIST)
-	scripts/scan_shift $(FINAL_NETLIST)
+	scripts/scan_shift $(FINAL_NETLIST) $(SCAN_SHIFT_ARGS)
+
+# a stepping may start the simulation from other power-up values (--start-closed-gate)
+RESET_CHECK_ARGS ?=
 
 check-reset_check: $(FINAL_NETLIST)
-	scripts/reset_check $(FINAL_NETLIST)
+	scripts/reset_check $(FINAL_NETLIST) $(RESET_CHECK_ARGS)
 
 check-eco_sizing: $(ROUTED_DEF)
 	scripts/eco_sizing $(ROUTED_DEF) $(SPEF_ARGS) --sdc $(CHECK_SDC)
@@ -182,7 +188,7 @@ selftest-views_compare: $(CASES)/made
 .PHONY: check-views_compare selftest-views_compare
 
 selftest: $(addprefix selftest-,$(CHECK_NAMES)) selftest-floorplan selftest-cell_origins selftest-views_compare \
-  selftest-step_count_carry
+  selftest-step_count_carry selftest-reset_check_c
 	@echo "selftest: every check failed its bad input"
 
 # the derivative's own bad inputs, made from its placed layout and floorplan. With A's belt in its
