@@ -79,3 +79,49 @@ equiv: $(RESULTS)/$(EQUIV_STAGE).odb $(SYNTH_DIR)/evsched.v
 	  echo "log_file: 'equiv.log'"; \
 	} > $(EQUIV_DIR)/job.yaml
 	cd $(EQUIV_DIR) && $(EQUIV_EXE) --config job.yaml
+
+# C's routed netlist against the patched RTL, in two proofs: the routed netlist against C's own
+# synthesized netlist, then that netlist against the RTL. Against the RTL at once the checker found no
+# relation between the registers within 24 minutes, where each of the two proofs takes under a minute.
+EQUIV_C_DIR = $(realpath $(WORK_HOME))/equiv/c
+EQUIV_C_SYNTH = $(WORK_HOME)/synth_c
+without_scan_out = sed -e 's/^\( *\)output \(\[16:0\] \)\?scan_out;/\1wire \2scan_out;/' -e '/^ *scan_out,$$/d' -e 's/, scan_out);/);/'
+
+# job file of the checker: folder, golden files, candidate files and hint folder
+equiv_job = { echo "input_paths:"; \
+  echo "  - [$(2)]"; \
+  echo "  - [$(3)]"; \
+  echo "verilog_design1_top: '$(DESIGN_TOP)'"; \
+  echo "verilog_design2_top: '$(DESIGN_TOP)'"; \
+  echo "liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(EQUIV_LIBS),'$(lib)'))]"; \
+  echo "mode: replace"; \
+  echo "golden_x: free"; \
+  echo "coarse_cells: true"; \
+  echo "clock: ['clk', 'reg_clk']"; \
+  echo "control_rule: off"; \
+  echo "constants: {scan_en: 0}"; \
+  echo "reset: {rst_n: 0, reg_rst_n: 0}"; \
+  echo "reset_cycles: 4"; \
+  $(if $(4),echo "hints: ['$(4)']";) \
+  echo "threads: $(THREADS)"; \
+  echo "budget_wall_s: 1800"; \
+  echo "report_json: 'report.json'"; \
+  echo "log_file: 'equiv.log'"; \
+} > $(1)/job.yaml
+
+.PHONY: equiv-c
+equiv-c: eco-c
+	rm -rf $(EQUIV_C_DIR)
+	mkdir -p $(EQUIV_C_DIR)/layout/in $(EQUIV_C_DIR)/synth/in
+	LAYOUT_DB=$(WORK_HOME)/results/asap7/$(DESIGN_TOP)/c/6_final.odb NETLIST=$(EQUIV_C_DIR)/layout/in/layout.v \
+	  $(OPENROAD_EXE) -exit -no_splash flow/write_netlist.tcl > $(EQUIV_C_DIR)/layout/write.log 2>&1
+	$(without_scan_out) $(EQUIV_C_DIR)/layout/in/layout.v > $(EQUIV_C_DIR)/layout/in/net.v
+	$(without_scan_out) $(EQUIV_C_SYNTH)/evsched.v > $(EQUIV_C_DIR)/layout/in/synth.v
+	$(call equiv_job,$(EQUIV_C_DIR)/layout,'in/synth.v','in/net.v',)
+	cd $(EQUIV_C_DIR)/layout && $(EQUIV_EXE) --config job.yaml
+	$(SYNTH_EXE) ref --top $(DESIGN_TOP) $(addprefix --lib ,$(EQUIV_LIBS)) --remove-port scan_out \
+	  -o $(EQUIV_C_DIR)/synth/in/ref.v $(C_RTL_FILES) > $(EQUIV_C_DIR)/synth/ref.log 2>&1
+	$(without_scan_out) $(EQUIV_C_SYNTH)/evsched.v > $(EQUIV_C_DIR)/synth/in/net.v
+	cp -r $(EQUIV_C_SYNTH)/stages $(EQUIV_C_DIR)/synth/in/stages
+	$(call equiv_job,$(EQUIV_C_DIR)/synth,'in/ref.v'$(comma) 'in/ref.v.boxes','in/net.v'$(comma) 'in/ref.v.boxes',in/stages)
+	cd $(EQUIV_C_DIR)/synth && $(EQUIV_EXE) --config job.yaml
