@@ -448,3 +448,120 @@ found within budget.
      - worst paths by family at synthesis, placement, global routing and
        routed (``make timing``, the specification's Timing families of the
        grade, ``runs/evsched_fast.rst``)
+
+C stepping
+----------
+
+The register port was read against the resets in the interface
+specification, the testbench and the RTL of the released steppings, with
+short zero-delay simulations of its cases, which gave S1 to S4. The plan's
+section on the C stepping was then reviewed by a reviewer with no part in
+it, given the requirements and that section, which gave S5 to S8. The plan
+was fixed for each finding, and no requirement was eased. The 3% bound on
+touched instances (2,842 of B's 94,734), the two to three cycles of latency
+at the links, a four-cycle reset giving at least three cycles of ``rst``,
+both resets asserting a cycle apart, a reset during scan shift, and the
+timing, ECO budget and IR drop of the plan were found within budget.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - S1
+     - high
+     - ``u_rst_sync`` clears both stages asynchronously, so ``rst`` rises at
+       any moment of the core cycle, while ``core_state``, ``core_ack`` and
+       ``core_rdata`` are reset only by ``reg_rst_core`` and take ``rst`` as
+       data. A core reset in the capture window of the edge at which the
+       core side acts can leave it idle with ``core_ack`` set or done with
+       it clear, and the register port hangs until ``reg_rst_n``. The root
+       gate enables take the same edge, and the write strobes are reset by
+       it. The testbench's core reset landed only in the idle state, which
+       left four lines of the register port uncovered.
+     - The C stepping asserts both synchronizers on ``clk_aon`` at a clock
+       edge (a catch flop with its clear, then two plain stages), by ECO on
+       the routed B database. For the released steppings the interface
+       specification states the possible hang as found by analysis, with
+       the recovery by ``reg_rst_n``.
+     - ``core_reset`` (core reset sweep over a read, a LIST read and a
+       write, every core state reached); C's crossing entries judged by
+       ``crossings`` in C's whole sign-off run (``runs/evsched_c.rst``)
+   * - S2
+     - high
+     - A CONTROL.ENABLE write stalled across a core reset completes a few
+       core cycles after the reset with LEVEL_COUNT still 1. Both links
+       rise, against the stated 16-cycle rule and the reload-then-enable
+       order, and once a beat arrives the reload is refused while the
+       intake is pending.
+     - The interface specification states the outcome for the released RTL
+       and C (links at ``clk`` edge 6 after ``rst_n`` rises, 7 in C), counts
+       the 16-cycle rule from the rise of ``rst_n``, and excludes an ENABLE
+       write in progress at a core reset. C keeps the outcome, since the
+       rule lets software avoid it.
+     - ``core_reset`` (stalled writes), on the released RTL and, shifted by
+       one edge, on C's RTL with the bench patch
+   * - S3
+     - medium
+     - A register port reset between the core side's act and the rise of
+       ``reg_ack`` abandons a LEVEL write without acknowledge, yet the
+       write is applied. The interface specification said only that the
+       access is abandoned.
+     - The outcome is stated: a write whose core side has acted stays
+       applied without acknowledge.
+     - ``reg_reset`` (register port reset sweep in every ``reg_clk`` cycle
+       of a read and a write)
+   * - S4
+     - medium
+     - With ``reg_req`` held high through a register port reset, the front
+       end runs the access again after the reset and acknowledges it. The
+       interface specification was silent on the requester's part.
+     - The requester drops ``reg_req`` in a register port reset. A request
+       held through it is run again and acknowledged at the seventh
+       ``reg_clk`` edge after the reset, and a write is then applied twice.
+     - ``reg_reset`` (held request)
+   * - S5
+     - high
+     - With fully synchronous synchronizers, the kept enable of the
+       always-on gate can hold 0 after power-up or a scan load. ``rst``
+       then needs two ``clk_aon`` edges that never come, and the block never
+       leaves its power-up state.
+     - The caught core reset also opens the always-on gate.
+     - C's four-state reset check from a closed always-on gate
+       (``scripts/reset_check --start-closed-gate``), which fails on C
+       without that term (``make selftest-reset_check_c``); gatesim of C
+       from random starts
+   * - S6
+     - high
+     - With fully synchronous synchronizers, a ``reg_rst_n`` pulse given
+       while ``clk`` is stopped never reaches ``reg_rst_core``, so the core
+       side keeps its power-up values and can hang or commit a stale
+       staged part.
+     - The first stage keeps its asynchronous clear and catches the pulse,
+       and the output asserts once the clock runs.
+     - C's bench patch (reset pulses with the core clock held, in
+       ``core_reset`` and ``reg_reset``), which fails on a first stage
+       without its clear
+   * - S7
+     - medium
+     - With the ``reg_clk`` synchronizer made synchronous too, the front end
+       runs for two or three ``reg_clk`` cycles after ``reg_rst_n`` falls
+       and can raise ``reg_ack`` while ``core_rdata`` is being cleared.
+     - The ``reg_clk`` synchronizer stays as in B.
+     - ``reg_reset`` (no ``reg_ack`` while ``reg_rst_n`` is low, on the
+       released RTL and on C's)
+   * - S8
+     - medium
+     - A zero-delay simulation resolves a reset in the capture window
+       cleanly, so a test of the released RTL passes, and a specification
+       written from it would promise a clean outcome that the released
+       silicon cannot keep.
+     - The interface specification states the released outcomes as found
+       by analysis, with the failing case, and the README lists the
+       crossing as open for A, B, the derivative and the grade.
+     - the interface specification's Outcomes found by analysis; README
+       open items

@@ -781,3 +781,74 @@ chip's grid adds to it, as for A.
      - 94,734
      - 103,977
      - 100,128
+
+C stepping
+----------
+
+The C stepping ``evsched_c`` is the B stepping with the reset-domain
+crossing of the released RTL removed by a functional ECO on the routed B
+database. Its ports, budgets, clocks, bring-up, register map, scan chains,
+grid and bump sites are those of B, and so are its constraints (10 ps of
+hold uncertainty, 90 ps on data nets). Its views are built by ``make
+views-c``, and its LEF and Liberty are committed in ``views/C``.
+
+Reset latency and hold rule
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In C both reset pins are caught asynchronously and asserted to the core
+logic at a ``clk`` edge. The core logic sees a core reset two ``clk``
+cycles after ``rst_n`` falls, three at most with the pin's phase, and for as
+many cycles as the pin was held low. The link outputs fall two to three
+``clk`` cycles after ``rst_n`` falls, against one in the released
+steppings, and the core runs again from the fourth ``clk`` edge after
+``rst_n`` rises. The register port front end on ``reg_clk`` is reset as in
+B. The interface specification, section Resets in the C stepping, gives each
+changed outcome.
+
+The chip's reset sequence must give each reset pin the following:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - pin
+     - requirement
+   * - ``rst_n``
+     - Free of glitches. Held low for at least four running cycles of
+       ``clk``. A pulse given while ``clk`` is stopped is caught, but it
+       resets the core for one cycle only once ``clk`` runs, so at power-up
+       the pin is held low until ``clk`` has run for four cycles.
+   * - ``reg_rst_n``
+     - Free of glitches. Held low for at least four running cycles of
+       ``reg_clk`` and of ``clk``. At power-up it is asserted together with
+       ``rst_n``.
+
+A core reset keeps a register access in progress, which is acknowledged
+once after the reset. A register port reset abandons it without
+acknowledge, and in C a write whose core side acts within two ``clk`` edges
+after ``reg_rst_n`` falls is still applied. The ports behave in and after
+each reset as the interface specification gives in its sections Resets and
+Register accesses across resets.
+
+Products that keep the crossing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The A and B steppings, the compact derivative and the 1.0 GHz grade keep
+the crossing. On them a core reset that begins inside the capture window of
+the edge at which the register port's core side acts can leave the port
+hung, with ``reg_ack`` never rising or never falling, and a write strobe
+caught at the reset edge can write one corrupt word. These outcomes follow
+from analysis and are not shown by a zero-delay simulation.
+
+Software on those products guards every register access with a time-out of
+its own choosing, well above the 10 ``reg_clk`` cycles of a normal access.
+When an access times out, the requester drops ``reg_req`` and ``reg_rst_n``
+is asserted for at least four ``reg_clk`` cycles, which returns the front
+end and the core side to idle without touching the scheduler. Software then
+repeats the access. The reset has cleared the sticky errors, and a write
+that timed out may already have been applied, so only writes that can be
+repeated are retried as they are. A list
+word whose parts were being written is rewritten from part 0. Where the
+chip can assert ``reg_rst_n`` together with every ``rst_n``, the hang
+cannot arise, since the core side is then reset with the core. A list word
+written across a core reset is read back and rewritten if it differs.

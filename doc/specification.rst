@@ -13,7 +13,8 @@ placed standard cells and twelve SRAM macros. It is delivered twice, as the
 A stepping and as the B stepping, which is made from the routed A database
 by ECO. The same RTL is also built as the derivative of `Compact
 derivative`_, in a smaller outline, and as the 1.0 GHz grade of `Faster
-speed grade`_.
+speed grade`_. The C stepping of `C stepping`_ is made from the routed B
+database by a functional ECO that removes a reset-domain crossing.
 
 The ports, the register map and the behaviour seen at the ports are given in
 :doc:`interface`. The signals between the units are given in :doc:`units`.
@@ -652,7 +653,9 @@ because no ASAP7 scan flop has an asynchronous reset. Only the reset
 synchronizers use asynchronous flops.
 
 After a core reset, ``xchg_link_up``, ``iss_link_up`` and ``xchg_ready``
-stay low until software has reloaded the level table and set CONTROL.ENABLE.
+stay low until software has reloaded the level table and set CONTROL.ENABLE,
+unless an ENABLE write was in progress when the reset began (see
+:doc:`interface`, section Register accesses across resets).
 ENABLE is a set-only bit that only a core reset clears. The level table is
 reset with the core, and a step run before the reload would follow a wrong
 level order. The fanout lists survive a core reset. The outcome of each
@@ -2001,3 +2004,126 @@ bump sites are A's, and the static drop is computed from the grade's own
 layout with the macro power scaled to the clock, 3.333 mW per fanout macro
 and 1.667 mW per bitmap macro, against 3% per rail. The mark efficiency and
 the return-to-issue latency are stated in cycles, so they hold as in A.
+
+C stepping
+----------
+
+The C stepping ``evsched_c`` removes a reset-domain crossing of the released
+RTL. It is a functional ECO on the routed B database, with B's constraints
+and targets. A, B, the derivative and the grade keep the crossing.
+
+Reset crossing of the released RTL
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The two reset synchronizers on ``clk_aon`` (``u_rst_sync`` for ``rst_n``
+and ``u_reg_rst_core_sync`` for ``reg_rst_n``) clear both stages
+asynchronously. ``rst`` and ``reg_rst_core`` therefore rise at any moment of
+the core cycle, while every register that they reach is reset
+synchronously and takes them as data. Three kinds of logic take that edge:
+
+- The core side of the register port (``core_state``, ``core_ack``,
+  ``core_rdata``) is reset only by ``reg_rst_core`` and takes ``rst`` as
+  data in its idle, sample and list-read states. A core reset in the capture
+  window of the edge at which the core side acts can leave it idle with
+  ``core_ack`` set, so that ``reg_ack`` rises and never falls, or done with
+  ``core_ack`` clear, so that ``reg_ack`` never rises. Either way the
+  register port hangs until ``reg_rst_n``.
+- The root gate enables OR in ``rst``, and ``u_cg_reg`` also
+  ``reg_rst_core``. An enable that changes inside the gate latch's window
+  can pass a shortened pulse to its branch. The fanout list macros, whose
+  contents must survive either reset, take such a pulse with their chip
+  enable low, which their model does not cover.
+- The register write strobes (``list_we``, ``tbl_we`` and the others) are
+  reset by ``rst | reg_rst_core``. A strobe caught at the edge can write one
+  corrupt word, while the fanout lists must keep their contents across a
+  core reset.
+
+A zero-delay simulation resolves a reset in the capture window cleanly, so
+none of these outcomes shows in the testbench. They are stated in
+:doc:`interface` as found by analysis.
+
+Synchronous assertion
+~~~~~~~~~~~~~~~~~~~~~
+
+In C the two synchronizers on ``clk_aon`` assert their output
+synchronously. Each is the module ``reset_catch_sync`` with three flops:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - flop
+     - function
+   * - ``stage1``
+     - Keeps its asynchronous clear, so that a reset pulse is caught even
+       while ``clk_aon`` is stopped (the lane clock can start late at
+       power-up). Its output, low while a reset is caught, leaves the
+       module as ``caught_n``.
+   * - ``stage2``
+     - Plain flop, without a clear.
+   * - ``stage3``
+     - Plain flop, without a clear. Drives the synchronized reset, which
+       therefore rises and falls only after a clock edge.
+
+Each choice has its reason:
+
+- Asserting on a clock edge puts the assertion of ``rst`` and
+  ``reg_rst_core`` on the same nets and arcs as their release, which the B
+  layout already times, and so removes all three effects above.
+- The first stage keeps its clear. A flop chain without any clear would
+  miss a ``reg_rst_n`` pulse given while ``clk`` is stopped, and the core
+  side of the register port would then keep its power-up values, which can
+  hang the port or commit a stale staged part.
+- The caught core reset also opens the always-on gate (``u_cg_aon``
+  enable is ``aon_enable | rst | ~caught_n`` of ``u_rst_sync``). After
+  power-up or a scan load, the kept enable register can hold 0, and the
+  synchronizer's own clock would then never tick. This enable change is
+  asynchronous. It is harmless, because in operation the gate is already
+  open.
+- The synchronizer of ``reg_rst_n`` on ``reg_clk`` (``u_reg_rst_sync``)
+  stays as in B. Every ``reg_clk`` register that takes its edge is reset by
+  it or holds request data that nobody reads before the next request. A
+  synchronous one would let the front end run for two or three ``reg_clk``
+  cycles after ``reg_rst_n`` falls and raise ``reg_ack`` while its reset pin
+  is low.
+- ``test_mode`` still routes both reset pins around the synchronizers in
+  ``shift``. The added flops are not scan flops and stay out of the chains,
+  as the other synchronizer flops do.
+
+A reset held for four running cycles of ``clk`` is seen by the core logic
+for four cycles, two cycles later than in B, or three at most with the
+pin's phase. The link outputs fall two to three core cycles after ``rst_n``
+falls instead of one. A pulse caught while the clock is stopped resets the
+logic once the clock runs. The interface specification gives the outcomes
+that change in C.
+
+ECO of the C stepping
+~~~~~~~~~~~~~~~~~~~~~
+
+B's base layers hold no spare cells, so the change is placed as new cells.
+``eco/c_stepping.tcl`` runs on the routed B database with B's constraints:
+
+#. On each of the two synchronizers the second stage is swapped to a plain
+   flop (``DFFHQNx1``) of its threshold voltage, in its place and under its
+   name. A third stage is added beside it, named as in C's netlist, and
+   takes the second stage through an inverter, because the plain flops have
+   only an inverted output. The third stage drives the net that the second
+   stage drove, so the reset tree is unchanged. Both added flops hang on the
+   leaf net of the always-on branch that clocks their synchronizer.
+#. One ``OR2x2`` is placed between the existing enable logic and the enable
+   pin of ``u_cg_aon``, with the first stage of ``u_rst_sync`` on its other
+   input.
+#. Setup, hold and transition are repaired with B's margins only where the
+   edits leave a miss. Every other cell is locked while the new and swapped
+   cells are legalized within 10 um across and 1 um up or down.
+#. The wires of every net on a touched cell are removed and routed again,
+   and the fill is placed again.
+
+The flow's own final steps then extract the parasitics and write the
+netlist, DEF and GDS of C. The ECO may touch at most 3% of B's 94,734
+placed instances, 2,842, and the plan expected about ten. The clock tree's
+buffers, the macros, the pins and the outline are frozen. The two added
+flops are new sinks of the always-on branch, which C's sign-off
+configuration names as exceptions of its frozen table. The final netlist is
+proved equal to the patched RTL, and C is signed off with B's constraints
+and targets.
