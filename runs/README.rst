@@ -191,6 +191,16 @@ the worst slack in the ``func`` mode, where every setup miss of these runs lay.
      - 0 (sign-off, 99 of 494 windows)
      - 100,128
      - 13,429
+   * - `evsched_c <evsched_c.rst>`_
+     - c61ee15 with ``eco/c_stepping_rtl.patch``, flow of 62348b3
+     - C ECO on the routed B database, whole sign-off with ``--record``, SIGNOFF PASS
+     - +41.7 (sign-off)
+     - 0
+     - +5.4 (FF, sign-off, 10 ps)
+     - none, incremental
+     - 0 (sign-off, 99 of 494 windows)
+     - 94,739
+     - 12,910
 
 Cells are placed standard cells without taps and fill, and area is their
 area. DRC counts the markers beyond those that stock blocks also break.

@@ -42,6 +42,28 @@ evsched_b,setup_slack_ns,0.041705
 evsched_b,synth_cells,72759
 evsched_b,timed_endpoints,57420
 evsched_b,wire_length_um,760308
+evsched_c,bench_idle_end_ns,105358
+evsched_c,bench_idle_start_ns,103134
+evsched_c,bench_load_end_ns,107082
+evsched_c,bench_load_start_ns,105713
+evsched_c,bench_mark_lanes,12
+evsched_c,bench_mark_rate,11.977
+evsched_c,bench_return_latency,7
+evsched_c,cell_area_um2,12909.6
+evsched_c,core_area_um2,46363.4
+evsched_c,die_area_um2,47311.5
+evsched_c,eco_cells_touched,7
+evsched_c,excepted_endpoints,10950
+evsched_c,exceptions,16
+evsched_c,hold_slack_ns,0.005422
+evsched_c,mark_efficiency,0.998083
+evsched_c,max_delays_ns,1.111
+evsched_c,period_ns,1.111
+evsched_c,power_mw,37.9202
+evsched_c,setup_slack_ns,0.041705
+evsched_c,synth_cells,72510
+evsched_c,timed_endpoints,57420
+evsched_c,wire_length_um,762276
 evsched_compact,bench_idle_end_ns,105358
 evsched_compact,bench_idle_start_ns,103134
 evsched_compact,bench_load_end_ns,107082
