@@ -743,7 +743,9 @@ Where requests meet
    * - a return and an exchange cone on the same walker bank
      - the return is walked first; the order is otherwise free
    * - a sticky bit set and cleared in one cycle
-     - stays set
+     - stays set. A W1C write to STATUS clears at the edge at which the core
+       side acts, and START_DROPPED is set at the second ``clk`` edge after
+       the edge that takes the dropped ``step_start``
    * - register access in progress at a core reset
      - acknowledged once, with the outcome of `Register accesses across
        resets`_
