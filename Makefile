@@ -123,8 +123,9 @@ ci:
 
 # the whole sign-off of the three steppings, the derivative and the 1.0 GHz grade from a clean
 # checkout: the A layout and its views, the B ECO on it and its views, the layouts and views of the
-# derivative, the grade and the C ECO on B beside the first sign-off runs, the five sign-off runs,
-# and the own checks of each and B's views against A's once its run has ended. The views come before
+# derivative, the grade and the C ECO on B, with C's patched RTL and testbench, beside the first
+# sign-off runs, the five sign-off runs, and the own checks of each and B's views against A's once
+# its run has ended. The views come before
 # the sign-off runs, which hold the committed ones to them. A whole run takes up to 18 GB, so no more
 # than two share the memory: the derivative's starts when A's has ended, C's when B's has ended and
 # the grade's when the derivative's has ended. Every step runs, and any failure fails the target.
@@ -141,7 +142,7 @@ signoff: finish
 	mkdir -p build/signoff; \
 	$(MAKE) views-compact > build/signoff/views_compact.log 2>&1 & compact_views=$$!; \
 	$(MAKE) views-fast > build/signoff/views_fast.log 2>&1 & fast_views=$$!; \
-	$(MAKE) views-c > build/signoff/views_c.log 2>&1 & c_views=$$!; \
+	$(MAKE) c-sources views-c > build/signoff/views_c.log 2>&1 & c_views=$$!; \
 	$(call signoff_run,evsched) & a_run=$$!; \
 	$(call signoff_run,evsched_b) & b_run=$$!; \
 	wait $$compact_views || status=1; \
