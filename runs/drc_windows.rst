@@ -96,3 +96,43 @@ Together the seven draws checked 290 of the grade's 494 windows (59%),
 with no marker beyond the stock rules in any (``scripts/drc_windows`` on
 the release run's folder and the six others). The remaining 204 windows
 are unchecked.
+
+
+C stepping
+----------
+
+C's die is B's and has 494 windows, of which each whole run checks 99. The
+command's own draw, in C's record run and in its release 1.3 run, holds
+none of the windows where the ECO changed cells. C's release 1.3 layout
+(clean clone of commit f1e67ca, SHA-1 beginning 674c5a9bb63492cc, the
+database of its record run) was judged again with seed 5 at ``-j 3``,
+beside the release run::
+
+   signoff run signoff/evsched_c.toml -j 3 --only drc --seed 5 --out build/signoff/drc_c_seed5
+
+Seed 5 was taken because its draw holds the changed area: draws of seeds
+2, 3 and 4 were started and stopped once their windows were written, since
+none held all seven cells, so they checked nothing and are not counted.
+``scripts/drc_windows --area 183.5 86.9 187.5 94.6`` names the windows of
+seed 5 whose vias overlap the seven cells that the ECO added or resized:
+window 78, with vias from (177.264, 86.616) to (188.370, 97.524) um, which
+holds all seven, and window 91 below it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 14 50
+
+   * - runs
+     - DRC
+     - time each
+     - stock markers not judged
+   * - C, seed 5
+     - 0
+     - 2,203 s
+     - 46,662 in 14 rules
+
+With the release run's draw, the two draws checked 164 of C's 494 windows
+(33%), the windows of the changed cells among them, with no marker beyond
+the stock rules. The other 330 windows are unchecked in C's layout. B's
+draws on its own layout (above) do not stand for C's, since the router may
+move wires beside the nets that it routed again.
