@@ -1,6 +1,75 @@
 Releases
 ========
 
+Release 1.3
+-----------
+
+Release 1.3 adds the C stepping ``evsched_c`` beside the A and B steppings,
+the derivative and the grade, which it leaves as released. C is a
+functional ECO on the routed B database that removes the reset-domain
+crossing of the released register port: the two reset synchronizers on the
+always-on core clock catch a reset asynchronously in a first stage and
+assert it to the core logic at a clock edge, two plain stages later, and
+the caught core reset also opens the always-on gate. The RTL change is the
+patch ``eco/c_stepping_rtl.patch``, which the build applies to a copy in
+``build/c``, and C's netlist is synthesized from it. The ECO
+(``eco/c_stepping.tcl``) touched 7 of B's 94,734 instances (5 added,
+2 resized). C keeps B's constraints, with 10 ps of hold uncertainty and
+90 ps on data nets, and is signed off with ``signoff/evsched_c.toml``.
+The interface specification now states the outcome of every register
+access that meets a reset, for the released steppings and for C, and the
+testbench tests each on the released RTL, with a bench patch
+(``eco/c_stepping_bench.patch``) for what C changes. A, B, the derivative
+and the grade keep the crossing, which the integration notes describe
+with the software recovery.
+
+.. list-table:: Deliverables of the C stepping
+   :header-rows: 1
+   :widths: 36 64
+
+   * - view
+     - C stepping
+   * - GDS
+     - ``build/views/C/evsched.gds``
+   * - LEF abstract
+     - ``views/C/evsched.lef`` (committed)
+   * - Liberty models at SS, TT and FF
+     - ``views/C/evsched_{SS,TT,FF}.lib`` (committed)
+   * - gate netlist
+     - ``build/views/C/evsched.v``
+   * - SPEF
+     - ``build/views/C/evsched.spef``
+   * - SDC of ``func`` and ``shift``
+     - ``build/views/C/evsched_{func,shift}.sdc``
+   * - sign-off configuration
+     - ``signoff/evsched_c.toml``
+
+``make signoff`` in a clean checkout now rebuilds and judges all five: the
+A layout and its views, the B ECO and its views, the C ECO on B and its
+views (``make views-c``), the derivative's and the grade's layouts and
+views, the whole sign-off runs of A and B side by side, of the derivative
+once A's has ended, of C once B's has ended and of the grade once the
+derivative's has ended, the own checks of each (``make checks-c`` among
+them) and the comparison of B's views with A's and of C's with B's.
+``make update-views`` renews the committed views of all five.
+
+The release run, made with ``make signoff SIGNOFF_FLAGS=--release`` on a
+clean clone of commit b625a33 standing beside the locked limits, and its
+results are recorded in ``runs/release.rst``. All five whole runs gave
+SIGNOFF PASS with the release bars, and every own check passed on each. The
+databases of A, B, the derivative and the grade were rebuilt as released
+(their SHA-1 begins 568847434ec91ab7, 207349367c06e5bc, 2479aba419f3d55c
+and 2ffca3b73b61435b), C's database was the one of its record run
+(674c5a9bb63492cc), and the committed views of all five equal the rebuilt
+ones. C's DRC was judged on the sign-off command's sample of 99 of its 494
+windows in each whole run; one further draw on the release layout, taken
+because it holds the window of the seven changed cells, raised the windows
+checked to 164 of 494 with no marker beyond the stock rules, and the other
+330 are unchecked. A first release run, on commit f1e67ca, failed C's run,
+because the sign-off target had not patched C's testbench; commit cea0e67
+fixed the target. How C differs from B at the chip level, and the reset
+rules it needs, are given in :doc:`integration`.
+
 Release 1.2
 -----------
 

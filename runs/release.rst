@@ -1,6 +1,285 @@
 Release runs
 ============
 
+Release 1.3
+-----------
+
+Release 1.3 was judged on a fresh clone of commit b625a33, with an empty
+build folder, by the command that the release note gives::
+
+   make signoff SIGNOFF_FLAGS=--release
+
+The clone stood beside the folder that holds the locked limits, so that
+``lock`` compared the locked files in each run. Commit b625a33 holds the
+RTL frozen at c61ee15, the C stepping's RTL and bench patches in ``eco/``,
+the main testbench with the reset tests, the flows of A, B, the derivative
+and the grade as released, C's ECO on the B database, and the sign-off
+target that patches C's testbench as well as its RTL before C's run. The
+target rebuilt the A layout (``make finish``, 8 threads) and its views,
+the B ECO and its views, the derivative's and the grade's layouts, C's
+patched RTL and testbench, its netlist and its ECO on the rebuilt B
+database, and the views of those three, ran the whole sign-off runs of A
+and B side by side, the derivative's once A's had ended, C's once B's had
+ended and the grade's once the derivative's had ended, all with the
+release bars, then the own checks of all five, the comparison of B's
+views with A's and that of C's with B's. It started at 01:20 UTC on
+23 December and ended with exit status 0 after 2 hours 47 minutes
+36 seconds of wall time on 15 cores. The five layouts and their views were
+ready after 13 minutes; A's and B's whole runs started after 6 minutes,
+when their own views were ready, and took 51 and 55 minutes; the
+derivative's took 46 minutes, C's 52 and the grade's 59. The machine's
+memory in use, sampled every 30 seconds, peaked at 31.8 GiB
+(32,611 MiB) of 47 GiB while CI ran beside the grade's run, and at
+29.0 GiB while the A and B runs stood side by side.
+
+The first 16 hexadecimal digits of the SHA-1 of each rebuilt
+``6_final.odb``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - layout
+     - SHA-1, first 16 digits
+     - as released
+   * - A (``evsched``)
+     - 568847434ec91ab7
+     - yes, release 1.0
+   * - B (``evsched_b``)
+     - 207349367c06e5bc
+     - yes, release 1.0
+   * - derivative (``evsched_compact``)
+     - 2479aba419f3d55c
+     - yes, release 1.1
+   * - grade (``evsched_fast``)
+     - 2ffca3b73b61435b
+     - yes, release 1.2
+   * - C (``evsched_c``)
+     - 674c5a9bb63492cc
+     - the layout of its record run
+
+The committed views of all five equal the rebuilt ones, which ``rebuilt``
+confirmed in each run, and the clone's working tree was clean after the
+run.
+
+Verdicts
+~~~~~~~~
+
+All five whole runs with the release bars gave SIGNOFF PASS, each with
+``release: true`` in its report and no check left out. The last lines of
+each, with its slowest checks, in the order A, B, derivative, C and
+grade::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  rebuilt      4 of 4 items passed, 2 s
+   PASS  drc          3 of 3 items passed, 2998 s
+           note: the deck ran on 99 of the die's 494 windows; --seed draws others
+           note: 47310 markers lie in 12 rules that stock blocks break too, and are not judged
+   PASS  mutants      2 of 2 items passed, 3092 s
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF PASS evsched: 30 passed; not applicable: frozen, antenna, levels, faults
+
+   PASS  lock         1 of 1 items passed, 0 s
+   PASS  rebuilt      4 of 4 items passed, 2 s
+   PASS  frozen       6 of 6 items passed, 750 s
+   PASS  drc          3 of 3 items passed, 3204 s
+           note: the deck ran on 99 of the die's 494 windows; --seed draws others
+           note: 46972 markers lie in 12 rules that stock blocks break too, and are not judged
+   PASS  mutants      2 of 2 items passed, 3270 s
+   PASS  goals        7 of 7 items passed, 0 s
+   PASS  record       24 of 24 items passed, 0 s
+   SIGNOFF PASS evsched_b: 31 passed; not applicable: antenna, levels, faults
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  rebuilt      4 of 4 items passed, 2 s
+   PASS  drc          3 of 3 items passed, 2690 s
+           note: the deck ran on 82 of the die's 408 windows; --seed draws others
+           note: 43526 markers lie in 12 rules that stock blocks break too, and are not judged
+   PASS  mutants      2 of 2 items passed, 2779 s
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF PASS evsched_compact: 30 passed; not applicable: frozen, antenna, levels, faults
+
+   PASS  lock         1 of 1 items passed, 0 s
+   PASS  rebuilt      4 of 4 items passed, 2 s
+   PASS  frozen       6 of 6 items passed, 313 s
+   PASS  drc          3 of 3 items passed, 3070 s
+           note: the deck ran on 99 of the die's 494 windows; --seed draws others
+           note: 46971 markers lie in 12 rules that stock blocks break too, and are not judged
+   PASS  mutants      2 of 2 items passed, 3131 s
+   PASS  goals        7 of 7 items passed, 0 s
+   PASS  record       24 of 24 items passed, 0 s
+   SIGNOFF PASS evsched_c: 31 passed; not applicable: antenna, levels, faults
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  rebuilt      4 of 4 items passed, 2 s
+   PASS  drc          3 of 3 items passed, 3420 s
+           note: the deck ran on 99 of the die's 494 windows; --seed draws others
+           note: 47223 markers lie in 13 rules that stock blocks break too, and are not judged
+   PASS  mutants      2 of 2 items passed, 3527 s
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF PASS evsched_fast: 30 passed; not applicable: frozen, antenna, levels, faults
+
+``record`` compared each run's figures with ``runs/signoff.csv``; C's
+record there was written by its whole run with ``--record`` on the same
+layout (see ``runs/evsched_c.rst``). The sign-off figures of this
+run equal those of the record runs: setup +41.7 ps (A, B and C),
++48.1 ps (derivative) and +40.4 ps (grade) in ``func`` at SS; hold at FF
++8.0, +5.4, +5.4, +7.9 and +5.9 ps; power 37.92 mW at TT for A, B and C,
+37.97 mW for the derivative and 41.97 mW for the grade at SS and 1.0 GHz;
+wire length 762,176, 762,263, 762,276, 734,634 and 775,535 um. Line and
+branch coverage are 100% in every run (1,218 of 1,218 lines and 400 of
+400 branches on the released RTL, 1,227 and 404 on C's patched RTL;
+99.7% and 99.5% in release 1.2), and the mutants caught are 28 of 30 and
+19 of 20 in every run, with the same three survivors as before.
+
+Own checks
+~~~~~~~~~~
+
+Every own check passed on all five: ``make checks``, ``make checks-b``,
+``make check-views_compare``, ``make checks-compact``, ``make checks-c``
+and ``make checks-fast``. The layout figures equal those of release 1.2
+and of C's record; the idle power figures come from this testbench's
+workload run:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 12 12 12 12 12 12
+
+   * - check
+     - limit
+     - A
+     - B
+     - C
+     - derivative
+     - grade
+   * - utilization, ratio at the floorplan
+     - 50 / 60 ±2%, 1.38 to 1.42
+     - 50.0%, 1.395
+     - A's
+     - A's
+     - 60.1%, 1.395
+     - 50.0%, 1.395
+   * - skew SS / TT / FF
+     - 80 ps
+     - 61.0 / 41.4 / 34.2 ps
+     - the same
+     - the same
+     - 58.7 / 38.9 / 28.6 ps
+     - 40.6 / 32.0 / 27.7 ps
+   * - worst clock-pin transition, SS
+     - 85 ps
+     - 63.8 ps
+     - 63.8 ps
+     - 63.8 ps
+     - 64.3 ps
+     - 60.4 ps
+   * - SLVT share
+     - 35%
+     - 3.8%
+     - 3.8%
+     - 3.8%
+     - 2.8%
+     - 7.2%
+   * - idle to full-load standard-cell power, SS
+     - 15%
+     - 10.4% (1.683 of 16.154 mW)
+     - 10.4% (1.683 of 16.156 mW)
+     - 10.4% (1.685 of 16.158 mW)
+     - 10.7% (1.735 of 16.285 mW)
+     - 12.5% (2.273 of 18.249 mW, at 1.0 GHz)
+   * - hold buffers' share of cell area
+     - 8%
+     - 1.52%
+     - 1.60%
+     - 1.60%
+     - 2.04%
+     - 1.74%
+   * - scan chains, longest, spread, shift mismatches
+     - 17, 850, 1, 0
+     - 17, 833, 1, 0
+     - the same
+     - the same
+     - the same
+     - the same
+   * - reset check: unknown outputs, closed gates
+     - 0, 0
+     - 0, 0
+     - 0, 0
+     - 0, 0, from a closed always-on gate
+     - 0, 0
+     - 0, 0
+   * - ECO sizing: nets over 90 ps, hold endpoints, instances
+     - 2,835 / 2,842
+     - 1, 0, 1
+     - 0, 0, 0
+     - 0, 0, 0
+     - not applied
+     - not applied
+   * - views: files, port mismatches, corner order misses
+     - 9, 0, 0
+     - 9, 0, 0
+     - 9, 0, 0
+     - 9, 0, 0
+     - 9, 0, 0
+     - 9, 0, 0
+   * - data nets over the limit (120 ps A, 90 ps others)
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+   * - views against the earlier stepping: LEF differences, unexplained arcs
+     - 0, 0
+     -
+     - 0, 0 against A
+     - 0, 0 against B
+     -
+     -
+
+CI
+~~
+
+CI (``.ci/run``) passed on a fresh clone of commit b625a33 with an empty
+HOME (an empty folder, and no other environment than ``PATH``) in
+8 minutes 50 seconds, while the grade's whole run of this release run
+shared the machine: the synthesis (11 s), then side by side the function
+checks with coverage and mutants (458 s), C's bench on its patched RTL
+(255 s) and the flows of A, the derivative and the grade through
+placement (436, 442 and 448 s, each with its floorplan check, bad inputs,
+equivalence proof and early sign-off run), then the STEP_COUNT carry run
+(2 s) and the self-test (55 s).
+
+The first run on commit f1e67ca
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The same command was run first on a fresh clone of commit f1e67ca, on
+22 December from 19:54 UTC. Its five layouts and views were rebuilt with
+the hashes above, and A, B and the derivative gave SIGNOFF PASS with the
+release bars (30, 31 and 30 checks passed), each with every own check
+passing. **C's run failed**: the target had built C's patched RTL,
+netlist, layout and views, but not its patched testbench, so the checks
+that run C's bench (``design``, ``bench``, ``coverage``, ``mutants``,
+``gatesim``, ``power``, ``ir``, ``goals`` and ``record``) found no file
+``build/c/tb/evsched_tb.sv``; its other 22 checks passed::
+
+   ERROR bench        0 of 1 items passed, 0 s
+           error run: the design's bench: there is no file build/c/tb/evsched_tb.sv
+   SIGNOFF FAIL evsched_c (not signed off): 22 passed; failed: design, bench, coverage, mutants, gatesim, power, ir, goals, record; not applicable: antenna, levels, faults
+
+C's record run had been made in a checkout where ``make c-sources`` had
+patched both. Commit cea0e67 makes the target patch both before C's run.
+The grade's run of that first attempt, and a run of C's part alone on a
+clone of cea0e67, had not ended when the machine was restarted, which
+stopped both and emptied their build folders, so neither has a verdict
+and that attempt's logs are gone. The memory in use peaked at 33.0 GB
+while the A and B runs stood side by side, and CI on a fresh clone of
+f1e67ca with an empty HOME passed in 23 minutes 55 seconds beside those
+two runs, over the 20 minutes that CI is given.
+
 Release 1.2
 -----------
 

@@ -1,6 +1,6 @@
 # evsched: activity-gated evaluation scheduler
 
-Version 1.2
+Version 1.3
 
 `evsched` is the evaluation scheduler of one evaluation cluster of an
 emulator chip. In each emulation step it takes the changed cones from the net
@@ -15,7 +15,11 @@ derivative `evsched_compact`, the same RTL in an outline of 83% of A's die
 area (60% utilization), with the end-of-life rule designed in. Release 1.2
 adds the faster grade `evsched_fast`, the same RTL synthesized and laid out
 for a 1.0 GHz core clock in A's outline and arrangement, also with the
-end-of-life rule designed in. A, B and the derivative are unchanged. The
+end-of-life rule designed in. Release 1.3 adds the C stepping
+`evsched_c`, a functional ECO on the routed B database that removes a
+reset-domain crossing of the register port: its two core-clock reset
+synchronizers catch a reset asynchronously and assert it at a clock edge.
+A, B, the derivative and the grade are unchanged and keep the crossing. The
 deliverables of each and how each is rebuilt are listed in the release
 note, [doc/release.rst](doc/release.rst).
 
@@ -25,47 +29,49 @@ The picture shows the routed A-stepping layout: the fanout RAM belt along
 the south edge, with a clock pocket at the south end of each pin channel,
 the bitmap register files in a column near the east edge, and the logic
 between them. The B layout differs from it by 220 added and 84 resized
-cells. The derivative's layout, with its belt closed up and its column
+cells, and the C layout from B's by 5 added and 2 resized cells beside the
+reset synchronizers, pictured in [runs/evsched_c.rst](runs/evsched_c.rst). The derivative's layout, with its belt closed up and its column
 nearer the east edge, is pictured in its run record,
 [runs/evsched_compact.rst](runs/evsched_compact.rst), and the grade's, in
 A's arrangement, in [runs/evsched_fast.rst](runs/evsched_fast.rst).
 
 ## Targets and results
 
-All figures below come from the release run of version 1.2
+All figures below come from the release run of version 1.3
 ([runs/release.rst](runs/release.rst)): `make signoff
-SIGNOFF_FLAGS=--release` in a clean clone of commit ef15e9a, with an
+SIGNOFF_FLAGS=--release` in a clean clone of commit b625a33, with an
 empty build folder, standing beside the locked limits. That commit holds
-the RTL frozen at c61ee15; the later commits change documents and run
-records only. The run rebuilt the A layout, the B ECO on it, the
-derivative's and the grade's layouts and the views of all four, ran the
-whole sign-off of each with the release bars, and ran the project's own
-checks (`make checks`, `make checks-b`, `make checks-compact`, `make
-checks-fast`). The testbench figures come from the sign-off command's
-bench check. The A, B and derivative figures equal those of release 1.1,
-since the layouts are the same.
+the RTL frozen at c61ee15, the C stepping's patches in `eco/`, the
+testbench with the reset tests and the sign-off target as it stands; the
+later commits change documents and run records only. The run rebuilt the
+A layout, the B ECO on it, the C ECO on B, the derivative's and the grade's layouts and the views of all five, ran
+the whole sign-off of each with the release bars, and ran the project's
+own checks (`make checks`, `make checks-b`, `make checks-c`, `make
+checks-compact`, `make checks-fast`). The testbench figures come from the
+sign-off command's bench check. The layout figures of A, B, the derivative
+and the grade equal those of release 1.2, since the layouts are the same.
 
-| target | limit A / B / derivative / grade | A | B | derivative | grade (1.0 GHz) | judged by |
-|---|---|---|---|---|---|---|
-| setup slack, `func` and `shift`, SS 0.63 V 100 C with 5% OCV | 0 or better, at 1.111 ns (grade 1.0 ns) | +41.7 ps `func`, +260.5 ps `shift` | +41.7 ps `func`, +260.5 ps `shift` | +48.1 ps `func`, +246.1 ps `shift` | +40.4 ps `func`, +169.0 ps `shift` | sign-off `slack` |
-| hold slack, SS, TT and FF | 0 or better, with 6 / 10 / 10 / 10 ps uncertainty | +8.0 ps FF, +12.9 ps TT, +26.0 ps SS | +5.4 ps FF, +10.8 ps TT, +24.6 ps SS | +7.9 ps FF, +16.8 ps TT, +26.2 ps SS | +5.9 ps FF, +11.6 ps TT, +25.4 ps SS | sign-off `slack` |
-| transition | 120 / 90 / 90 / 90 ps (A and B on data nets, the derivative and the grade on every net), 85 ps at clock pins at SS | met, worst 93.7 ps; clock pins 63.8 ps | met, worst 87.2 ps; clock pins 63.8 ps | met, worst 78.4 ps; clock pins 64.3 ps | met, worst 78.1 ps; clock pins 60.4 ps | sign-off `electrical`, `scripts/data_transition`, `scripts/skew` |
-| core-domain skew, SRAM clock pins included | 80 ps | 61.0 ps SS, 41.4 ps TT, 34.2 ps FF | 61.0 ps SS, 41.4 ps TT, 34.2 ps FF | 58.7 ps SS, 38.9 ps TT, 28.6 ps FF | 40.6 ps SS, 32.0 ps TT, 27.7 ps FF | `scripts/skew` |
-| SLVT share of cells | 35% | 3.8% | 3.8% | 2.8% | 7.2% | `scripts/slvt_share` |
-| idle to full-load standard-cell power, SS | 15% | 10.4% (1.70 of 16.32 mW) | 10.4% | 10.7% (1.74 of 16.28 mW) | 12.5% (2.27 of 18.25 mW, at 1.0 GHz) | `scripts/power_ratio` |
-| hold buffers' share of cell area | under 8% | 1.52% | 1.60% | 2.04% | 1.74% (119 of 2,745 on SRAM inputs) | `scripts/hold_buffer_share` |
-| static IR drop per rail | 3% | 1.70% VDD, 2.26% VSS | 1.70% VDD, 2.26% VSS | 1.23% VDD, 1.61% VSS | 1.87% VDD, 2.47% VSS (macros 3.333 and 1.667 mW) | sign-off `ir` (estimate: macro power as specified) |
-| instances touched by the ECO | 3% (2,835) | | 304 (0.32%): 220 added, 84 resized, none moved | no ECO | no ECO | sign-off `frozen` and `goals` |
-| mark efficiency (`mark_rate` / `MARK_LANES`) | 0.95 | 0.998 (11.977 of 12) | 0.998 | 0.998 | 0.998 | sign-off `goals`, bench `workload` |
-| `MARK_LANES` | 12 to 24 | 12 | 12 | 12 | 12 | bench |
-| return-to-issue latency | 7 cycles | 7 | 7 | 7 | 7 | bench `latency` |
-| die area | 47,300 to 47,320 / frozen / 39,457 to 39,477 / 47,300 to 47,320 um2 | 47,311.5 um2 (die 256.932 x 184.14 um, core 254.772 x 181.98 um, outline 1.395:1) | frozen | 39,467.1 um2 (die 234.63 x 168.21 um, core 232.47 x 166.05 um, outline 1.395:1) | 47,311.5 um2, A's outline | sign-off `goals`, `scripts/utilization` |
-| utilization at the floorplan | 50% / frozen / 60% / 50%, within 2 points | 50.0% | frozen | 60.1% | 50.0% | `scripts/utilization` |
-| scan chains in `clk` | 16, at most 850 flops, at most one apart | 16 of 832 or 833 flops | same | same | same | `scripts/scan_shift`, floorplan check |
-| placed instances | about 95,000 | 94,514 standard cells | 94,734 | 103,977 | 100,128 | sign-off `placement`, `make check-cell_origins` |
-| mutants caught | 85% of all, 70% in control logic | 28 of 30 (93.3%), 19 of 20 (95%) | the same | the same | the same | sign-off `mutants` |
-| line and branch coverage | 90% | 99.7% lines, 99.5% branches | the same | the same | the same | sign-off `coverage` |
-| sign-off power, workload run | recorded | 37.92 mW at TT (34.70 in macros) | 37.92 mW | 37.97 mW (34.70 in macros) | 41.97 mW at SS and 1.0 GHz | sign-off `power` |
+| target | limit A / B / C / derivative / grade | A | B | C | derivative | grade (1.0 GHz) | judged by |
+|---|---|---|---|---|---|---|---|
+| setup slack, `func` and `shift`, SS 0.63 V 100 C with 5% OCV | 0 or better, at 1.111 ns (grade 1.0 ns) | +41.7 ps `func`, +260.5 ps `shift` | +41.7 ps `func`, +260.5 ps `shift` | +41.7 ps `func`, +263.0 ps `shift` | +48.1 ps `func`, +246.1 ps `shift` | +40.4 ps `func`, +169.0 ps `shift` | sign-off `slack` |
+| hold slack, SS, TT and FF | 0 or better, with 6 / 10 / 10 / 10 / 10 ps uncertainty | +8.0 ps FF, +12.9 ps TT, +26.0 ps SS | +5.4 ps FF, +10.8 ps TT, +24.6 ps SS | +5.4 ps FF, +10.8 ps TT, +24.6 ps SS | +7.9 ps FF, +16.8 ps TT, +26.2 ps SS | +5.9 ps FF, +11.6 ps TT, +25.4 ps SS | sign-off `slack` |
+| transition | 120 / 90 / 90 / 90 / 90 ps (A, B and C on data nets, the derivative and the grade on every net), 85 ps at clock pins at SS | met, worst 93.7 ps; clock pins 63.8 ps | met, worst 87.2 ps; clock pins 63.8 ps | met, worst 87.2 ps; clock pins 63.8 ps | met, worst 78.4 ps; clock pins 64.3 ps | met, worst 78.1 ps; clock pins 60.4 ps | sign-off `electrical`, `scripts/data_transition`, `scripts/skew` |
+| core-domain skew, SRAM clock pins included | 80 ps | 61.0 ps SS, 41.4 ps TT, 34.2 ps FF | 61.0 ps SS, 41.4 ps TT, 34.2 ps FF | 61.0 ps SS, 41.4 ps TT, 34.2 ps FF | 58.7 ps SS, 38.9 ps TT, 28.6 ps FF | 40.6 ps SS, 32.0 ps TT, 27.7 ps FF | `scripts/skew` |
+| SLVT share of cells | 35% | 3.8% | 3.8% | 3.8% | 2.8% | 7.2% | `scripts/slvt_share` |
+| idle to full-load standard-cell power, SS | 15% | 10.4% (1.683 of 16.154 mW) | 10.4% (1.683 of 16.156 mW) | 10.4% (1.685 of 16.158 mW) | 10.7% (1.735 of 16.285 mW) | 12.5% (2.273 of 18.249 mW, at 1.0 GHz) | `scripts/power_ratio` |
+| hold buffers' share of cell area | under 8% | 1.52% | 1.60% | 1.60% | 2.04% | 1.74% (119 of 2,745 on SRAM inputs) | `scripts/hold_buffer_share` |
+| static IR drop per rail | 3% | 1.70% VDD, 2.26% VSS | 1.70% VDD, 2.26% VSS | 1.70% VDD, 2.26% VSS | 1.23% VDD, 1.61% VSS | 1.87% VDD, 2.47% VSS (macros 3.333 and 1.667 mW) | sign-off `ir` (estimate: macro power as specified) |
+| instances touched by the ECO | 3% of the start (B 2,835 of A, C 2,842 of B) | | 304 (0.32%): 220 added, 84 resized, none moved | no ECO | 7 (0.007%): 5 added, 2 resized, none moved | no ECO | sign-off `frozen` and `goals` |
+| mark efficiency (`mark_rate` / `MARK_LANES`) | 0.95 | 0.998 (11.977 of 12) | 0.998 | 0.998 | 0.998 | 0.998 | sign-off `goals`, bench `workload` |
+| `MARK_LANES` | 12 to 24 | 12 | 12 | 12 | 12 | 12 | bench |
+| return-to-issue latency | 7 cycles | 7 | 7 | 7 | 7 | 7 | bench `latency` |
+| die area | 47,300 to 47,320 / frozen / frozen / 39,457 to 39,477 / 47,300 to 47,320 um2 | 47,311.5 um2 (die 256.932 x 184.14 um, core 254.772 x 181.98 um, outline 1.395:1) | frozen | frozen | 39,467.1 um2 (die 234.63 x 168.21 um, core 232.47 x 166.05 um, outline 1.395:1) | 47,311.5 um2, A's outline | sign-off `goals`, `scripts/utilization` |
+| utilization at the floorplan | 50% / frozen / frozen / 60% / 50%, within 2 points | 50.0% | frozen | frozen | 60.1% | 50.0% | `scripts/utilization` |
+| scan chains in `clk` | 16, at most 850 flops, at most one apart | 16 of 832 or 833 flops | same | same | same | same | `scripts/scan_shift`, floorplan check |
+| placed instances | about 95,000 | 94,514 standard cells | 94,734 | 94,739 | 103,977 | 100,128 | sign-off `placement`, `make check-cell_origins` |
+| mutants caught | 85% of all, 70% in control logic | 28 of 30 (93.3%), 19 of 20 (95%) | the same | the same | the same | the same | sign-off `mutants` |
+| line and branch coverage | 90% | 100% lines, 100% branches (1,218 of 1,218 and 400 of 400) | the same | 100%, 100% (1,227 of 1,227 and 404 of 404, patched RTL) | the same as A | the same as A | sign-off `coverage` |
+| sign-off power, workload run | recorded | 37.92 mW at TT (34.70 in macros) | 37.92 mW | 37.92 mW | 37.97 mW (34.70 in macros) | 41.97 mW at SS and 1.0 GHz | sign-off `power` |
 
 ## Status
 
@@ -73,13 +79,34 @@ The RTL is frozen at commit c61ee15. A's outline is fixed from the 50%
 utilization floorplan, and the derivative's from its first, 60%
 floorplan. The grade uses A's outline.
 
-A, B, the derivative and the grade are **signed off**. In the release run
-of version 1.2, the whole sign-off runs of all four gave **SIGNOFF PASS**
-with the release bars, every own check passed on each, and B's views differ
-from A's only where the ECO worked. `signoff/pending` is empty. A's rebuilt
-database is the released one (its SHA-1 begins 568847434ec91ab7), B's and
-the derivative's are as released (207349367c06e5bc and 2479aba419f3d55c),
-and the committed views of A, B and the derivative equal the rebuilt ones.
+A, B, C, the derivative and the grade are **signed off**. In the release
+run of version 1.3, the whole sign-off runs of all five gave **SIGNOFF
+PASS** with the release bars, every own check passed on each, B's views
+differ from A's and C's from B's only where the ECOs worked.
+`signoff/pending` is empty. The rebuilt databases of A, B, the derivative
+and the grade are the released ones (their SHA-1 begins 568847434ec91ab7,
+207349367c06e5bc, 2479aba419f3d55c and 2ffca3b73b61435b), C's is that of
+its record run (674c5a9bb63492cc), and the committed views of all five
+equal the rebuilt ones. A first release run, on commit f1e67ca, passed A,
+B and the derivative but failed C's run, because the sign-off target had
+not patched C's testbench; commit cea0e67 fixed the target
+([runs/release.rst](runs/release.rst)).
+
+The C stepping (`evsched_c`, flow variant `c`) is the B layout with the
+reset-domain crossing of the register port removed. Its RTL is the frozen
+RTL with `eco/c_stepping_rtl.patch` applied to a copy: the two reset
+synchronizers on the always-on core clock catch a reset in a first stage
+that keeps its asynchronous clear and assert it through two plain stages,
+and the caught core reset also opens the always-on gate. The ECO
+(`eco/c_stepping.tcl`) swapped the two second stages to plain flops, added
+the two third stages with an inverter each and one OR gate, 7 instances of
+B's 94,734, and routed 10 nets again, with timing as B's. The interface
+specification states the outcome of every register access that meets a
+reset, and the main testbench tests each on the released RTL (coverage now
+100% of lines and branches); `eco/c_stepping_bench.patch` adds the tests of
+what C changes, which run on C's RTL and netlists. Its record is
+[runs/evsched_c.rst](runs/evsched_c.rst), and the reset rules that the chip
+must keep are in [doc/integration.rst](doc/integration.rst), C stepping.
 
 The grade (`evsched_fast`, flow variant `fast`, `flow/fast.mk`) has its
 own netlist, synthesized at 1.0 ns, in A's outline, arrangement, grid and
@@ -108,25 +135,28 @@ bitmap register files come 30 to 38 ps ahead and its fanout RAMs within
 to fewer hold buffers, not a target
 ([doc/specification.rst](doc/specification.rst), Clock tree). The LEF
 abstract and the Liberty models at SS, TT and FF of each are committed in
-`views/A`, `views/B`, `views/compact` and `views/fast`, and each whole run
+`views/A`, `views/B`, `views/C`, `views/compact` and `views/fast`, and each whole run
 holds them to the ones it rebuilt (`[[rebuilt]]`). CI (`.ci/run`, which
 installs its packages and calls `make ci`) passed on a fresh clone of
-commit ef15e9a with an empty HOME in 8 minutes 28 seconds, while the
-release run's whole sign-off runs shared the machine, with the grade's
-flow through placement, its floorplan check, the equivalence proof of its
-placed netlist and its early sign-off run beside A's and the derivative's;
-the later commits change documents and run records only.
+commit b625a33 with an empty HOME in 8 minutes 50 seconds, while the
+grade's whole run of the release run shared the machine: the main bench
+with coverage and mutants, C's bench on its patched RTL, the flows of A,
+the derivative and the grade through placement with their checks,
+equivalence proofs and early sign-off runs, and the self-test of every own
+check; the later commits change run records and documents only.
 
 Open and unchecked items:
 
 - DRC: the sign-off command runs the deck on a drawn sample of the die's
-  windows (99 of 494 on A, B and the grade, 82 of 408 on the derivative),
+  windows (99 of 494 on A, B, C and the grade, 82 of 408 on the derivative),
   so a whole run leaves the rest unchecked. Further draws with other seeds
   on the release layouts raised the windows checked to 309 of 494 on A, 254
   on B and 251 of 408 on the derivative (eight draws)
   ([runs/drc_windows.rst](runs/drc_windows.rst)), and six further draws on
   the grade's release layout raised its windows checked to 290 of 494
-  (seven draws); the rest of each die is not checked. No marker beyond the
+  (seven draws); on C's release layout, one further draw, taken because it
+  holds the window of the seven changed cells, raised them to 164 of 494
+  (two draws); the rest of each die is not checked. No marker beyond the
   stock rules was found. Antennas are not judged on this
   kit, and LVS traces metal and vias to the cells' pins without extracting
   devices.
@@ -140,10 +170,31 @@ Open and unchecked items:
   `grant` of issue port 7 as the load of `iss_block`, changes `iss_block`
   only while `iss_valid` is low, where it is not specified
   ([tb/README.rst](tb/README.rst)).
-- Four lines and two branches of the register port (`rtl/regport.sv`,
-  lines 277, 278, 290 and 291) are not covered by the testbench: a core
-  reset that arrives while a register access is in its sample or list-read
-  state.
+- A, B, the derivative and the grade keep the reset-domain crossing that C
+  removes. A core reset that begins inside the capture window of the edge
+  at which the register port's core side acts can hang the register port
+  until `reg_rst_n`, and a write strobe caught at the reset edge can write
+  one corrupt word. These outcomes are found by analysis, since a
+  zero-delay simulation resolves the edge cleanly, and no test shows them
+  ([doc/interface.rst](doc/interface.rst), Outcomes found by analysis). The
+  recovery is given in [doc/integration.rst](doc/integration.rst), C
+  stepping.
+- In C the core reset's catch stage also feeds the always-on gate's enable,
+  so the sign-off command's reset scheme cannot take `rst_n`; its crossing
+  entry is of scheme other, with its reason, and is not verified by the
+  command. The three-stage chain of `reg_rst_n` into the core, which has
+  the same structure without the gate, is verified. The flow's equivalence
+  checker found no proof of C's routed netlist against the patched RTL in
+  one job (24 minutes), so `make equiv-c` proves it in two steps through
+  C's synthesized netlist; the sign-off `equiv` and `rtl` checks of C
+  prove both in one step each.
+- Not shown by any bench run: a list write in the cycle in which the first
+  beat of a step is accepted, and, by reasoning only, a stale acknowledge
+  when `reg_rst_n` is pulsed while the core clock is held with `core_ack`
+  set and a new request is raised before the clock runs
+  ([tb/README.rst](tb/README.rst)). A CONTROL.ENABLE write in progress at a
+  core reset raises the links early in every product, C included; the
+  interface specification excludes it, and C keeps that outcome.
 - The design places 94,514 (A), 103,977 (derivative) and 100,128 (grade)
   standard cells against the plan's early estimate of about 50,000, at the
   narrowest accepted mark network width; the specification gives them by
@@ -169,15 +220,16 @@ Open and unchecked items:
 
 | command | what it does |
 |---|---|
-| `make ci` | the CI test: the sign-off command's lock, design, bench and mutant checks, the STEP_COUNT carry run, the self-test of every own check, and, for A, the derivative and the grade side by side, the flow through global placement with its checks, the equivalence proof of the placed netlist against the RTL and the early sign-off run |
+| `make ci` | the CI test: the sign-off command's lock, design, bench, coverage and mutant checks, the bench of C on its patched RTL, the STEP_COUNT carry run, the self-test of every own check, and, for A, the derivative and the grade side by side, the flow through global placement with its checks, the equivalence proof of the placed netlist against the RTL and the early sign-off run |
 | `make finish` | synthesis, floorplan, placement, clock tree, routing and GDS of the A stepping into `build/flow`; with `FLOW_VARIANT=compact`, of the derivative, and with `FLOW_VARIANT=fast`, of the grade from its own synthesis at 1.0 ns |
 | `make grt` | the same up to global routing, where a layout is judged before detailed routing |
 | `make timing` | setup and hold of one layout stage in both modes (`TIMING_STAGE`), with the worst endpoints ranked by path family, each macro's slack in and out and each clock gate's enable slack |
 | `make eco` | the B-stepping ECO on the routed A database, with its extraction and GDS |
-| `make views`, `make views-b`, `make views-compact`, `make views-fast` | the hand-off views of A, B, the derivative and the grade (GDS, LEF, Liberty for SS, TT and FF, netlist, SPEF, SDC of each mode) into `build/views` |
+| `make c-sources`, `make synth-c`, `make eco-c`, `make equiv-c`, `make image-c` | the C stepping: the RTL and testbench patched from `eco/` into `build/c`, its netlist, the ECO on the routed B database with its extraction and GDS, the proof of the routed netlist against the patched RTL, and the picture of the changed area |
+| `make views`, `make views-b`, `make views-c`, `make views-compact`, `make views-fast` | the hand-off views of A, B, C, the derivative and the grade (GDS, LEF, Liberty for SS, TT and FF, netlist, SPEF, SDC of each mode) into `build/views` |
 | `make update-views` | renews the committed abstract and models in `views/` from `build/views` |
-| `make signoff` | A, B, the derivative and the grade from a clean checkout: layouts and views of all four, the whole sign-off runs (A and B side by side, the derivative after A, the grade after B), the own checks of each, and B's views against A's (`SIGNOFF_FLAGS=--release` adds the release bars) |
-| `make checks`, `make checks-b`, `make checks-compact`, `make checks-fast` | the project's own checks on A, B, the derivative or the grade (utilization, skew and clock-pin transition, SLVT share, power ratio, hold-buffer share, scan shift, four-state reset check, ECO sizing on A and B, views, data-net transition); `make check-cell_origins` counts the placed cells by origin |
+| `make signoff` | A, B, C, the derivative and the grade from a clean checkout: layouts and views of all five, the whole sign-off runs (A and B side by side, the derivative after A, C after B, the grade after the derivative), the own checks of each, B's views against A's and C's against B's (`SIGNOFF_FLAGS=--release` adds the release bars) |
+| `make checks`, `make checks-b`, `make checks-c`, `make checks-compact`, `make checks-fast` | the project's own checks on A, B, C, the derivative or the grade (utilization, skew and clock-pin transition, SLVT share, power ratio, hold-buffer share, scan shift, four-state reset check, from a closed always-on gate on C, ECO sizing on A, B and C, views, data-net transition); `make check-cell_origins` counts the placed cells by origin |
 | `make selftest`, `make selftest-compact` | runs every own check on bad inputs from `tests/cases/` and expects each to fail; the second makes the derivative's own bad inputs from its placed layout |
 | `make model` | the two Murphi models of the protocol (outside CI) |
 | `make image`, `make congestion-image` | the layout picture `doc/layout.png`, and a placement-density map with the router's overflow for the run records |
@@ -199,11 +251,11 @@ which also gives their versions and the step each one runs.
 
 | document | contents |
 |---|---|
-| [doc/specification.rst](doc/specification.rst) | function, sizes and margins, cells by origin, floorplan, clocking, resets and modes, the B-stepping ECO, the compact derivative, the 1.0 GHz grade |
-| [doc/interface.rst](doc/interface.rst) | ports, register map and behaviour at the ports |
+| [doc/specification.rst](doc/specification.rst) | function, sizes and margins, cells by origin, floorplan, clocking, resets and modes, the B-stepping ECO, the compact derivative, the 1.0 GHz grade, the C stepping |
+| [doc/interface.rst](doc/interface.rst) | ports, register map and behaviour at the ports, register accesses across resets |
 | [doc/units.rst](doc/units.rst) | units and the signals between them |
-| [doc/integration.rst](doc/integration.rst) | notes for chip integration, the hand-off views, and how B, the derivative and the grade differ from A |
-| [doc/release.rst](doc/release.rst) | releases 1.0 to 1.2: deliverables of each stepping, the derivative and the grade, and how each is rebuilt |
+| [doc/integration.rst](doc/integration.rst) | notes for chip integration, the hand-off views, how B, C, the derivative and the grade differ from A, and the reset rules of C |
+| [doc/release.rst](doc/release.rst) | releases 1.0 to 1.3: deliverables of each stepping, the derivative and the grade, and how each is rebuilt |
 | [doc/design_review.rst](doc/design_review.rst) | review findings, fixes and the tests that cover them |
 | [doc/models.rst](doc/models.rst) | the protocol models and what they found |
 | [tb/README.rst](tb/README.rst) | the testbench, its runs and checks |
