@@ -62,10 +62,10 @@ databases of A, B, the derivative and the grade were rebuilt as released
 and 2ffca3b73b61435b), C's database was the one of its record run
 (674c5a9bb63492cc), and the committed views of all five equal the rebuilt
 ones. C's DRC was judged on the sign-off command's sample of 99 of its 494
-windows in each whole run; one further draw on the release layout, taken
-because it holds the window of the seven changed cells, raised the windows
-checked to 164 of 494 with no marker beyond the stock rules, and the other
-330 are unchecked. A first release run, on commit f1e67ca, failed C's run,
+windows in each whole run; nine further draws on the release layout, four
+of which hold the window of the seven changed cells, raised the windows
+checked to 300 of 494 with no marker beyond the stock rules, and the other
+194 are unchecked. A first release run, on commit f1e67ca, failed C's run,
 because the sign-off target had not patched C's testbench; commit cea0e67
 fixed the target. How C differs from B at the chip level, and the reset
 rules it needs, are given in :doc:`integration`.

@@ -82,13 +82,13 @@ the worst slack in the ``func`` mode, where every setup miss of these runs lay.
      - 94,514 (B 94,734, derivative 103,977, grade 100,128)
      - 12,897 (B 12,909, derivative 13,685, grade 13,429)
    * - `drc_windows <drc_windows.rst>`_
-     - c61ee15, flow of 2cea644; the derivative's of 98b20ff; the grade's of ef15e9a
-     - DRC of the release layouts with ten more draws on A, four on B, seven on the derivative and six on the grade
+     - c61ee15, flow of 2cea644; the derivative's of 98b20ff; the grade's of ef15e9a; C's of b625a33
+     - DRC of the release layouts with ten more draws on A, four on B, seven on the derivative, six on the grade and nine on C
      -
      -
      -
      -
-     - 0 in 309 of 494 windows (A), 254 (B), 251 of 408 (derivative), 290 of 494 (grade)
+     - 0 in 309 of 494 windows (A), 254 (B), 251 of 408 (derivative), 290 of 494 (grade), 300 of 494 (C)
      -
      -
    * - `evsched_compact <evsched_compact.rst>`_, first placement

@@ -104,9 +104,9 @@ C stepping
 C's die is B's and has 494 windows, of which each whole run checks 99. The
 command's own draw, in C's record run and in its release 1.3 run, holds
 none of the windows where the ECO changed cells. C's release 1.3 layout
-(clean clone of commit f1e67ca, SHA-1 beginning 674c5a9bb63492cc, the
-database of its record run) was judged again with seed 5 at ``-j 3``,
-beside the release run::
+(SHA-1 beginning 674c5a9bb63492cc, the database of its record run) was
+first judged again with seed 5 at ``-j 3``, beside the first release run
+on commit f1e67ca::
 
    signoff run signoff/evsched_c.toml -j 3 --only drc --seed 5 --out build/signoff/drc_c_seed5
 
@@ -116,7 +116,21 @@ none held all seven cells, so they checked nothing and are not counted.
 ``scripts/drc_windows --area 183.5 86.9 187.5 94.6`` names the windows of
 seed 5 whose vias overlap the seven cells that the ECO added or resized:
 window 78, with vias from (177.264, 86.616) to (188.370, 97.524) um, which
-holds all seven, and window 91 below it.
+holds all seven, and window 91 below it. That run found no marker beyond
+the stock rules in 2,203 s (46,662 stock markers in 14 rules).
+
+The same layout was then rebuilt in a clean clone of commit b625a33 with
+an empty build folder (``make finish``, ``make eco-c``, 8 threads; the
+SHA-1 of A's, B's and C's ``6_final.odb`` began 568847434ec91ab7,
+207349367c06e5bc and 674c5a9bb63492cc, as released) and judged with the
+command's own draw (no seed), seed 5 again and seeds 6 to 13, five runs at
+a time at ``-j 3`` on the 15 cores::
+
+   signoff run signoff/evsched_c.toml -j 3 --only drc --out build/signoff/evsched_c
+   signoff run signoff/evsched_c.toml -j 3 --only drc --seed N --out build/signoff/drc_c_seedN
+
+The run without a seed drew the windows of the release run's C run, and
+its 46,971 stock markers in 12 rules equal that run's.
 
 .. list-table::
    :header-rows: 1
@@ -126,13 +140,25 @@ holds all seven, and window 91 below it.
      - DRC
      - time each
      - stock markers not judged
+   * - C, the release run's draw
+     - 0
+     - 1,220 s
+     - 46,971 in 12 rules
    * - C, seed 5
      - 0
-     - 2,203 s
+     - 1,232 s
      - 46,662 in 14 rules
+   * - C, seeds 6 to 13
+     - 0 in each
+     - 1,222 to 1,331 s
+     - 46,247 to 49,793 in 12 to 14 rules
 
-With the release run's draw, the two draws checked 164 of C's 494 windows
-(33%), the windows of the changed cells among them, with no marker beyond
-the stock rules. The other 330 windows are unchecked in C's layout. B's
-draws on its own layout (above) do not stand for C's, since the router may
-move wires beside the nets that it routed again.
+``scripts/drc_windows --area 183.5 86.9 187.5 94.6`` on the ten folders
+names the window that holds all seven changed cells, vias from
+(177.264, 86.616) to (188.370, 97.524) um, in the draws of seeds 5, 6, 7
+and 13, and windows beside it in the release run's draw and those of
+seeds 5, 10 and 13. Together the ten draws checked 300 of C's 494 windows
+(61%), with no marker beyond the stock rules in any. The other 194 windows
+are unchecked in C's layout. B's draws on its own layout (above) do not
+stand for C's, since the router may move wires beside the nets that it
+routed again.

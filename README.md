@@ -150,13 +150,14 @@ Open and unchecked items:
 - DRC: the sign-off command runs the deck on a drawn sample of the die's
   windows (99 of 494 on A, B, C and the grade, 82 of 408 on the derivative),
   so a whole run leaves the rest unchecked. Further draws with other seeds
-  on the release layouts raised the windows checked to 309 of 494 on A, 254
-  on B and 251 of 408 on the derivative (eight draws)
+  on the release layouts raised the windows checked to 309 of 494 on A
+  (eleven draws), 254 on B (five draws) and 251 of 408 on the derivative
+  (eight draws)
   ([runs/drc_windows.rst](runs/drc_windows.rst)), and six further draws on
   the grade's release layout raised its windows checked to 290 of 494
-  (seven draws); on C's release layout, one further draw, taken because it
-  holds the window of the seven changed cells, raised them to 164 of 494
-  (two draws); the rest of each die is not checked. No marker beyond the
+  (seven draws); on C's release layout, nine further draws, four of which
+  hold the window of the seven changed cells, raised them to 300 of 494
+  (ten draws); the rest of each die is not checked. No marker beyond the
   stock rules was found. Antennas are not judged on this
   kit, and LVS traces metal and vias to the cells' pins without extracting
   devices.
