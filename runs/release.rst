@@ -253,6 +253,14 @@ placement (436, 442 and 448 s, each with its floorplan check, bad inputs,
 equivalence proof and early sign-off run), then the STEP_COUNT carry run
 (2 s) and the self-test (55 s).
 
+CI passed again, 8 of 8 jobs, on a fresh clone of commit 56420a4, which
+changes run records and documents only, with an empty HOME and nothing
+else running, in 8 minutes 8 seconds: the synthesis (11 s), the function
+checks (391 s), C's bench (218 s), the flows of A, the derivative and the
+grade (384, 392 and 406 s), the STEP_COUNT carry run (2 s) and the
+self-test (66 s). That clone stood outside the folder with the locked
+limits, so ``lock`` was not applicable there.
+
 The first run on commit f1e67ca
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -143,7 +143,8 @@ grade's whole run of the release run shared the machine: the main bench
 with coverage and mutants, C's bench on its patched RTL, the flows of A,
 the derivative and the grade through placement with their checks,
 equivalence proofs and early sign-off runs, and the self-test of every own
-check; the later commits change run records and documents only.
+check; the later commits change run records and documents only, and CI
+passed on commit 56420a4 in 8 minutes 8 seconds with nothing beside it.
 
 Open and unchecked items:
 
