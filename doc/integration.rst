@@ -815,13 +815,14 @@ The chip's reset sequence must give each reset pin the following:
      - requirement
    * - ``rst_n``
      - Free of glitches. Held low for at least four running cycles of
-       ``clk``. A pulse given while ``clk`` is stopped is caught, but it
-       resets the core for one cycle only once ``clk`` runs, so at power-up
-       the pin is held low until ``clk`` has run for four cycles.
+       ``clk``, or pulsed while ``clk`` is stopped, which resets the core
+       for one cycle once ``clk`` runs. At power-up and after a scan load
+       the pin is held low until ``clk`` has run four cycles, because the
+       always-on gate can then be closed.
    * - ``reg_rst_n``
      - Free of glitches. Held low for at least four running cycles of
-       ``reg_clk`` and of ``clk``. At power-up it is asserted together with
-       ``rst_n``.
+       ``reg_clk`` and of ``clk``, so it is never pulsed while either clock
+       is stopped. At power-up it is asserted together with ``rst_n``.
 
 A core reset keeps a register access in progress, which is acknowledged
 once after the reset. A register port reset abandons it without
@@ -843,12 +844,14 @@ from analysis and are not shown by a zero-delay simulation.
 Software on those products guards every register access with a time-out of
 its own choosing, well above the 10 ``reg_clk`` cycles of a normal access.
 When an access times out, the requester drops ``reg_req`` and ``reg_rst_n``
-is asserted for at least four ``reg_clk`` cycles, which returns the front
-end and the core side to idle without touching the scheduler. Software then
-repeats the access. The reset has cleared the sticky errors, and a write
-that timed out may already have been applied, so only writes that can be
-repeated are retried as they are. A list
-word whose parts were being written is rewritten from part 0. Where the
-chip can assert ``reg_rst_n`` together with every ``rst_n``, the hang
-cannot arise, since the core side is then reset with the core. A list word
-written across a core reset is read back and rewritten if it differs.
+is asserted for at least four running cycles of ``reg_clk`` and of ``clk``,
+which returns the front end and the core side to idle without touching the
+scheduler. Where the time-out comes from a stopped ``clk``, ``reg_rst_n``
+stays low until ``clk`` has run four cycles. Software then repeats the
+access. The reset has cleared the sticky errors, and a write that timed out
+may already have been applied, so only writes that can be repeated are
+retried as they are. A list word whose parts were being written is
+rewritten from part 0. Where the chip can assert ``reg_rst_n`` together with
+every ``rst_n``, the hang cannot arise, since the core side is then reset
+with the core. A list word written across a core reset is read back and
+rewritten if it differs.

@@ -162,8 +162,10 @@ Fanout list word of cone c (128 bits, written through the register port):
      - zero
 
 A count above 8 is taken as 8. A list that needs k words occupies words c to
-c+k-1, and no other cone's list starts inside it. A continue bit in word 2,047
-is an error: the list ends there and STATUS.CONTINUE_ERROR is set.
+c+k-1, and no other cone's list starts inside it. The IDs c+1 to c+k-1 name
+no cone and must not be sent as changed, on the exchange or on a return
+port. A continue bit in word 2,047 is an error: the list ends there and
+STATUS.CONTINUE_ERROR is set.
 
 Level table entry l (14 bits) holds the first block of level l. Level l covers
 blocks from entry l up to entry l+1 minus one, and the last level
@@ -268,13 +270,16 @@ the new next half, which starts empty. ``xchg_ready`` then rises for the
 following step.
 
 A ``step_start`` that arrives while a request is already pending is dropped
-and sets STATUS.START_DROPPED. A ``step_start`` during a step is held as the
-pending request and begins the next step after ``step_done``.
+and sets STATUS.START_DROPPED. A ``step_start`` taken at the ``clk`` edge
+before the one at which ``xchg_ready`` rises for the following step is held
+as the next request. A ``step_start`` during a step is held as the pending
+request and begins the next step after ``step_done``.
 
 The step scans the current half in level order. It ends when every level has
 closed, every issued block has returned its last transfer and every mark
 those returns caused, in either half, has been written. ``step_done`` then
-pulses for one cycle. A step with no marked block ends within a few cycles.
+pulses for one cycle. A step with no marked block ends with ``step_done`` at
+most five cycles after ``xchg_ready`` rises.
 
 Marks with the next-step flag that returns of step N cause are issued in
 step N+1, together with the exchange marks of step N+1.
@@ -283,8 +288,43 @@ Resets
 ------
 
 Each reset is asserted asynchronously and released through a two-stage
-synchronizer of its own clock, which ``test_mode`` bypasses. A reset must be
-held for at least four cycles of its own clock.
+synchronizer of its own clock, which ``test_mode`` bypasses. ``reg_rst_n``
+is also brought into the core through a synchronizer of ``clk``, where it
+resets the core side of the register port. A reset pin must be held low for
+at least four running cycles of its own clock, and ``reg_rst_n`` also for
+four running cycles of ``clk``. A pulse given while a clock is stopped is
+allowed only where the table below says so. The outcome of an allowed
+``rst_n`` pulse is given in `Resets in the C stepping`_.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 30 18
+
+   * - pulse
+     - A, B, derivative, grade
+     - C
+     - D
+   * - ``rst_n`` with ``clk`` stopped
+     - allowed
+     - allowed, except at power-up and after a scan load, when the
+       always-on gate can be closed and the caught reset may never reach
+       the core logic
+     - as in C
+   * - ``rst_n`` with ``reg_clk`` stopped
+     - allowed, since ``rst_n`` does not reach the ``reg_clk`` domain
+     - allowed
+     - allowed
+   * - ``reg_rst_n`` with ``clk`` stopped
+     - not allowed, because a request raised before ``clk`` runs is
+       acknowledged at once with the data of the earlier read
+     - not allowed, as in A
+     - allowed
+   * - ``reg_rst_n`` with ``reg_clk`` stopped
+     - not allowed, because the front end is reset only once ``reg_clk``
+       runs, and the core side then runs the access that the front end
+       holds a second time
+     - not allowed, as in A
+     - not allowed, as in A
 
 Counting the first rising edge of ``clk`` after ``rst_n`` rises as edge 1,
 the core reset ends at edge 2 and the core runs from edge 3. When ``rst_n``
@@ -307,10 +347,11 @@ rising edge of ``clk`` after ``rst_n`` falls.
        acknowledged once.
    * - ``reg_rst_n`` alone
      - The register port front end and core side return to idle, a partly
-       staged list word is discarded and the sticky errors are cleared. An
-       access in progress is abandoned without acknowledge, and a write
-       whose core side has already acted stays applied. The scheduler keeps
-       running.
+       staged list word is discarded and the sticky errors are cleared. The
+       sticky errors stay clear until the register port reset has ended in
+       the core, so an event during the reset is not recorded. An access in
+       progress is abandoned without acknowledge, and a write whose core
+       side has already acted stays applied. The scheduler keeps running.
    * - both
      - both of the above. The access in progress is abandoned, a LIST part 3
        whose core side has acted stays written, and LEVEL, LEVEL_COUNT and
@@ -422,13 +463,20 @@ Word addresses on ``reg_addr``:
    * - 0x2045
      - MARK_COUNT
      - R
-     - marks applied to the bitmap since core reset
+     - marks written to the bitmap since core reset, a repeat and a second
+       mark of one block in one cycle included. Whether a list-error mark
+       counts is free.
    * - 0x2046
      - MARK_BUSY_CYCLES
      - R
      - cycles in which at least one mark was applied
 
-Other addresses read as 0 and ignore writes. Counters are 32 bits and wrap.
+Other addresses read as 0 and ignore writes. Bits outside a listed field
+read as 0 and ignore writes. A LIST part has no such bits, and a LIST read
+returns the stored word as written, bits 127:125 included. A LEVEL_COUNT
+write compares the whole word, so a write of 0 or more than 64 is not
+applied and sets VALUE_REFUSED. While the block is not idle, a LEVEL_COUNT
+write sets WRITE_REFUSED alone. Counters are 32 bits and wrap.
 
 STATUS bits:
 
@@ -474,6 +522,42 @@ STATUS bits:
 Writing 1 to a sticky bit clears it. A sticky bit that is set and cleared in
 the same cycle stays set.
 
+A read returns STATUS and the counters as the core side holds them in the
+``clk`` cycle before it acts. The table gives the first act edge that sees
+an event at the ports, counting the ``clk`` edge that accepts the beat,
+takes ``step_start`` or registers the output as edge 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 46 14
+
+   * - event
+     - seen as
+     - act edge
+   * - first beat of the coming step accepted
+     - IDLE clear, INTAKE_PENDING set
+     - 2
+   * - ``step_start`` taken
+     - IDLE clear
+     - 3
+   * - ``xchg_ready`` rises as a step begins
+     - STEP_ACTIVE set, INTAKE_PENDING clear
+     - 2
+   * - ``step_done``
+     - STEP_ACTIVE clear, and IDLE set when no request is pending and no
+       beat of the coming step has been accepted
+     - 2
+   * - ``step_done``
+     - STEP_COUNT incremented, and every mark of the step counted in
+       MARK_COUNT and MARK_BUSY_CYCLES
+     - 3
+   * - ``iss_valid``
+     - ISSUE_COUNT incremented
+     - 4
+
+ENABLED changes only by a CONTROL write or a core reset, and the next
+access sees it.
+
 Writes and reads of the lists
 -----------------------------
 
@@ -490,6 +574,11 @@ A write that comes otherwise is not applied, leaves the staging unchanged,
 sets STATUS.WRITE_REFUSED and is acknowledged. A LIST read while not idle
 returns 0 and sets STATUS.READ_REFUSED. A LIST read returns the memory
 contents, not the staging.
+
+The core side judges STATUS.IDLE as it stands after the ``clk`` edge at
+which it enters CORE_SAMPLE, for writes and LIST reads alike. IDLE clears at
+the first ``clk`` edge after the edge that accepts the first beat of a step,
+and at the second after the edge that takes a ``step_start``.
 
 Register accesses across resets
 -------------------------------
@@ -700,7 +789,8 @@ released steppings as follows, with edges counted as in `Resets`_.
      - not applied
      - applied when the core side acts at the first or second ``clk``
        edge after ``reg_rst_n`` falls, still without acknowledge
-   * - ``rst_n`` or ``reg_rst_n`` pulsed while ``clk`` is stopped
+   * - ``rst_n`` pulsed while ``clk`` is stopped, where `Resets`_ allows
+       it
      - the reset is asserted at once and seen for two ``clk`` cycles once
        ``clk`` runs again
      - the pulse is caught, and the reset is seen for one ``clk`` cycle
@@ -725,8 +815,8 @@ Where requests meet
    * - list or table write while a step runs, a request is pending or beats
        of the coming step have been accepted
      - refused, sticky WRITE_REFUSED, acknowledged
-   * - list write taken in the cycle in which the first beat of a step is
-       accepted
+   * - list write whose core side enters CORE_SAMPLE no later than the
+       ``clk`` edge that accepts the first beat of a step
      - the write is applied, and the walks of that beat read the new word
    * - ``step_start`` while a step is active
      - held, begins after ``step_done``

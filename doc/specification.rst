@@ -14,7 +14,12 @@ A stepping and as the B stepping, which is made from the routed A database
 by ECO. The same RTL is also built as the derivative of `Compact
 derivative`_, in a smaller outline, and as the 1.0 GHz grade of `Faster
 speed grade`_. The C stepping of `C stepping`_ is made from the routed B
-database by a functional ECO that removes a reset-domain crossing.
+database by a functional ECO that removes a reset-domain crossing. The D
+stepping ``evsched_d`` is a new layout of C's RTL with three changes. It
+keeps the return-to-issue budget after a jump, starts one read of an
+occupied bitmap word per bank and cycle, and passes no new register request
+to the core side after ``reg_rst_n`` until the acknowledge of the earlier
+access has fallen.
 
 The ports, the register map and the behaviour seen at the ports are given in
 :doc:`interface`. The signals between the units are given in :doc:`units`.
@@ -155,7 +160,10 @@ one bit per row. A word whose summary bit is clear is treated as zero
 whatever the SRAM holds. The first mark to such a word is written with all
 64 mask bits set, and the bitmap needs no initialization after reset. The
 scanner reads only occupied words, and a step with few marks takes a few
-cycles.
+cycles. In A, B, C, the derivative and the grade each bank starts a read of
+an occupied word every second cycle, so a full pass over 256 occupied words
+takes about 126 cycles after the first issue. In the D stepping each bank
+starts one read per cycle, and the pass takes about 64 cycles.
 
 Each bank also keeps a window of four words of the current half in flops. It
 works as a small write-back cache in front of the SRAM, and the scanner
@@ -227,7 +235,9 @@ Return-to-issue budget
 The limit is 7 cycles from a level's last return transfer to the issue
 transfer of its first dependent in a later level, with no contention. Cycle
 0 is the cycle in which the return port samples the transfer, and the figure
-is the cycle at whose end ``iss_valid`` is registered. The budget holds while
+is the cycle at whose end ``iss_valid`` is registered. Contention is other
+traffic at a shared stage. The budget holds for any evaluation time of the
+returning block, and for a block issued by a jump. It also holds while
 the exchange intake for the next step runs, because current-half marks take
 priority over next-half marks at every shared stage: walker arbitration, one
 word-buffer slot kept per walker bank for returns, lane packing and the
@@ -273,6 +283,16 @@ share a word with the dependent cost no more than other empty levels. A
 dependent that has to be loaded from the summary, or that waits for a free
 window slot, is not covered by the budget. The timing of cycle 2 is derived in
 `Timing budgets`_.
+
+The D stepping meets the budget for every evaluation time. A, B, C, the
+derivative and the grade meet it for every evaluation time only when the
+returning block was issued from an open level. For a block issued by a jump whose return is sampled
+within six cycles of its issue, the dependent can issue up to 13 cycles
+after the return (12 in a case with the dependent in the next level, 13
+with empty levels between). In those products the dependent leaves at a
+fixed time after the jumped block's issue, because level control first
+finds the jumped block's level by the six-cycle table search and then steps
+through the open, drain and next states before it opens the level above.
 
 Mark throughput
 ---------------
