@@ -3,19 +3,21 @@ THREADS ?= 8
 
 DESIGN_TOP = evsched
 MACROS = fakeram_256x128 fakeregfile_128x64
-RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+design_files = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(1)"))["files"]))')
 
 export PROJECT_DIR := $(CURDIR)
 export WORK_HOME := $(CURDIR)/build/flow
 # a variant (FLOW_VARIANT=name on the command line) keeps an experiment apart from the main results.
-# The variants compact and fast, and those whose names begin so, are the derivative evsched_compact
-# and the 1.0 GHz grade evsched_fast, each with its own settings and constraints. The grade also has
-# its own netlist, synthesized at its clock.
+# The variants compact, fast and d, and those whose names begin so, are the derivative
+# evsched_compact, the 1.0 GHz grade evsched_fast and the D stepping evsched_d, each with its own
+# settings and constraints. The grade also has its own netlist, synthesized at its clock, and the D
+# stepping its own, from its patched RTL.
 FLOW_VARIANT ?= base
-DESIGN_VARIANT = $(firstword $(foreach name,compact fast,$(if $(filter $(name)%,$(FLOW_VARIANT)),$(name))))
+DESIGN_VARIANT = $(firstword $(foreach name,compact fast d,$(if $(filter $(name)%,$(FLOW_VARIANT)),$(name))))
 FLOW_CONFIG = $(if $(DESIGN_VARIANT),flow/$(DESIGN_VARIANT).mk,flow/config.mk)
 FLOW_SDC_FILE = constraints/flow$(DESIGN_VARIANT:%=_%).sdc
-SYNTH_DIR = $(WORK_HOME)/synth$(if $(filter fast,$(DESIGN_VARIANT)),_fast)
+SYNTH_DIR = $(WORK_HOME)/synth$(if $(filter fast d,$(DESIGN_VARIANT)),_$(DESIGN_VARIANT))
+RTL_FILES ?= $(call design_files,$(if $(filter d,$(DESIGN_VARIANT)),eco/design_d.json,design.json))
 # each make sets the synthesis constraints of its own variant, since a make that builds one variant
 # passes its settings down to the make that builds another
 SYNTH_SDC = $(if $(filter fast,$(DESIGN_VARIANT)),$(SYNTH_DIR)/flow_fast.sdc,$(CURDIR)/constraints/flow.sdc)
@@ -121,14 +123,14 @@ flow-checks: $(RESULTS)/3_place.odb
 ci:
 	bash scripts/ci.sh
 
-# the whole sign-off of the three steppings, the derivative and the 1.0 GHz grade from a clean
+# the whole sign-off of the four steppings, the derivative and the 1.0 GHz grade from a clean
 # checkout: the A layout and its views, the B ECO on it and its views, the layouts and views of the
-# derivative, the grade and the C ECO on B, with C's patched RTL and testbench, beside the first
-# sign-off runs, the five sign-off runs, and the own checks of each and B's views against A's once
-# its run has ended. The views come before
-# the sign-off runs, which hold the committed ones to them. A whole run takes up to 18 GB, so no more
-# than two share the memory: the derivative's starts when A's has ended, C's when B's has ended and
-# the grade's when the derivative's has ended. Every step runs, and any failure fails the target.
+# derivative, the grade, the C ECO on B, with C's patched RTL and testbench, and the D stepping, beside
+# the first sign-off runs, the six sign-off runs, and the own checks of each and B's views against A's
+# once its run has ended. The views come before the sign-off runs, which hold the committed ones to
+# them. A whole run takes up to 18 GB, so no more than two share the memory: the derivative's starts
+# when A's has ended, C's when B's has ended, the grade's when the derivative's has ended and D's when
+# C's has ended. Every step runs, and any failure fails the target.
 # SIGNOFF_FLAGS (--release, --record) go to every run.
 SIGNOFF_FLAGS ?=
 COMPACT_RESULTS = $(WORK_HOME)/results/asap7/$(DESIGN_TOP)/compact
@@ -143,6 +145,7 @@ signoff: finish
 	$(MAKE) views-compact > build/signoff/views_compact.log 2>&1 & compact_views=$$!; \
 	$(MAKE) views-fast > build/signoff/views_fast.log 2>&1 & fast_views=$$!; \
 	$(MAKE) c-sources views-c > build/signoff/views_c.log 2>&1 & c_views=$$!; \
+	$(MAKE) d-sources views-d > build/signoff/views_d.log 2>&1 & d_views=$$!; \
 	$(call signoff_run,evsched) & a_run=$$!; \
 	$(call signoff_run,evsched_b) & b_run=$$!; \
 	wait $$compact_views || status=1; \
@@ -161,11 +164,16 @@ signoff: finish
 	tail -n 40 build/signoff/evsched_compact.log; \
 	$(MAKE) checks-compact || status=1; \
 	wait $$c_run || status=1; \
+	wait $$d_views || status=1; \
+	$(call signoff_run,evsched_d) & d_run=$$!; \
 	tail -n 40 build/signoff/evsched_c.log; \
 	$(MAKE) checks-c || status=1; \
 	wait $$fast_run || status=1; \
 	tail -n 40 build/signoff/evsched_fast.log; \
 	$(MAKE) checks-fast || status=1; \
+	wait $$d_run || status=1; \
+	tail -n 40 build/signoff/evsched_d.log; \
+	$(MAKE) checks-d || status=1; \
 	exit $$status
 
 # the own checks on the B layout, with the floorplan of A, which the ECO leaves as it was
@@ -230,17 +238,17 @@ views: $(VIEWS_LAYOUT).odb $(VIEWS_LAYOUT).gds $(VIEWS_LAYOUT).spef
 	  $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/evsched_$(corner).lib)
 	ls -l $(VIEWS_DIR)
 
-# committed abstract and timing models of the three steppings, the derivative and the grade, renewed
-# from the last make views, views-b, views-c, views-compact and views-fast
+# committed abstract and timing models of the four steppings, the derivative and the grade, renewed
+# from the last make views, views-b, views-c, views-d, views-compact and views-fast
 COMMITTED_VIEWS ?= views
 BUILT_VIEWS ?= build/views
 COMMITTED_VIEW_FILES = evsched.lef $(foreach corner,$(VIEW_CORNERS),evsched_$(corner).lib)
-VIEW_STEPPINGS ?= A B C compact fast
+VIEW_STEPPINGS ?= A B C D compact fast
 
 .PHONY: update-views views-compact views-fast checks-fast
 update-views:
 	for stepping in $(VIEW_STEPPINGS); do \
-	  case $$stepping in A) target=views;; B) target=views-b;; C) target=views-c;; compact) target=views-compact;; fast) target=views-fast;; esac; \
+	  case $$stepping in A) target=views;; B) target=views-b;; C) target=views-c;; D) target=views-d;; compact) target=views-compact;; fast) target=views-fast;; esac; \
 	  mkdir -p $(COMMITTED_VIEWS)/$$stepping || exit 1; \
 	  for file in $(COMMITTED_VIEW_FILES); do \
 	    head -1 $(BUILT_VIEWS)/$$stepping/$$file | grep -qE "generated by make $$target( |$$)" || \
@@ -275,7 +283,7 @@ views-b: eco
 # C stepping sources: the released RTL and testbench copied to build/c with the patches of eco/
 # applied. No fuzz is allowed, so a hunk that no longer matches its context fails the copy.
 C_DIR = build/c
-C_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("eco/design_c.json"))["files"]))')
+C_RTL_FILES = $(call design_files,eco/design_c.json)
 C_PATCH = patch -p1 --batch --fuzz=0 --no-backup-if-mismatch
 
 .PHONY: c-sources synth-c
@@ -400,3 +408,47 @@ congestion-image: $(RESULTS)/$(CONGESTION_STAGE).odb
 	  LAYOUT_LEFS="$(layout_lefs)" CONGESTION_REPORT=$(CONGESTION_REPORT) \
 	  LAYOUT_DEF=$(RESULTS)/$(CONGESTION_STAGE).def openroad -exit -no_splash flow/congestion_image.tcl > $(WORK_HOME)/congestion_image.log 2>&1
 	ls -l $(IMAGE_FILE)
+
+# D stepping sources: the released RTL with C's patch and then D's applied, in build/d. Its bench is
+# C's, since D's patch adds no port or register.
+D_DIR = build/d
+D_PATCHES ?= eco/c_stepping_rtl.patch eco/d_stepping_rtl.patch
+D_RTL_FILES = $(call design_files,eco/design_d.json)
+
+.PHONY: d-sources synth-d layout-d views-d checks-d image-d
+d-sources: $(D_DIR)/rtl/applied $(C_DIR)/tb/applied
+
+$(D_DIR)/rtl/applied: $(D_PATCHES) $(wildcard rtl/*.sv)
+	rm -rf $(D_DIR)/rtl
+	mkdir -p $(D_DIR)
+	cp -r rtl $(D_DIR)/rtl
+	cd $(D_DIR) && for file in $(D_PATCHES); do $(C_PATCH) < $(CURDIR)/$$file || exit 1; done
+	touch $@
+
+$(filter $(D_DIR)/%,$(D_RTL_FILES)): $(D_DIR)/rtl/applied ;
+
+synth-d: $(D_DIR)/rtl/applied
+	$(MAKE) synth FLOW_VARIANT=d
+
+# the D stepping's layout, a new run of A's arrangement on its own netlist
+layout-d: $(D_DIR)/rtl/applied
+	$(MAKE) finish FLOW_VARIANT=d
+
+D_RESULTS = $(WORK_HOME)/results/asap7/$(DESIGN_TOP)/d
+
+views-d: layout-d
+	$(MAKE) views FLOW_VARIANT=d VIEWS_DIR=$(CURDIR)/build/views/D VIEW_SDC_SUFFIX=_d VIEW_TARGET=views-d
+
+# the own checks on the D layout, in A's outline with the 90 ps limit, and the reset check from a
+# closed always-on gate as in C. The ECO sizing check is left out, because D has the end-of-life
+# rule designed in and no ECO.
+checks-d:
+	$(MAKE) checks CHECK_NAMES="$(COMPACT_CHECK_NAMES)" CHECKS_DIR=$(CURDIR)/build/checks_d \
+	  CHECK_RESULTS=$(D_RESULTS) CHECK_SIGNOFF=$(CURDIR)/build/signoff/evsched_d \
+	  CHECK_SDC=constraints/func_d.sdc CHECK_FLOW_CONFIG=flow/d.mk \
+	  VIEWS_DIR=$(CURDIR)/build/views/D DATA_SLEW_LIMIT=90 RESET_CHECK_ARGS=--start-closed-gate
+
+image-d:
+	$(MAKE) image FLOW_VARIANT=d IMAGE_FILE=$(D_IMAGE_FILE)
+
+D_IMAGE_FILE ?= runs/evsched_d.png

@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # the flow through global placement of one variant (base for A, compact for the derivative, fast for
-# the 1.0 GHz grade) with its checks
+# the 1.0 GHz grade, d for the D stepping) with its checks
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
@@ -9,6 +9,7 @@ case $variant in
     base) name=evsched; config=flow/config.mk ;;
     compact) name=evsched_compact; config=flow/compact.mk ;;
     fast) name=evsched_fast; config=flow/fast.mk ;;
+    d) name=evsched_d; config=flow/d.mk ;;
     *) echo "unknown variant $variant"; exit 2 ;;
 esac
 results=build/flow/results/asap7/evsched/$variant

@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
-# runs each CI step, goes on after a failure, and ends with the count. The function checks of the
-# released RTL and of the C stepping's patched RTL and the flows of A, the derivative and the 1.0 GHz
-# grade run side by side after the shared synthesis.
+# runs each CI step, goes on after a failure, and ends with the count. The function checks of the D
+# stepping's patched RTL, the bench of the released RTL and of C's, and the flows of A, the
+# derivative, the 1.0 GHz grade and the D stepping run side by side after the shared synthesis and
+# the patched sources.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 mkdir -p build/ci
@@ -23,12 +24,14 @@ step() {
     fi
 }
 
-step synth make synth
-step function signoff run signoff/evsched.toml --only lock,design,bench,coverage,mutants --out build/ci/function &
-step function_c bash -c "make c-sources && signoff run signoff/evsched_c.toml --only design,bench --out build/ci/function_c" &
-step flow env THREADS=5 bash .ci/flow.sh base &
-step flow_compact env THREADS=5 bash .ci/flow.sh compact &
-step flow_fast env THREADS=5 bash .ci/flow.sh fast &
+step synth make synth c-sources d-sources
+step function signoff run signoff/evsched_d.toml --only lock,design,bench,coverage,mutants --out build/ci/function &
+step function_a signoff run signoff/evsched.toml --only design,bench --out build/ci/function_a &
+step function_c signoff run signoff/evsched_c.toml --only design,bench --out build/ci/function_c &
+step flow env THREADS=4 bash .ci/flow.sh base &
+step flow_compact env THREADS=4 bash .ci/flow.sh compact &
+step flow_fast env THREADS=4 bash .ci/flow.sh fast &
+step flow_d env THREADS=4 bash .ci/flow.sh d &
 wait
 step step_count_carry make test-step_count_carry
 step selftest make selftest
@@ -39,4 +42,4 @@ if [ "$failed" -gt 0 ]; then
     echo "failed steps: $(grep -l failed build/ci/*.status | xargs -n1 basename | sed 's/\.status$//' | tr '\n' ' ')"
 fi
 echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ] && [ "$passed" -eq 8 ]
+[ "$failed" -eq 0 ] && [ "$passed" -eq 10 ]
