@@ -109,11 +109,14 @@ module evsched_tb;
 
   real clk_half_ns = 0.5555;
 
+  // the core clock can be held low, as while the exchange lanes are not locked
+  bit clk_hold = 1'b0;
+
   initial begin
     real period_ns;
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.111;
     clk_half_ns = period_ns / 2.0;
-    forever #(clk_half_ns) clk = ~clk;
+    forever #(clk_half_ns) clk = ~clk & ~clk_hold;
   end
 
   // the register clock starts at an odd phase so that its edges wander over the core cycle
@@ -146,6 +149,7 @@ module evsched_tb;
   endfunction
 
   function automatic void finish_run();
+    print_latency();
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL %0d errors in %s", errors, test_name);
     $finish;
@@ -224,10 +228,34 @@ module evsched_tb;
   longint latency_edge = 0;
   bit latency_deps [int];
   string latency_case = "";
+  int latency_source = 0;
+  int latency_delay = 0;
+  int latency_limit = 0;
   string case_name [int];
+  int case_limit [int];
   bit unmeasured [int];
   int latency_max = -1;
   int latency_count = 0;
+  bit latency_printed = 1'b0;
+  string latency_misses [$];
+
+  // fast returns: a measured block returns at the second edge after its issue edge plus fast_delay
+  bit fast_returns = 1'b0;
+  int fast_delay = 0;
+  int fast_count = 0;
+
+  // full bitmap pass
+  bit pass_active = 1'b0;
+  int pass_issues = 0;
+  longint pass_first_edge = 0;
+  longint pass_last_edge = 0;
+
+  // the latency figure also stands when the run ends early
+  function automatic void print_latency();
+    if (!measure_latency || latency_printed) return;
+    latency_printed = 1'b1;
+    $display("FIGURE return_latency %0d", latency_max);
+  endfunction
 
   // evaluation side state
   int job_block [int];
@@ -235,6 +263,7 @@ module evsched_tb;
   int job_level [int];
   int job_step [int];
   longint job_ready [int];
+  longint job_issue [int];
   int job_sent [int];
   bit job_combine [int];
   bit job_serial [int];
@@ -268,6 +297,7 @@ module evsched_tb;
     job_level.delete();
     job_step.delete();
     job_ready.delete();
+    job_issue.delete();
     job_sent.delete();
     job_combine.delete();
     job_serial.delete();
@@ -290,11 +320,13 @@ module evsched_tb;
     job_level[id] = level;
     job_step[id] = steps_begun;
     job_ready[id] = cycle + delay;
+    job_issue[id] = cycle;
     job_sent[id] = 0;
     job_combine[id] = rnd(100) < combine_percent;
     port_jobs[port].push_back(id);
     job_serial[id] = serial_returns && case_name.exists(block);
     if (job_serial[id]) serial_queue.push_back(id);
+    if (fast_returns && case_name.exists(block)) job_ready[id] = cycle + 1 + fast_delay;
   endfunction
 
   function automatic void send_transfer(int id, ref logic [7:0] valid, ref logic [87:0] cones,
@@ -332,6 +364,12 @@ module evsched_tb;
     logic [7:0] last = 8'(rnd(256));
 
     if (iss_link_up === 1'b1 && junk_cycles == 0 && !hold_returns) begin
+      // a beat offered one cycle ahead of each fast return
+      if (fast_returns && paced && xchg_steps.size() > 0 && beats_coming < 8) begin
+        foreach (job_ready[id]) begin
+          if (job_ready[id] == cycle + 1 && case_name.exists(job_block[id])) beat_requests++;
+        end
+      end
       if (serial_returns) begin
         if (serial_job < 0 && serial_queue.size() > 0 && cycle >= serial_next
             && job_ready[serial_queue[0]] <= cycle) begin
@@ -565,16 +603,23 @@ module evsched_tb;
       if (level < max_level) fail($sformatf("block %0d of level %0d issued after level %0d had begun", block, level, max_level));
       if (level > max_level) max_level = level;
     end
-    // six cycles for a dependent in the next level, seven with empty levels between. A level that is empty by
-    // the table is passed over when the level above the returning one opens, so it counts as no level.
+    // a miss is listed and failed at the end of the run, after the figure, so that every case is measured
     if (latency_armed && latency_deps.exists(block)) begin
       int cycles = int'(cycle - latency_edge);
-      int limit = (latency_case.substr(0, 9) == "next level" || latency_case == "table-empty level between") ? 6 : 7;
-      $display("latency %s, block %0d: %0d cycles", latency_case, block, cycles);
-      if (cycles > limit) fail($sformatf("return latency %0d cycles for %s, limit %0d", cycles, latency_case, limit));
+      string line = $sformatf("%s, block %0d to %0d, d %0d: %0d cycles", latency_case, latency_source, block, latency_delay, cycles);
+      $display("latency %s", line);
+      if (cycles > latency_limit) latency_misses.push_back($sformatf("%s, limit %0d", line, latency_limit));
       if (cycles > latency_max) latency_max = cycles;
-      latency_count++;
+      if (fast_returns && latency_delay != fast_delay)
+        fail($sformatf("fast return of block %0d sampled with d %0d, the step gives %0d", latency_source, latency_delay, fast_delay));
+      if (fast_returns) fast_count++;
+      else latency_count++;
       latency_armed = 1'b0;
+    end
+    if (pass_active && in_step) begin
+      if (pass_issues == 0) pass_first_edge = cycle;
+      pass_last_edge = cycle;
+      pass_issues++;
     end
     if (port == 2 && port_two_owner.exists(level)) move_to_port_two(level, block);
     if (trace) $display("%0d issue %0d level %0d port %0d", cycle, block, level, port);
@@ -608,6 +653,9 @@ module evsched_tb;
           latency_armed = 1'b1;
           latency_edge = cycle;
           latency_case = case_name[block];
+          latency_source = block;
+          latency_limit = case_limit[block];
+          latency_delay = int'(cycle - job_issue[id]) - 2;
         end
       end
     end
@@ -619,6 +667,7 @@ module evsched_tb;
       job_level.delete(id);
       job_step.delete(id);
       job_ready.delete(id);
+      job_issue.delete(id);
       job_sent.delete(id);
       job_combine.delete(id);
       job_serial.delete(id);
@@ -1417,6 +1466,65 @@ module evsched_tb;
     end
   endtask
 
+  task automatic wait_ack(logic level, int limit, output bit seen);
+    int waited = 0;
+    seen = 1'b0;
+    while (waited < limit) begin
+      @(negedge reg_clk);
+      waited++;
+      if (reg_ack === level) begin
+        seen = 1'b1;
+        return;
+      end
+    end
+  endtask
+
+  // A read left acknowledged with reg_req high, then a register port reset with clk stopped. The core side
+  // keeps its acknowledge until clk runs again, so a new read must wait for clk and return its own data.
+  task automatic stale_acknowledge();
+    bit seen;
+    bit early;
+
+    reg_wr(LEVEL_COUNT_ADDR, 32'd5);
+    reg_wr(LEVEL_BASE + 16'd3, 32'h77);
+
+    // LEVEL_COUNT read, reg_req kept high after its acknowledge
+    wait_ack(1'b0, 300, seen);
+    reg_req = 1'b1;
+    reg_write = 1'b0;
+    reg_addr = LEVEL_COUNT_ADDR;
+    reg_reading = 1'b1;
+    wait_ack(1'b1, 300, seen);
+    if (!seen || reg_rdata !== 32'd5) fail($sformatf("LEVEL_COUNT read before the clock stop: acknowledged %b with %h, expected 5", seen, reg_rdata));
+
+    // clk stops, then the register port reset with the request dropped in it
+    @(negedge clk);
+    clk_hold = 1'b1;
+    repeat (2) @(negedge reg_clk);
+    reg_rst_n = 1'b0;
+    reg_req = 1'b0;
+    repeat (4) @(negedge reg_clk);
+    reg_rst_n = 1'b1;
+
+    // LEVEL[3] read three cycles later, clk still stopped
+    repeat (3) @(negedge reg_clk);
+    reg_req = 1'b1;
+    reg_write = 1'b0;
+    reg_addr = LEVEL_BASE + 16'd3;
+    wait_ack(1'b1, 300, early);
+    if (early) fail($sformatf("reg_ack rose with %h while clk was stopped, before the core side had run", reg_rdata));
+
+    clk_hold = 1'b0;
+    if (!early) wait_ack(1'b1, 300, seen);
+    if (!early && !seen) fail("no acknowledge of the LEVEL[3] read after clk ran again");
+    else if (reg_rdata !== 32'h77) fail($sformatf("LEVEL[3] read after the clock stop returned %h, expected 77", reg_rdata));
+    reg_req = 1'b0;
+    wait_ack(1'b0, 300, seen);
+    if (!seen) fail("reg_ack did not fall after the read with clk stopped");
+    reg_expect(LEVEL_COUNT_ADDR, 32'd5, '1, "LEVEL_COUNT after the read with clk stopped");
+    reg_expect(LEVEL_BASE + 16'd3, 32'h77, '1, "LEVEL[3] after the read with clk stopped");
+  endtask
+
   // both resets over a LIST part 3 write, before and after its core side acts: the access is abandoned, the
   // word is written only if the core side has acted, and LEVEL_COUNT takes its reset value
   task automatic both_resets();
@@ -1703,6 +1811,42 @@ module evsched_tb;
     settle();
     reg_expect(MARK_COUNT_ADDR, 32'(model.marks_walked), '1, "MARK_COUNT over the run, every mark distinct");
     check_counters("workload");
+
+    full_pass();
+    check_counters("full pass");
+  endtask
+
+  // one level, and each of the 256 bitmap words holds one marked block, which returns at once
+  task automatic full_pass();
+    logic [2047:0] bits = '0;
+    longint span;
+
+    write_table('{0});
+    for (int i = 0; i < 64; i++) begin
+      int blocks [$];
+      bit flags [$];
+      for (int j = 0; j < 4; j++) begin
+        blocks.push_back(64*(4*i + j) + rnd(64));
+        flags.push_back(1'b0);
+        block_delay[blocks[j]] = 1;
+      end
+      write_list(16 + i, list_word(blocks, flags, 1'b0));
+      bits[16 + i] = 1'b1;
+    end
+
+    pass_issues = 0;
+    pass_active = 1'b1;
+    xchg_steps.push_back(bits);
+    run_steps(1, 4000);
+    pass_active = 1'b0;
+    settle();
+
+    span = pass_last_edge - pass_first_edge;
+    $display("full pass: %0d blocks issued, the first at cycle %0d after the step began and the last %0d cycles later",
+             pass_issues, pass_first_edge - step_begin_cycle, span);
+    $display("FIGURE full_pass_cycles %0d", span);
+    if (pass_issues != 256) fail($sformatf("full pass issued %0d blocks, expected 256", pass_issues));
+    if (span > 64) fail($sformatf("full bitmap pass took %0d cycles from the first issue to the last, limit 64", span));
   endtask
 
   // one link of the latency chain: a block returns one cone that marks the given blocks
@@ -1714,11 +1858,104 @@ module evsched_tb;
     while ((chain_cone % 256) >= 120 && (chain_cone % 256) < 136);
   endfunction
 
+  // six cycles for a dependent in the next level, seven with empty levels between
+  function automatic void name_case(int block, string name, int limit);
+    case_name[block] = name;
+    case_limit[block] = limit;
+  endfunction
+
+  // a level that is empty by the table is passed over when the level above the returning one opens, so it
+  // counts as no level
   task automatic chain_link(int block, int targets [$], bit flags [$], string name);
     write_list(chain_cone, list_word(targets, flags, 1'b0));
     model.set_changed(block, '{chain_cone});
-    case_name[block] = name;
+    name_case(block, name, (name.substr(0, 9) == "next level" || name == "table-empty level between") ? 6 : 7);
     next_chain_cone();
+  endtask
+
+  int fast_cone = 16;
+
+  task automatic fast_link(int block, int dependent, string name, int limit);
+    write_list(fast_cone, list_word('{dependent}, '{0}, 1'b0));
+    model.set_changed(block, '{fast_cone});
+    name_case(block, name, limit);
+    fast_cone += 9;
+  endtask
+
+  // Returns sampled at the second edge after their block's issue edge plus d, for d = 0 to 6, each d over
+  // one step of each chain. Levels 24 to 31 share bitmap word 75, so the summary jump that opens a step lands
+  // on level 24 and the first marked block is then issued by an exact jump from the window.
+  task automatic fast_latency();
+    int first [$];
+    logic [2047:0] chain [2];
+    logic [2047:0] busy = '0;
+    int base = steps_done;
+
+    serial_returns = 1'b0;
+    for (int l = 0; l < 64; l++) begin
+      if (l < 24) first.push_back(200*l);
+      else if (l < 40) first.push_back(4800 + 8*(l - 24));
+      else if (l < 48) first.push_back(4928 + 100*((l - 40) / 2));
+      else first.push_back(5400 + 500*(l - 48));
+    end
+    write_table(first);
+    reg_expect(LEVEL_COUNT_ADDR, 32'd64, '1, "LEVEL_COUNT of the fast return table");
+    reg_expect(STATUS_ADDR, 32'h0, 32'h1 << WRITE_REFUSED, "fast return table written");
+
+    // chain A from cone 8: the jump into the step's first level, then an open level across an empty one
+    write_list(8, list_word('{4818}, '{0}, 1'b0));
+    chain[0] = '0;
+    chain[0][8] = 1'b1;
+    fast_link(4818, 4829, "jump into the first level of a step, next level", 6);
+    fast_link(4829, 4845, "open level, empty levels between", 7);
+    fast_link(4845, 4850, "jump after an empty level, next level", 6);
+    fast_link(4850, 4858, "open level, next level", 6);
+    fast_link(4858, 10908, "open level, empty levels between", 7);
+    fast_link(10908, 15621, "jump after an empty level, empty levels between", 7);
+
+    // chain B from cone 9
+    write_list(9, list_word('{4810}, '{0}, 1'b0));
+    chain[1] = '0;
+    chain[1][9] = 1'b1;
+    fast_link(4810, 4837, "jump into the first level of a step, empty levels between", 7);
+    fast_link(4837, 4842, "jump after an empty level, next level", 6);
+    fast_link(4842, 4851, "open level, next level", 6);
+    fast_link(4851, 4900, "open level, empty levels between", 7);
+    fast_link(4900, 4906, "jump after an empty level, next level", 6);
+    fast_link(4906, 4914, "open level, next level", 6);
+
+    // the intake cones now mark words 245 to 252, above every measured block, one word per beat
+    for (int k = 0; k < 8; k++) begin
+      for (int i = 0; i < 8; i++) begin
+        int cone = 256*k + 128 + i;
+        int blocks [$];
+        bit flags [$];
+        for (int j = 0; j < 8; j++) begin
+          blocks.push_back(64*(245 + k) + 8*i + j);
+          flags.push_back(1'b0);
+        end
+        write_list(cone, list_word(blocks, flags, 1'b0));
+        busy[cone] = 1'b1;
+      end
+    end
+
+    fast_returns = 1'b1;
+    for (int k = 0; k < 14; k++) xchg_steps.push_back(chain[k % 2] | busy);
+    xchg_steps.push_back('0);
+    for (int k = 1; k <= 14; k++) begin
+      fast_delay = (k - 1) / 2;
+      start_step();
+      wait_begun(base + k, 2000);
+      beat_requests = 0;
+      paced = 1'b1;
+      wait_done(base + k, 8000);
+      paced = 1'b0;
+    end
+    start_step();
+    wait_done(base + 15, 8000);
+    settle();
+    fast_returns = 1'b0;
+    if (fast_count != 84) fail($sformatf("%0d fast return cases measured, expected 84", fast_count));
   endtask
 
   task automatic test_latency();
@@ -1773,19 +2010,19 @@ module evsched_tb;
     write_list(chain_cone, list_word('{650, 710, 720}, '{0, 0, 0}, 1'b1));
     write_list(chain_cone + 1, list_word('{800, 1030}, '{0, 0}, 1'b0));
     model.set_changed(600, '{chain_cone});
-    case_name[600] = "two-word list";
+    name_case(600, "two-word list", 7);
     next_chain_cone();
     chain_link(650, '{712, 968, 1224}, '{0, 0, 0}, "three words of one bank");
     write_list(chain_cone, list_word('{1050}, '{0}, 1'b0));
     foreach (wide[i]) begin
       model.set_changed(wide[i], '{chain_cone});
-      case_name[wide[i]] = "wide level, repeat marks";
+      name_case(wide[i], "wide level, repeat marks", 7);
     end
     next_chain_cone();
     write_list(chain_cone, list_word('{2100}, '{0}, 1'b0));
     foreach (several[i]) begin
       model.set_changed(several[i], '{chain_cone});
-      case_name[several[i]] = "several blocks in the level";
+      name_case(several[i], "several blocks in the level", 7);
     end
     next_chain_cone();
     previous = 2100;
@@ -1821,7 +2058,7 @@ module evsched_tb;
         end
       end
       model.set_changed(3328 + 16*i + 1, '{base, base + 8, base + 16, base + 24});
-      case_name[3328 + 16*i + 1] = "four-cone burst";
+      name_case(3328 + 16*i + 1, "four-cone burst", 7);
       unmeasured[3328 + 16*i + 1] = 1'b1;
     end
     chain_link(3590, '{9500, 2200}, '{0, 1}, "next level with a next-step mark");
@@ -1859,9 +2096,15 @@ module evsched_tb;
     end
     wait_done(6, 8000);
     settle();
+    if (latency_count < 80) fail($sformatf("only %0d latency cases measured with serial returns", latency_count));
 
-    if (latency_count < 80) fail($sformatf("only %0d latency cases measured", latency_count));
-    $display("FIGURE return_latency %0d", latency_max);
+    fast_latency();
+
+    print_latency();
+    if (latency_misses.size() > 0) begin
+      foreach (latency_misses[i]) $display("over the limit: %s", latency_misses[i]);
+      fail($sformatf("%0d of %0d latency cases over their limit", latency_misses.size(), latency_count + fast_count));
+    end
     if (latency_max > 7) fail($sformatf("return latency %0d cycles, limit 7", latency_max));
     check_counters("latency");
   endtask
@@ -2141,6 +2384,7 @@ module evsched_tb;
     // resets that meet register accesses, with the scheduler idle
     reg_reset_sweep();
     held_request();
+    stale_acknowledge();
   endtask
 
   task automatic test_registers();
