@@ -11,23 +11,7 @@
    localparam int ENABLE_LINK_EDGES = 4;
  
    // handshake timing: reg_ack rises at the third reg_clk edge after the core side acts and at the fifth of an
-@@ -109,11 +109,14 @@
- 
-   real clk_half_ns = 0.5555;
- 
-+  // the core clock can be held low, as while the exchange lanes are not locked
-+  bit clk_hold = 1'b0;
-+
-   initial begin
-     real period_ns;
-     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.111;
-     clk_half_ns = period_ns / 2.0;
--    forever #(clk_half_ns) clk = ~clk;
-+    forever #(clk_half_ns) clk = ~clk & ~clk_hold;
-   end
- 
-   // the register clock starts at an odd phase so that its edges wander over the core cycle
-@@ -1027,7 +1030,7 @@
+@@ -1076,7 +1076,7 @@
  
    // state of the core side in the current cycle, which a reset asserted now lands in
    function automatic int core_phase(bit list_read);
@@ -36,7 +20,7 @@
      if (edge_number <= CROSSING_EDGES + 1) return CORE_IDLE;
      if (edge_number == CROSSING_EDGES + 2) return CORE_SAMPLE;
      if (list_read && edge_number <= CROSSING_EDGES + 2 + LIST_READ_EDGES) return CORE_LIST_READ;
-@@ -2508,6 +2511,139 @@
+@@ -2752,6 +2752,139 @@
      check_counters("step edges");
    endtask
  
@@ -176,7 +160,7 @@
    initial begin
      int seed;
      seed = 1;
-@@ -2523,8 +2659,17 @@
+@@ -2767,8 +2900,17 @@
        "latency": test_latency();
        "random": test_random(10);
        "backpressure": test_backpressure(5);
