@@ -441,12 +441,26 @@ views-d: layout-d
 
 # the own checks on the D layout, in A's outline with the 90 ps limit, and the reset check from a
 # closed always-on gate as in C. The ECO sizing check is left out, because D has the end-of-life
-# rule designed in and no ECO.
+# rule designed in and no ECO. The power windows come from D's own bench run, since its steps end
+# earlier.
 checks-d:
 	$(MAKE) checks CHECK_NAMES="$(COMPACT_CHECK_NAMES)" CHECKS_DIR=$(CURDIR)/build/checks_d \
 	  CHECK_RESULTS=$(D_RESULTS) CHECK_SIGNOFF=$(CURDIR)/build/signoff/evsched_d \
 	  CHECK_SDC=constraints/func_d.sdc CHECK_FLOW_CONFIG=flow/d.mk \
-	  VIEWS_DIR=$(CURDIR)/build/views/D DATA_SLEW_LIMIT=90 RESET_CHECK_ARGS=--start-closed-gate
+	  VIEWS_DIR=$(CURDIR)/build/views/D DATA_SLEW_LIMIT=90 RESET_CHECK_ARGS=--start-closed-gate \
+	  CHECK_DESIGN=eco/design_d.json
+
+# the D stepping alone from a clean checkout: its layout and views, its whole sign-off run and its own
+# checks
+.PHONY: signoff-d
+signoff-d: d-sources
+	status=0; \
+	$(MAKE) views-d || status=1; \
+	mkdir -p build/signoff; \
+	$(call signoff_run,evsched_d) || status=1; \
+	tail -n 40 build/signoff/evsched_d.log; \
+	$(MAKE) checks-d || status=1; \
+	exit $$status
 
 image-d:
 	$(MAKE) image FLOW_VARIANT=d IMAGE_FILE=$(D_IMAGE_FILE)

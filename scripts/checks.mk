@@ -44,7 +44,7 @@ CHECK_PERIOD_NS ?=
 
 check-power_ratio: $(FINAL_NETLIST) $(ROUTED_DEF)
 	scripts/power_ratio $(FINAL_NETLIST) --def $(ROUTED_DEF) $(addprefix --spef ,$(SLOW_SPEF)) --sdc $(CHECK_SDC) \
-	  $(addprefix --period-ns ,$(CHECK_PERIOD_NS))
+	  $(addprefix --period-ns ,$(CHECK_PERIOD_NS)) $(addprefix --design ,$(CHECK_DESIGN))
 
 check-hold_buffer_share: $(ROUTED_DEF)
 	scripts/hold_buffer_share $(ROUTED_DEF)
