@@ -565,3 +565,97 @@ timing, ECO budget and IR drop of the plan were found within budget.
        crossing as open for A, B, the derivative and the grade.
      - the interface specification's Outcomes found by analysis; README
        open items
+
+D stepping
+----------
+
+The plan's section on the D stepping was reviewed by a reviewer with no part
+in it, given the requirements, that section, the plan's sections on the step
+and level sequence, the bitmap window, the level barrier and the
+return-to-issue budget, and the interface specification. The reviewer worked
+the cases by hand, which gave V1 to V8. Each was then read against the
+patched RTL. None found a fault in it, and the section was rewritten where
+its text allowed the failing reading. The lookup with equal entries,
+leading empty levels, LEVEL_COUNT 1 and 64, stale entries above
+LEVEL_COUNT, a target beyond the last entry, the barrier and parity with the
+level above opened a cycle after the close, marks to the row under load and
+the register port outside a reset were worked and found without fault.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - V1
+     - high
+     - If the two ``reg_clk`` flops that synchronize the acknowledge were
+       cleared by ``reg_rst_n``, a request held through a reset taken with
+       ``clk`` stopped and ``core_ack`` set would pass to the core side on
+       their reset value, and the held acknowledge would then answer it
+       with the earlier read's data.
+     - None needed in the RTL: the synchronizer has no reset and holds the
+       core side's real acknowledge through the reset, since ``reg_clk``
+       runs for at least four cycles. The section now says so.
+     - ``reg_reset`` (read after ``reg_rst_n`` with ``clk`` stopped, the
+       request raised after the pulse)
+   * - V2
+     - medium
+     - The section sent the last level straight to the done state with no
+       condition on its queued blocks. A last level of 200 marked blocks
+       against 120 credits could then end the step with 80 blocks queued.
+     - None needed in the RTL: the step ends in the done state only with the
+       ready queues empty and every issued block returned. The section now
+       says so.
+     - ``backpressure`` (credits withheld), ``random`` runs
+   * - V3
+     - medium
+     - With one load per cycle, a row picked while the last free slot is
+       still receiving the previous word could find no slot and be lost, or
+       evict a word with extracted bits.
+     - None needed in the RTL: a load starts only into a free slot and takes
+       it in the same cycle, so the next load waits for another slot or an
+       eviction. The section now says so.
+     - ``random`` runs with small levels (full window), ``workload`` (full
+       pass)
+   * - V4
+     - medium
+     - The D stepping was said to keep C's testbench, which cannot hold a
+       ``reg_rst_n`` pulse with ``clk`` stopped, since C forbids it.
+     - The main testbench holds that read, in its ``reg_reset`` runs, with
+       the fast returns of the latency run and the full pass, and D's bench
+       is that testbench with C's patch.
+     - ``reg_reset``, ``latency``, ``workload``
+   * - V5
+     - low
+     - Read literally, the close rule opened the level above also after a
+       level that issued no block, which would step through empty levels
+       one at a time, about 19 cycles in the case with levels 60 to 62
+       between.
+     - The section now says that a level that issued no block ends in a
+       jump. The RTL did so, and the simulated 7 cycles show it.
+     - ``latency`` (levels 60 to 62 between)
+   * - V6
+     - low
+     - The claimed four cycles' gain of the first jump of a step cannot come
+       from the lookup if an exact jump issues its block at once.
+     - The gain comes from the step's first level, which is found by a jump
+       from the summary that issues nothing. The section now says so.
+     - ``workload`` (full pass, first issue 12 cycles after
+       ``xchg_ready``)
+   * - V7
+     - low
+     - The 63-cycle pass needs each word to leave its slot within four
+       cycles of its load. Words kept for the level barrier hold their
+       slots and slow the pass.
+     - The conditions are now stated with the figure.
+     - ``workload`` (full pass)
+   * - V8
+     - low
+     - The added cells were counted against the released RTL, leaving
+       nothing for C's synchronizer stages and the register port.
+     - The count is now against C's netlist.
+     - ``make synth-c``, ``make synth-d``

@@ -318,13 +318,29 @@ allowed only where the table below says so. The outcome of an allowed
      - not allowed, because a request raised before ``clk`` runs is
        acknowledged at once with the data of the earlier read
      - not allowed, as in A
-     - allowed
+     - allowed, with the outcome given below. If ``rst_n`` is also low
+       when ``clk`` starts again, no request may be raised until ``clk``
+       has run four cycles.
    * - ``reg_rst_n`` with ``reg_clk`` stopped
      - not allowed, because the front end is reset only once ``reg_clk``
        runs, and the core side then runs the access that the front end
        holds a second time
      - not allowed, as in A
      - not allowed, as in A
+
+In D, after a ``reg_rst_n`` pulse with ``clk`` stopped, the front end
+passes no request to the core side while the core side still holds the
+acknowledge of the access that the reset abandoned. A request raised after
+the pulse is then acknowledged at the sixth ``reg_clk`` edge after ``clk``
+runs again, or the seventh when ``clk`` starts late in a ``reg_clk``
+cycle, and never before the seventh edge after ``reg_rst_n`` rises, with
+the data of an access made after the restart. Where the core side held no
+acknowledge, the request is passed as with ``clk`` running and acknowledged
+at the third or fourth ``reg_clk`` edge after ``clk`` runs. The core side's
+reset acts at the third ``clk`` edge after the restart, as in C, so with
+``rst_n`` also low at the restart, a request already passed can be run in
+the first two ``clk`` cycles and acknowledged with the reset value of the
+core side's data. The table above forbids that request.
 
 Counting the first rising edge of ``clk`` after ``rst_n`` rises as edge 1,
 the core reset ends at edge 2 and the core runs from edge 3. When ``rst_n``

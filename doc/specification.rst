@@ -2147,3 +2147,145 @@ flops are new sinks of the always-on branch, which C's sign-off
 configuration names as exceptions of its frozen table. The final netlist is
 proved equal to the patched RTL, and C is signed off with B's constraints
 and targets.
+
+D stepping
+----------
+
+The D stepping ``evsched_d`` is a new layout of the C stepping's RTL with
+three changes, to the level scanner, the bitmap banks and the register
+port. Its RTL is the released RTL with C's patch and then
+``eco/d_stepping_rtl.patch`` applied. It has its own netlist, laid out in
+A's outline, arrangement, pins and power grid, with the end-of-life rule of
+B designed in (10 ps of hold uncertainty and 90 ps on every net), and it is
+held to A's targets. The ports, the register map and the testbench are
+those of C.
+
+Level lookup
+~~~~~~~~~~~~
+
+In the released RTL, level control finds the level of a jump target by a
+binary search over the level table, one entry a cycle for six cycles. The
+level then stays open for at least three cycles, because its close waits
+for the banks' range flags to settle, and after the close it takes a drain
+cycle and a next cycle, which reads the entry above, before the level above
+opens. An exact jump issues its target at once, so a return of that block
+sampled within six cycles of its issue waits for this whole sequence.
+
+In D the lookup is a compare of one block against the table, in two
+registered steps:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - state
+     - action
+   * - ``SEARCH``
+     - The jump target is compared with table entries 1 to 63, and each
+       result is registered (``at_or_below``). An entry at or above
+       LEVEL_COUNT takes no part. Entry 0 is always 0 and needs no compare.
+   * - ``SELECT``
+     - The level is the highest entry at or below the target. Its start and
+       the next entry above it (the end of the block space for the last
+       level) are picked from the registered results by a one-hot select,
+       and the level opens.
+
+While a level is open, the same compares run on the level's end, so the
+end of the level above is known, past any levels that the table leaves
+empty, three cycles after the open and so before the earliest close. At the
+close, a level that issued no block ends in a jump, as in `Step and level
+sequence`_. A level that issued blocks, all of which have left the ready
+queues, opens the level above in the next cycle. Otherwise the drain state
+waits for the last block to leave the ready queues and then opens it. After
+the last level the scanner goes to the done state, where the step ends only
+once the ready queues are empty and every issued block has returned its
+last transfer. The next state and the read of one table entry are gone. The
+lookup relies on the table rule of the interface specification (entry 0
+equal to 0, entries nondecreasing). Equal entries give a thermometer of
+compare results whose highest set entry is the level that holds the block,
+so a jump never opens a level that the table leaves empty.
+
+A jumped level now opens two cycles after the jump instead of six. An exact
+jump still issues its block at once, before the lookup. The step's first
+level is found by a jump from the summary, which opens the level without
+issuing, so the first block of a step issues four cycles earlier than in
+the released RTL (14 cycles after ``xchg_ready`` rises instead of 18 in the
+example below). With returns sampled ``d`` cycles after the issue of a
+jumped block, the two cases of the budget give these figures (cycle 0 is
+the cycle in which the return port samples the transfer, simulated on the
+patched RTL):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - case
+     - released RTL, d = 0 to 6
+     - D, d = 0 to 6
+   * - dependent in the next level (block 4818 to 4829)
+     - 12, 11, 10, 9, 8, 7, 6
+     - 6 for every d
+   * - levels 60 to 62 empty between (block 10908 to 15621)
+     - 13, 12, 11, 10, 9, 8, 7
+     - 7 for every d
+
+Blocks issued from an open level keep the figures of `Return-to-issue
+budget`_. A level that closes with every block issued no longer spends the
+drain and next cycles, and the step's last level goes straight to the done
+state, so steps end earlier. The end of an empty step, STATUS.IDLE and the
+counters keep their timing.
+
+Bitmap load rate
+~~~~~~~~~~~~~~~~
+
+A bank picks the first occupied row of the open range from the occupancy
+summary and loads that word into the window a cycle later. In the released
+RTL the picked row is still in the summary in its load cycle, because its
+bit clears at the end of that cycle, so the find-first sees it again and
+the bank holds off the next load for a cycle. Each bank therefore starts a
+load every second cycle.
+
+In D the row under load is masked out of the find-first in its load cycle,
+so the next occupied row is picked in that cycle, and each bank starts one
+SRAM read per cycle while occupied rows remain and a window slot is free. A
+load starts only into a free slot, which it takes in the same cycle, so a
+load in the following cycle sees that slot taken and waits for another or
+for an eviction. The load that starts in a cycle counts in the bank's range
+flag (``range_busy``), because the masked row is no longer found there, and
+a level must not close while its word is in flight. A pass over 256
+occupied words of one level, one block in each, issues its last block 63
+cycles after its first (126 in the released RTL), against the 64 cycles of
+a full pass in the requirements. The pass keeps that rate while each word
+leaves its slot within four cycles of its load, which holds when the
+level's blocks are extracted at once and no return of the level below is
+outstanding. Words that must wait in the window, with extracted bits kept
+for the level barrier, hold their slots and slow the pass.
+
+Register port after its reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The front end of the register port passes a request to the core side only
+when the synchronized acknowledge of the last access is low. In the
+released RTL and in C it passes a request at once after its own reset,
+while the core side, which is reset by ``reg_rst_core`` only at a ``clk``
+edge, can still hold the acknowledge and data of the access that the reset
+abandoned. With ``clk`` stopped, a read raised after ``reg_rst_n`` is then
+acknowledged with the old data. The two ``reg_clk`` flops that synchronize
+the acknowledge have no reset, so they show the core side's real
+acknowledge when the front end leaves its reset, because ``reg_clk`` runs
+through the reset for at least four cycles. Outside a reset the
+acknowledge is always low in the idle state, so the change adds no cycle
+to an access, and a request held through a reset with ``clk`` running is
+still acknowledged at the seventh ``reg_clk`` edge after the reset. The
+outcomes are given in :doc:`interface`, Resets.
+
+Cells and timing of the D stepping
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+D's netlist has 74,644 cells at synthesis against C's 72,522 (13,447
+registers against 13,422). Synthesized on the released RTL one change at a
+time, level control's 63 compares and one-hot selects add 1,747 cells and
+the banks' load change 251. The register port change is one gate input. The compares of ``SEARCH`` and the selects of ``SELECT``
+each take a cycle of their own and have more slack in synthesis than the
+search they replace. The jump candidate selection, which feeds the compare
+only through a register, stays level control's deepest path.
