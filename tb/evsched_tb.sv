@@ -150,6 +150,7 @@ module evsched_tb;
 
   function automatic void finish_run();
     print_latency();
+    print_full_pass();
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL %0d errors in %s", errors, test_name);
     $finish;
@@ -246,6 +247,8 @@ module evsched_tb;
 
   // full bitmap pass
   bit pass_active = 1'b0;
+  bit pass_done = 1'b0;
+  bit pass_printed = 1'b0;
   int pass_issues = 0;
   longint pass_first_edge = 0;
   longint pass_last_edge = 0;
@@ -255,6 +258,12 @@ module evsched_tb;
     if (!measure_latency || latency_printed) return;
     latency_printed = 1'b1;
     $display("FIGURE return_latency %0d", latency_max);
+  endfunction
+
+  function automatic void print_full_pass();
+    if (!pass_done || pass_printed) return;
+    pass_printed = 1'b1;
+    $display("FIGURE full_pass_cycles %0d", pass_last_edge - pass_first_edge);
   endfunction
 
   // evaluation side state
@@ -1710,6 +1719,84 @@ module evsched_tb;
     end
   endtask
 
+  // level starts on every low bit pattern
+
+  int unaligned_cone = 1840;
+
+  // one step whose exchange cones mark the given blocks in the current step, eight to a list
+  task automatic mark_step(int blocks [$]);
+    logic [2047:0] bits = '0;
+    int none [$];
+    for (int i = 0; i < blocks.size(); i += 8) begin
+      int part [$];
+      bit flags [$];
+      for (int k = i; k < i + 8 && k < blocks.size(); k++) begin
+        part.push_back(blocks[k]);
+        flags.push_back(1'b0);
+        model.set_changed(blocks[k], none);
+      end
+      write_list(unaligned_cone, list_word(part, flags, 1'b0));
+      bits[unaligned_cone] = 1'b1;
+      unaligned_cone++;
+    end
+    xchg_steps.push_back(bits);
+    run_steps(1, 20000);
+  endtask
+
+  // Each start residue modulo 8 gets every level size from 1 to 7 once, taking the smallest size not yet
+  // used at the residue reached. A lookup that compares a block with one bit inverted, or one off, then
+  // opens a level that holds a block of the level above or skips part of its own in one of the steps.
+  task automatic unaligned_levels();
+    int first [$];
+    int all [$];
+    bit used [8][8];
+    int position = 8 * (1 + rnd(1500)) + rnd(8);
+    int level_count;
+
+    first.push_back(0);
+    for (int r = 0; r < 8; r++) begin
+      for (int size = 0; size < 8; size++) used[r][size] = 1'b0;
+    end
+    forever begin
+      int size = 1;
+      first.push_back(position);
+      while (size < 8 && used[position % 8][size]) size++;
+      if (size == 8) break;
+      used[position % 8][size] = 1'b1;
+      position += size;
+    end
+    level_count = first.size();
+    write_table(first);
+
+    // every block of every level, then three blocks of the top level
+    for (int block = first[1]; block < first[level_count - 1] + 3; block++) all.push_back(block);
+    mark_step(all);
+
+    // jumps to the last block below a level start, with the level above marked at its start
+    for (int phase = 0; phase < 3; phase++) begin
+      int blocks [$];
+      for (int l = 1; l < level_count; l++) begin
+        if (l % 3 != phase) continue;
+        blocks.push_back(first[l] - 1);
+        blocks.push_back(first[l]);
+      end
+      mark_step(blocks);
+    end
+
+    // jumps to a level start, with the start of the level above marked
+    for (int phase = 0; phase < 3; phase++) begin
+      int blocks [$];
+      for (int l = 1; l < level_count - 1; l++) begin
+        if (l % 3 != phase) continue;
+        blocks.push_back(first[l]);
+        blocks.push_back(first[l + 1]);
+      end
+      mark_step(blocks);
+    end
+    settle();
+    $display("unaligned levels: %0d levels from block %0d, %0d blocks in the full step", level_count, first[1], all.size());
+  endtask
+
   function automatic logic [2047:0] random_exchange(int percent);
     logic [2047:0] bits = '0;
     foreach (scen_cones[i]) bits[scen_cones[i]] = rnd(100) < percent;
@@ -1811,15 +1898,16 @@ module evsched_tb;
     settle();
     reg_expect(MARK_COUNT_ADDR, 32'(model.marks_walked), '1, "MARK_COUNT over the run, every mark distinct");
     check_counters("workload");
-
-    full_pass();
-    check_counters("full pass");
   endtask
 
   // one level, and each of the 256 bitmap words holds one marked block, which returns at once
   task automatic full_pass();
     logic [2047:0] bits = '0;
-    longint span;
+    int none [$];
+
+    // the latency cases return nothing here, so no other block issues and no case is measured
+    foreach (case_name[block]) model.set_changed(block, none);
+    combine_percent = 0;
 
     write_table('{0});
     for (int i = 0; i < 64; i++) begin
@@ -1839,12 +1927,14 @@ module evsched_tb;
     xchg_steps.push_back(bits);
     run_steps(1, 4000);
     pass_active = 1'b0;
+    pass_done = 1'b1;
     settle();
-
-    span = pass_last_edge - pass_first_edge;
     $display("full pass: %0d blocks issued, the first at cycle %0d after the step began and the last %0d cycles later",
-             pass_issues, pass_first_edge - step_begin_cycle, span);
-    $display("FIGURE full_pass_cycles %0d", span);
+             pass_issues, pass_first_edge - step_begin_cycle, pass_last_edge - pass_first_edge);
+  endtask
+
+  task automatic check_full_pass();
+    longint span = pass_last_edge - pass_first_edge;
     if (pass_issues != 256) fail($sformatf("full pass issued %0d blocks, expected 256", pass_issues));
     if (span > 64) fail($sformatf("full bitmap pass took %0d cycles from the first issue to the last, limit 64", span));
   endtask
@@ -2099,13 +2189,17 @@ module evsched_tb;
     if (latency_count < 80) fail($sformatf("only %0d latency cases measured with serial returns", latency_count));
 
     fast_latency();
+    full_pass();
 
+    // both figures come before the misses, so that a miss stops no measurement
     print_latency();
+    print_full_pass();
     if (latency_misses.size() > 0) begin
       foreach (latency_misses[i]) $display("over the limit: %s", latency_misses[i]);
       fail($sformatf("%0d of %0d latency cases over their limit", latency_misses.size(), latency_count + fast_count));
     end
     if (latency_max > 7) fail($sformatf("return latency %0d cycles, limit 7", latency_max));
+    check_full_pass();
     check_counters("latency");
   endtask
 
@@ -2121,6 +2215,7 @@ module evsched_tb;
     repeat (steps) xchg_steps.push_back(random_exchange(25));
     run_steps(steps, 20000);
     settle();
+    unaligned_levels();
     check_counters("random");
   endtask
 
