@@ -85,6 +85,28 @@ evsched_compact,setup_slack_ns,0.048146
 evsched_compact,synth_cells,72759
 evsched_compact,timed_endpoints,57420
 evsched_compact,wire_length_um,734634
+evsched_d,bench_full_pass_cycles,63
+evsched_d,bench_idle_end_ns,105358
+evsched_d,bench_idle_start_ns,103134
+evsched_d,bench_load_end_ns,107064
+evsched_d,bench_load_start_ns,105713
+evsched_d,bench_mark_lanes,12
+evsched_d,bench_mark_rate,11.977
+evsched_d,bench_return_latency,7
+evsched_d,cell_area_um2,13897
+evsched_d,core_area_um2,46363.4
+evsched_d,die_area_um2,47311.5
+evsched_d,excepted_endpoints,10874
+evsched_d,exceptions,16
+evsched_d,hold_slack_ns,0.007135
+evsched_d,mark_efficiency,0.998083
+evsched_d,max_delays_ns,1.111
+evsched_d,period_ns,1.111
+evsched_d,power_mw,37.5408
+evsched_d,setup_slack_ns,0.055798
+evsched_d,synth_cells,74632
+evsched_d,timed_endpoints,57528
+evsched_d,wire_length_um,792951
 evsched_fast,bench_idle_end_ns,105358
 evsched_fast,bench_idle_start_ns,103134
 evsched_fast,bench_load_end_ns,107082
