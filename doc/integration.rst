@@ -855,3 +855,70 @@ rewritten from part 0. Where the chip can assert ``reg_rst_n`` together with
 every ``rst_n``, the hang cannot arise, since the core side is then reset
 with the core. A list word written across a core reset is read back and
 rewritten if it differs.
+
+D stepping
+----------
+
+The D stepping ``evsched_d`` is a new layout of C's RTL with the level
+lookup, the bitmap load rate and the register port's front end changed, as
+the specification gives in its section D stepping. It keeps A's outline,
+pins, ports, port budgets, register map, bring-up, grid and bump sites, and
+C's reset synchronizers. Its netlist is its own, so its cells and their
+placement differ from A's, and the end-of-life rule is designed in: 10 ps of
+hold uncertainty and 90 ps on every net, clock pins included. Its views are
+built by ``make views-d``, and its LEF and Liberty are committed in
+``views/D``. Its abstract equals A's but for the first line, which names the
+make target.
+
+Seen at the ports, D differs from C in three ways:
+
+- The first dependent of a returned cone issues within 6 cycles of the
+  return (7 with empty levels between) for any evaluation time of the
+  returning block, also after a jump. Steps therefore end earlier.
+- A pass over occupied bitmap words reads one word per bank and cycle.
+- A ``reg_rst_n`` pulse while ``clk`` is stopped is allowed. A request
+  raised after it is acknowledged only once ``clk`` runs, with the data of
+  an access made after the restart. If ``rst_n`` is also low when ``clk``
+  starts again, no request may be raised until ``clk`` has run four cycles.
+
+The reset rules of C hold otherwise. ``reg_rst_n`` is held low for at least
+four running cycles of ``reg_clk``, and is never pulsed while ``reg_clk``
+is stopped.
+
+.. list-table:: Sign-off figures of D against A and C
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - item
+     - A
+     - C
+     - D
+   * - mean ``clk`` arrival at the registers, SS, TT and FF (ps)
+     - 362, 255, 194
+     - as A
+     - 374, 263, 199
+   * - mean ``reg_clk`` arrival at the registers, SS, TT and FF (ps)
+     - 134, 92, 69
+     - as A
+     - 118, 81, 60
+   * - hold slack at the ports' registers, FF (ps)
+     - +8.0 with 6 ps
+     - +5.4 with 10 ps
+     - +7.1 with 10 ps
+   * - standard-cell power at SS, idle and full load (mW)
+     - 1.70, 16.32
+     - 1.69, 16.16
+     - 2.10, 16.83
+   * - static IR drop, VDD and VSS
+     - 1.70%, 2.26%
+     - 1.70%, 2.26%
+     - 1.65%, 2.19%
+   * - placed standard cells
+     - 94,514
+     - 94,739
+     - 105,490
+
+The chip balances its clocks to D's models as for A. The least hold slack
+lies on the register port's inputs (``reg_addr``), as in the grade. The
+macro power and the IR drop rest on the macro power given for IR analysis
+and are estimates.

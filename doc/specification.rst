@@ -162,8 +162,8 @@ whatever the SRAM holds. The first mark to such a word is written with all
 scanner reads only occupied words, and a step with few marks takes a few
 cycles. In A, B, C, the derivative and the grade each bank starts a read of
 an occupied word every second cycle, so a full pass over 256 occupied words
-takes about 126 cycles after the first issue. In the D stepping each bank
-starts one read per cycle, and the pass takes about 64 cycles.
+takes 126 cycles from the first issue to the last. In the D stepping each
+bank starts one read per cycle, and the pass takes 63 cycles.
 
 Each bank also keeps a window of four words of the current half in flops. It
 works as a small write-back cache in front of the SRAM, and the scanner
@@ -1271,9 +1271,13 @@ scripts measure the rows marked "script".
      - 12 to 24
      - frozen
      - testbench
-   * - return latency
-     - 7 cycles
-     - 7 cycles
+   * - return latency, any evaluation time, after a jump too
+     - 7 cycles, 6 to the next level
+     - 7 cycles, 6 to the next level
+     - testbench
+   * - full bitmap pass, 256 occupied words
+     - 64 cycles
+     - 64 cycles
      - testbench
 
 Verification
@@ -1293,12 +1297,16 @@ model of the step. Its runs are listed below.
      - sustained marking with an idle stretch and a full-load stretch for
        power, printing ``FIGURE mark_rate`` and ``FIGURE mark_lanes``
    * - ``latency``
-     - directed return-to-issue cases, printing ``FIGURE return_latency``
+     - directed return-to-issue cases with slow returns and with returns
+       sampled 0 to 6 cycles after their block's issue, blocks issued by a
+       jump included, printing ``FIGURE return_latency``, then a full pass
+       over 256 occupied bitmap words, printing ``FIGURE full_pass_cycles``
    * - ``random`` (seeds 1 to 3)
      - random steps over level tables with levels wider than the window,
        words shared by several levels, repeat marks of extracted blocks and
        loads in flight; seed 3 with small levels whose changes are jumps
-       between banks
+       between banks; each run ends with steps over a table whose level
+       starts take every value modulo 8
    * - ``backpressure``
      - credit flow on all return and issue ports, link bring-up, and
        ``step_start`` early, repeated and during a step
@@ -1306,7 +1314,8 @@ model of the step. Its runs are listed below.
      - ``rst_n`` alone in mid-traffic and while idle, then an access in the
        first cycle after it ends
    * - ``reg_reset``
-     - ``reg_rst_n`` alone between list parts and in mid-access
+     - ``reg_rst_n`` alone between list parts and in mid-access, and a read
+       raised after ``reg_rst_n`` with ``clk`` stopped
    * - ``registers``
      - register map, list staging, refused writes and reads
    * - ``step_edges``
@@ -1323,7 +1332,11 @@ largest number of cycles from a level's last return transfer to its first
 dependent's issue transfer, over cases with the dependent in the next level
 and with empty levels between (small levels sharing a word included). It is
 measured while the exchange intake for the next step runs and no other
-return is in flight. No other run prints that figure.
+return is in flight. ``FIGURE full_pass_cycles`` counts the cycles from the
+first block's issue to the 256th's. No other run prints these figures. On
+the RTL of A, B, C, the derivative and the grade the ``latency`` run fails
+with 13 cycles and 126 cycles, and both ``reg_reset`` runs fail on the
+stale acknowledge. Every run passes on D's RTL.
 
 The level barrier and the bitmap bank are model-checked by ``make model``,
 outside CI. ``model/barrier.m`` covers the issue, return, last-transfer and
