@@ -1,6 +1,58 @@
 Releases
 ========
 
+Release 1.4
+-----------
+
+Release 1.4 adds the D stepping ``evsched_d`` beside the A, B and C
+steppings, the derivative and the grade, which it leaves as released. D is
+a new layout of C's RTL with three faults mended: the return-to-issue
+budget after a jump of the level scanner, the read rate of a full bitmap
+pass, and the stale acknowledge of a register read raised after
+``reg_rst_n`` with ``clk`` stopped. The RTL change is the patch
+``eco/d_stepping_rtl.patch``, which the build applies to a copy in
+``build/d`` after C's patch. D's netlist is synthesized from it and laid
+out by the flow in A's outline and arrangement (flow variant ``d``), with
+the end-of-life rule designed in, and D is signed off with
+``signoff/evsched_d.toml`` against A's limits. The testbench now shows
+each of the three faults, so on A, B, C, the derivative and the grade four
+of its runs fail, which ``signoff/pending`` lists for each of them. Their
+layouts, views and RTL are those of release 1.3.
+
+.. list-table:: Deliverables of the D stepping
+   :header-rows: 1
+   :widths: 36 64
+
+   * - view
+     - D stepping
+   * - GDS
+     - ``build/views/D/evsched.gds``
+   * - LEF abstract
+     - ``views/D/evsched.lef`` (committed)
+   * - Liberty models at SS, TT and FF
+     - ``views/D/evsched_{SS,TT,FF}.lib`` (committed)
+   * - gate netlist
+     - ``build/views/D/evsched.v``
+   * - SPEF
+     - ``build/views/D/evsched.spef``
+   * - SDC of ``func`` and ``shift``
+     - ``build/views/D/evsched_{func,shift}.sdc``
+   * - sign-off configuration
+     - ``signoff/evsched_d.toml``
+
+``make signoff-d`` in a clean checkout rebuilds D's layout and views, runs
+its whole sign-off and its own checks (``make checks-d``). ``make signoff``
+rebuilds and judges all six, D's run starting once C's has ended.
+
+The release run, made with ``make signoff-d SIGNOFF_FLAGS="--release
+--record"`` on a clean clone of commit d2fccba standing beside the
+locked limits, and its results are recorded in ``runs/release.rst``. D's
+whole run gave SIGNOFF PASS with the release bars (30 checks passed), its
+own checks passed, the rebuilt database is that of its record run (SHA-1
+73ab250a305c8153), and the committed views equal the rebuilt ones. A whole
+run of A beside it gave SIGNOFF OPEN, with every failure on the pending
+list.
+
 Release 1.3
 -----------
 

@@ -201,6 +201,16 @@ the worst slack in the ``func`` mode, where every setup miss of these runs lay.
      - 0 (sign-off, 99 of 494 windows)
      - 94,739
      - 12,910
+   * - `evsched_d <evsched_d.rst>`_
+     - c61ee15 with ``eco/c_stepping_rtl.patch`` and ``eco/d_stepping_rtl.patch``, flow of 5011b77
+     - routed, whole sign-off with ``--record``, SIGNOFF PASS; release run d2fccba
+     - +55.8 (sign-off)
+     - 0
+     - +7.1 (FF, sign-off, 10 ps)
+     - 7 tracks on 7 edges
+     - 0 (sign-off, 99 of 494 windows)
+     - 105,490
+     - 13,897
 
 Cells are placed standard cells without taps and fill, and area is their
 area. DRC counts the markers beyond those that stock blocks also break.

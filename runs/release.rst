@@ -1,6 +1,68 @@
 Release runs
 ============
 
+Release 1.4
+-----------
+
+Release 1.4 was judged on a fresh clone of commit d2fccba, with an empty
+build folder, by the command that the release note gives::
+
+   make signoff-d SIGNOFF_FLAGS=--release
+
+The clone stood beside the folder that holds the locked limits, so that
+``lock`` compared the locked files. Commit d2fccba holds the released RTL
+frozen at c61ee15, C's and D's RTL patches in ``eco/``, the testbench with
+the fast returns, the full pass and the read after ``reg_rst_n`` with
+``clk`` stopped, the pending list of the released products, D's flow
+variant and configuration, and D's sign-off record, written by its first
+whole run with ``--record`` (the release bars forbid recording in the same
+run). The target patched D's RTL into ``build/d``, synthesized it, laid it
+out (8 threads), wrote its views, ran its whole sign-off with the release
+bars and its own checks. It started at 21:36 UTC on 23 December and ended
+with exit status 0 after 2 hours 6 minutes 13 seconds of wall time, while A's whole run
+and, for 16 minutes, CI shared the machine. The memory in use, sampled
+every 30 seconds, peaked at 40.5 GiB (41,484 MiB) of 47 GiB at 22:16, while A's whole run and CI ran beside it.
+
+D's whole run gave SIGNOFF PASS with the release bars, 30 checks passed::
+
+   PASS  record       24 of 24 items passed, 0 s
+   SIGNOFF PASS evsched_d: 30 passed; not applicable: frozen, antenna, levels, faults
+
+The rebuilt ``6_final.odb`` has the SHA-1 that begins 73ab250a305c8153, the
+database of D's record run, and the committed views of D equal the rebuilt
+ones (``rebuilt``). The record check found every main figure within 2% of
+``runs/signoff.csv``. Power read 38.27 mW at SS (34.66 in macros) against the
+recorded 37.54 mW, because the record run's workload still held the full
+pass. The mutant check caught 28 of 30 and 19 of 20, with the three
+survivors of the released RTL, coverage reached 1,222 of 1,222 lines and 392
+of 392 branches, and the deck ran on 99 of the 494 windows with no marker
+beyond the stock rules.
+
+Every own check passed on the rebuilt layout with the sign-off
+parasitics (``make checks-d``, 21 figures): skew 78.5 ps at SS, 58.1 ps at
+TT and 45.7 ps at FF, clock pins 61.0 ps, SLVT 5.4%, idle 12.4% of full load
+(2.095 of 16.832 mW), hold buffers 1.75%, 16 chains of 834 or 835 flops
+with no shift mismatch, the reset check from a closed always-on gate, the
+views and no data net over 90 ps.
+
+A whole run of A (``signoff run signoff/evsched.toml -j 4``) on commit
+ef7ef76, whose RTL, testbench and pending list equal d2fccba's, ran beside
+it on the layout that ``make finish`` rebuilt with its released SHA-1
+(568847434ec91ab7) and its rebuilt views. It gave SIGNOFF OPEN with 24 checks passed and
+every failure on the pending list: the ``latency`` and ``reg_reset`` runs of
+the bench and of both netlists, coverage and mutants, which need every run
+to pass, the goal on the return latency and its record figure, which the
+failing run leaves unmeasured. Power, IR, timing, DRC and the rest passed,
+with 37.92 mW at SS as in release 1.3.
+
+CI (``.ci/run``) passed on a fresh clone of d2fccba with an empty HOME in
+16 minutes 23 seconds, 10 of 10 steps, beside both whole runs: D's
+function checks (lock, design, bench, coverage, mutants: 28 of 30 and 19 of
+20), the benches of A and C, each SIGNOFF PARTIAL with its bench open on
+the listed runs, the flows of A, D, the derivative and the grade through
+placement with their checks, proofs and early runs, the STEP_COUNT carry
+run and the self-test.
+
 Release 1.3
 -----------
 
