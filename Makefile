@@ -280,7 +280,7 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
 views-b: eco
 	$(MAKE) views VIEWS_DIR=$(CURDIR)/build/views/B VIEWS_LAYOUT=$(ECO_RESULTS)/6_final VIEW_SDC_SUFFIX=_b VIEW_TARGET=views-b
 
-# C stepping sources: the released RTL and testbench copied to build/c with the patches of eco/
+# C stepping sources: the RTL and testbench copied to build/c with the patches of eco/
 # applied. No fuzz is allowed, so a hunk that no longer matches its context fails the copy.
 C_DIR = build/c
 C_RTL_FILES = $(call design_files,eco/design_c.json)
@@ -409,10 +409,9 @@ congestion-image: $(RESULTS)/$(CONGESTION_STAGE).odb
 	  LAYOUT_DEF=$(RESULTS)/$(CONGESTION_STAGE).def openroad -exit -no_splash flow/congestion_image.tcl > $(WORK_HOME)/congestion_image.log 2>&1
 	ls -l $(IMAGE_FILE)
 
-# D stepping sources: the released RTL with C's patch and then D's applied, in build/d. Its bench is
-# C's, since D's patch adds no port or register.
+# D stepping sources: the RTL with C's patch applied, in build/d, as for C. Its bench is C's.
 D_DIR = build/d
-D_PATCHES ?= eco/c_stepping_rtl.patch eco/d_stepping_rtl.patch
+D_PATCHES ?= eco/c_stepping_rtl.patch
 D_RTL_FILES = $(call design_files,eco/design_d.json)
 
 .PHONY: d-sources synth-d layout-d views-d checks-d image-d

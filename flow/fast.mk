@@ -1,4 +1,4 @@
-# evsched_fast: the frozen RTL at 1.0 GHz in A's outline and arrangement, with the end-of-life rule
+# evsched_fast: the RTL at 1.0 GHz in A's outline and arrangement, with the end-of-life rule
 # designed in. Only what differs from A is set here.
 include $(PROJECT_DIR)/flow/config.mk
 

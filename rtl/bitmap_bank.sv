@@ -98,6 +98,7 @@ module bitmap_bank
   logic                               free_many;
   logic                               mark_alloc;
   logic                               load_go;
+  logic [MAP_ROWS-1:0]                load_row;
   logic                               mark_to_load;
   logic                               mark_to_ram;
   logic [SLOTS-1:0]                   written;
@@ -267,6 +268,8 @@ module bitmap_bank
     mark_alloc = mark_current & ~mark_hit & ~summary_cur_at_mark & free_any;
     load_go = load_valid & scan_open & (free_many | (free_any & ~mark_current));
     mark_to_load = mark_current & load_go & (mk_row == summary_row);
+    load_row = '0;
+    load_row[summary_row] = load_go;
     mark_to_ram = mk_valid & ~(mk_half & (mark_hit | mark_alloc | mark_to_load));
     written = hit | ({SLOTS{mark_alloc}} & alloc_pick) | ({SLOTS{mark_to_load}} & load_pick);
   end
@@ -324,6 +327,7 @@ module bitmap_bank
 
   // jump candidates
   // once the range has closed, the first summary row from scan_lo on is also at or above scan_hi
+  // the row under load is masked, because its summary bit clears only at the end of the load cycle
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
       eligible[s] = slot_valid[s] & ~slot_loading[s] & slot_nonzero[s] & ({1'b0, slot_row[s]} >= bounds.hi_row);
@@ -336,7 +340,7 @@ module bitmap_bank
         end
       end
     end
-    {summary_found, summary_first} = lowest(summary_cur & from_lo);
+    {summary_found, summary_first} = lowest(summary_cur & from_lo & ~load_row);
     summary_in_range = summary_found & (({1'b0, summary_first} < bounds.hi_row)
                                         | (hi_partial & (summary_first == bounds.hi_row[MAP_ROW_W-1:0])));
   end
@@ -379,11 +383,9 @@ module bitmap_bank
       summary_next <= '0;
     end else begin
       automatic logic [MAP_ROWS-1:0] write_rows = '0;
-      automatic logic [MAP_ROWS-1:0] load_rows = '0;
       write_rows[ram_waddr[MAP_ROW_W-1:0]] = 1'b1;
-      load_rows[summary_row] = load_go;
       summary_cur <= (summary_cur | ({MAP_ROWS{evict_go | (mark_current & ~mark_hit & ~free_any)}} & write_rows))
-                     & ~load_rows;
+                     & ~load_row;
       summary_next <= summary_next | ({MAP_ROWS{mk_valid & ~mk_half}} & write_rows);
     end
   end
@@ -402,7 +404,7 @@ module bitmap_bank
       evict_pick <= first_of(evictable);
       arrive_valid <= load_go;
       arrive_slot <= index_of(load_pick);
-      load_valid <= scan_open & summary_in_range & ~(load_go & (summary_first == summary_row));
+      load_valid <= scan_open & summary_in_range;
       for (int s = 0; s < SLOTS; s++) begin
         if (leaving[s] | (evict_go & evict_pick[s])) begin
           slot_valid[s] <= 1'b0;
@@ -444,7 +446,8 @@ module bitmap_bank
       bounds <= bounds_new;
       window_valid <= eligible != '0;
       summary_valid <= summary_found;
-      range_busy <= (slot_in_range != '0) | arrive_valid | summary_in_range | mark_in_range;
+      // a row under load is out of the find-first, so the load itself keeps the range busy
+      range_busy <= (slot_in_range != '0) | load_go | arrive_valid | summary_in_range | mark_in_range;
       ex_valid <= {take_last, take_first};
       active <= activity;
     end

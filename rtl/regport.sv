@@ -143,8 +143,10 @@ module regport
       reg_rdata <= '0;
     end else begin
       case (front_state)
+        // a request waits for the acknowledge of the last access to fall, because the core side
+        // keeps it through a reset of this end until clk runs
         FRONT_IDLE: begin
-          if (req_in) begin
+          if (req_in & ~ack_sync) begin
             req_to_core <= 1'b1;
             front_state <= FRONT_REQUEST;
           end

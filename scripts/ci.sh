@@ -1,8 +1,7 @@
 #!/usr/bin/env bash
-# runs each CI step, goes on after a failure, and ends with the count. The function checks of the D
-# stepping's patched RTL, the bench of the released RTL and of C's, and the flows of A, the
-# derivative, the 1.0 GHz grade and the D stepping run side by side after the shared synthesis and
-# the patched sources.
+# runs each CI step, goes on after a failure, and ends with the count. The function checks of the RTL,
+# the bench of C's patched RTL, and the flows of A, the derivative, the 1.0 GHz grade and the D
+# stepping run side by side after the shared synthesis and the patched sources.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 mkdir -p build/ci
@@ -25,8 +24,7 @@ step() {
 }
 
 step synth make synth c-sources d-sources
-step function signoff run signoff/evsched_d.toml --only lock,design,bench,coverage,mutants --out build/ci/function &
-step function_a signoff run signoff/evsched.toml --only design,bench --out build/ci/function_a &
+step function signoff run signoff/evsched.toml --only lock,design,bench,coverage,mutants --out build/ci/function &
 step function_c signoff run signoff/evsched_c.toml --only design,bench --out build/ci/function_c &
 step flow env THREADS=4 bash .ci/flow.sh base &
 step flow_compact env THREADS=4 bash .ci/flow.sh compact &
@@ -42,4 +40,4 @@ if [ "$failed" -gt 0 ]; then
     echo "failed steps: $(grep -l failed build/ci/*.status | xargs -n1 basename | sed 's/\.status$//' | tr '\n' ' ')"
 fi
 echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ] && [ "$passed" -eq 10 ]
+[ "$failed" -eq 0 ] && [ "$passed" -eq 9 ]
