@@ -27,5 +27,8 @@ export HOLD_SLACK_MARGIN = 5
 export SRAM_CLOCK_LEAD = 15
 export SRAM_CLOCK_RETAP_REPEATERS = 1
 
-# routing
+# routing. In this outline detailed routing can leave a short path from an input to a far flop a few
+# ps under the hold uncertainty at FF, so hold is repaired once more on the routed layout.
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/pre_global_route.tcl
+export POST_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/flow/post_detail_route.tcl
+export ROUTED_HOLD_MARGIN = 5
