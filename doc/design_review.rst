@@ -306,7 +306,7 @@ Compact derivative
 
 The plan's section on the derivative ``evsched_compact`` was reviewed by a
 reviewer with no part in it, given the requirements, that section and the
-figures of the released layouts. The plan was fixed for each finding below,
+figures of the A and B layouts. The plan was fixed for each finding below,
 and no requirement was eased. The outline arithmetic (60.06% at 615 rows by
 4,305 sites), the column's clearance from the south and north edges
 (15.8 um), the pin spacing on every edge, the belt, pockets and SRAM clock
@@ -365,7 +365,7 @@ Faster speed grade
 
 The plan's section on the 1.0 GHz grade ``evsched_fast`` was reviewed by a
 reviewer with no part in it, given the requirements, that section and the
-figures of the released layouts. The plan was fixed for each finding below,
+figures of the A and B layouts. The plan was fixed for each finding below,
 and no requirement was eased. The port budgets scaled with the period, the
 1.0 ns bound on the crossings, scan shift at 10 ns, the static drop with the
 scaled macro power, the hold-buffer share, the 90 ps transition and 80 ps
@@ -453,7 +453,7 @@ C stepping
 ----------
 
 The register port was read against the resets in the interface
-specification, the testbench and the RTL of the released steppings, with
+specification, the testbench and the RTL of the A and B steppings, with
 short zero-delay simulations of its cases, which gave S1 to S4. The plan's
 section on the C stepping was then reviewed by a reviewer with no part in
 it, given the requirements and that section, which gave S5 to S8. The plan
@@ -485,9 +485,9 @@ timing, ECO budget and IR drop of the plan were found within budget.
        left four lines of the register port uncovered.
      - The C stepping asserts both synchronizers on ``clk_aon`` at a clock
        edge (a catch flop with its clear, then two plain stages), by ECO on
-       the routed B database. For the released steppings the interface
-       specification states the possible hang as found by analysis, with
-       the recovery by ``reg_rst_n``.
+       the routed B database. For A, B, the derivative and the grade the
+       interface specification states the possible hang as found by
+       analysis, with the recovery by ``reg_rst_n``.
      - ``core_reset`` (core reset sweep over a read, a LIST read and a
        write, every core state reached); C's crossing entries judged by
        ``crossings`` in C's whole sign-off run (``runs/evsched_c.rst``)
@@ -498,13 +498,13 @@ timing, ECO budget and IR drop of the plan were found within budget.
        rise, against the stated 16-cycle rule and the reload-then-enable
        order, and once a beat arrives the reload is refused while the
        intake is pending.
-     - The interface specification states the outcome for the released RTL
-       and C (links at ``clk`` edge 6 after ``rst_n`` rises, 7 in C), counts
+     - The interface specification states the outcome for A's RTL and C
+       (links at ``clk`` edge 6 after ``rst_n`` rises, 7 in C), counts
        the 16-cycle rule from the rise of ``rst_n``, and excludes an ENABLE
        write in progress at a core reset. C keeps the outcome, since the
        rule lets software avoid it.
-     - ``core_reset`` (stalled writes), on the released RTL and, shifted by
-       one edge, on C's RTL with the bench patch
+     - ``core_reset`` (stalled writes), on A's RTL and, shifted by one
+       edge, on C's RTL with the bench patch
    * - S3
      - medium
      - A register port reset between the core side's act and the rise of
@@ -552,30 +552,33 @@ timing, ECO budget and IR drop of the plan were found within budget.
        runs for two or three ``reg_clk`` cycles after ``reg_rst_n`` falls
        and can raise ``reg_ack`` while ``core_rdata`` is being cleared.
      - The ``reg_clk`` synchronizer stays as in B.
-     - ``reg_reset`` (no ``reg_ack`` while ``reg_rst_n`` is low, on the
-       released RTL and on C's)
+     - ``reg_reset`` (no ``reg_ack`` while ``reg_rst_n`` is low, on A's
+       RTL and on C's)
    * - S8
      - medium
      - A zero-delay simulation resolves a reset in the capture window
-       cleanly, so a test of the released RTL passes, and a specification
-       written from it would promise a clean outcome that the released
-       silicon cannot keep.
-     - The interface specification states the released outcomes as found
-       by analysis, with the failing case, and the README lists the
-       crossing as open for A, B, the derivative and the grade.
+       cleanly, so a test of A's RTL passes, and a specification written
+       from it would promise a clean outcome that A's layout cannot keep.
+     - The interface specification states the outcomes of A, B, the
+       derivative and the grade as found by analysis, with the failing
+       case, and the README lists the crossing as open for them.
      - the interface specification's Outcomes found by analysis; README
        open items
 
 D stepping
 ----------
 
-The plan's section on the D stepping was reviewed by a reviewer with no part
-in it, given the requirements, that section, the plan's sections on the step
-and level sequence, the bitmap window, the level barrier and the
-return-to-issue budget, and the interface specification. The reviewer worked
-the cases by hand, which gave V1 to V8. Each was then read against the
-patched RTL. None found a fault in it, and the section was rewritten where
-its text allowed the failing reading. The lookup with equal entries,
+The plan's section on the D stepping, which gave the level lookup, the
+bitmap load rate and the register port's wait for a fallen acknowledge, was
+reviewed by a reviewer with no part in it, given the requirements, that
+section, the plan's sections on the step and level sequence, the bitmap
+window, the level barrier and the return-to-issue budget, and the interface
+specification. The reviewer worked the cases by hand, which gave V1 to V8.
+Each was then read against D's RTL. None found a fault in it, and the text
+was rewritten where it allowed the failing reading. That text now stands,
+for every product, in the specification (Step and level sequence,
+Occupancy summary and window, Return-to-issue budget and Resets) and in
+:doc:`units`. The lookup with equal entries,
 leading empty levels, LEVEL_COUNT 1 and 64, stale entries above
 LEVEL_COUNT, a target beyond the last entry, the barrier and parity with the
 level above opened a cycle after the close, marks to the row under load and
@@ -599,7 +602,8 @@ the register port outside a reset were worked and found without fault.
        with the earlier read's data.
      - None needed in the RTL: the synchronizer has no reset and holds the
        core side's real acknowledge through the reset, since ``reg_clk``
-       runs for at least four cycles. The section now says so.
+       runs for at least four cycles. The specification (Resets) now says
+       so.
      - ``reg_reset`` (read after ``reg_rst_n`` with ``clk`` stopped, the
        request raised after the pulse)
    * - V2
@@ -608,8 +612,9 @@ the register port outside a reset were worked and found without fault.
        condition on its queued blocks. A last level of 200 marked blocks
        against 120 credits could then end the step with 80 blocks queued.
      - None needed in the RTL: the step ends in the done state only with the
-       ready queues empty and every issued block returned. The section now
-       says so.
+       ready queues empty and every issued block returned. The
+       specification (Step and level sequence) and the scan states of
+       :doc:`units` now say so.
      - ``backpressure`` (credits withheld), ``random`` runs
    * - V3
      - medium
@@ -618,7 +623,8 @@ the register port outside a reset were worked and found without fault.
        evict a word with extracted bits.
      - None needed in the RTL: a load starts only into a free slot and takes
        it in the same cycle, so the next load waits for another slot or an
-       eviction. The section now says so.
+       eviction. The specification (Occupancy summary and window) now says
+       so.
      - ``random`` runs with small levels (full window), ``workload`` (full
        pass)
    * - V4
@@ -635,15 +641,18 @@ the register port outside a reset were worked and found without fault.
        level that issued no block, which would step through empty levels
        one at a time, about 19 cycles in the case with levels 60 to 62
        between.
-     - The section now says that a level that issued no block ends in a
-       jump. The RTL did so, and the simulated 7 cycles show it.
+     - The specification (Step and level sequence) says that a level that
+       issued no block ends in a jump. The RTL did so, and the simulated
+       7 cycles show it.
      - ``latency`` (levels 60 to 62 between)
    * - V6
      - low
      - The claimed four cycles' gain of the first jump of a step cannot come
        from the lookup if an exact jump issues its block at once.
      - The gain comes from the step's first level, which is found by a jump
-       from the summary that issues nothing. The section now says so.
+       from the summary that issues nothing. The specification (Step and
+       level sequence) now gives that jump and claims no gain for the
+       lookup.
      - ``workload`` (full pass, first issue 12 cycles after
        ``xchg_ready``)
    * - V7
@@ -651,11 +660,12 @@ the register port outside a reset were worked and found without fault.
      - The 63-cycle pass needs each word to leave its slot within four
        cycles of its load. Words kept for the level barrier hold their
        slots and slow the pass.
-     - The conditions are now stated with the figure.
+     - The conditions are now stated with the figure, in the specification
+       (Occupancy summary and window).
      - ``workload`` (full pass)
    * - V8
      - low
-     - The added cells were counted against the released RTL, leaving
-       nothing for C's synchronizer stages and the register port.
+     - The added cells were counted against the RTL without C's patch,
+       leaving nothing for C's synchronizer stages and the register port.
      - The count is now against C's netlist.
      - ``make synth-c``, ``make synth-d``

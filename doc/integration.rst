@@ -786,11 +786,11 @@ C stepping
 ----------
 
 The C stepping ``evsched_c`` is the B stepping with the reset-domain
-crossing of the released RTL removed by a functional ECO on the routed B
-database. Its ports, budgets, clocks, bring-up, register map, scan chains,
-grid and bump sites are those of B, and so are its constraints (10 ps of
-hold uncertainty, 90 ps on data nets). Its views are built by ``make
-views-c``, and its LEF and Liberty are committed in ``views/C``.
+crossing of A's RTL removed by a functional ECO on the routed B database.
+Its ports, budgets, clocks, bring-up, register map, scan chains, grid and
+bump sites are those of B, and so are its constraints (10 ps of hold
+uncertainty, 90 ps on data nets). Its views are built by ``make views-c``,
+and its LEF and Liberty are committed in ``views/C``.
 
 Reset latency and hold rule
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -799,11 +799,11 @@ In C both reset pins are caught asynchronously and asserted to the core
 logic at a ``clk`` edge. The core logic sees a core reset two ``clk``
 cycles after ``rst_n`` falls, three at most with the pin's phase, and for as
 many cycles as the pin was held low. The link outputs fall two to three
-``clk`` cycles after ``rst_n`` falls, against one in the released
-steppings, and the core runs again from the fourth ``clk`` edge after
-``rst_n`` rises. The register port front end on ``reg_clk`` is reset as in
-B. The interface specification, section Resets in the C stepping, gives each
-changed outcome.
+``clk`` cycles after ``rst_n`` falls, against one in A and B, and the core
+runs again from the fourth ``clk`` edge after ``rst_n`` rises. The register
+port front end on ``reg_clk`` is reset as in B. The interface
+specification, section Resets in the C stepping, gives each changed
+outcome.
 
 The chip's reset sequence must give each reset pin the following:
 
@@ -859,31 +859,16 @@ rewritten if it differs.
 D stepping
 ----------
 
-The D stepping ``evsched_d`` is a new layout of C's RTL with the level
-lookup, the bitmap load rate and the register port's front end changed, as
-the specification gives in its section D stepping. It keeps A's outline,
-pins, ports, port budgets, register map, bring-up, grid and bump sites, and
-C's reset synchronizers. Its netlist is its own, so its cells and their
-placement differ from A's, and the end-of-life rule is designed in: 10 ps of
-hold uncertainty and 90 ps on every net, clock pins included. Its views are
-built by ``make views-d``, and its LEF and Liberty are committed in
-``views/D``. Its abstract equals A's but for the first line, which names the
-make target.
+The D stepping ``evsched_d`` has C's RTL in a layout of its own. It keeps
+A's outline, pins, ports, port budgets, register map, bring-up, grid and
+bump sites, and has C's reset synchronizers. Its netlist is its own, so its
+cells and their placement differ from A's, and the end-of-life rule is
+designed in: 10 ps of hold uncertainty and 90 ps on every net, clock pins
+included. Its views are built by ``make views-d``, and its LEF and Liberty
+are committed in ``views/D``. Its abstract equals A's but for the first
+line, which names the make target.
 
-Seen at the ports, D differs from C in three ways:
-
-- The first dependent of a returned cone issues within 6 cycles of the
-  return (7 with empty levels between) for any evaluation time of the
-  returning block, also after a jump. Steps therefore end earlier.
-- A pass over occupied bitmap words reads one word per bank and cycle.
-- A ``reg_rst_n`` pulse while ``clk`` is stopped is allowed. A request
-  raised after it is acknowledged only once ``clk`` runs, with the data of
-  an access made after the restart. If ``rst_n`` is also low when ``clk``
-  starts again, no request may be raised until ``clk`` has run four cycles.
-
-The reset rules of C hold otherwise. ``reg_rst_n`` is held low for at least
-four running cycles of ``reg_clk``, and is never pulsed while ``reg_clk``
-is stopped.
+Seen at the ports, D behaves as C, and the chip keeps C's reset rules.
 
 .. list-table:: Sign-off figures of D against A and C
    :header-rows: 1

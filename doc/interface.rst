@@ -298,49 +298,59 @@ allowed only where the table below says so. The outcome of an allowed
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 30 30 18
+   :widths: 24 38 38
 
    * - pulse
      - A, B, derivative, grade
-     - C
-     - D
+     - C and D
    * - ``rst_n`` with ``clk`` stopped
      - allowed
      - allowed, except at power-up and after a scan load, when the
        always-on gate can be closed and the caught reset may never reach
        the core logic
-     - as in C
    * - ``rst_n`` with ``reg_clk`` stopped
      - allowed, since ``rst_n`` does not reach the ``reg_clk`` domain
      - allowed
-     - allowed
    * - ``reg_rst_n`` with ``clk`` stopped
-     - not allowed, because a request raised before ``clk`` runs is
-       acknowledged at once with the data of the earlier read
-     - not allowed, as in A
-     - allowed, with the outcome given below. If ``rst_n`` is also low
-       when ``clk`` starts again, no request may be raised until ``clk``
-       has run four cycles.
+     - allowed, with the outcome given below
+     - allowed, with the outcome given below, if no register access is
+       waiting for its acknowledge when ``clk`` stops
    * - ``reg_rst_n`` with ``reg_clk`` stopped
      - not allowed, because the front end is reset only once ``reg_clk``
        runs, and the core side then runs the access that the front end
        holds a second time
      - not allowed, as in A
-     - not allowed, as in A
 
-In D, after a ``reg_rst_n`` pulse with ``clk`` stopped, the front end
-passes no request to the core side while the core side still holds the
-acknowledge of the access that the reset abandoned. A request raised after
-the pulse is then acknowledged at the sixth ``reg_clk`` edge after ``clk``
-runs again, or the seventh when ``clk`` starts late in a ``reg_clk``
-cycle, and never before the seventh edge after ``reg_rst_n`` rises, with
-the data of an access made after the restart. Where the core side held no
-acknowledge, the request is passed as with ``clk`` running and acknowledged
-at the third or fourth ``reg_clk`` edge after ``clk`` runs. The core side's
-reset acts at the third ``clk`` edge after the restart, as in C, so with
-``rst_n`` also low at the restart, a request already passed can be run in
-the first two ``clk`` cycles and acknowledged with the reset value of the
-core side's data. The table above forbids that request.
+After a ``reg_rst_n`` pulse with ``clk`` stopped, the front end passes no
+request to the core side while the core side still holds the acknowledge of
+the access that the reset abandoned. A request raised after the pulse is
+then acknowledged at the sixth rising edge of ``reg_clk`` after the first
+rising edge of ``clk``, and never before the seventh edge after
+``reg_rst_n`` rises, with the data of an access made after the restart. In
+C and D the core side clears that acknowledge at the third ``clk`` edge
+instead of the first, so the acknowledge comes at the seventh edge when
+``clk`` starts within two ``clk`` periods before a ``reg_clk`` edge. Where
+the core side held no acknowledge, the request is passed as with ``clk``
+running and acknowledged at the third or fourth ``reg_clk`` edge after
+``clk`` runs. With ``rst_n`` also low at the restart, the request waits for
+the end of the core reset and returns the values after it, as a request
+stalled by a core reset does.
+
+In A, B, the derivative and the grade the register port reset reaches the
+core side while ``clk`` is stopped, and an access that was in progress at
+the core side is dropped at the first ``clk`` edge without acting, a write
+included. In C and D the caught reset reaches the core side only at the
+third ``clk`` edge, so an access whose request had reached the core side
+but had not acted when ``clk`` stopped acts in the first two cycles, and a
+write is then applied without an acknowledge. A request that had reached
+the core side but had not yet been sampled takes the direction, address and
+data that the front end holds at the first edge, which are those of a newly
+raised request, or those of the pins while ``reg_req`` is low. The front
+end can take the acknowledge of that act for a new request at the fifth
+``reg_clk`` edge after ``reg_rst_n`` rises, and the new request then runs a
+second time. With ``rst_n`` also low at the restart, the second run waits
+for the core reset, and a read can be acknowledged with 0, the reset value
+of the core side's read data. The table above excludes these cases.
 
 Counting the first rising edge of ``clk`` after ``rst_n`` rises as edge 1,
 the core reset ends at edge 2 and the core runs from edge 3. When ``rst_n``
@@ -605,7 +615,7 @@ once, either with what it did before the reset or by running after it. A
 register port reset abandons the access, but a write whose core side has
 already acted stays applied. The tables give the outcome by the state of the
 core side or the handshake edge at which the reset begins, as a zero-delay
-simulation of the released RTL shows it. `Outcomes found by analysis`_ adds
+simulation of A's RTL shows it. `Outcomes found by analysis`_ adds
 those that the asynchronous reset edge can give in silicon.
 
 Core reset (``rst_n`` alone):
@@ -737,7 +747,7 @@ registers and only at the next edge by others. A zero-delay simulation
 always resolves such an edge cleanly, into the outcomes above, so the
 outcomes below are found by analysis and are not shown by the testbench.
 They hold for the A and B steppings, the derivative and the 1.0 GHz grade.
-A later stepping removes the crossing.
+The C and D steppings remove the crossing.
 
 .. list-table::
    :header-rows: 1
@@ -779,11 +789,13 @@ completes, and the scheduler is not touched.
 Resets in the C stepping
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-In the C stepping the synchronizers that bring ``rst_n`` and ``reg_rst_n``
-into the core catch the reset asynchronously in a first stage and assert it
-to the core logic only at a clock edge, two stages later. The outcomes found
-by analysis above therefore do not occur in C. Its ports differ from the
-released steppings as follows, with edges counted as in `Resets`_.
+In the C stepping, and in D, which has C's RTL, the synchronizers that
+bring ``rst_n`` and ``reg_rst_n`` into the core catch the reset
+asynchronously in a first stage and assert it to the core logic only at a
+clock edge, two stages later. The outcomes found by analysis above
+therefore do not occur in either. Their ports differ from those of A, B,
+the derivative and the grade as follows, with edges counted as in
+`Resets`_.
 
 .. list-table::
    :header-rows: 1
@@ -817,7 +829,7 @@ released steppings as follows, with edges counted as in `Resets`_.
 
 Every other outcome of `Register accesses across resets`_ holds in C, one
 ``clk`` edge later where it is counted from a reset. In ``shift``
-``test_mode`` bypasses the synchronizers as in the released steppings.
+``test_mode`` bypasses the synchronizers as in A.
 
 Where requests meet
 -------------------

@@ -15,11 +15,8 @@ by ECO. The same RTL is also built as the derivative of `Compact
 derivative`_, in a smaller outline, and as the 1.0 GHz grade of `Faster
 speed grade`_. The C stepping of `C stepping`_ is made from the routed B
 database by a functional ECO that removes a reset-domain crossing. The D
-stepping ``evsched_d`` is a new layout of C's RTL with three changes. It
-keeps the return-to-issue budget after a jump, starts one read of an
-occupied bitmap word per bank and cycle, and passes no new register request
-to the core side after ``reg_rst_n`` until the acknowledge of the earlier
-access has fallen.
+stepping of `D stepping`_ is C's RTL in a layout of its own, with the
+end-of-life rule designed in.
 
 The ports, the register map and the behaviour seen at the ports are given in
 :doc:`interface`. The signals between the units are given in :doc:`units`.
@@ -97,10 +94,10 @@ A step runs as follows.
    N+2.
 #. The scanner opens the first level that holds a marked block, and the
    levels then follow the rules below.
-#. The step ends when every level has closed, every issued block has
-   returned its last transfer (the last level included) and every mark that
-   those returns caused has been written, in either half. ``step_done`` then
-   pulses for one cycle.
+#. The step ends when every level has closed and its blocks have been
+   issued, every issued block has returned its last transfer (the last level
+   included) and every mark that those returns caused has been written, in
+   either half. ``step_done`` then pulses for one cycle.
 
 The swap waits for the marks of the coming step's beats because exchange
 marks are addressed to the next half when they are written. A mark written
@@ -136,6 +133,18 @@ the level below merges, to keep the jump inside the return-to-issue budget.
 Because a level opens only after the previous one has closed and been fully
 issued, the ready queues never hold blocks of two levels.
 
+Level control finds the level of a block by comparing it with every entry
+of the level table at once. After a jump the compare takes one cycle and
+the choice of the level a second, so the level opens two cycles after the
+jump. An exact jump issues its block at once, before the lookup. The first
+level of a step is found by a jump from the summary, which opens the level
+without issuing. While a level is open, the same compares run on its end,
+so the end of the level above is known before the earliest close, past any
+levels that the table leaves empty. A level that issued blocks, all of
+which have left the ready queues at its close, opens the level above in the
+next cycle. Otherwise the level above opens once the last block has left
+the ready queues.
+
 Bitmap halves
 -------------
 
@@ -160,10 +169,18 @@ one bit per row. A word whose summary bit is clear is treated as zero
 whatever the SRAM holds. The first mark to such a word is written with all
 64 mask bits set, and the bitmap needs no initialization after reset. The
 scanner reads only occupied words, and a step with few marks takes a few
-cycles. In A, B, C, the derivative and the grade each bank starts a read of
-an occupied word every second cycle, so a full pass over 256 occupied words
-takes 126 cycles from the first issue to the last. In the D stepping each
-bank starts one read per cycle, and the pass takes 63 cycles.
+cycles.
+
+Each bank starts one SRAM read of an occupied word of the open range per
+cycle while a window slot is free. A load takes its free slot in the cycle
+in which it starts, so a load in the following cycle waits for another slot
+or for a write-back. A pass over 256 occupied words of one level, one block
+in each, issues its last block 63 cycles after its first, within the 64
+cycles of `Targets`_. It keeps that
+rate while each word leaves its slot within four cycles of its load, which
+holds when the level's blocks are extracted at once and no return of the
+level below is outstanding. Words that must stay in the window with
+extracted bits for the level barrier hold their slots and slow the pass.
 
 Each bank also keeps a window of four words of the current half in flops. It
 works as a small write-back cache in front of the SRAM, and the scanner
@@ -284,15 +301,11 @@ dependent that has to be loaded from the summary, or that waits for a free
 window slot, is not covered by the budget. The timing of cycle 2 is derived in
 `Timing budgets`_.
 
-The D stepping meets the budget for every evaluation time. A, B, C, the
-derivative and the grade meet it for every evaluation time only when the
-returning block was issued from an open level. For a block issued by a jump whose return is sampled
-within six cycles of its issue, the dependent can issue up to 13 cycles
-after the return (12 in a case with the dependent in the next level, 13
-with empty levels between). In those products the dependent leaves at a
-fixed time after the jumped block's issue, because level control first
-finds the jumped block's level by the six-cycle table search and then steps
-through the open, drain and next states before it opens the level above.
+A block issued by an exact jump leaves before its level is looked up. Its
+level opens two cycles after the jump, and the level above is looked up
+before the earliest close (see `Step and level sequence`_), so the budget
+holds for its return at any evaluation time, as for a block issued from an
+open level.
 
 Mark throughput
 ---------------
@@ -379,9 +392,11 @@ level control registers the busy bits that it takes from the other units.
 This costs one cycle for the close of an empty level and one for the jump,
 which `Return-to-issue budget`_ carries. A bank scans one window word
 per cycle, picked a cycle ahead, with a single engine that also serves the
-write-back and the jump. Level control finds the level of a jump target by a
-six-cycle search over the level table, and the level after one that issued
-blocks by reading one entry.
+write-back and the jump. Level control compares a jump target or the end of
+the open level with the 63 upper entries of the level table in one cycle,
+registers the results and selects the level from them in the next cycle.
+The jump candidate selection feeds the compares only through a register and
+is level control's deepest path.
 
 Trial synthesis at the slow corner with the RVT and LVT libraries and 12
 lanes gives the figures below. The slack is that of a synthesis at a clock
@@ -500,9 +515,12 @@ reduced from about 10,700 to 5,100 and from 7,400 to 5,300 cells each.
      - 50.0%
 
 The figures come from the layout run ``evsched`` of the runs table, on the
-RTL of commit 93eed40. The RTL was frozen at commit c61ee15, and the outline
-above is fixed from then on. A later RTL change needs a reason from a
-report, a review or a failing test.
+RTL of commit 93eed40. The outline above was fixed at RTL freeze (commit
+c61ee15). The RTL has since gained the level lookup of `Step and level
+sequence`_, the load rate of `Occupancy summary and window`_ and the
+register port's wait for a fallen acknowledge (see `Resets`_), and it keeps
+that outline. A later RTL change needs a reason from a report, a review or
+a failing test.
 
 Cells by origin
 ~~~~~~~~~~~~~~~
@@ -680,6 +698,16 @@ ENABLE is a set-only bit that only a core reset clears. The level table is
 reset with the core, and a step run before the reload would follow a wrong
 level order. The fanout lists survive a core reset. The outcome of each
 reset alone is given in :doc:`interface`.
+
+The core side of the register port takes ``reg_rst_n`` only at a ``clk``
+edge, so after a register port reset it can still hold the acknowledge and
+data of the access that the reset abandoned. The front end therefore passes
+a request to the core side only while the synchronized acknowledge of the
+last access is low. The two ``reg_clk`` flops of that synchronizer have no
+reset. Because ``reg_clk`` runs through the reset for at least four cycles,
+they show the core side's real acknowledge when the front end leaves its
+reset. Outside a reset the acknowledge is low whenever the front end is
+idle, so the rule adds no cycle to an access.
 
 Ports
 -----
@@ -1333,10 +1361,7 @@ dependent's issue transfer, over cases with the dependent in the next level
 and with empty levels between (small levels sharing a word included). It is
 measured while the exchange intake for the next step runs and no other
 return is in flight. ``FIGURE full_pass_cycles`` counts the cycles from the
-first block's issue to the 256th's. No other run prints these figures. On
-the RTL of A, B, C, the derivative and the grade the ``latency`` run fails
-with 13 cycles and 126 cycles, and both ``reg_reset`` runs fail on the
-stale acknowledge. Every run passes on D's RTL.
+first block's issue to the 256th's. No other run prints these figures.
 
 The level barrier and the bitmap bank are model-checked by ``make model``,
 outside CI. ``model/barrier.m`` covers the issue, return, last-transfer and
@@ -1421,23 +1446,23 @@ moved) to 2,835.
 Compact derivative
 ------------------
 
-The derivative ``evsched_compact`` is the RTL frozen at commit c61ee15,
-built once more for a later chip in a smaller outline and with the chip's
-end-of-life reliability rule designed in, so that it needs no ECO stepping.
-It keeps the macros, clocks, modes, ports, pin sides, scan structure and
-floorplan arrangement of A. Its flow is the variant ``compact``
-(``flow/compact.mk``), which includes A's settings and changes only those
-named in this section, and it is signed off with
-``signoff/evsched_compact.toml``. A and B stay as released: A's flow
-settings are not changed, and each setting that the derivative adds has no
-effect where it is not set.
+The derivative ``evsched_compact`` is A's RTL, built once more for a later
+chip in a smaller outline and with the chip's end-of-life reliability rule
+designed in, so that it needs no ECO stepping. It keeps the macros, clocks,
+modes, ports, pin sides, scan structure and floorplan arrangement of A. Its
+flow is the variant ``compact`` (``flow/compact.mk``), which includes A's
+settings and changes only those named in this section, and it is signed
+off with ``signoff/evsched_compact.toml``. A's flow settings are not
+changed, and each setting that the derivative adds has no effect where it
+is not set.
 
 Outline of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The outline is derived from the released synthesis, at 60% utilization at
-the floorplan and 1.4:1, on the 0.27 um rows and 0.054 um sites, and it is
-fixed from the derivative's first floorplan on.
+The outline is derived from the synthesis of `Measured size and RTL
+freeze`_, at 60% utilization at the floorplan and 1.4:1, on the 0.27 um
+rows and 0.054 um sites, and it is fixed from the derivative's first
+floorplan on.
 
 .. list-table:: Outline of the derivative
    :header-rows: 1
@@ -1681,14 +1706,15 @@ layout against 3% per rail.
 Faster speed grade
 ------------------
 
-The grade ``evsched_fast`` is the RTL frozen at commit c61ee15, built for
-the chip's faster grade, whose exchange lanes run at 32 Gb/s, so that the
-core clock is 1.0 GHz. It keeps A's macros, modes, ports, pin sides, scan
-structure, outline (die 256.932 × 184.14 um) and arrangement, and has the
-end-of-life rule designed in as the derivative has. Its flow is the variant
+The grade ``evsched_fast`` is A's RTL, built for the chip's faster grade,
+whose exchange lanes run at 32 Gb/s, so that the core clock is 1.0 GHz. It
+keeps A's macros, modes, ports, pin sides, scan structure, outline (die
+256.932 × 184.14 um) and arrangement, and has the end-of-life rule designed
+in as the derivative has. Its flow is the variant
 ``fast`` (``flow/fast.mk``), which includes A's settings and changes only
 those named in this section, and it is signed off with
-``signoff/evsched_fast.toml``. A, B and the derivative stay as released.
+``signoff/evsched_fast.toml``. The flow settings of A and the derivative
+are not changed.
 
 The grade has its own netlist, synthesized at the 1.0 ns clock from the
 same RTL (``build/flow/synth_fast``). Synthesis gave 72,572 cells and
@@ -2041,12 +2067,12 @@ the return-to-issue latency are stated in cycles, so they hold as in A.
 C stepping
 ----------
 
-The C stepping ``evsched_c`` removes a reset-domain crossing of the released
-RTL. It is a functional ECO on the routed B database, with B's constraints
+The C stepping ``evsched_c`` removes a reset-domain crossing of A's RTL.
+It is a functional ECO on the routed B database, with B's constraints
 and targets. A, B, the derivative and the grade keep the crossing.
 
-Reset crossing of the released RTL
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Reset crossing of A's RTL
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The two reset synchronizers on ``clk_aon`` (``u_rst_sync`` for ``rst_n``
 and ``u_reg_rst_core_sync`` for ``reg_rst_n``) clear both stages
@@ -2164,141 +2190,15 @@ and targets.
 D stepping
 ----------
 
-The D stepping ``evsched_d`` is a new layout of the C stepping's RTL with
-three changes, to the level scanner, the bitmap banks and the register
-port. Its RTL is the released RTL with C's patch and then
-``eco/d_stepping_rtl.patch`` applied. It has its own netlist, laid out in
-A's outline, arrangement, pins and power grid, with the end-of-life rule of
-B designed in (10 ps of hold uncertainty and 90 ps on every net), and it is
-held to A's targets. The ports, the register map and the testbench are
-those of C.
+The D stepping ``evsched_d`` has C's RTL, which is the RTL with C's patch
+applied, so C and D differ only in their layout. C is made by ECO on the
+routed B database with B's constraints. D is laid out by a run of its own
+in A's outline, arrangement, pins and power grid, with the end-of-life rule
+of B designed in (10 ps of hold uncertainty and 90 ps on every net), and is
+held to A's targets. Its ports, register map and testbench are those of C.
 
-Level lookup
-~~~~~~~~~~~~
-
-In the released RTL, level control finds the level of a jump target by a
-binary search over the level table, one entry a cycle for six cycles. The
-level then stays open for at least three cycles, because its close waits
-for the banks' range flags to settle, and after the close it takes a drain
-cycle and a next cycle, which reads the entry above, before the level above
-opens. An exact jump issues its target at once, so a return of that block
-sampled within six cycles of its issue waits for this whole sequence.
-
-In D the lookup is a compare of one block against the table, in two
-registered steps:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 15 85
-
-   * - state
-     - action
-   * - ``SEARCH``
-     - The jump target is compared with table entries 1 to 63, and each
-       result is registered (``at_or_below``). An entry at or above
-       LEVEL_COUNT takes no part. Entry 0 is always 0 and needs no compare.
-   * - ``SELECT``
-     - The level is the highest entry at or below the target. Its start and
-       the next entry above it (the end of the block space for the last
-       level) are picked from the registered results by a one-hot select,
-       and the level opens.
-
-While a level is open, the same compares run on the level's end, so the
-end of the level above is known, past any levels that the table leaves
-empty, three cycles after the open and so before the earliest close. At the
-close, a level that issued no block ends in a jump, as in `Step and level
-sequence`_. A level that issued blocks, all of which have left the ready
-queues, opens the level above in the next cycle. Otherwise the drain state
-waits for the last block to leave the ready queues and then opens it. After
-the last level the scanner goes to the done state, where the step ends only
-once the ready queues are empty and every issued block has returned its
-last transfer. The next state and the read of one table entry are gone. The
-lookup relies on the table rule of the interface specification (entry 0
-equal to 0, entries nondecreasing). Equal entries give a thermometer of
-compare results whose highest set entry is the level that holds the block,
-so a jump never opens a level that the table leaves empty.
-
-A jumped level now opens two cycles after the jump instead of six. An exact
-jump still issues its block at once, before the lookup. The step's first
-level is found by a jump from the summary, which opens the level without
-issuing, so the first block of a step issues four cycles earlier than in
-the released RTL (14 cycles after ``xchg_ready`` rises instead of 18 in the
-example below). With returns sampled ``d`` cycles after the issue of a
-jumped block, the two cases of the budget give these figures (cycle 0 is
-the cycle in which the return port samples the transfer, simulated on the
-patched RTL):
-
-.. list-table::
-   :header-rows: 1
-   :widths: 40 30 30
-
-   * - case
-     - released RTL, d = 0 to 6
-     - D, d = 0 to 6
-   * - dependent in the next level (block 4818 to 4829)
-     - 12, 11, 10, 9, 8, 7, 6
-     - 6 for every d
-   * - levels 60 to 62 empty between (block 10908 to 15621)
-     - 13, 12, 11, 10, 9, 8, 7
-     - 7 for every d
-
-Blocks issued from an open level keep the figures of `Return-to-issue
-budget`_. A level that closes with every block issued no longer spends the
-drain and next cycles, and the step's last level goes straight to the done
-state, so steps end earlier. The end of an empty step, STATUS.IDLE and the
-counters keep their timing.
-
-Bitmap load rate
-~~~~~~~~~~~~~~~~
-
-A bank picks the first occupied row of the open range from the occupancy
-summary and loads that word into the window a cycle later. In the released
-RTL the picked row is still in the summary in its load cycle, because its
-bit clears at the end of that cycle, so the find-first sees it again and
-the bank holds off the next load for a cycle. Each bank therefore starts a
-load every second cycle.
-
-In D the row under load is masked out of the find-first in its load cycle,
-so the next occupied row is picked in that cycle, and each bank starts one
-SRAM read per cycle while occupied rows remain and a window slot is free. A
-load starts only into a free slot, which it takes in the same cycle, so a
-load in the following cycle sees that slot taken and waits for another or
-for an eviction. The load that starts in a cycle counts in the bank's range
-flag (``range_busy``), because the masked row is no longer found there, and
-a level must not close while its word is in flight. A pass over 256
-occupied words of one level, one block in each, issues its last block 63
-cycles after its first (126 in the released RTL), against the 64 cycles of
-a full pass in the requirements. The pass keeps that rate while each word
-leaves its slot within four cycles of its load, which holds when the
-level's blocks are extracted at once and no return of the level below is
-outstanding. Words that must wait in the window, with extracted bits kept
-for the level barrier, hold their slots and slow the pass.
-
-Register port after its reset
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-The front end of the register port passes a request to the core side only
-when the synchronized acknowledge of the last access is low. In the
-released RTL and in C it passes a request at once after its own reset,
-while the core side, which is reset by ``reg_rst_core`` only at a ``clk``
-edge, can still hold the acknowledge and data of the access that the reset
-abandoned. With ``clk`` stopped, a read raised after ``reg_rst_n`` is then
-acknowledged with the old data. The two ``reg_clk`` flops that synchronize
-the acknowledge have no reset, so they show the core side's real
-acknowledge when the front end leaves its reset, because ``reg_clk`` runs
-through the reset for at least four cycles. Outside a reset the
-acknowledge is always low in the idle state, so the change adds no cycle
-to an access, and a request held through a reset with ``clk`` running is
-still acknowledged at the seventh ``reg_clk`` edge after the reset. The
-outcomes are given in :doc:`interface`, Resets.
-
-Cells and timing of the D stepping
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Cells of the D stepping
+~~~~~~~~~~~~~~~~~~~~~~~
 
 D's netlist has 74,644 cells at synthesis against C's 72,522 (13,447
-registers against 13,422). Synthesized on the released RTL one change at a
-time, level control's 63 compares and one-hot selects add 1,747 cells and
-the banks' load change 251. The register port change is one gate input. The compares of ``SEARCH`` and the selects of ``SELECT``
-each take a cycle of their own and have more slack in synthesis than the
-search they replace. The jump candidate selection, which feeds the compare
-only through a register, stays level control's deepest path.
+registers against 13,422).

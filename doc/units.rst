@@ -301,6 +301,9 @@ engine clears them without issuing them.
 The first summary row from ``scan_lo`` on is found every cycle. While it lies
 in the range it is read in the next cycle, into a free slot, and its data ORs
 into the slot one cycle later together with the marks that merged meanwhile.
+The summary bit of a row under load clears only at the end of the load's
+first cycle, so the row is masked out of the find-first in that cycle, and
+the next occupied row is found at once.
 The last free slot is left to a current-half mark of the same cycle. When no
 slot is free, a slot with marks outside the range and no extracted bit is
 chosen, and in the next cycle without a mark the engine reads its word for a
@@ -310,7 +313,9 @@ bit leaves the window.
 ``range_busy``, the jump candidates and the bounds are registered. They
 describe the window as it stood at the start of the previous cycle together
 with that cycle's mark, so ``range_busy`` falls one cycle after the last
-block of the range is extracted.
+block of the range is extracted. A load that starts in a cycle counts in
+``range_busy``, because its row is no longer found in the summary, and a
+level must not close while its word is in flight.
 
 The candidates for the jump after an empty level are the lowest window word
 at or above the word of ``scan_hi`` that holds a marked bit (index 0), and
@@ -348,8 +353,8 @@ its row or ``scan_hi`` in the word of ``scan_hi``.
    * - ``range_busy``
      - out
      - registered: the bank held a marked block inside the range at the
-       start of the previous cycle, in the window, in a load or in the
-       summary, or that cycle's mark fell in the range
+       start of the previous cycle, in the window, in a load starting or in
+       flight, or in the summary, or that cycle's mark fell in the range
    * - ``above_valid[1:0]``, ``above_exact[1:0]``, ``above_block[1:0][13:0]``
      - out
      - candidates for the first marked block at or above ``scan_hi``: index
@@ -443,22 +448,35 @@ in that cycle's ``mk_*`` registers, which ``range_busy`` covers. ``swap``,
        queue (``jump_valid``) and is cleared in its bank (``jump_take``) in
        the next cycle; with no candidate the step goes to ``DONE``
    * - ``SEARCH``
-     - finds the level of the jump target, one bit of the level index per
-       cycle over six cycles, reading one table entry per cycle
-   * - ``NEXT``
-     - after a level that issued blocks: level S+1 opens with ``scan_lo``
-       equal to the old ``scan_hi``, and its end is read from the table;
-       levels that are empty by the table are passed over, one per cycle
+     - compares the jump target with table entries 1 to 63 and registers
+       each result (``at_or_below``); an entry at or above LEVEL_COUNT takes
+       no part, and entry 0 is 0 by the table rule and needs no compare
+   * - ``SELECT``
+     - the level is the highest entry at or below the target; its start and
+       the next entry above it (16,384 for the last level) are picked from
+       the registered results by a one-hot select, and the level opens
    * - ``OPEN``
-     - the range is open from the second cycle on; the level closes, from
-       the third cycle on, when the issuing level has moved past the level
-       below, no job of that level's parity was busy and no bank was busy
-       in the range
+     - the range is open from the second cycle on; the compares run on
+       ``scan_hi``, so the end of the level above is known before the
+       close; the level closes, from the third cycle on, when the issuing
+       level has moved past the level below, no job of that level's parity
+       was busy and no bank was busy in the range; at a close with blocks
+       issued and the ready queues empty, the level above opens with
+       ``scan_lo`` equal to the old ``scan_hi``, or the step goes to
+       ``DONE`` after the last level
    * - ``DRAIN``
-     - after a close with blocks: waits until every block of the level has
-       been issued
+     - after a close with blocks still in the ready queues: waits until
+       every block of the level has been issued, then opens the level above
+       as at a close, or goes to ``DONE`` after the last level
    * - ``DONE``
-     - waits for the last returns and marks, then pulses ``step_done``
+     - waits until the ready queues are empty and the last returns and
+       marks are in, then pulses ``step_done``
+
+The lookup relies on the table rule of :doc:`interface` (entry 0 equal to
+0, entries nondecreasing). Equal entries give a thermometer of compare
+results whose highest set entry is the level that holds the block, so
+neither a jump nor the opening of the level above lands on a level that the
+table leaves empty.
 
 The counters keep their low byte in a register of its own. Its carry reaches
 the upper 24 bits one cycle later, and the low byte read through the
@@ -550,12 +568,14 @@ Register port (``regport``)
 
 The front end runs on ``reg_clk``. It registers the request, passes the
 request level into the core through ``sync2``, and returns the acknowledge
-level through ``sync2``. The address, write flag and data are captured in
-``reg_clk`` registers when the request is first seen and held until the
-handshake ends, and the core side samples them only after its synchronized
-request rises. The core side decodes the access, stages list words, keeps
-the sticky errors and returns read data in a register that stays stable
-until the acknowledge has been seen.
+level through ``sync2``. It takes a new request only while the returned
+acknowledge is low, for the reason given in :doc:`specification`, section
+Resets. The address, write flag and data are captured in ``reg_clk``
+registers when the request is first seen and held until the handshake
+ends, and the core side samples them only after its synchronized request
+rises. The core side decodes the access, stages list words, keeps the
+sticky errors and returns read data in a register that stays stable until
+the acknowledge has been seen.
 
 The request synchronizer is clocked by the always-on branch, because its
 output opens the clock gate of the core side. The core side takes three
