@@ -128,9 +128,10 @@ ci:
 # derivative, the grade, the C ECO on B, with C's patched RTL and testbench, and the D stepping, beside
 # the first sign-off runs, the six sign-off runs, and the own checks of each and B's views against A's
 # once its run has ended. The views come before the sign-off runs, which hold the committed ones to
-# them. A whole run takes up to 18 GB, so no more than two share the memory: the derivative's starts
-# when A's has ended, C's when B's has ended, the grade's when the derivative's has ended and D's when
-# C's has ended. Every step runs, and any failure fails the target.
+# them. Four whole runs side by side ran out of the 47 GB, so no more than three share the memory: the
+# derivative's starts beside A's and B's once its views are built, the grade's when A's has ended, C's
+# when B's has ended and D's when the derivative's has ended. Every step runs, and any failure fails
+# the target.
 # SIGNOFF_FLAGS (--release, --record) go to every run.
 SIGNOFF_FLAGS ?=
 COMPACT_RESULTS = $(WORK_HOME)/results/asap7/$(DESIGN_TOP)/compact
@@ -149,10 +150,12 @@ signoff: finish
 	$(call signoff_run,evsched) & a_run=$$!; \
 	$(call signoff_run,evsched_b) & b_run=$$!; \
 	wait $$compact_views || status=1; \
+	$(call signoff_run,evsched_compact) & compact_run=$$!; \
 	wait $$fast_views || status=1; \
 	wait $$c_views || status=1; \
+	wait $$d_views || status=1; \
 	wait $$a_run || status=1; \
-	$(call signoff_run,evsched_compact) & compact_run=$$!; \
+	$(call signoff_run,evsched_fast) & fast_run=$$!; \
 	wait $$b_run || status=1; \
 	$(call signoff_run,evsched_c) & c_run=$$!; \
 	tail -n 40 build/signoff/evsched.log build/signoff/evsched_b.log; \
@@ -160,12 +163,10 @@ signoff: finish
 	$(MAKE) checks-b || status=1; \
 	$(MAKE) check-views_compare || status=1; \
 	wait $$compact_run || status=1; \
-	$(call signoff_run,evsched_fast) & fast_run=$$!; \
+	$(call signoff_run,evsched_d) & d_run=$$!; \
 	tail -n 40 build/signoff/evsched_compact.log; \
 	$(MAKE) checks-compact || status=1; \
 	wait $$c_run || status=1; \
-	wait $$d_views || status=1; \
-	$(call signoff_run,evsched_d) & d_run=$$!; \
 	tail -n 40 build/signoff/evsched_c.log; \
 	$(MAKE) checks-c || status=1; \
 	wait $$fast_run || status=1; \
