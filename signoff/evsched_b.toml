@@ -24,11 +24,11 @@ start = "build/flow/results/asap7/evsched/base/6_final.def"
 keep = ["ports", "logic", "clock_tree", "pins", "pin_order", "outline"]
 reason = "the B stepping is an ECO on the routed A database, with its clock tree, macros, pins and function frozen"
 
-# at most 3% of the 94,514 placed A instances without taps and fill
+# at most 3% of the 96,519 placed A instances without taps and fill
 [[goal]]
 figure = "eco_cells_touched"
 value = "cells_added + cells_removed + cells_resized + cells_moved"
-max = 2835
+max = 2895
 
 # committed abstract and timing models, which make update-views renews from the built ones
 [[rebuilt]]

@@ -99,11 +99,11 @@ keep = ["ports", "clock_tree", "pins", "pin_order", "outline"]
 except = ["u_rst_sync.stage3$_DFF_P_", "u_reg_rst_core_sync.stage3$_DFF_P_"]
 reason = "the C stepping is a functional ECO on the routed B database with its clock tree, macros and pins frozen, and each synchronizer on the always-on branch gains a third flop on its own clock net"
 
-# at most 3% of the 94,734 placed B instances without taps and fill
+# at most 3% of the 96,756 placed B instances without taps and fill
 [[goal]]
 figure = "eco_cells_touched"
 value = "cells_added + cells_removed + cells_resized + cells_moved"
-max = 2842
+max = 2902
 
 # committed abstract and timing models, which make update-views renews from the built ones
 [[rebuilt]]
