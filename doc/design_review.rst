@@ -225,8 +225,8 @@ Closure items
 
 The items below were found after the first sign-off of both steppings, in
 its reports, the own checks and the mutant check. Each has a fix in the
-flow or the testbench and a check that now passes on the layouts that the
-flow of commit 2cea644 builds.
+flow or the testbench and a check that passes on the A and B layouts of
+release 1.5.
 
 .. list-table::
    :header-rows: 1
@@ -243,7 +243,8 @@ flow of commit 2cea644 builds.
        wider wire did not help.
      - A clock pocket at the channel's south end holds a BUFx12f beside the
        pin, fed from the mouth buffer. Tree buffers over 65 ps are sized
-       up. The worst SRAM clock pin is now 42.1 ps at SS.
+       up. The worst SRAM clock pin of the release 1.5 A layout is
+       41.9 ps at SS.
      - ``scripts/skew`` (``clock_pin_slew_SS_ps``), sign-off
        ``electrical`` of A and B
    * - K2
@@ -260,9 +261,9 @@ flow of commit 2cea644 builds.
      - No branch is tapped on a net that a clock gate drives, and branches
        more than 60 um from their tap's driver are fed through a BUFx24
        repeater. The skew check also holds the inputs of the tree's own
-       buffers to 85 ps. Six fanout RAMs are now clocked at about the mean
-       register arrival instead of 30 ps ahead, and the skew is 64.0 ps at
-       SS.
+       buffers to 85 ps. On the release 1.5 A layout six fanout RAMs are
+       clocked within 14 ps of the mean register arrival instead of 30 ps
+       ahead, and the skew is 62.9 ps at SS (``make check-skew``).
      - ``scripts/skew``, which fails the layout with the overloaded net at
        121.1 ps; sign-off ``electrical``
    * - K3
@@ -283,12 +284,14 @@ flow of commit 2cea644 builds.
      - Four mutants survived: an intake lane's count node, a walker bank 1
        slot, a clock gate's ``test_mode`` and a counter's all-ones flag.
      - The testbench checks intake acceptance cycle by cycle and compares
-       the beat timing of every walker bank. The level probe's match is
-       caught by the 6-cycle limit past a level that is empty by the table.
-       The scan shift check holds every clock gate's test enable to the
-       ``test_mode`` port. An own run presets STEP_COUNT to 2^24 - 8 and
-       reads it back past the carry into bit 24.
-     - sign-off ``mutants`` (28 of 30, 19 of 20 in control logic);
+       the beat timing of every walker bank. In the draw of release 1.5 a
+       mutant at the compare of the level lookup is caught by the
+       ``random`` runs over unaligned level starts. The scan shift check
+       holds every clock gate's test enable to the ``test_mode`` port. An
+       own run presets STEP_COUNT to 2^24 - 8 and reads it back past the
+       carry into bit 24.
+     - sign-off ``mutants`` (28 of 30, 19 of 20 in control logic, in the
+       whole runs of A, B and the grade of release 1.5);
        ``scripts/scan_shift`` (case ``gate_without_test_mode``, and a copy
        of the final netlist with the level gate's test enable tied low);
        ``make test-step_count_carry``, which fails on the flag mutant
@@ -394,9 +397,10 @@ found within budget.
        judged by the idle ratio after the clock tree. The enables that
        start at ports are derived with the port budgets in the
        specification. With the grade's own netlist no enable failed after
-       the tree (bank gates +43.0 to +64.2 ps at global routing, +55.6 to
-       +74.9 ps routed; ``u_cg_issue`` +82.3 ps), so no gate was lowered
-       or cloned.
+       the tree on the release 1.3 layout (bank gates +43.0 to +64.2 ps at
+       global routing, +55.6 to +74.9 ps routed; ``u_cg_issue`` +82.3 ps),
+       so no gate was lowered or cloned. On the release 1.5 layout every
+       enable keeps +25.1 ps or more after routing.
      - enable slack per gate at placement, global routing and routed
        (``make timing``, ``runs/evsched_fast.rst``); sign-off ``slack``;
        ``scripts/power_ratio`` after the tree and after each repair
@@ -409,10 +413,11 @@ found within budget.
        also takes the same time from the cycle into the macro.
      - Each macro's cycle in and out is budgeted together with the lead
        that the tree gives it. The grade aims every SRAM clock 15 ps ahead
-       and taps the far-branch repeaters again, so every SRAM clock lies
-       within 22 ps of the mean register arrival at SS. The routed fanout
-       RAMs keep +50.8 ps or more in and +39.5 ps or more out, so the mark
-       queue head stays where A has it.
+       and taps the far-branch repeaters again. On the release 1.5 layout
+       the SRAM clocks lie from 24 ps behind to 38 ps ahead of the mean
+       register arrival at SS, and the routed fanout RAMs keep +28.6 ps or
+       more in and +30.0 ps or more out, so the mark queue head stays where
+       A has it.
      - per-macro worst setup in and out at placement, global routing and
        routed (``make timing``, ``runs/evsched_fast.rst``); sign-off
        ``slack``; ``scripts/skew`` with each macro's lead
@@ -423,12 +428,13 @@ found within budget.
        idle about 1.9 mW and full load about 18.1 mW, the 15% ratio fails
        at about 27% SLVT, below the 35% that the plan offered repair. A
        ratio measured before the tree reads low.
-     - About 40 uW per point is used for the grade's 100,128 cells, and
-       the ratio binds before the SLVT limit. The ratio is measured after
-       the clock tree and after each repair, and the repair at global
-       routing returns cells with slack to a higher threshold before
-       detailed routing (9.4% SLVT and 13.6% after the tree, 7.2% and 12.7%
-       after global routing).
+     - About 40 uW per point is used for the grade's 100,128 cells of the
+       release 1.3 layout, and the ratio binds before the SLVT limit. The
+       ratio is measured after the clock tree and after each repair, and
+       the repair at global routing returns cells with slack to a higher
+       threshold before detailed routing (9.4% SLVT and 13.6% after the
+       tree, 7.2% and 12.7% after global routing, on that layout). The
+       routed release 1.5 layout reads 3.5% SLVT and 10.5%.
      - ``scripts/power_ratio`` and ``scripts/slvt_share`` after the tree,
        after global routing and routed (``runs/evsched_fast.rst``); own
        checks of ``make checks-fast``; whole sign-off
@@ -440,11 +446,13 @@ found within budget.
        issue crossbar (+55 ps there, about +4 ps at 1.0 ns).
      - The families are ranked from the synthesis at 1.0 ns and from the
        first placement, level control and the ready queues and issue
-       crossbar among them. In the grade's synthesis the 20 worst paths all
-       lay in the mark network; at placement only the fanout RAM inputs and
-       the mark queue failed, the ready queues and issue crossbar kept more
-       than +60 ps, and level control limited the first routed layout at
-       +18.1 ps.
+       crossbar among them. In the grade's synthesis for the release 1.3
+       layout the 20 worst paths all lay in the mark network; at placement
+       only the fanout RAM inputs and the mark queue failed, the ready
+       queues and issue crossbar kept more than +60 ps, and level control
+       limited the first routed layout at +18.1 ps. On the release 1.5
+       layout the ready queues and issue crossbar keep more than +60 ps at
+       every stage.
      - worst paths by family at synthesis, placement, global routing and
        routed (``make timing``, the specification's Timing families of the
        grade, ``runs/evsched_fast.rst``)

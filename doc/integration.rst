@@ -84,29 +84,30 @@ must time with the models or flat to see the spread.
      - FF min
      - FF max
    * - ``clk``
-     - 302
-     - 376
-     - 217
-     - 266
-     - 167
+     - 301
+     - 375
+     - 212
+     - 263
+     - 161
      - 205
    * - ``reg_clk``
-     - 88
-     - 95
-     - 64
-     - 69
-     - 50
+     - 90
+     - 96
+     - 65
+     - 70
+     - 51
      - 55
 
-The B models give the same figures within 0.1 ps, because the ECO leaves
-the tree as it is.
+The figures are those of the models of the release 1.5 layout. The B
+models give the same figures within 0.1 ps, because the ECO leaves the tree
+as it is.
 
-The block meets hold at its ports with a minimum external delay of 0 and
-6 ps of hold uncertainty in A (10 ps in B). Inside the block the flow
-repaired hold to a further margin of 5 ps. The sign-off hold slack is
-+8.0 ps at FF in A and +5.4 ps in B. A chip that times the block flat, with
-its own parasitics across the boundary, may find a few picoseconds less
-inside the block, which that margin is meant to cover.
+The block meets hold at its ports with a minimum external delay of 0 and 6
+ps of hold uncertainty in A (10 ps in B). Inside the block the flow repaired
+hold to a further margin of 5 ps. The sign-off hold slack of the release 1.5
+layouts is +9.2 ps at FF in A and +6.1 ps in B. A chip that times the block
+flat, with its own parasitics across the boundary, may find a few
+picoseconds less inside the block, which that margin is meant to cover.
 
 Link bring-up
 -------------
@@ -198,32 +199,31 @@ Power and IR share
      - 192 mW
      - 192 mW
    * - standard cells
-     - 1.70 mW
-     - 16.32 mW
-     - 54.2 mW
-     - 522.3 mW
+     - 1.49 mW
+     - 15.77 mW
+     - 47.6 mW
+     - 504.5 mW
 
-The standard-cell figures were measured on the routed A layout at SS with
-the flow's extracted parasitics, over the idle and full-load stretches of
-the workload run (``scripts/power_ratio``). The B stepping adds 0.1% of
-cell area and reads 1.69 mW and 16.32 mW. The macro figures
+The standard-cell figures were measured on the routed A layout of release
+1.5 at SS with the sign-off parasitics, over the idle and full-load
+stretches of the workload run (``scripts/power_ratio``). The B stepping adds
+0.1% of cell area and reads 1.48 mW and 15.77 mW. The macro figures
 are the ones given for IR analysis and are not reduced for idle. They are
 estimates, because the SRAMs have only typical views, with no power data
 for the slow corner, and the same views serve their timing at every
-corner. The sign-off power run, at the typical corner over the workload
-run, gives 37.92 mW for the block, of which 34.70 mW is counted in the
-macros and 3.21 mW in the standard cells. Both steppings give the same
-figure.
+corner. The sign-off power run, at the slow corner over the workload run,
+gives 37.65 mW for the block, of which 34.66 mW is counted in the macros
+and 2.99 mW in the standard cells. Both steppings give the same figure.
 
-The block is fed on its M9 straps at the chip's bump sites, assumed to be
-16 um pads on a 50 um pitch for each rail. Its static drop is limited to 3%
-of the supply per rail at the slow corner, measured from those feed points.
-The sign-off analysis of the release run gives 1.70% on VDD and 2.26% on
-VSS for both steppings, with the macro power above. That share covers the block alone. The drop
-in the bumps, the package and any chip grid above the feed points adds to
-it, so the chip must hold those within the rest of its own drop limit. If
-the chip's bump pattern differs from the assumed one, the block's drop
-analysis is run again with the real feed points.
+The block is fed on its M9 straps at the chip's bump sites, assumed to be 16
+um pads on a 50 um pitch for each rail. Its static drop is limited to 3% of
+the supply per rail at the slow corner, measured from those feed points. The
+sign-off analysis of the release 1.5 layouts gives 1.68% on VDD and 2.23% on
+VSS for both steppings, with the macro power above. That share covers the
+block alone. The drop in the bumps, the package and any chip grid above the
+feed points adds to it, so the chip must hold those within the rest of its
+own drop limit. If the chip's bump pattern differs from the assumed one, the
+block's drop analysis is run again with the real feed points.
 
 Clocks and the asynchronous crossing
 ------------------------------------
@@ -267,14 +267,14 @@ Scan ports
    * - ``scan_in[15:0]``, ``scan_out[15:0]``
      - ``clk``
      - 16
-     - 832 or 833
+     - 834 or 835
    * - ``scan_in[16]``, ``scan_out[16]``
      - ``reg_clk``
      - 1
      - 88
 
 A core chain holds at most 850 flops, and the sixteen chains differ by at
-most one flop. A full load takes 833 shift cycles, or 8.33 us at 100 MHz.
+most one flop. A full load takes 835 shift cycles, or 8.35 us at 100 MHz.
 The chains of the B stepping are those of A, since the ECO adds no flop.
 
 In shift, ``test_mode`` and ``scan_en`` are 1 and both clocks run at
@@ -339,8 +339,9 @@ arrival is nearest the mean at the slow corner.
 B stepping
 ----------
 
-The B stepping differs from A only by its ECO, which added 220 cells (170
-hold buffers and 50 transition buffers) and resized 84 in the A layout,
+The B stepping differs from A only by its ECO, which added 237 cells (191
+hold buffers and 46 transition buffers) and resized 169 in the A layout of
+release 1.5,
 with the clock tree, macros, pins and function left as they were. Its ports,
 budgets, clocks, bring-up, scan chains, grid and bump sites are those of A.
 Its constraints raise the hold uncertainty of both clocks to 10 ps and hold
@@ -377,51 +378,54 @@ fails the check.
      - largest change of hold
      - cause
    * - ``reg_addr``
-     - 11
-     - +40.2 ps
-     - -33.9 ps
-     - hold buffers added, input buffers resized to hold-buffer cells
+     - 7
+     - +32.5 ps
+     - -28.7 ps
+     - input buffers resized to hold-buffer cells, a hold buffer added, and
+       three pins beside wires that the ECO routed again
    * - ``reg_wdata``
-     - 16
-     - +42.2 ps
-     - -35.7 ps
-     - the same, and two pins beside wires that the ECO routed again
-   * - ``xchg_data[159]``
+     - 8
+     - +39.2 ps
+     - -33.0 ps
+     - the same, with one pin beside a wire routed again
+   * - ``xchg_data``
+     - 51
+     - +55.2 ps
+     - -48.0 ps
+     - hold buffers added or resized on 37 pins, and 14 pins beside wires
+       routed again
+   * - ``scan_in``
+     - 5
+     - +47.6 ps
+     - -40.5 ps
+     - hold buffers added or resized
+   * - ``ret_cone[19]``
      - 1
-     - +27.6 ps
-     - -24.3 ps
-     - a hold buffer resized
-   * - ``ret_credit[5]``
+     - -17.9 ps
+     - +13.0 ps
+     - a hold buffer resized to a plain buffer
+   * - ``step_start``
      - 1
-     - +39.6 ps
+     - +2.9 ps
+     - -2.6 ps
+     - a wire routed again beside the path
+   * - ``rst_n``
+     - 1
+     - +1.2 ps
      -
-     - a transition buffer added on the output path
-   * - ``iss_link_up``
-     - 1
-     - -2.5 ps
-     -
-     - a hold buffer resized on the output path
-   * - ``scan_in[5]``
-     - 1
-     - +32.9 ps
-     - -29.4 ps
-     - a hold buffer added
-   * - ``reg_clk``
-     - 1
-     - minimum period +2.9 ps
-     -
-     - the paths above
+     - a hold buffer added on its path
 
-The same ports change at TT and FF by less (at most 27.1 ps at TT and
-18.9 ps at FF). The register port and the test inputs run at 100 MHz with
-budgets of 5 ns and 4 ns, so these changes use little of them. Two ``clk``
-ports change as well: ``xchg_data[159]`` needs 27.6 ps more setup at SS and
-``ret_credit[5]`` leaves 39.6 ps later, both inside the block's own port
-budgets, which the B sign-off holds. The chip must therefore time its side
-of the B stepping with the B models. The input capacitance falls by up to
-0.34 fF at register port pins whose input buffers the ECO resized to
-hold-buffer cells. The figures come from the layouts that the flow of
-commit 2cea644 builds.
+The same ports change at TT and FF by less (at most 35.1 ps at TT and
+24.7 ps at FF), and no output changes. The register port and the test
+inputs run at 100 MHz with budgets of 5 ns and 4 ns, so these changes use
+little of them. The ``clk`` inputs change as well: ``xchg_data[207]``
+needs 55.2 ps more setup at SS and ``ret_cone[19]`` 17.9 ps less, inside
+the block's own port budgets, which the B sign-off holds. The chip must
+therefore time its side of the B stepping with the B models. The input
+capacitance falls by up to 0.24 fF at register port pins whose input
+buffers the ECO resized to hold-buffer cells, and rises by up to 0.09 fF
+at pins beside wires routed again. The figures come from ``make
+check-views_compare`` on the views of the release 1.5 layouts of A and B.
 
 Compact derivative
 ------------------
@@ -470,9 +474,9 @@ with its own views (``make views-compact``, committed LEF and Liberty in
      - ECO on A's routed database
      - the flow, variant ``compact``
    * - placed standard cells
-     - 94,514
-     - 94,734
-     - 103,977
+     - 96,519
+     - 96,756
+     - 105,714
 
 Outline and pins
 ~~~~~~~~~~~~~~~~
@@ -501,37 +505,37 @@ Clock insertion and hold margin
      - FF min
      - FF max
    * - ``clk``
-     - 322
-     - 392
-     - 229
-     - 275
-     - 175
-     - 209
+     - 330
+     - 407
+     - 233
+     - 282
+     - 178
+     - 214
    * - ``reg_clk``
-     - 159
-     - 165
-     - 114
-     - 118
-     - 87
-     - 91
+     - 125
+     - 131
+     - 89
+     - 95
+     - 68
+     - 74
 
-The ``clk`` insertion is 16 to 20 ps longer than A's at SS and within 8 ps
-at FF. The earliest sinks are the bitmap register files, about 30 ps ahead
-of the mean register arrival at SS, and the fanout RAMs lie within 15 ps of
-it. The ``reg_clk`` insertion is 71 ps longer than A's at SS. The register
-port's front-end registers lie in two groups, beside the south edge and
-about 95 um north of it above the belt's east end, and the tree builder
-gave that tree four levels where A's has two. It runs at 100 MHz with 5 ns
-budgets, so this costs nothing there. The chip balances its clocks to
-these figures as for A.
+The figures are those of the models of the release 1.5 layout. The ``clk``
+insertion is 29 to 32 ps longer than A's at SS and 10 to 17 ps longer at FF.
+The earliest sinks are the bitmap register files, 21 to 39 ps ahead of the
+mean register arrival at SS, and the fanout RAMs lie within 18 ps of it
+(``make checks-compact``). The ``reg_clk`` insertion is 35 ps longer than
+A's at SS, and the tree builder gave that tree three levels where A's has
+two. It runs at 100 MHz with 5 ns budgets, so this costs nothing there. The
+chip balances its clocks to these figures as for A.
 
 The derivative meets hold at its ports with a minimum external delay of 0
 and 10 ps of hold uncertainty, and the flow repaired hold to a further 5 ps
-inside it. Its sign-off hold slack with that uncertainty is +7.9 ps at FF,
-+16.8 ps at TT and +26.2 ps at SS, against +8.0 ps at FF with 6 ps for A
-and +5.4 ps with 10 ps for B. It keeps more margin than B, whose ECO could
-only add to A's repair, but a chip that times it flat may still find a few
-picoseconds less inside the block, which the 5 ps are meant to cover.
+inside it. Its sign-off hold slack with that uncertainty is +7.6 ps at FF,
++13.2 ps at TT and +23.9 ps at SS, against +9.2 ps at FF with 6 ps for A and
++6.1 ps with 10 ps for B, all on the release 1.5 layouts. It keeps more
+margin than B, whose ECO could only add to A's repair, but a chip that times
+it flat may still find a few picoseconds less inside the block, which the 5
+ps are meant to cover.
 
 Power and IR drop
 ~~~~~~~~~~~~~~~~~
@@ -556,31 +560,31 @@ Power and IR drop
      - 192 mW
      - 192 mW
    * - standard cells
-     - 1.74 mW
-     - 16.28 mW
-     - 55.5 mW
-     - 521.1 mW
+     - 2.08 mW
+     - 16.95 mW
+     - 66.5 mW
+     - 542.4 mW
    * - block
-     - 31.74 mW
-     - 46.28 mW
-     - 1,015.5 mW
-     - 1,481.1 mW
+     - 32.08 mW
+     - 46.95 mW
+     - 1,026.5 mW
+     - 1,502.4 mW
 
 The standard-cell figures were measured on the routed derivative at SS with
 the sign-off parasitics, over the idle and full-load stretches of the
-workload run (``scripts/power_ratio``, 10.7% idle to full load). They lie
-within 2% of A's (1.70 and 16.32 mW), since the logic and its activity are
-the same. The macro
-figures are those given for IR analysis, not reduced for idle, and are
-estimates. The sign-off power run at TT over the workload run gives
-37.97 mW, of which 34.70 mW is counted in the macros.
+workload run (``scripts/power_ratio``, 12.3% idle to full load). Full load
+is 7.5% above A's 15.77 mW and idle 40% above A's 1.49 mW, with 9.5% more
+cells, 5.9% of them SLVT against A's 2.0%. The macro figures are those
+given for IR analysis, not reduced for idle, and are estimates. The
+sign-off power run at SS over the workload run gives 38.31 mW, of which
+34.66 mW is counted in the macros.
 
-The same 30 mW of macro power and about the same cell power lie in 83% of
-A's area, so the power density is about 20% higher. The derivative keeps
+The same 30 mW of macro power and a little more cell power lie in 83% of
+A's area, so the power density is about 23% higher. The derivative keeps
 A's grid, strap pitches and bump sites, 16 um pads on a 50 um pitch for each
 rail, which fit the smaller die in the same 5 × 3 feed-point groups per rail
 at the same coordinates. The sign-off analysis of its own layout gives a
-static drop of 1.23% on VDD and 1.61% on VSS, against A's 1.70% and 2.26%.
+static drop of 1.24% on VDD and 1.61% on VSS, against A's 1.68% and 2.23%.
 The feed points are the same. A's worst drop lies at its bitmap column
 (x = 227.6 um), east of the last column of feed points (x = 218.6 um),
 while the derivative's column stands at x = 204 to 212 um, inside it, and
@@ -653,33 +657,38 @@ Clock insertion and hold margin
      - FF min
      - FF max
    * - ``clk``
-     - 339
-     - 393
-     - 236
-     - 277
-     - 178
-     - 212
+     - 303
+     - 376
+     - 216
+     - 265
+     - 165
+     - 202
    * - ``reg_clk``
-     - 85
-     - 91
-     - 61
-     - 66
-     - 46
-     - 52
+     - 81
+     - 86
+     - 58
+     - 62
+     - 44
+     - 48
 
-The ``clk`` insertion is 17 to 37 ps longer than A's at SS and within 11 ps
-at FF, and its spread is narrower (54 ps against 74 ps at SS), because
-every SRAM clock pin lies within 22 ps of the mean register arrival. The
-``reg_clk`` insertion is within 4 ps of A's. The chip balances its clocks
-to these figures as for A.
+The figures are those of the models of the release 1.5 layout. The ``clk``
+insertion is 1 to 2 ps longer than A's at SS and within 5 ps of it at FF,
+with about the same spread (72 ps against 74 ps at SS), from the bitmap
+register files, 27 to 38 ps ahead of the mean register arrival, to the
+fanout RAMs and registers. The ``reg_clk`` insertion is 9 to 11 ps shorter
+than A's at SS. The chip balances its clocks to these figures as for A.
 
 The grade meets hold at its ports with a minimum external delay of 0 and
 10 ps of hold uncertainty, and the flow repaired hold to a further 5 ps
-inside it. Its sign-off hold slack with that uncertainty is +5.9 ps at FF,
-+11.6 ps at TT and +25.4 ps at SS, the least on the register port's inputs
-(``reg_wdata`` and ``reg_addr``), against +8.0 ps at FF with 6 ps for A and
-+5.4 ps with 10 ps for B. A chip that times it flat may find a few
-picoseconds less inside the block, which the 5 ps are meant to cover.
+inside it. Its sign-off hold slack with that uncertainty is +7.0 ps at FF,
++12.6 ps at TT and +26.9 ps at SS, the least on the register port's input
+``reg_wdata``, against +9.2 ps at FF with 6 ps for A and +6.1 ps with 10 ps
+for B. A chip that times it flat may find a few picoseconds less inside
+the block, which the 5 ps are meant to cover. These figures and the power
+and IR figures below come from the grade's whole sign-off run of release
+1.5, in which every check passed but ``routing``, whose rule check ended
+without a result when its tool was killed (exit -9). The routing check,
+run again alone on the same layout, passed with no violation.
 
 Power and IR drop
 ~~~~~~~~~~~~~~~~~
@@ -704,30 +713,31 @@ Power and IR drop
      - 213 mW
      - 213 mW
    * - standard cells
-     - 2.27 mW
-     - 18.25 mW
-     - 72.6 mW
-     - 584.0 mW
+     - 1.95 mW
+     - 18.54 mW
+     - 62.2 mW
+     - 593.2 mW
    * - block
-     - 35.60 mW
-     - 51.58 mW
-     - 1,139.2 mW
-     - 1,650.6 mW
+     - 35.28 mW
+     - 51.87 mW
+     - 1,128.9 mW
+     - 1,659.8 mW
 
 The standard-cell figures were measured on the routed grade at SS with the
 sign-off parasitics, over the idle and full-load stretches of the workload
-run at 1.0 ns (``scripts/power_ratio``, 12.5% idle to full load). Full load
-is 12% above A's 16.32 mW, about the ratio of the clocks, and idle 34% above
-A's 1.70 mW, because the clock tree that runs at idle is clocked faster and
-7.2% of the grade's cells are SLVT against A's 3.8%. The macro figures are
+run at 1.0 ns (``scripts/power_ratio``, 10.5% idle to full load). Full load
+is 18% above A's 15.77 mW, against 11% for the ratio of the clocks, and idle
+is 31% above A's 1.49 mW. The clock tree that runs at idle is clocked
+faster, the grade places 9.9% more cells, and 3.5% of them are SLVT against
+A's 2.0%. The macro figures are
 those given for IR analysis at 1.0 GHz, not reduced for idle, and are
 estimates. The sign-off power run at SS over the workload run at 1.0 ns
-gives 41.97 mW.
+gives 41.59 mW.
 
 The grade keeps A's grid, strap pitches and bump sites, 16 um pads on a
 50 um pitch for each rail with the same 5 × 3 feed-point groups. The
 sign-off analysis of its own layout with the scaled macro power gives a
-static drop of 1.87% on VDD and 2.47% on VSS, against A's 1.70% and 2.26%.
+static drop of 1.84% on VDD and 2.44% on VSS, against A's 1.68% and 2.23%.
 As in A, the worst drop lies at the bitmap column (x = 227.6 um), east of
 the last column of feed points. The drop in the bumps, the package and the
 chip's grid adds to it, as for A.
@@ -777,10 +787,10 @@ chip's grid adds to it, as for A.
      - the flow, variant ``compact``
      - the flow, variant ``fast``
    * - placed standard cells
-     - 94,514
-     - 94,734
-     - 103,977
-     - 100,128
+     - 96,519
+     - 96,756
+     - 105,714
+     - 106,037
 
 C stepping
 ----------
@@ -870,7 +880,7 @@ line, which names the make target.
 
 Seen at the ports, D behaves as C, and the chip keeps C's reset rules.
 
-.. list-table:: Sign-off figures of D against A and C
+.. list-table:: Sign-off figures of D (release 1.4) against A and C (release 1.5)
    :header-rows: 1
    :widths: 40 20 20 20
 
@@ -879,31 +889,32 @@ Seen at the ports, D behaves as C, and the chip keeps C's reset rules.
      - C
      - D
    * - mean ``clk`` arrival at the registers, SS, TT and FF (ps)
-     - 362, 255, 194
+     - 361, 253, 192
      - as A
      - 374, 263, 199
    * - mean ``reg_clk`` arrival at the registers, SS, TT and FF (ps)
      - 134, 92, 69
-     - as A
+     - 134, 93, 69
      - 118, 81, 60
    * - hold slack at the ports' registers, FF (ps)
-     - +8.0 with 6 ps
-     - +5.4 with 10 ps
+     - +9.2 with 6 ps
+     - +6.1 with 10 ps
      - +7.1 with 10 ps
    * - standard-cell power at SS, idle and full load (mW)
-     - 1.70, 16.32
-     - 1.69, 16.16
+     - 1.49, 15.77
+     - 1.49, 15.77
      - 2.10, 16.83
    * - static IR drop, VDD and VSS
-     - 1.70%, 2.26%
-     - 1.70%, 2.26%
+     - 1.68%, 2.23%
+     - 1.68%, 2.23%
      - 1.65%, 2.19%
    * - placed standard cells
-     - 94,514
-     - 94,739
+     - 96,519
+     - 96,761
      - 105,490
 
-The chip balances its clocks to D's models as for A. The least hold slack
-lies on the register port's inputs (``reg_addr``), as in the grade. The
+The chip balances its clocks to D's models as for A. D's least hold slack
+lies on a register port input (``reg_addr``), as the grade's does
+(``reg_wdata``). The
 macro power and the IR drop rest on the macro power given for IR analysis
 and are estimates.

@@ -1,6 +1,35 @@
 Releases
 ========
 
+Release 1.5
+-----------
+
+Release 1.5 rebuilds A, B, C, the derivative and the grade from the RTL of
+commit a2eb29e, in which level control finds the level of a jump target by
+a compare against the whole level table in two cycles and opens the level
+above at the close, each bitmap bank starts one read of an occupied word
+per cycle, and the register port's front end passes a request to the core
+side only once the acknowledge of the last access has fallen. These are the
+changes that release 1.4 made for D alone, so every product now meets the
+return-to-issue budget after a jump and reads a full bitmap pass in 63
+cycles. D's patched sources are unchanged, and D is the layout of release
+1.4.
+
+Each product is laid out once more as before. A is a new run of A's flow,
+B the B ECO (``eco/b_stepping.tcl``) on the new routed A database, C the C
+ECO (``eco/c_stepping.tcl``) on the new routed B database, and the
+derivative and the grade are new runs of their flows. The derivative's flow
+now repairs hold once more on the routed layout
+(``flow/post_detail_route.tcl``). The deliverables and sign-off
+configurations of each product are those listed for its release below, and
+``make update-views`` renews the committed views of all six.
+``make signoff`` runs up to three whole sign-off runs side by side.
+
+D's RTL patch of release 1.4 now lies in ``eco/retired``, unused by the
+build. It applies to the RTL of commit ea90688, after C's patch.
+
+RELEASE_RUN_15
+
 Release 1.4
 -----------
 

@@ -539,57 +539,58 @@ decap and fill cells and the SRAM macros are not counted.
      - area (um²)
      - share of area (%)
    * - synthesized logic
-     - 58,148
-     - 5,870.9
-     - 45.52
+     - 59,179
+     - 6,020.2
+     - 45.96
    * - scan flops
-     - 13,414
-     - 4,893.8
-     - 37.95
+     - 13,439
+     - 4,911.0
+     - 37.49
    * - clock gates
      - 12
      - 3.3
      - 0.03
    * - clock-tree buffers
-     - 589
-     - 132.7
-     - 1.03
+     - 459
+     - 104.1
+     - 0.79
    * - SRAM clock buffers and repeaters
      - 22
      - 6.1
      - 0.05
    * - design repair (transition and capacitance)
-     - 1,454
-     - 154.1
-     - 1.20
+     - 1,287
+     - 136.3
+     - 1.04
    * - timing repair
-     - 18,003
-     - 1,593.3
-     - 12.35
+     - 19,013
+     - 1,654.2
+     - 12.63
    * - hold buffers
-     - 2,340
-     - 196.5
-     - 1.52
+     - 2,599
+     - 220.7
+     - 1.68
    * - port buffers
-     - 526
-     - 45.9
-     - 0.36
+     - 503
+     - 41.8
+     - 0.32
    * - tie cells
      - 6
      - 0.3
      - 0.00
    * - placed standard cells
-     - 94,514
-     - 12,896.8
+     - 96,519
+     - 13,097.9
      - 100.00
 
-The counts come from ``make check-cell_origins`` on the layout that the
-flow of commit 2cea644 builds. The same layout holds 4,148 tap and end
-cells, 66,586 decap cells, 47,072 fill cells and the twelve SRAM macros.
-Synthesis and scan make 76% of the cells and 83% of the area, and timing
-repair adds 19.0% of the cells and 12.4% of the area. The B stepping adds
-170 hold buffers and 50 design-repair buffers and resizes 84 cells, for
-94,734 placed cells.
+The counts come from ``make check-cell_origins`` on the A layout of
+release 1.5 (RTL of commit a2eb29e), as its whole sign-off run read it. The
+same layout holds 4,148 tap and end cells, 66,481 decap cells, 48,228 fill
+cells and the twelve SRAM macros. Synthesis and scan make 75% of the cells
+and 83% of the area, and timing repair adds 19.7% of the cells and 12.6% of
+the area. The B stepping adds 191 hold buffers and 46 design-repair buffers
+and resizes 169 cells, for 96,756 placed cells (``make check-cell_origins``
+on B's layout against A's).
 
 Memories
 --------
@@ -1045,7 +1046,7 @@ After the branches are added, each tree buffer whose loads see more than
 65 ps, with wires estimated from placement, is sized up one step, for up to
 four rounds.
 
-.. list-table:: Clock arrival at SS in the A layout (flow extraction)
+.. list-table:: Clock arrival at SS in the A layout (sign-off parasitics)
    :header-rows: 1
    :widths: 50 25 25
 
@@ -1053,23 +1054,28 @@ four rounds.
      - earliest (ps)
      - latest (ps)
    * - registers
-     - 354.7
-     - 386.1
+     - 342
+     - 385
    * - bitmap register files
-     - 322.1
-     - 333.5
+     - 322
+     - 346
    * - fanout RAMs of walker banks 2 and 3
-     - 328.4
-     - 328.5
+     - 325
+     - 329
    * - other fanout RAMs
-     - 366.1
-     - 374.6
+     - 363
+     - 383
 
-The skew is 64.0 ps at SS, 42.6 ps at TT and 32.5 ps at FF, and the worst
+The figures come from ``make check-skew`` on the A layout of release 1.5
+with the parasitics of its whole sign-off run, rounded to the ps. The
+check prints the earliest and latest register and macro clock pins and the
+lead of each macro clock pin over the mean register arrival, which is
+about 369.5 ps at SS, and a macro's arrival is that mean less its lead. The
+skew is 62.9 ps at SS, 49.0 ps at TT and 42.2 ps at FF, and the worst
 transition at any clock pin, the tree's own buffer inputs included, is
-63.7 ps at SS.
+71.4 ps at SS.
 
-.. list-table:: Lead of the SRAM clock pins over the mean register arrival in the A layout (flow extraction, ps)
+.. list-table:: Lead of the SRAM clock pins over the mean register arrival in the A layout (sign-off parasitics, ps)
    :header-rows: 1
    :widths: 52 16 16 16
 
@@ -1078,25 +1084,24 @@ transition at any clock pin, the tree's own buffer inputs included, is
      - TT
      - FF
    * - bitmap register files (``rclk`` and ``wclk``)
-     - +35.2 to +46.6
-     - +22.6 to +28.9
-     - +15.9 to +20.4
+     - +24.0 to +47.5
+     - +13.0 to +33.4
+     - +6.1 to +25.6
    * - fanout RAMs of walker banks 2 and 3
-     - +40.2
-     - +25.2 to +25.4
-     - +16.6 to +16.8
+     - +40.6 to +44.1
+     - +27.0 to +30.4
+     - +19.3 to +22.7
    * - fanout RAMs of walker banks 0 and 1
-     - +2.3 to +2.6
-     - -2.4 to -2.1
-     - -4.9 to -4.6
+     - +2.5 to +6.1
+     - -0.6 to +1.4
+     - -1.9 to -0.5
    * - fanout RAMs of walker banks 4 to 7
-     - -6.0 to -0.5
-     - -9.8 to -4.5
-     - -11.3 to -6.4
+     - -13.2 to -4.9
+     - -15.6 to -7.4
+     - -16.3 to -8.8
 
-Of the 2,340 hold buffers of the A layout, 207 lie on paths into SRAM
+Of the 2,599 hold buffers of the A layout, 78 lie on paths into SRAM
 inputs, directly or behind another hold buffer (``scripts/hold_buffer_share``).
-The skew check prints the lead of every SRAM clock pin at each corner.
 
 ``reg_clk`` has its own small tree at the south edge.
 
@@ -1205,10 +1210,10 @@ stitched by placement after global placement.
 
 A ``clk`` chain must hold at most 850 flops, and the sixteen ``clk`` chains
 must differ in length by at most one flop. The limit is set by the measured
-size. The block holds 13,420 registers. Six are reset synchronizers, which
+size. The block holds 13,445 registers. Six are reset synchronizers, which
 are not scanned, and 88 belong to the ``reg_clk`` chain. The remaining
-13,326 flops need at least 833 per chain, and the limit leaves room for 274
-more (2%). A full load takes at most 850 shift cycles, or 8.5 us at 100 MHz.
+13,351 flops need at least 835 per chain, and the limit leaves room for 249
+more (1.9%). A full load takes at most 850 shift cycles, or 8.5 us at 100 MHz.
 
 .. list-table:: Chain lengths
    :header-rows: 1
@@ -1218,11 +1223,14 @@ more (2%). A full load takes at most 850 shift cycles, or 8.5 us at 100 MHz.
      - flops
      - per chain
    * - ``clk``, 16 chains
-     - 13,326
-     - 832 or 833
+     - 13,351
+     - 834 or 835
    * - ``reg_clk``, 1 chain
      - 88
      - 88
+
+The lengths are those that ``scripts/scan_shift`` reads from the final
+netlist of the A layout of release 1.5, and B has the same chains.
 
 ASAP7 scan flops have only a QN output. A chain inverts at each stage, and
 the value at ``scan_out`` is inverted when the chain length is odd.
@@ -1395,9 +1403,9 @@ ECO budget
 
 The ECO may touch at most 3% of the A instances, counted as added, removed,
 resized or moved standard cells against A's placed instance count without
-tap, fill or decap cells. At the 94,514 placed cells of the A layout that is
-2,835. The plan's figure, about 1,580, rested on the estimate of 52,600
-instances.
+tap, fill or decap cells. At the 96,519 placed cells of the A layout of
+release 1.5, as its whole sign-off run counts them, that is 2,895. The
+plan's figure, about 1,580, rested on the estimate of 52,600 instances.
 
 To keep the ECO well inside that count, the A flow repairs with B's margins
 (a hold margin of at least 4 ps, and transition repaired toward 90 ps) while
@@ -1407,8 +1415,9 @@ transition fix resizes a driver or adds a buffer. The ECO is therefore
 counted at up to two instances per fix. The first full A pass measures the
 nets above 90 ps and the endpoints whose hold slack is within 4 ps of zero.
 If the two counts together exceed half the budget, the A repair margins are
-raised before closure. The A layout gave five nets and no endpoint, five
-against 1,417.
+raised before closure. The A layout of release 1.5 gave no net and no
+endpoint, none against 1,447 (``scripts/eco_sizing`` with the sign-off
+parasitics).
 
 The ECO runs as a script on the A database. Any RTL or test change is a
 patch in ``eco/`` that the build applies to a copy. The A database can
@@ -1441,7 +1450,7 @@ The flow's own final steps then extract the parasitics and write the
 netlist, DEF and GDS of B. The sign-off configuration of B names the A
 layout as its start and keeps its ports, pins, outline, logic and clock
 tree, and a goal holds the touched cells (added, removed, resized and
-moved) to 2,835.
+moved) to 2,895.
 
 Compact derivative
 ------------------
@@ -1551,9 +1560,11 @@ banks 0 and 1.
    * - fill with the 10,826 um² of the floorplan
      - 39.0%
      - 52.7%
-   * - fill with A's 12,897 um² of routed cells
+   * - fill with the 12,897 um² of routed cells of A's release 1.3 layout
      - 46.4%
      - 62.8%
+
+The outline was derived from these figures and stays fixed.
 
 The pins keep A's edges and order. The south edge holds the 88 pins of the
 register port and step control between x = 182.2 and 228.6 um, at a pitch
@@ -1586,14 +1597,17 @@ Clock tree of the derivative
 The tree is built as in A. The SRAM clock pins are aimed 15 ps ahead of
 the mean register arrival, and each repeater of far branches is moved up
 the tree once its stage is known, by the same rule as the branches. In the
-first layout of the derivative, with A's 30 ps aim, the walker branches
-were tapped on the gate's top net, the one fanout RAM near the driver came
-53 ps ahead of the mean and the skew at SS was 78.4 ps. With the 15 ps aim
-alone the branches stayed a level lower and the repeater put four fanout
-RAMs 40 ps behind the mean (skew 80.1 ps). With the repeater moved up as
-well the fanout RAMs lie within 15 ps of the mean.
+first layout of the derivative, on the RTL frozen at commit c61ee15, with
+A's 30 ps aim, the walker branches were tapped on the gate's top net, the
+one fanout RAM near the driver came 53 ps ahead of the mean and the skew at
+SS was 78.4 ps. With the 15 ps aim alone the branches stayed a level lower
+and the repeater put four fanout RAMs 40 ps behind the mean (skew
+80.1 ps). With the repeater moved up as well, the release 1.5 layout has
+the fanout RAMs from 17.8 ps behind to 1.6 ps ahead of the mean at SS, and
+the skew is 69.3 ps at SS, 43.2 ps at TT and 34.0 ps at FF (``make
+checks-compact`` with the sign-off parasitics).
 
-.. list-table:: Lead of the SRAM clock pins over the mean register arrival in the derivative (flow extraction, ps)
+.. list-table:: Lead of the SRAM clock pins over the mean register arrival in the derivative (release 1.5 layout, sign-off parasitics, ps)
    :header-rows: 1
    :widths: 52 16 16 16
 
@@ -1602,19 +1616,19 @@ well the fanout RAMs lie within 15 ps of the mean.
      - TT
      - FF
    * - bitmap register files (``rclk`` and ``wclk``)
-     - +31.1 to +39.6
-     - +18.9 to +25.2
-     - +11.4 to +17.2
+     - +20.6 to +39.2
+     - +9.6 to +24.7
+     - +3.8 to +17.1
    * - fanout RAMs of walker banks 0 to 3
-     - -3.2 to -0.1
-     - -4.2 to -1.8
-     - -4.5 to -2.5
+     - -16.1 to -9.7
+     - -11.9 to -7.2
+     - -9.1 to -4.6
    * - fanout RAMs of walker banks 4 to 7, behind the repeater
-     - +10.4 to +14.8
-     - +1.2 to +5.9
-     - -3.4 to +1.3
+     - -17.8 to +1.6
+     - -17.5 to -5.2
+     - -16.9 to -8.1
 
-Of the derivative's 3,243 hold buffers, 151 lie on paths into SRAM inputs.
+Of the derivative's 3,641 hold buffers, 193 lie on paths into SRAM inputs.
 
 Cells of the derivative by origin
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1629,68 +1643,69 @@ Cells of the derivative by origin
      - derivative cells
      - derivative area (um²)
    * - synthesized logic
-     - 58,148
-     - 5,870.9
-     - 56,989
-     - 5,768.9
+     - 59,179
+     - 6,020.2
+     - 59,411
+     - 6,053.8
    * - scan flops
-     - 13,414
-     - 4,893.8
-     - 13,414
-     - 4,893.8
+     - 13,439
+     - 4,911.0
+     - 13,439
+     - 4,932.5
    * - clock gates
      - 12
      - 3.3
      - 12
      - 3.3
    * - clock-tree buffers
-     - 589
-     - 132.7
-     - 594
-     - 132.4
+     - 459
+     - 104.1
+     - 585
+     - 132.9
    * - SRAM clock buffers and repeaters
      - 22
      - 6.1
-     - 21
-     - 5.7
+     - 22
+     - 6.1
    * - design repair (transition and capacitance)
-     - 1,454
-     - 154.1
-     - 1,203
-     - 144.5
+     - 1,287
+     - 136.3
+     - 1,608
+     - 187.0
    * - timing repair
-     - 18,003
-     - 1,593.3
-     - 27,994
-     - 2,412.7
+     - 19,013
+     - 1,654.2
+     - 26,473
+     - 2,284.7
    * - hold buffers
-     - 2,340
-     - 196.5
-     - 3,243
-     - 279.6
+     - 2,599
+     - 220.7
+     - 3,641
+     - 298.5
    * - port buffers
-     - 526
-     - 45.9
-     - 501
-     - 43.9
+     - 503
+     - 41.8
+     - 517
+     - 42.9
    * - tie cells
      - 6
      - 0.3
      - 6
      - 0.3
    * - placed standard cells
-     - 94,514
-     - 12,896.8
-     - 103,977
-     - 13,684.9
+     - 96,519
+     - 13,097.9
+     - 105,714
+     - 13,942.0
 
-Both counts come from ``make check-cell_origins`` on the layouts that the
-committed flow builds. The derivative places 10% more cells and 6.1% more
-area than A. Timing repair makes most of the difference, 9,991 cells more,
-because transition is repaired toward 79 ps instead of 90 ps and the logic
-lies closer, so that repair buffers long nets sooner, and hold repair adds
-903 buffers for the 10 ps uncertainty. The derivative's layout also holds
-3,469 tap and end cells, 36,909 decap cells and 43,803 fill cells.
+Both counts come from ``make check-cell_origins`` on the release 1.5
+layouts as their whole sign-off runs read them. The derivative places 9.5%
+more cells and 6.4% more area than A. Timing repair makes most of the
+difference, 7,460 cells more, because transition is repaired toward 79 ps
+instead of 90 ps and the logic lies closer, so that repair buffers long
+nets sooner, and hold repair adds 1,042 buffers for the 10 ps uncertainty.
+The derivative's layout also holds 3,469 tap and end cells, 35,686 decap
+cells and 43,455 fill cells.
 
 Targets of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1717,9 +1732,10 @@ those named in this section, and it is signed off with
 are not changed.
 
 The grade has its own netlist, synthesized at the 1.0 ns clock from the
-same RTL (``build/flow/synth_fast``). Synthesis gave 72,572 cells and
-21,930 um² against A's 72,771 cells and 21,956 um² at 1.111 ns, and
-reported the clock met by its estimate of the layout.
+same RTL (``build/flow/synth_fast``). Synthesis of the RTL of release 1.5
+gave 74,217 cells and 22,107.9 um² against A's 74,950 cells and
+22,194.5 um² at 1.111 ns, and reported the clock missed by 1 ps by its
+estimate of the layout.
 
 Constraints of the grade
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1770,9 +1786,10 @@ Four root-level gate enables start at ports: ``u_cg_intake`` at
 counted from the mean register arrival, as for every port, while the gate
 checks its enable against its own clock pin, which stands near the root.
 At SS the gates' clock pins see the edge about 200 to 250 ps before the mean
-register arrival (163 to 212 ps against 416 ps in the grade's layout), and
-the gate's setup is 52 to 64 ps. An enable from a port therefore has the
-internal share less about 300 ps.
+register arrival (163 to 212 ps against 416 ps in the grade's release 1.3
+layout, from which the leads and setups below were taken), and the gate's
+setup is 52 to 64 ps. An enable from a port therefore has the internal
+share less about 300 ps.
 
 .. list-table:: Gate enables that start at ports, at SS
    :header-rows: 1
@@ -1782,32 +1799,35 @@ internal share less about 300 ps.
      - internal share
      - less the gate's lead and setup
      - left for the pin buffer and logic
-     - routed slack (flow extraction)
+     - routed slack, release 1.5 (flow extraction)
    * - ``u_cg_intake``, ``xchg_valid``
      - 517 ps
      - 226 + 52 ps
      - 239 ps
-     - +91.6 ps
+     - +91.4 ps
    * - ``u_cg_ret``, ``ret_valid``
      - 567 ps
      - 237 + 63 ps
      - 267 ps
-     - +77.9 ps
+     - +61.4 ps
    * - ``u_cg_issue``, ``iss_credit``
      - 567 ps
      - 212 + 54 ps
      - 301 ps
-     - +82.3 ps
+     - +51.5 ps
    * - ``u_cg_level``, ``step_start``
      - 467 ps
      - 253 + 61 ps
      - 153 ps
-     - +47.0 ps
+     - +49.9 ps
 
 The step control budget leaves the least, because its external delay is
 the largest. A gate lowered in the tree would see a later edge and gain up
-to its lead, at the cost of an always-on tree above it, but no gate enable
-failed after the clock tree, so no gate was lowered or cloned.
+to its lead, at the cost of an always-on tree above it. No gate enable
+fails on the routed layout, so no gate was lowered or cloned. With wires
+estimated from placement, two enables read short at global routing on the
+release 1.5 layout (``u_cg_reg`` -11.1 ps, the gate of bitmap bank 0
+-5.8 ps), and the routed layout keeps +25.1 ps or more on every enable.
 
 Timing families of the grade
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1818,7 +1838,9 @@ uncertainties in (``make timing``, which lists the worst endpoint of each
 family, each macro's worst slack in and out and each gate's enable slack).
 The synthesis report times ideal clocks with wires by fanout alone, before
 any repair. At placement the clocks are still ideal, and only the design
-repair has run.
+repair has run. Before routing the wires are estimated from placement. The
+figures below are those of the release 1.5 layout, with the families listed
+to +60 ps (``FAMILY_SLACK_PS=60``).
 
 .. list-table:: Worst setup slack by family at SS, grade at 1.0 ns (ps)
    :header-rows: 1
@@ -1830,64 +1852,70 @@ repair has run.
      - global route
      - routed
    * - mark network (lane packing, queue head, merge)
-     - -150.7
-     - -6.6
-     - +21.8
-     - +29.9
+     - -200.2
+     - -57.2
+     - +15.7
+     - +26.1
    * - into the fanout RAMs (address select and channel wire)
      - not in the 20 worst
-     - -245.9
-     - -2.2
-     - +50.8
+     - -312.0
+     - -17.7
+     - +28.6
    * - out of the fanout RAMs (cycle 2)
      - not in the 20 worst
-     - +37.7
-     - +19.9
-     - +39.5
+     - +41.1
+     - -11.1
+     - +30.0
    * - bitmap banks (merge and scan)
-     - not in the 20 worst
-     - +16.5
-     - +19.2
-     - over +30
+     - -173.2
+     - -142.2
+     - +9.6
+     - +23.1
    * - level control
      - not in the 20 worst
-     - +29.3
-     - +27.9
-     - over +30
+     - -14.7
+     - +5.8
+     - +41.5
+   * - walker, intake, returns and register port
+     - not in the 20 worst
+     - -113.5
+     - +28.2
+     - +45.9
    * - ready queues and issue crossbar
      - not in the 20 worst
      - over +60
-     - over +40
-     - over +30
+     - over +60
+     - over +60
    * - bitmap register files, in / out
      - not in the 20 worst
-     - +85.0 / +533.2
-     - +46.9 / +516.0
-     - +56.9 / +519.0
+     - +34.4 / +554.5
+     - +23.4 / +585.5
+     - +49.1 / +588.1
    * - root-level gate enables
      - not in the 20 worst
-     - +183.0
-     - +19.9
-     - +47.0
+     - +89.5
+     - -11.1
+     - +25.1
    * - port paths
      - not in the 20 worst
-     - +53.9
-     - +26.7
-     - over +30
+     - +31.1
+     - +24.9
+     - +58.6
 
-At placement the fanout RAM inputs were the worst family by far. Their
-address is chosen among the walker, the return ports and the register port's
-list access (``u_reg.list_re``), and the select then crosses the channel
-wire to the pin at the south end of the channel, which took four slew
-buffers and about 230 ps before timing repair. The timing repair after the
-clock tree sized and buffered that path, and the routed layout keeps at
-least +50.8 ps on every fanout RAM input. The fanout read of cycle 2 keeps
-at least +39.5 ps, on the fanout RAM of walker bank 1, with the SRAM clock
-leads of `Clock tree of the grade`_, so the mark queue head was left where
-A has it. The root-level gates of the bitmap banks keep +55.6 to +74.9 ps
-after routing. The plan's estimate of -79 to -47 ps came from A's netlist,
-which was synthesized for 1.111 ns, while the grade's enables come from a
-netlist synthesized for 1.0 ns.
+At placement the fanout RAM inputs were the worst family by far, -105.6 to
+-312.0 ps on all eight. Their address is chosen among the walker, the return
+ports and the register port's list access, and seven of the eight worst
+paths ran from the register port's list write flag (``u_reg.list_we``)
+through a walker bank's address select and down the channel wire to the pin
+at the south end of the channel. The same flag limited the walker's own
+registers (-113.5 ps). The flow's timing repair closed these paths, and the
+routed layout keeps at least +28.6 ps on every fanout RAM input. The fanout
+read of cycle 2 keeps at least +30.0 ps, on the fanout RAM of walker bank 0,
+with the SRAM clock leads of `Clock tree of the grade`_, so the mark queue
+head was left where A has it. The root-level gates of the bitmap banks keep
++25.1 to +44.5 ps after routing. The plan's estimate of -79 to -47 ps came
+from A's netlist, which was synthesized for 1.111 ns, while the grade's
+enables come from a netlist synthesized for 1.0 ns.
 
 Repair and threshold voltage of the grade
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1902,11 +1930,11 @@ before detailed routing.
 
 Idle power is mostly the always-on part of the clock tree above the gates,
 and an SLVT cell leaks about 40 times as much as its RVT form at SS, so
-each 1% of the grade's 100,128 cells moved to SLVT adds about 40 uW. The
+each 1% of the grade's 106,037 cells moved to SLVT adds about 40 uW. The
 idle ratio is therefore measured after the clock tree and after each
 repair, with ``scripts/power_ratio`` and ``scripts/slvt_share``.
 
-.. list-table:: Threshold-voltage mix and idle ratio of the grade at each repair (SS, workload at 1.0 ns)
+.. list-table:: Threshold-voltage mix and idle ratio of the grade at each repair (SS, workload at 1.0 ns, release 1.3 layout unless named)
    :header-rows: 1
    :widths: 34 13 13 13 13 14
 
@@ -1934,9 +1962,17 @@ repair, with ``scripts/power_ratio`` and ``scripts/slvt_share``.
      - 7,202 (7.2%)
      - 2.29 / 18.44 mW
      - 12.4%
+   * - routed, release 1.5 layout (sign-off parasitics)
+     - 88,834
+     - 13,514
+     - 3,689 (3.5%)
+     - 1.95 / 18.54 mW
+     - 10.5%
 
-The ratio binds before the SLVT limit of 35%: with 2.27 mW idle and
-18.25 mW full load (sign-off parasitics), it reaches 15% at about 19% SLVT.
+The stages before routing were not measured again on the release 1.5
+layout. The ratio binds before the SLVT limit of 35%: with 1.95 mW idle and
+18.54 mW full load on the release 1.5 layout (``make checks-fast``), it
+reaches 15% at about 24% SLVT.
 
 Clock tree of the grade
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -1944,12 +1980,16 @@ Clock tree of the grade
 The tree is built as in A, with the derivative's SRAM clock settings: the
 SRAM clock pins are aimed 15 ps ahead of the mean register arrival, and
 each repeater of far branches is moved up the tree once its stage is
-known. With A's 30 ps aim, the grade's first routed layout had the bitmap
-register files 16 to 56 ps ahead of the mean at SS and a skew of 72.3 ps.
-With the 15 ps aim every SRAM clock pin lies within 22 ps of the mean and
-the skew at SS is 42.1 ps (flow extraction).
+known. With A's 30 ps aim, the grade's first routed layout, on the RTL
+frozen at commit c61ee15, had the bitmap register files 16 to 56 ps ahead
+of the mean at SS and a skew of 72.3 ps. With the 15 ps aim the release 1.3
+layout had every SRAM clock pin within 22 ps of the mean and a skew of
+42.1 ps at SS (flow extraction). On the release 1.5 layout the bitmap
+register files lie 27 to 38 ps ahead of the mean and the fanout RAMs 9 to
+24 ps behind it, and the skew is 61.6 ps at SS, 43.3 ps at TT and 35.8 ps
+at FF (``make checks-fast`` with the sign-off parasitics).
 
-.. list-table:: Lead of the SRAM clock pins over the mean register arrival in the grade (flow extraction, ps)
+.. list-table:: Lead of the SRAM clock pins over the mean register arrival in the grade (release 1.5 layout, sign-off parasitics, ps)
    :header-rows: 1
    :widths: 52 16 16 16
 
@@ -1958,23 +1998,23 @@ the skew at SS is 42.1 ps (flow extraction).
      - TT
      - FF
    * - bitmap register files (``rclk`` and ``wclk``)
-     - +0.3 to +21.6
-     - -3.6 to +11.8
-     - -5.4 to +6.7
+     - +26.6 to +37.9
+     - +15.0 to +24.0
+     - +8.9 to +16.3
    * - fanout RAMs of walker banks 0 to 3
-     - -5.3 to +14.0
-     - -4.2 to +7.8
-     - -3.6 to +4.4
+     - -23.6 to -19.0
+     - -18.4 to -15.5
+     - -15.7 to -13.4
    * - fanout RAMs of walker banks 4 to 7, behind the repeater
-     - -1.5 to +7.0
-     - -3.1 to +0.9
-     - -6.4 to -2.9
+     - -17.2 to -9.2
+     - -19.3 to -11.3
+     - -19.5 to -11.8
 
 Each macro's cycle in and out is budgeted together with its lead. The
-bitmap register files have over +500 ps out and +56.9 ps or more in, so
-their lead serves only hold. The fanout RAMs keep +50.8 ps or more in and
-+39.5 ps or more out, so a larger lead on any of them would only move
-slack from one side to the other.
+bitmap register files have over +500 ps out and +49.1 ps or more in, so
+their lead serves only hold. The fanout RAMs keep +28.6 ps or more in and
++30.0 ps or more out (``make timing`` on the routed layout), so a larger
+lead on any of them would only move slack from one side to the other.
 
 Cells of the grade by origin
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1989,68 +2029,68 @@ Cells of the grade by origin
      - grade cells
      - grade area (um²)
    * - synthesized logic
-     - 58,148
-     - 5,870.9
-     - 56,579
-     - 5,726.9
+     - 59,179
+     - 6,020.2
+     - 57,828
+     - 5,869.5
    * - scan flops
-     - 13,414
-     - 4,893.8
-     - 13,414
-     - 4,892.7
+     - 13,439
+     - 4,911.0
+     - 13,439
+     - 4,901.8
    * - clock gates
      - 12
      - 3.3
      - 12
      - 3.3
    * - clock-tree buffers
-     - 589
-     - 132.7
-     - 482
-     - 106.2
+     - 459
+     - 104.1
+     - 839
+     - 151.7
    * - SRAM clock buffers and repeaters
      - 22
      - 6.1
-     - 23
-     - 6.6
+     - 21
+     - 5.7
    * - design repair (transition and capacitance)
-     - 1,454
-     - 154.1
-     - 1,595
-     - 192.7
+     - 1,287
+     - 136.3
+     - 1,109
+     - 136.7
    * - timing repair
-     - 18,003
-     - 1,593.3
-     - 24,772
-     - 2,224.4
+     - 19,013
+     - 1,654.2
+     - 29,438
+     - 2,437.1
    * - hold buffers
-     - 2,340
-     - 196.5
-     - 2,745
-     - 233.2
+     - 2,599
+     - 220.7
+     - 2,852
+     - 238.4
    * - port buffers
-     - 526
-     - 45.9
-     - 500
-     - 43.0
+     - 503
+     - 41.8
+     - 493
+     - 42.0
    * - tie cells
      - 6
      - 0.3
      - 6
      - 0.3
    * - placed standard cells
-     - 94,514
-     - 12,896.8
-     - 100,128
-     - 13,429.3
+     - 96,519
+     - 13,097.9
+     - 106,037
+     - 13,786.4
 
-Both counts come from ``make check-cell_origins`` on the layouts that the
-committed flow builds. The grade places 5.9% more cells and 4.1% more area
-than A. Timing repair makes most of the difference, 6,769 cells more, and
-hold repair adds 405 buffers for the 10 ps uncertainty. The synthesized
-logic is 1,569 cells smaller, since synthesis at 1.0 ns chose larger and
-fewer cells. The grade's layout also holds 4,148 tap and end cells, 65,106
-decap cells and 49,441 fill cells.
+Both counts come from ``make check-cell_origins`` on the release 1.5
+layouts as their whole sign-off runs read them. The grade places 9.9% more
+cells and 5.3% more area than A. Timing repair makes most of the
+difference, 10,425 cells more, and hold repair adds 253 buffers for the
+10 ps uncertainty. The synthesized logic is 1,351 cells smaller, since
+synthesis at 1.0 ns chose larger and fewer cells. The grade's layout also
+holds 4,148 tap and end cells, 65,089 decap cells and 50,296 fill cells.
 
 Targets of the grade
 ~~~~~~~~~~~~~~~~~~~~
@@ -2179,8 +2219,9 @@ B's base layers hold no spare cells, so the change is placed as new cells.
    and the fill is placed again.
 
 The flow's own final steps then extract the parasitics and write the
-netlist, DEF and GDS of C. The ECO may touch at most 3% of B's 94,734
-placed instances, 2,842, and the plan expected about ten. The clock tree's
+netlist, DEF and GDS of C. The ECO may touch at most 3% of the 96,756
+placed instances of B's release 1.5 layout, 2,902, and the plan expected
+about ten. The clock tree's
 buffers, the macros, the pins and the outline are frozen. The two added
 flops are new sinks of the always-on branch, which C's sign-off
 configuration names as exceptions of its frozen table. The final netlist is
@@ -2200,5 +2241,6 @@ held to A's targets. Its ports, register map and testbench are those of C.
 Cells of the D stepping
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-D's netlist has 74,644 cells at synthesis against C's 72,522 (13,447
-registers against 13,422).
+D's netlist is C's, since their sources are the same: synthesis gives
+74,644 cells and 13,447 registers for each (``build/flow/synth_c`` and
+``build/flow/synth_d``).

@@ -211,6 +211,56 @@ the worst slack in the ``func`` mode, where every setup miss of these runs lay.
      - 0 (sign-off, 99 of 494 windows)
      - 105,490
      - 13,897
+   * - `mended_rtl <mended_rtl.rst>`_, A
+     - a2eb29e, flow of a2eb29e
+     - routed, whole sign-off with ``--record``, SIGNOFF PASS
+     - +43.1 (sign-off)
+     - 0
+     - +9.2 (FF, sign-off)
+     - 23 tracks on 23 edges
+     - 0 (sign-off, 99 of 494 windows)
+     - 96,519
+     - 13,098
+   * - `mended_rtl <mended_rtl.rst>`_, B
+     - a2eb29e, ECO on the A row
+     - B ECO, whole sign-off with ``--record``, SIGNOFF PASS
+     - +43.1 (sign-off)
+     - 0
+     - +6.1 (FF, sign-off, 10 ps)
+     - none, incremental
+     - 0 (sign-off, 99 of 494 windows)
+     - 96,756
+     - 13,110
+   * - `mended_rtl <mended_rtl.rst>`_, C
+     - a2eb29e with ``eco/c_stepping_rtl.patch``, ECO on the B row
+     - C ECO, whole sign-off with ``--record``, SIGNOFF PASS
+     - +43.1 (sign-off)
+     - 0
+     - +6.1 (FF, sign-off, 10 ps)
+     - none, incremental
+     - 0 (sign-off, 99 of 494 windows)
+     - 96,761
+     - 13,111
+   * - `mended_rtl <mended_rtl.rst>`_, derivative
+     - a2eb29e, flow of ba1d778
+     - routed, whole sign-off with ``--record``, SIGNOFF PASS
+     - +36.5 (sign-off)
+     - 0
+     - +7.6 (FF, sign-off, 10 ps)
+     - 95 tracks on 95 edges
+     - 0 (sign-off, 82 of 408 windows)
+     - 105,714
+     - 13,942
+   * - `mended_rtl <mended_rtl.rst>`_, grade
+     - a2eb29e, flow of a2eb29e
+     - routed, whole sign-off with ``--record``, SIGNOFF FAIL on a killed router (routing passed alone)
+     - +29.7 (sign-off, 1.0 ns)
+     - 0
+     - +7.0 (FF, sign-off, 10 ps)
+     - 3 tracks on 3 edges
+     - 0 (sign-off, 99 of 494 windows)
+     - 106,037
+     - 13,786
 
 Cells are placed standard cells without taps and fill, and area is their
 area. DRC counts the markers beyond those that stock blocks also break.
