@@ -28,7 +28,9 @@ configurations of each product are those listed for its release below, and
 D's RTL patch of release 1.4 now lies in ``eco/retired``, unused by the
 build. It applies to the RTL of commit ea90688, after C's patch.
 
-RELEASE_RUN_15
+The release run of version 1.5 is ``make signoff SIGNOFF_FLAGS=--release``
+on a clean clone of commit ae0033e. Its results are recorded in
+``runs/release.rst`` once it has ended.
 
 Release 1.4
 -----------

@@ -91,7 +91,7 @@ The first whole runs of release 1.5 gave SIGNOFF PASS for A, B, C and the
 derivative. The grade's gave SIGNOFF FAIL only because the router of its
 `routing` check was killed when four runs filled the memory; that check
 passed when run alone, and every other check of the run passed. Every own
-check passed on each. RELEASE_LINE D is signed off by its release run of
+check passed on each. The release run of version 1.5, `make signoff SIGNOFF_FLAGS=--release` on a clean clone of commit ae0033e, has no verdict at this commit. D is signed off by its release run of
 version 1.4. `signoff/pending` is empty.
 
 A, B, C, the derivative and the grade were laid out once more from this RTL
