@@ -1,6 +1,62 @@
 Release runs
 ============
 
+Release 1.5
+-----------
+
+Release 1.5 was judged on a fresh clone of commit ae0033e, with an empty
+build folder, by the command that the release note gives::
+
+   make signoff SIGNOFF_FLAGS=--release
+
+The clone stood beside the folder that holds the locked limits, so that
+``lock`` compared the locked files in each run. Commit ae0033e holds the
+RTL of a2eb29e, the derivative's flow with the hold repair after routing,
+the schedule of at most three whole runs side by side, the ECO bounds of B
+and C on the new layouts, the views and the sign-off records of the five
+rebuilt products. The target rebuilt the six layouts (8 threads) and their
+views and ran the six whole sign-off runs with the release bars, A's, B's
+and the derivative's first, the grade's once A's had ended, C's once B's
+had ended and D's once the derivative's had ended, then the own checks of
+each and the comparison of B's views with A's and of C's with B's. It
+started at 03:35 UTC on 24 December.
+
+A's, B's and the derivative's whole runs gave SIGNOFF PASS with the
+release bars (30, 31 and 30 checks passed, ``lock``, ``rebuilt`` and
+``record`` among them, every main figure within 2% of its record), and
+their own checks and the comparison of B's views with A's passed. The
+grade's, C's and D's runs had not ended at this commit.
+
+The first 16 hexadecimal digits of the SHA-1 of each rebuilt
+``6_final.odb`` equal those of the layouts of the record runs
+(``runs/mended_rtl.rst``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - layout
+     - SHA-1
+   * - A
+     - 0b66119751b5eded
+   * - B
+     - 474357ae672abc59
+   * - C
+     - 82d58358cb99f27e
+   * - derivative
+     - d2835aaa706d07aa
+   * - grade
+     - 6ece84211e143e34
+   * - D (release 1.4)
+     - 73ab250a305c8153
+
+CI (``.ci/run``) passed on a fresh clone of ae0033e with an empty HOME in
+15 minutes 39 seconds, 9 of 9 steps, beside the first minutes of the
+release run: the function checks of the RTL (lock, design, bench,
+coverage, mutants), the bench of C's patched RTL, the flows of A, D, the
+derivative and the grade through placement with their checks, proofs and
+early sign-off runs, the STEP_COUNT carry run and the self-test.
+
 Release 1.4
 -----------
 
