@@ -21,11 +21,22 @@ had ended and D's once the derivative's had ended, then the own checks of
 each and the comparison of B's views with A's and of C's with B's. It
 started at 03:35 UTC on 24 December.
 
-A's, B's and the derivative's whole runs gave SIGNOFF PASS with the
-release bars (30, 31 and 30 checks passed, ``lock``, ``rebuilt`` and
-``record`` among them, every main figure within 2% of its record), and
-their own checks and the comparison of B's views with A's passed. The
-grade's, C's and D's runs had not ended at this commit.
+The whole runs of A, B, C, the derivative and the grade gave SIGNOFF PASS
+with the release bars (30, 31, 31, 30 and 30 checks passed, ``lock``,
+``rebuilt`` and ``record`` among them, every main figure within 2% of its
+record)::
+
+   SIGNOFF PASS evsched: 30 passed; not applicable: frozen, antenna, levels, faults
+   SIGNOFF PASS evsched_b: 31 passed; not applicable: antenna, levels, faults
+   SIGNOFF PASS evsched_compact: 30 passed; not applicable: frozen, antenna, levels, faults
+   SIGNOFF PASS evsched_c: 31 passed; not applicable: antenna, levels, faults
+   SIGNOFF PASS evsched_fast: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Their own checks, the comparison of B's views with A's and that of C's
+with B's passed. A's, B's and the derivative's runs ended about 1 hour
+55 minutes after the start, the grade's and C's about 3 hours 30 minutes
+after it. The memory in use, sampled every 30 seconds, peaked at 42.5 GiB
+of 47 GiB with three whole runs side by side. D's run had not ended at this commit.
 
 The first 16 hexadecimal digits of the SHA-1 of each rebuilt
 ``6_final.odb`` equal those of the layouts of the record runs
