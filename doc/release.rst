@@ -28,9 +28,12 @@ configurations of each product are those listed for its release below, and
 D's RTL patch of release 1.4 now lies in ``eco/retired``, unused by the
 build. It applies to the RTL of commit ea90688, after C's patch.
 
-The release run of version 1.5 is ``make signoff SIGNOFF_FLAGS=--release``
-on a clean clone of commit ae0033e. Its results are recorded in
-``runs/release.rst`` once it has ended.
+The release run, made with ``make signoff SIGNOFF_FLAGS=--release`` on a
+clean clone of commit ae0033e standing beside the locked limits, and its
+results are recorded in ``runs/release.rst``. All six whole runs gave
+SIGNOFF PASS with the release bars, every own check passed, the rebuilt
+databases equal those of the record runs (D's that of release 1.4), and
+the committed views equal the rebuilt ones.
 
 Release 1.4
 -----------

@@ -51,6 +51,8 @@ whole sign-off runs of version 1.5, made with `--record` on the layouts
 that commit ae0033e rebuilds
 ([runs/mended_rtl.rst](runs/mended_rtl.rst)), and from their own checks
 (`make checks`, `checks-b`, `checks-c`, `checks-compact`, `checks-fast`).
+The release run of version 1.5 on a clean clone of ae0033e rebuilt the
+same databases and found every main figure within 2% of them.
 The figures of D come from its release run of version 1.4
 ([runs/release.rst](runs/release.rst)), `make signoff-d` in a clean clone
 of commit d2fccba, and D's layout is unchanged since. The testbench figures
@@ -91,8 +93,7 @@ The first whole runs of release 1.5 gave SIGNOFF PASS for A, B, C and the
 derivative. The grade's gave SIGNOFF FAIL only because the router of its
 `routing` check was killed when four runs filled the memory; that check
 passed when run alone, and every other check of the run passed. Every own
-check passed on each. The release run of version 1.5, `make signoff SIGNOFF_FLAGS=--release` on a clean clone of commit ae0033e, has no verdict at this commit. D is signed off by its release run of
-version 1.4. `signoff/pending` is empty.
+check passed on each. The release run of version 1.5, `make signoff SIGNOFF_FLAGS=--release` on a clean clone of commit ae0033e, gave SIGNOFF PASS with the release bars for all six products, A, B, C, D, the derivative and the grade, and every own check passed; all six are **signed off** ([runs/release.rst](runs/release.rst)). `signoff/pending` is empty.
 
 A, B, C, the derivative and the grade were laid out once more from this RTL
 in release 1.5: A by a new run of A's flow, B by the B ECO on the new A
