@@ -35,7 +35,7 @@ record)::
 Their own checks, the comparison of B's views with A's and that of C's
 with B's passed. A's, B's and the derivative's runs ended about 1 hour
 55 minutes after the start, the grade's and C's about 3 hours 30 minutes
-after it. The memory in use, sampled every 30 seconds, peaked at 42.5 GiB
+after it, and D's 3 hours 53 minutes after it. The memory in use, sampled every 30 seconds, peaked at 42.5 GiB
 of 47 GiB with three whole runs side by side. D's whole run, started once the derivative's had ended, gave
 SIGNOFF PASS with the release bars (30 checks passed), its own checks
 passed, and its rebuilt database is that of release 1.4::
@@ -44,8 +44,9 @@ passed, and its rebuilt database is that of release 1.4::
 
 The target ended with exit status 0 after 3 hours 53 minutes 57 seconds of
 wall time on 15 cores. With three whole runs side by side each took about
-1 hour 55 minutes, against about 50 minutes with two in release 1.3, so
-the wider schedule saved no time.
+1 hour 35 minutes to 1 hour 50 minutes, against about 50 minutes with two
+side by side in release 1.3, so the wider schedule did not shorten the
+release run.
 
 The first 16 hexadecimal digits of the SHA-1 of each rebuilt
 ``6_final.odb`` equal those of the layouts of the record runs
