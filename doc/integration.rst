@@ -831,8 +831,10 @@ The chip's reset sequence must give each reset pin the following:
        always-on gate can then be closed.
    * - ``reg_rst_n``
      - Free of glitches. Held low for at least four running cycles of
-       ``reg_clk`` and of ``clk``, so it is never pulsed while either clock
-       is stopped. At power-up it is asserted together with ``rst_n``.
+       ``reg_clk`` and of ``clk``, or pulsed while ``clk`` is stopped with
+       no register access waiting for its acknowledge. Never pulsed while
+       ``reg_clk`` is stopped. At power-up it is asserted together with
+       ``rst_n``.
 
 A core reset keeps a register access in progress, which is acknowledged
 once after the reset. A register port reset abandons it without
